@@ -28,6 +28,8 @@ class ScanConverter:
         self.segments = [[]]
         self.record_spokes = [[]]
         self.trace = []
+        self.pass_issued = 0
+        self.walk_issued = 0
         self._reset_state()
 
     def _reset_state(self):
@@ -85,6 +87,10 @@ class ScanConverter:
         self._wedge_walk(k)
 
     def _issue(self, k, mode, x_half, y_half, is_pass, near, released, last, record):
+        if is_pass:
+            self.pass_issued += 1
+        else:
+            self.walk_issued += 1
         if record is not None:
             self.segments[-1].append(record)
             self.record_spokes[-1].append(k)
