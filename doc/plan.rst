@@ -1,0 +1,857 @@
+=========================
+Radar scan converter plan
+=========================
+
+The radar scan converter (``rsc``) turns radar video into pixel writes for a 2,048 x 2,048 plan
+position indicator (PPI). A rotation brings 1,024 spokes, each of 1,024 range cells of 8 bits. The
+block keeps the latest eight spokes in eight 256x32 SRAM banks, one spoke per bank. When a spoke is
+complete, the block walks the pixels of the wedge that the spoke closes, maps each pixel back to
+range and azimuth with a pipelined CORDIC, reads all eight banks at once and writes one amplitude per
+pixel to the frame-buffer neighbour. A pixel that contains samples takes their maximum, and a pixel
+that lies between samples takes the bilinear average of the nearest four. Pixels close to the origin
+span more than eight spokes, so their running peak is kept in a 512x32 hold bank until their last
+spoke has passed. The block runs at 80 MHz and issues one pixel per clock while a wedge is walked.
+
+The sky130hd block is the product. The same RTL is synthesized for IHP SG13G2 as the reference, with
+that kit's two-port memories and clock gates. Kit-specific code is confined to the memory and
+clock-gate wrappers, and the build picks the wrapper folder by kit. Ports, protocols and registers
+are specified in the Radar scan converter interface. The reference model implements this plan bit
+for bit and writes the test vectors.
+
+========================  ==========================================================
+Item                      Name
+========================  ==========================================================
+top module (sky130hd)     ``rsc``
+IHP reference             ``rsc_ihp``, synthesis only
+clocks                    ``clk`` (core, 80 MHz), ``pclk`` (APB, 25 MHz)
+resets                    ``rst_n`` (core), ``presetn`` (APB), both active low
+modes                     ``func``, ``shift``
+sizing parameter          ``CORDIC_ITERATIONS`` (N), default 16, accepted 13 to 18
+throughput figure         ``pixel_rate``, records written per busy cycle
+========================  ==========================================================
+
+The sign-off level is flat. At about 37,000 cells a layout takes minutes, and partitioning a
+macro-dominated 5:1 block would add budgets without shortening any path.
+
+
+Coordinates and azimuth
+=======================
+
+A pixel is addressed as (px, py), each 0 to 2047. px grows to the east and py grows to the south,
+so row 0 is the north edge of the picture. The centre of the PPI lies between pixels 1023 and 1024
+on both axes. The arithmetic works in half-pixel units with the origin at the centre::
+
+    X = 2*px - 2047        Y = 2047 - 2*py
+
+X and Y are odd and lie in -2047 to 2047. X/2 is the distance east and Y/2 the distance north, in
+pixels. A pixel belongs to the disc when X^2 + Y^2 < 2048^2 = 4,194,304. The disc holds 3,294,288
+pixels, and pixels outside it are not written.
+
+Azimuth 0 is north and azimuth grows clockwise, toward east, with 1,024 azimuths to the turn. A
+spoke azimuth is an integer 0 to 1023. Inside the mapper an azimuth is a fixed-point number in spoke
+units times 256, 18 bits wide and taken modulo 2^18.
+
+Cell c of a spoke lies c/s pixels from the centre, s being the range scale in cells per pixel. The
+SCALE register holds ``S = 256*s``, valid from 64 to 640 (s from 1/4 to 5/2), with 256 after reset. At
+s = 5/2 the rim of the disc reaches cell 2,560, beyond the last cell 1,023, so cell indices carry 12
+bits and cells past the end are masked. The Radar scan converter interface, section Worked example,
+follows one echo through these conventions.
+
+
+Spoke sequencing
+================
+
+The sequencer keeps a leading azimuth L and a wedge end E, each with a valid flag. Both are invalid
+after a core reset, spoke numbering then restarts at 0 and all banks are empty. For each completed
+spoke k with azimuth a(k), in order of acceptance, the sequencer takes three steps.
+
+1. Scale. A SCALE value written since the last spoke becomes active here, once the pipeline and the
+   output are empty. L then becomes invalid.
+2. Near-zone pass for spoke k, described under Near zone and hold.
+3. Wedge walk. Let B = a(k-3), which exists from spoke 3 on. If E is invalid, E takes B and nothing
+   is walked, so the first walk follows spoke 4. If E is valid and (B - E) mod 1024 lies in 1 to
+   511, the wedge [E, B) is walked and E takes B. Otherwise nothing is walked and E is kept.
+
+The window of a walk is the eight banks, which hold spokes k-7 to k. The wedge walked after spoke k
+normally is [a(k-4), a(k-3)), the middle of that window. Its interpolation uses spokes k-4 and k-3,
+and an absent spoke reads as 0. The record stream is the issue order of these steps, the pass
+before the walk and spoke after spoke. Because the order is fixed, streams from two netlists, or from
+a netlist and the model, can be compared record for record.
+
+The rule that a wedge is walked only when B is 1 to 511 spokes ahead of E handles late spokes. A
+spoke that arrives behind its successor would otherwise open a backward wedge almost a full turn
+wide. Note that a forward jump of 512 spokes or more is treated the same way, so the walk then
+waits until the azimuths come back within 511 spokes ahead of E.
+
+
+Walk order
+==========
+
+Direction table
+---------------
+
+Wedge boundaries are rays through the origin. Their directions come from one table. Here and below,
+round() rounds halves upward, as floor(value + 0.5)::
+
+    T(n) = round(16384 * sin(2*pi*n/1024))       n = 0 .. 256, T(256) = 16384
+
+For a frame-relative angle phi in spokes, -256 < phi < 256::
+
+    S(phi) = sign(phi) * T(|phi|)
+    C(phi) = T(256 - |phi|)
+
+Frames
+------
+
+Each piece of a wedge is walked in one of four frames, chosen from a reference azimuth m as
+f = ((m + 128) mod 1024) >> 8, giving 0 north, 1 east, 2 south and 3 west. A frame has rows j >= 0
+along its major axis, outward from the origin, and columns i along its minor axis, growing
+clockwise. Its half units are X' = 2i+1 and Y' = 2j+1. The frame-relative angle of an azimuth a is
+``phi = a - 256*f``, wrapped into [-512, 512).
+
+=====  ===========  =============
+Frame  X            Y
+=====  ===========  =============
+N      2i+1         2j+1
+E      2j+1         -(2i+1)
+S      -(2i+1)      -(2j+1)
+W      -(2j+1)      2i+1
+=====  ===========  =============
+
+Membership
+----------
+
+A pixel lies clockwise of the ray phi, or on it, when::
+
+    X' * C(phi) - Y' * S(phi) >= 0
+
+The table has exact quarter-turn symmetry, so this test gives the same answer in all four frames. Two
+wedges that share a boundary evaluate the same integers, and every pixel of the disc belongs to
+exactly one wedge. In row j the first column clockwise of the ray, or on it, is::
+
+    i_first(phi, j) = ceil((Y'*S(phi) - C(phi)) / (2*C(phi)))
+
+with exact integer ceiling on signed values. C(phi) is positive for all angles used here.
+
+Wedges, pieces and rows
+-----------------------
+
+A wedge [A, B) has integer boundaries and a width (B - A) mod 1024 of 1 to 511. It is walked as
+pieces of at most 64 spokes, [A, A+64), [A+64, A+128) and so on up to B. A piece [P, Q) uses the
+frame of m = P + ((Q - P) mod 1024) / 2, with integer division, so both of its boundary angles lie
+within 160 spokes of the frame axis.
+
+A piece is walked by rows j = 0, 1, ..., 1023 in order. In each row its columns run upward from::
+
+    max(i_first(phiP, j), -dmax(j) - 1)   to   min(i_first(phiQ, j) - 1, dmax(j))
+
+where dmax(j) is the largest i >= 0 with (2i+1)^2 + (2j+1)^2 < 4,194,304. A row with no column is
+skipped. For any sequence of wedges that tiles the turn, every pixel of the disc is walked exactly
+once per rotation. For consecutive azimuths a wedge holds 3,217 pixels on average.
+
+Near the origin a wedge is narrower than a pixel and most rows are empty. The walker finds the column
+bounds four rows per cycle ahead of the issue point, so an empty row costs an issue cycle only while
+the walker catches up at the start of a piece. For consecutive azimuths this costs 6 cycles per wedge
+on average and 21 at most.
+
+
+Near zone and hold
+==================
+
+Near-zone test
+--------------
+
+A pixel is in the near zone when its angular span w/r^2 exceeds eight spokes. The walker evaluates
+the exact integer form::
+
+    256 * (X^2 + Y^2) < 10430 * (|X| + |Y|)          10430 = round(256*128/pi)
+
+The result travels with the pixel, and the mapper does not recompute it. The near zone holds 2,136
+pixels, all within ``|X|, |Y| <= 49``, and its boundary lies at radius 20.4 on the axes and 28.8 on
+the diagonals. In any frame the near zone lies in rows 0 to 24. The deepest rows are reached about 22
+degrees off the frame axis, not on the diagonal. Outside the near zone a pixel spans at most eight
+spokes, so the window holds all of it.
+
+Hold slots
+----------
+
+A pixel (x, y) and its reflection (-x, -y) share a slot. No span exceeds 2 radians, so the two are
+never open at once. The slot of a near-zone pixel is::
+
+    (xs, ys) = (X, Y) if Y > 0, else (-X, -Y)
+    col  = (xs + 49) >> 1            0 .. 49
+    row  = (ys - 1) >> 1             0 .. 24
+    slot = row*50 + col              0 .. 1249
+    word = slot >> 2                 0 .. 312
+    lane = slot & 3                  bits 8*lane+7 .. 8*lane
+
+The 2,136 pixels use 1,068 of the 1,250 slots. Reads go to port 1 of the hold bank and byte-masked
+writes to port 0.
+
+Pass modes
+----------
+
+The pass for spoke k takes the bank of spoke k alone. The sample of a pixel is the maximum over its
+range mask of the cells that bank holds, or 0 if there are none. Let a = a(k) and
+d = (a - L) mod 1024. "Holds" means that the pixel's angular span contains the azimuth, as defined
+under Mapper arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 50 14
+
+   * - Mode
+     - When
+     - Action per candidate
+     - L afterwards
+   * - FIRST
+     - L invalid
+     - One sweep around ray a. A pixel that holds a starts.
+     - a
+   * - COMBINED
+     - 1 <= d <= 8
+     - One sweep around rays L and a. A pixel that holds L and a merges, one that holds L only is
+       emitted, one that holds a only starts.
+     - a
+   * - SWEEP_OLD
+     - 9 <= d <= 511, first sweep
+     - Sweep around ray L, in the frame of L. A pixel that holds L and a merges, one that holds L
+       only is emitted.
+     - a
+   * - SWEEP_NEW
+     - 9 <= d <= 511, second sweep
+     - Sweep around ray a. A pixel that holds a and not L starts.
+     - a
+   * - LATE
+     - d = 0 or d >= 512
+     - One sweep around ray a. A pixel that holds a and L merges.
+     - unchanged
+
+Start stores the sample, merge stores the maximum of the stored peak and the sample, and emit sends
+the stored peak as a record and frees the slot. Only near-zone pixels with a range sample
+(``has_sample``) take part. Other candidates are issued and do nothing. Unless stated, a
+sweep uses the frame of a.
+
+Sweeping the old ray before the new one matters for reflected pixels. A pixel next to the origin
+spans up to 326 spokes, so its reflection, 512 spokes away, can hold a new leading azimuth only
+186 spokes or more after the pixel's own. With the old sweep first, the pixel is emitted before its
+reflection starts in the shared slot. A late spoke merges only into pixels that also hold L, which
+are the open ones, and not into a slot that a reflection might hold.
+
+Sweep candidates
+----------------
+
+A sweep visits rows j = 0 to 24 in order, with columns increasing. For one ray phi and row j, let
+``i0 = i_first(phi, j)`` and ``g = (2*i0 + 1)*C - Y'*S``, so that ``0 <= g < 2C``. The candidates
+are columns i0-1 and i0, plus i0-2 when 8g >= 15C, plus i0+1 when 8g <= C. A ray more than 128 spokes from its
+frame axis crosses more than one column per row. Only the L ray of a combined sweep can be there,
+by up to eight spokes, and such a ray takes both extra columns. A combined sweep runs in each row
+from the lowest candidate of the L ray to the highest candidate of the a ray. Only near-zone pixels
+are issued, each once per sweep.
+
+For consecutive azimuths a pass issues 51.4 candidates on average, 42 to 61, and 80 on the four
+spokes per rotation whose L ray crosses a frame edge.
+
+Hold bank hazards
+-----------------
+
+Pixels that share a hold word often follow each other in one sweep. The word written in cycle t may
+be read in cycle t+1. The compare, the maximum and the forwarding of the word just written therefore
+close in one cycle. A read of the address being written in the same cycle is suppressed and the
+written word is forwarded instead. Seen from outside, each read-max-write takes effect in issue
+order.
+
+
+Mapper arithmetic
+=================
+
+The mapper takes X and Y, works on ``u = |X|`` and ``v = |Y|`` (11 bits) and runs N CORDIC iterations in
+vectoring mode, one per pipeline stage. x, y and z are 18-bit signed, and ``>>>`` is the arithmetic
+shift, which rounds toward minus infinity::
+
+    x0 = v << 4        y0 = u << 4        z0 = 0
+    for i = 0 .. N-1, using the values before the step:
+        y >= 0:   x += y >>> i,   y -= x >>> i,   z += AT[i]
+        y <  0:   x -= y >>> i,   y += x >>> i,   z -= AT[i]
+    AT[i] = round(atan(2^-i) * (512/pi) * 256)
+
+===  ======  ===  ======  ===  ======
+i    AT[i]   i    AT[i]   i    AT[i]
+===  ======  ===  ======  ===  ======
+0    32768   6    652     12   10
+1    19344   7    326     13   5
+2    10221   8    163     14   3
+3    5188    9    81      15   1
+4    2604    10   41      16   1
+5    1303    11   20      17   0
+===  ======  ===  ======  ===  ======
+
+The angle and radius follow from the last stage::
+
+    theta0 = clamp(z_N, 0, 65536)
+    theta  = theta0                  X > 0, Y > 0
+             131072 - theta0         X > 0, Y < 0
+             131072 + theta0         X < 0, Y < 0
+             262144 - theta0         X < 0, Y > 0        (18 bits, mod 2^18)
+    Rr     = x_N                     unsigned, below 2^17
+
+The range centre, the range span and the angular span use two tables of 128 entries and one
+reciprocal::
+
+    SK   = (S * 39797) >> 10                             range centre, cells*256
+    rc   = (Rr * SK) >> 11
+    t    = theta0 if theta0 <= 32768 else 65536 - theta0
+    idx  = min(t >> 8, 127)
+    RHO[idx] = round(512 * (cos(p) + sin(p))),  p = (idx + 0.5) * (pi/2) / 256
+    hc   = (S * RHO[idx]) >> 10                          half range span, cells*256
+    lz   = leading zeros of Rr in an 18-bit field
+    mant = (Rr << lz) mod 2^18
+    ridx = mant[16:10]
+    RLUT[ridx] = round(2^27 / (2^17 + ridx*2^10 + 2^9))
+    h    = ((RHO[idx] * RLUT[ridx]) * 2147) >> (27 - lz)   half angular span, spokes*256
+
+=========  ===========================================================  ==========================
+Constant   Definition                                                   Note
+=========  ===========================================================  ==========================
+39797      round(2^16 / K), K the CORDIC gain                           the same for N = 13 to 18
+2147       ``round(4096 * K / pi)``                                     angular span scale
+10430      ``round(256 * 128 / pi)``                                    near-zone test
+RHO        514 at index 0, 724 at index 127                             ``rho = |cos| + |sin| = w/r``
+RLUT       1020 at index 0, 513 at index 127                            reciprocal of the mantissa
+=========  ===========================================================  ==========================
+
+A pixel holds an integer azimuth a when ``d = (a*256 - theta) mod 2^18``, read as a signed 18-bit
+number, satisfies ``|d| <= h``. Its range window follows from the centre and half span::
+
+    lo = rc - hc        hi = rc + hc
+    first = 0 if lo <= 0 else (lo + 255) >> 8
+    last  = hi >> 8
+    cfl   = rc >> 8
+    c0    = min(first, cfl)                  the window is cells c0 .. c0+3
+    range mask bit k (k = 0..3):  first <= c0 + k <= last
+    has_sample = (first <= last) and (first <= 1023)
+
+Starting the window at the lower of the first inside cell and the interpolator's lower cell keeps
+every cell that either path needs inside the four. A cell c of bank b is present when the bank holds
+a spoke, ``c < 4 * valid_words(b)`` and ``c <= 1023``. An absent cell reads as 0 wherever a value is needed,
+and does not wrap to word 0.
+
+At the default 16 iterations, the pixel (1377, 670) of the worked example (X = Y = 707) gives
+theta = 32772, Rr = 26347, rc = 127991, idx = 127, hc = 181, lz = 3, ridx = 77, h = 59,
+first = last = 500, cfl = 499, c0 = 499 and range mask 0010.
+
+
+Per-pixel results
+=================
+
+The spoke mask of a wedge-walk pixel sets bank b when the bank holds a spoke, the bank has not been
+released (see Writer and bank release), and the pixel holds the bank's azimuth. The peak is the
+maximum of sample(b, c0+k) over the spoke mask, the range mask and the present cells. The flag
+``any`` is set when that set of samples is not empty.
+
+The interpolation uses spokes k-4 and k-3, with azimuths a4 and a3::
+
+    D    = (a3 - a4) mod 1024
+    invD = floor(65536 / D) for D in 1 .. 511, else 0
+    dth  = (theta - a4*256) mod 2^18, read as signed 18-bit
+    t    = clamp((dth * invD) >> 16, 0, 256)
+    uf   = rc & 255
+    v00 = sample(k-4, cfl)   v01 = sample(k-4, cfl+1)
+    v10 = sample(k-3, cfl)   v11 = sample(k-3, cfl+1)
+    interp = ((256-t)*((256-uf)*v00 + uf*v01) + t*((256-uf)*v10 + uf*v11) + 32768) >> 16
+
+========================================================  =====================================
+Pixel                                                     Record
+========================================================  =====================================
+walk, far zone, ``any`` set                               peak
+walk, far zone, ``any`` clear                             interp
+walk, near zone, no range sample                          interp
+walk, near zone, range sample, holds neither A nor B      interp
+walk, near zone, range sample, holds A or B               none, the hold owns the pixel
+pass candidate whose decision is emit                     stored peak
+any other pass candidate                                  none
+========================================================  =====================================
+
+A and B are the boundaries of the whole wedge, not of its piece. A near-zone pixel whose span holds
+neither boundary lies inside an azimuth gap, where no spoke arrived, so the walk interpolates it. A
+pixel beyond the last valid cell finds no sample and interpolates absent cells, so it is written with
+amplitude 0.
+
+
+Writer and bank release
+=======================
+
+The writer takes a header beat with the azimuth and then 128 data beats, each of eight cells, and
+writes them as 256 words into bank n mod 8 for spoke n, one word per cycle. It therefore accepts a
+data beat every other cycle. Each bank keeps a valid flag, its azimuth and its count of valid words
+(0 to 256). The spoke format and the treatment of short, long and stray spokes are given in the Radar
+scan converter interface, section Spoke input.
+
+Spoke k+1 reuses the bank of spoke k-7, which walk k may still read near the origin. The bank of
+spoke k-7 is therefore freed during walk k by these rules.
+
+* When the wedge is one piece and D7 = (a(k-4) - a(k-7)) mod 1024 lies in 1 to 4, the bank is freed
+  as the walker starts the first row j with ``(2j+1)*D7 >= 240``.
+* When the wedge is one piece and D7 > 4, the bank is freed at the start of the walk.
+* In the remaining cases, a wedge of more than one piece among them, the bank is freed at the end of
+  the walk.
+* When walk k walks nothing, the bank is freed at once.
+
+Before spoke 7 the bank that spoke k+1 takes holds no spoke and is free from the start.
+
+Reads of a freed bank are held off for the rest of the walk (its spoke-mask bit is 0). The writer's
+first write to it waits until every pixel issued before the release has read the banks. The writer
+accepts the header of spoke k+1 only once that bank is free, so a bank is never read and written at
+once.
+
+The release row follows from the span of a far-zone pixel. Its angular span is w/r^2 radians with
+``w = |x| + |y| <= sqrt(2)*r``, so its half span is at most ``(1024/(2*pi)) * sqrt(2)/(2r) = 115.2/r``
+spokes. A pixel in row j of a frame lies at least (2j+1)/2 pixels from the origin, so its half span
+is below 230.4/(2j+1) spokes. Its centre lies at or after a(k-4), so it can hold a(k-7) only when
+that half span reaches D7. Requiring ``(2j+1)*D7 >= 240`` leaves 4% (240/230.4) for the rounding of h and
+theta. For consecutive azimuths D7 = 3, 2j+1 >= 80 and the release row is 40, at 40.5 pixels where
+the geometry needs 38.4. Evaluated over every azimuth, the last far-zone pixel that holds a(k-7)
+lies in row 33 for D7 = 3 and in row 24 for D7 = 4, against release rows 40 and 30. When D7 > 4, no
+far-zone pixel reaches a(k-7), because its half span is below four spokes, and near-zone pixels in
+the walk use spokes k-4 and k-3 only.
+
+For consecutive azimuths the bank is freed early in a walk of about 3,270 cycles, and a spoke takes
+257 cycles to write. With spokes offered back to back, spoke k+1 is therefore complete long before
+walk k ends.
+
+
+Output
+======
+
+A record is 32 bits, {1'b1, 1'b0, px[10:0], py[10:0], amplitude[7:0]}. A packer pairs records into
+64-bit beats, the first in ``pix_data[31:0]`` and the second in ``pix_data[63:32]``. A lone record
+is sent with the upper half 0 once no other pixel is in the pipeline. The Radar scan converter
+interface, section Pixel output, gives the beat rules.
+
+Issue is credit-based against a flop FIFO of 48 records, so nothing in the pipeline stalls. The
+walker issues a pixel only against a free credit. A credit returns when a record leaves the FIFO, or
+at the output select for an issued pixel that makes no record. To sustain one pixel per cycle with
+``pix_ready`` high, the credits must cover the whole loop from issue to credit return::
+
+    issue register                      1
+    mapper                              N + 5
+    window and bank address register    2
+    bank read to output select          5      (cycles 1 to 5 of the table below)
+    packer and FIFO write               1
+    FIFO read to the pix_ beat register 1
+    credit return to the walker         2
+    loop                                N + 17 = 35 cycles at N = 18
+
+The 48 records leave 13 for stages that timing closure may add.
+
+
+Pipeline
+========
+
+The pixel pipeline runs in this order: walker, mapper (N CORDIC stages and five span stages),
+window, per-bank read slices, peak engine and interpolator, near-zone merge, output select, packer
+and FIFO. The sideband (X, Y, pass, near, released, context tag, last) travels with every stage.
+Four context entries carry the per-walk and per-pass fields (banks, azimuths, pass mode, invD), so
+the sequencer prepares the next pass or walk while the current one drains and no cycle is lost
+between them.
+
+From the bank read address register the timing is fixed.
+
+=====  ======================================================================================
+Cycle  Event (sky130hd)
+=====  ======================================================================================
+0      per-bank read addresses leave their registers beside each bank
+1      the SRAM latches them on the rising edge, and read data follows the falling edge
+2      byte selector output registered beside each bank, 8 x 32 = 256 bits
+3      the 256 bits arrive in the peak engine's input register after a full-cycle trip
+4      peak tree and first interpolator stage, and the near-zone hold word arrives
+5      window peak, interpolated value and near-zone merge meet at the output select
+=====  ======================================================================================
+
+Each spoke bank is read at word w on its read-only port 1 and at word w+1 on its read-write port 0,
+which is free during walks. A byte selector beside the bank takes four consecutive cells from the
+two words, so the window is not cut by a word boundary. The interpolator's latency equals the peak
+tree's.
+
+
+Clocks, resets and modes
+========================
+
+=======  ===========  =========================  ======================================
+Mode     ``clk``      ``pclk``                   Held by case analysis
+=======  ===========  =========================  ======================================
+func     12.5 ns      40 ns, asynchronous        ``scan_en`` = 0, ``test_mode`` = 0
+shift    50 ns        50 ns                      ``scan_en`` = 1, ``test_mode`` = 1
+=======  ===========  =========================  ======================================
+
+Setup is signed off at ss, 1.60 V, 100 C and hold at ff, 1.95 V, -40 C, with 5% OCV. Setup
+uncertainty is 375 ps and hold uncertainty 50 ps on both clocks.
+
+Each reset asserts asynchronously and releases through its own two-flop synchronizer
+(``rsc_reset_sync``), which ``test_mode`` bypasses. The outcome of each reset at the ports is given in
+the Radar scan converter interface, section Resets. The minimum lengths follow from the crossings
+that each reset must clear.
+
+* ``rst_n`` low for at least 4 ``pclk`` cycles (160 ns). The APB side learns of a core reset through
+  a two-flop synchronizer. One cycle goes to an edge that arrives just after a ``pclk`` edge, two to
+  the synchronizer, and one to the bridge, which ends a waiting access with an error and drops its
+  request. The core is then still in reset when the request falls, so it never serves that access
+  afterwards. The core's own synchronizer needs 2 ``clk`` cycles (25 ns), which the 160 ns covers.
+* ``presetn`` low for at least 2 ``pclk`` cycles and 3 ``clk`` cycles. The bridge drops its request
+  at once, the core's request synchronizer needs two ``clk`` edges to see it fall, and one more for
+  the acknowledge to fall. The bridge's acknowledge synchronizer is on ``presetn``, so it must stay in
+  reset until then, or it would take the stale acknowledge for the next access. Two ``pclk`` cycles
+  put a ``pclk`` edge inside the pulse at any phase, so an APB master on the same reset is idle
+  before the bridge leaves reset. At the nominal clocks the ``pclk`` figure (80 ns) governs.
+
+The address, data and direction held for the core are not on ``presetn``. A request that the core has
+already seen therefore does not meet a changing bus.
+
+
+Clock gating
+============
+
+Integrated clock gates, behind the ``rsc_clock_gate`` wrapper, cover the pixel pipeline by stage
+group, the writer, and each register word. A stage group's clock runs while a valid pixel is in the
+group or entering it. The pipeline is idle for most of a rotation, so most of the dynamic power saved
+is here. ``test_mode`` forces the gates on for scan.
+
+
+Scan
+====
+
+Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at 20 MHz in the shift
+mode. About 6,000 scan flops give chains of about 750, and the lengths must lie within 10% of each
+other. Chains are stitched by location after the first global placement, from the west end where
+the scan pins are. A lockup latch is placed where a chain passes from one clock to the other, and no
+chain ends on the first stage of a synchronizer. The RTL declares the scan ports and ties
+``scan_out`` low, and the flow connects the chains. ``scan_en`` is driven through a buffer tree.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline follows from the area at 45% utilization of cells and macros over the core.
+
+======================================  =======================================================
+Quantity                                Derivation
+======================================  =======================================================
+standard cells                          6,000 scan flops x 26 um2 + 31,000 cells x 7.5 um2
+                                        = 0.389 mm2, taken as 0.40 mm2
+macros                                  8 x 479.78 x 397.50 + 683.10 x 416.54 = 1.810 mm2
+core area                               (0.40 + 1.810) / 0.45 = 4.91 mm2
+macro row                               8 x 479.78 + 683.10 + 8 x 60 = 5,001.3 um
+core width                              5,001.3 + 2 x 75 end bands = 5,151 um
+core height                             4.91 mm2 / 5.151 mm = 953 um, in whole rows about 955 um
+aspect                                  5.4:1
+die                                     core plus 10 um on each side
+======================================  =======================================================
+
+The first floorplan recomputes these figures from the synthesized cell area, and the outline is
+frozen with the RTL.
+
+=====================  =================  ==========================================
+Figure                 Estimate           Measured
+=====================  =================  ==========================================
+cell area              0.40 mm2           to be filled from the first floorplan run
+core                   5,151 x 955 um     to be filled from the first floorplan run
+die                    5,171 x 975 um     to be filled from the first floorplan run
+south band             418 um             to be filled from the first floorplan run
+=====================  =================  ==========================================
+
+Macro row
+---------
+
+The nine macros stand in one row, from west to east B0, B1, B2, B3, the hold bank, B4, B5, B6, B7,
+with 60 um channels between them. All macros are mirrored about the x axis (MX), so port 0, which
+writes spokes, faces north and the port 1 read bus faces south. The hold bank sits at the
+centre of the block, above the peak engine. The top edges of the row lie 120 um below the core's top
+edge, snapped to 0.8 um above a multiple of 6.9 um, an offset that routes clean against the SRAM pin
+grid. Under MX the pins of each macro fall on these sides.
+
+=============  ======================================  ======================================
+Side           256x32 spoke bank                       512x32 hold bank
+=============  ======================================  ======================================
+north          din0, wmask0, dout0, clk0, addr0[0],    din0, wmask0, dout0, addr0[1:0],
+               addr1[7:4]                              addr1[8:7]
+south          dout1, clk1, addr1[0]                   dout1, clk1, addr1[1:0]
+west           addr0[7:1], csb0, web0 (met3)           addr0[8:2], csb0, web0, clk0 (met3)
+east           addr1[3:1], csb1 (met3)                 addr1[6:2], csb1 (met3)
+supply         met4 ring, 1.74 um wide                 met4 ring, 1.74 um wide
+=============  ======================================  ======================================
+
+Four of the eight port-1 address pins of a spoke bank, and two of the nine of the hold bank, are on
+the north edge. Those bits run up the channel beside the macro within their cycle.
+
+Channels and bands
+------------------
+
+=========================  ======================================================================
+Region                     Contents
+=========================  ======================================================================
+north edge, centre         ``spk_`` pins
+north band, 120 um         spoke writer above the hold bank, write bus east and west to each
+                           port 0
+channels, 60 um            side pins, per-bank address registers, port-1 address bits from the
+                           north edge, port-0 read data (dout0) from the north edge down to the
+                           read slice
+south band, 418 um         under each bank its read slice (address pair, byte selector, read
+                           register). At the centre the sequencer and mapper to the west, the peak
+                           engine, interpolator and near-zone hold under the hold bank, the
+                           output FIFO to the east
+south edge, centre         ``pix_`` pins, ``clk`` and ``rst_n`` at the middle
+west end, 75 um            ``pclk``, ``presetn``, ``apb_`` pins and the APB bridge, scan and test pins
+=========================  ======================================================================
+
+The 60 um channel width comes from its vertical wiring. A channel carries the port-0 read data of the
+two macros beside it (2 x 32), their north-edge port-1 address bits (up to 8), about 20 side pins
+and the clock branch, about 95 wires. Vertical met2 and met4 offer about 195 tracks in 60 um, so the
+channel is about half full, which leaves room for the address registers, a 5 um halo on each macro
+side and one supply strap pair. Soft blockages keep global placement out of the channels, while
+repair can still place buffers there.
+
+The north band carries the write bus (32 data, 8 address, 4 mask and the per-bank selects, about 50
+wires) and the port-0 read data along each macro's north edge to the nearest channel. The writer's
+1,500 cells need about 45 um of height over the width of the hold bank. With the pin access of the
+row, 120 um holds both. The south band takes the rest of the core height. Its cell density is low
+(about 0.38 mm2 in 2.15 mm2), which leaves room for the 256-bit return and its repeaters.
+
+Pins
+----
+
+Pins sit on met2 along the north and south edges and on met3 at the west end, four tracks apart
+(1.84 um and 2.72 um).
+
+=====================  =======================================================  ======  =========
+Edge                   Pins                                                     Count   Span
+=====================  =======================================================  ======  =========
+north, centre          ``spk_valid``, ``spk_ready``, ``spk_header``,            67      123 um
+                       ``spk_data[63:0]``
+south, centre          ``pix_data[31:0]``, ``pix_valid``, ``clk``, ``rst_n``,   68      125 um
+                       ``pix_ready``, ``pix_data[63:32]``
+west, centre           ``pclk``, ``presetn``, ``apb_*``, ``scan_*``,            101     275 um
+                       ``test_mode``
+=====================  =======================================================  ======  =========
+
+Signals route on met1 to met4. met5 carries only the power grid.
+
+Power grid
+----------
+
+==========================  ========================================================================
+Layer                       Straps
+==========================  ========================================================================
+met1                        rails on every standard-cell row, 0.48 um
+met4, vertical              VDD and VSS straps 1.6 um wide, a pair every 55.2 um, in the bands and
+                            channels. In each channel one pair 5 um wide
+met5, horizontal            VDD and VSS straps 3.2 um wide, a pair every 54.4 um, over the whole
+                            core, the macros included
+macro grid                  met5 straps over each SRAM drop by via4 onto the east and west sides of
+                            its met4 supply ring
+==========================  ========================================================================
+
+The block is fed at its boundary. The power pins are the strap ends at the edges, and the sign-off
+power sources are those feed points, never all the straps. The sizing is derived under Budgets.
+
+Clock
+-----
+
+``clk`` enters at the centre of the south edge. A balanced trunk runs east and west along the south
+band, with a tap at each channel. Branches run up the channels to both clock pins of each macro
+(``clk1`` on its south edge, ``clk0`` on its north edge, or on its west side for the hold bank). The
+registers of each read slice are fed from the trunk below them. ``pclk`` enters at the west end and
+feeds a small local tree for the bridge. Skew over all core registers and macro clock pins must stay
+within 0.7 ns.
+
+
+Budgets
+=======
+
+=======================================  =====================================================
+Item                                     Budget
+=======================================  =====================================================
+available per ``clk`` cycle              12.5 - 0.375 = 12.125 ns
+return trip, register to register        about 3.5 ns for 2.3 mm, from B0 or B7 to the peak
+                                         engine
+SRAM read to read register (sky130hd)    falling edge 6.25 + data 0.53 + dout0 around the
+                                         macro 0.7 + selector 0.8 = 8.3 ns
+CORDIC stage, 18-bit add and select      about 4 ns
+near-zone merge loop                     compare, max, forward and lane select, about 3 ns
+``spk_`` input path                      12.125 - 5.0 = 7.1 ns from pin to first register
+``pix_`` output path                     12.125 - 5.6 = 6.5 ns from clock pin to pin
+``apb_`` paths (``pclk``)                40 - 0.375 - 16 = 23.6 ns
+IR drop, each rail                       3%, grid sized for 48 mV
+skew                                     0.7 ns over core registers and macro clock pins
+scan                                     eight chains of about 750 flops, within 10%
+throughput                               ``pixel_rate`` at least 0.97, aim 0.98
+=======================================  =====================================================
+
+Paths
+-----
+
+The longest data paths are the 256-bit return from the read slices of B0 and B7 to the peak engine,
+about 2.3 mm in one full cycle, and the write bus over the same distance. A repeated met3 or met4 run
+of 2.3 mm with the launch and capture flops takes about 3.5 ns at ss, well inside the cycle. The
+sky130 SRAM read data follows the falling edge (0.34 to 0.48 ns in the typical-only Liberty, taken
+with a 10% derate to 0.53 ns) and is captured on the next rising edge. This half-cycle path still
+leaves about 3.8 ns. A CORDIC stage is one 18-bit add or subtract with its select, about 4 ns, so one
+iteration per stage leaves ample slack and keeps the mapper's cost linear in N (about 500 cells per
+iteration).
+
+The first and last register of each port sits beside its pins. The minimum input delay is 0, so
+each input register needs data delay equal to its clock insertion delay to meet hold. Repair adds
+it at the pins, and these buffers are counted in the repair estimate.
+
+IR drop
+-------
+
+The budget is 3% per rail. The slow corner's 1.60 V makes that 48 mV, and the grid is sized for it,
+so 3% also holds at the typical 1.80 V where sign-off computes the drop. At the workload power the
+eight spoke banks draw 6 mW each and the hold bank 9 mW, about 57 mW, and the logic about 23 mW, 80
+mW in all, or 50 mA per rail at 1.60 V. The worst point is the hold bank at the centre. Each SRAM
+takes its current through the east and west sides of its supply ring, so the load sits at the
+channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 12
+
+   * - Path
+     - Current
+     - Resistance
+     - Drop
+   * - channel strap beside the hold bank, 5 um wide, 628 um to the south edge and 328 um to the
+       north edge in parallel
+     - 4.7 mA
+     - 2.0 ohm
+     - 9.5 mV
+   * - met5 links and via stacks from the channel strap to the sides of the supply ring
+     - 5.6 mA
+     - below 0.2 ohm
+     - below 1 mV
+   * - datapath cells under the hold bank, 1.6 um met4 strap over 420 um with its load spread along
+       it
+     - 0.4 mA
+     - 6.2 ohm
+     - 2.5 mV
+   * - met1 rails between straps
+     -
+     -
+     - below 0.5 mV
+
+The channel current is half the hold bank and half of B3. The channel strap width follows from it.
+Below 10 mV needs 0.047 ohm/sq x 215 um / W < 2.1 ohm, so W > 4.8 um, and the strap is 5 um wide.
+The worst point, the ring of the hold bank, comes to about 10.5 mV, and the datapath cells under it
+to about 3 mV. The estimate ignores the parallel paths through the met5 straps and the bands, so the
+measured drop will be lower. The margin of more than four to the 48 mV covers the typical-only SRAM
+power figures.
+
+Skew
+----
+
+The clock tree spans 2.6 mm each way from the root. The trunk is balanced about the centre and the
+tree is built with a skew bound of 0.7 ns over all core registers and the 18 macro clock pins.
+
+Throughput
+----------
+
+A rotation holds 3,294,288 pixels, 41.2 ms at one per clock. With spokes offered back to back and
+``pix_ready`` high, ``pixel_rate`` counts the records written over the cycles from the first walk's
+first issue to the last record. The writer overlaps the walk, so the cost of a spoke is its 3,217
+pixels on average plus the overhead below, for consecutive azimuths.
+
+======================================================  ===============
+Overhead per spoke                                      Cycles
+======================================================  ===============
+near-zone pass candidates                               51.4 (42 to 80)
+empty rows near the origin, four-row lookahead          6.0 (up to 21)
+changeover between pass and walk (prepared contexts)    0, budget 2
+total                                                   about 59
+======================================================  ===============
+
+The rate is 3,217/(3,217 + overhead). It reaches 0.98 below 65.6 cycles and 0.97 below 99.5 cycles.
+The estimate gives 0.982 (about 42.0 ms a rotation). The sign-off goal is 0.97 (42.5 ms). The rate
+does not depend on N, since the mapper only adds latency.
+
+
+IHP reference and port record
+=============================
+
+The IHP reference is the same RTL with the IHP wrappers, synthesized at slow, 1.08 V, 125 C. Its
+post-synthesis setup timing must meet 80 MHz under the same clocks, uncertainty and port budgets,
+with hold reported. On a sustained workload of under 50,000 cycles its gate-level pixel stream must
+equal the sky130hd netlist's, record for record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 26 34
+
+   * - Item
+     - sky130hd
+     - IHP SG13G2
+     - Reason
+   * - spoke bank, 8
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - each kit's 256x32 memory with a write port and a read port
+   * - hold bank, 1
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - each kit's 512x32 memory
+   * - read data
+     - after the falling edge, 0.34 to 0.48 ns typical
+     - after the rising edge, 5.3 ns (256x32) and 6.45 to 6.86 ns (512x32) at slow
+     - macro design. Both wrappers keep a one-cycle read
+   * - write mask
+     - ``wmask0``, one bit per byte
+     - ``A_BM``, one bit per data bit
+     - the IHP wrapper repeats each byte bit eight times
+   * - port controls
+     - ``csb``, ``web``, active low
+     - ``MEN``, ``WEN``, ``REN``, active high
+     - macro interface
+   * - BIST and delay pins
+     - none
+     - BIST inputs tied off, ``A_DLY`` and ``B_DLY`` tied to 1
+     - BIST is not used, and the kit specifies the delay setting
+   * - clock gate
+     - ``sky130_fd_sc_hd__sdlclkp_*``
+     - ``sg13g2_slgcp_1``
+     - each kit's integrated clock gate with test enable
+   * - macro input hold
+     - met by repair at placement
+     - 0.80 ns (address) to 1.03 ns (data, mask) at slow
+     - exceeds a flop's clock-to-output (0.29 ns), so it is reported after synthesis and needs hold buffers in an IHP layout
+   * - macro pin slew
+     - 0.04 ns limit on address and mask pins, which no cell meets
+     - none
+     - listed as a macro pin exception, with a run-time copy of the view for repair
+   * - antenna
+     - a run-time LEF copy adds antenna gate area
+     - none
+     - the SRAM LEF lacks the gate area
+   * - half-cycle read
+     - stated in a comment in the constraints
+     - not present
+     - the sky130 read data path starts at the falling edge
+   * - corners
+     - ss 1.60 V 100 C setup, ff 1.95 V -40 C hold
+     - slow 1.08 V 125 C setup, hold reported
+     - each kit's sign-off corners
+   * - port driver
+     - ``sky130_fd_sc_hd__buf_4``
+     - ``sg13g2_buf_4``
+     - each kit's buffer as the port driver
+
+=================  ====================  =====================  =====================================
+Netlist            Cells                 Area                   Source
+=================  ====================  =====================  =====================================
+sky130hd, routed   about 37,000          to be filled           to be filled from the routed run
+IHP, synthesized   about 45,000          to be filled           to be filled from the reference run
+=================  ====================  =====================  =====================================
+
+IHP maps this kind of RTL to about 1.4 times the cells of sky130hd, which is where the estimate comes
+from. The stream comparison, the timing report and the counts are recorded with the runs.
