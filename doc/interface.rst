@@ -1,0 +1,380 @@
+==============================
+Radar scan converter interface
+==============================
+
+The block takes radar spokes on its north edge and sends pixel records to the frame buffer on its
+south edge, both as valid/ready streams on the core clock ``clk``. An APB3 slave on its own clock
+``pclk`` at the west end reaches a register file that lives in the core clock domain. This document
+specifies what is seen at the ports and registers. The Radar scan converter plan gives the
+arithmetic behind the records and the order in which they are issued.
+
+
+Ports
+=====
+
+=================  =====  =====  ==============  ====================================================
+Port               Dir    Width  Clock           Function
+=================  =====  =====  ==============  ====================================================
+``clk``            in     1                      core clock, 80 MHz
+``rst_n``          in     1      asynchronous    core reset, active low
+``spk_valid``      in     1      ``clk``         spoke beat valid
+``spk_ready``      out    1      ``clk``         spoke beat ready
+``spk_header``     in     1      ``clk``         the beat is a header
+``spk_data``       in     64     ``clk``         azimuth on a header, eight cells on a data beat
+``pix_valid``      out    1      ``clk``         pixel beat valid
+``pix_ready``      in     1      ``clk``         pixel beat ready
+``pix_data``       out    64     ``clk``         two records
+``pclk``           in     1                      APB clock, 25 MHz, asynchronous to ``clk``
+``presetn``        in     1      asynchronous    APB reset, active low
+``apb_psel``       in     1      ``pclk``        APB select
+``apb_penable``    in     1      ``pclk``        APB enable
+``apb_pwrite``     in     1      ``pclk``        APB direction, 1 for a write
+``apb_paddr``      in     12     ``pclk``        APB byte address
+``apb_pwdata``     in     32     ``pclk``        APB write data
+``apb_prdata``     out    32     ``pclk``        APB read data
+``apb_pready``     out    1      ``pclk``        APB ready
+``apb_pslverr``    out    1      ``pclk``        APB error response
+``scan_en``        in     1      static          scan shift enable
+``test_mode``      in     1      static          test mode, clock gates on and reset synchronizers
+                                                 bypassed
+``scan_in``        in     8      shift clock     scan chain inputs
+``scan_out``       out    8      shift clock     scan chain outputs
+=================  =====  =====  ==============  ====================================================
+
+In functional operation ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is ignored. The timing
+budgets at the ports are given in the Integration notes, section Clocks and budgets.
+
+
+Streams
+=======
+
+The spoke input and the pixel output follow the same valid/ready rules.
+
+* A beat transfers on a rising edge of ``clk`` at which valid and ready are both high.
+* Valid does not wait for ready. Once valid is high it stays high, and the data (with
+  ``spk_header``) stays unchanged, until the beat transfers.
+* Ready may change in any cycle, whether valid is high or not.
+* While the core is in reset, and until its reset synchronizer releases, ``spk_ready`` and
+  ``pix_valid`` are low.
+
+``spk_ready`` and ``pix_valid`` are driven from registers beside the pins. A core reset is the one
+exception to the hold rule, since ``pix_valid`` falls at once.
+
+
+Spoke input
+===========
+
+A spoke is one header beat followed by 128 data beats.
+
+======================  ===========================================================================
+Beat                    Content
+======================  ===========================================================================
+header                  ``spk_header`` = 1, azimuth in ``spk_data[9:0]``, bits 63:10 ignored
+data beat j, 0 to 127   ``spk_header`` = 0, cell 8j+i in ``spk_data[8i+7:8i]`` for i = 0 to 7
+======================  ===========================================================================
+
+Data beat j is written as words 2j (``spk_data[31:0]``) and 2j+1 (``spk_data[63:32]``) of the bank,
+and byte lane b of word w holds cell 4w+b. Spoke n goes to bank n mod 8, counting from 0 after a
+core reset. The writer stores one word per cycle, so it accepts at most one data beat every other
+cycle. A spoke offered back to back therefore takes 257 cycles.
+
+The writer takes a header only when CTRL.enable is 1 and the bank of the new spoke is free, which
+it is once the walk that still reads its old spoke has released it (Radar scan converter plan,
+section Writer and bank release). While a header waits, ``spk_ready`` is low. Because ``spk_ready``
+is registered, the waiting header itself may already have transferred.
+
+A spoke is complete after its 128th data beat, or when a header arrives before that. Each completed
+spoke is passed and walked as the plan describes.
+
+=========================================  ====================================================
+Case                                       Outcome
+=========================================  ====================================================
+data beat with no spoke open (after a      accepted, dropped, SPOKE_ERRORS counts it
+core reset, or after 128 data beats)
+header after fewer than 128 data beats     the open spoke ends short with 2 x (beats received)
+                                           valid words, SHORT_SPOKES counts it, and the header
+                                           then opens the next spoke
+header right after a header                the first spoke ends short with no valid words
+data beat while CTRL.enable is 0           accepted as usual, so an open spoke still completes
+                                           and a stray beat is still counted
+=========================================  ====================================================
+
+Cells past the valid words of a short spoke read as absent, which the plan treats as 0.
+
+
+Pixel output
+============
+
+A record is 32 bits.
+
+=======  ======================================
+Bits     Field
+=======  ======================================
+31       valid, always 1
+30       0
+29:19    px, column, 0 at the west edge
+18:8     py, row, 0 at the north edge
+7:0      amplitude
+=======  ======================================
+
+A beat carries the first record in ``pix_data[31:0]`` and the second in ``pix_data[63:32]``. A lone
+record is sent with ``pix_data[63:32]`` = 0 once no other pixel is in the pipeline, so bit 63 tells
+whether the upper half holds a record. The lower half always holds one.
+
+Records leave in the issue order that the plan fixes, and a pixel outside the disc is not written.
+Which records share a beat depends on timing, because a lone record is sent only when the pipeline
+holds no further pixel. The sequence of records does not. Verification therefore compares records in
+order and ignores beat boundaries.
+
+
+Registers
+=========
+
+The registers are 32 bits at word-aligned offsets of ``apb_paddr``, and the full 12-bit address is
+decoded. Bits not listed read 0 and are ignored on write.
+
+==========  ==============  ===============  ============  ================================================
+Offset      Name            Access           Reset         Content
+==========  ==============  ===============  ============  ================================================
+0x000       ID              RO               0x52534301    identification
+0x004       CTRL            RW               0             bit 0 enable
+0x008       SCALE           RW               256           bits 9:0 range scale x 256, 64 to 640
+0x00C       STATUS          RO               0             bit 0 walking, bit 1 pipeline, bit 2
+                                                           scale_pending, bit 3 lead_valid, bits 25:16
+                                                           lead_azimuth
+0x010       SPOKE_ERRORS    RO, write        0             bits 15:0 dropped beats, saturating
+                            clears
+0x014       SHORT_SPOKES    RO, write        0             bits 15:0 short spokes, saturating
+                            clears
+0x018       BUSY_CYCLES     RO               0             busy cycles, 32 bits, wrapping
+0x01C       PIXEL_COUNT     RO               0             records accepted at ``pix_``, 32 bits, wrapping
+0x020       COUNTER_CLEAR   WO               none          a write clears BUSY_CYCLES and PIXEL_COUNT
+==========  ==============  ===============  ============  ================================================
+
+CTRL.enable lets the writer take headers. It has no other effect, so completed spokes are still
+passed and walked while it is 0.
+
+A SCALE write whose 32-bit value lies in 64 to 640 is taken, reads back at once, and sets
+STATUS.scale_pending. The value becomes active between spokes, when the next spoke has completed
+and the pipeline and output are empty. STATUS.scale_pending then clears. If several values are
+written before that, the last one applies. Even a write of the active value restarts the near zone
+(see Concurrent events).
+
+STATUS.walking is 1 while a completed spoke waits or a pass or walk is in progress.
+STATUS.pipeline is 1 while a pixel is in the pipeline, a record is in the output FIFO, or a beat is
+offered at ``pix_``. STATUS.lead_valid is 1 while the leading azimuth is valid, and
+STATUS.lead_azimuth holds it. The latter is meaningful only while STATUS.lead_valid is 1.
+
+BUSY_CYCLES counts the core cycles in which a pass or walk is in progress, or a pixel, record or beat
+is anywhere between the walker and ``pix_``. PIXEL_COUNT adds the valid records of each beat accepted
+at ``pix_``, one or two. Their ratio over a sustained run is the throughput figure.
+
+A write to SPOKE_ERRORS or SHORT_SPOKES clears it, whatever the data. The two 16-bit counts stop at
+0xFFFF and stay there until cleared. BUSY_CYCLES and PIXEL_COUNT wrap modulo 2^32, after about 54 s
+of busy time, so software takes differences modulo 2^32. An event in the cycle of a clear is
+counted after the clear, so the counter then reads 1 (or 2 for PIXEL_COUNT).
+
+Error responses
+---------------
+
+An access ends with ``apb_pslverr`` and has no effect in these cases:
+
+* a read or write of an address not in the table, an unaligned one included
+* a write to ID, STATUS, BUSY_CYCLES or PIXEL_COUNT
+* a write to SCALE of a value outside 64 to 640
+* any access while the bridge sees the core in reset (see Resets)
+
+``apb_prdata`` is 0 on writes and on responses with ``apb_pslverr``. A read of
+COUNTER_CLEAR returns 0 without error.
+
+
+APB bridge
+==========
+
+The bridge follows APB3. An access starts with the setup phase, ``apb_psel`` high with
+``apb_penable`` low, and the master holds address, data and direction until ``apb_pready`` is high.
+At the setup phase the bridge captures ``apb_paddr``, ``apb_pwdata`` and ``apb_pwrite`` into held
+registers and raises its request. The request crosses to the core through a two-flop synchronizer.
+On the request's rise the core serves the access in one cycle, places the read data and the error
+flag in a response register, and raises its acknowledge. The acknowledge crosses back through a
+two-flop synchronizer, and the bridge then gives one cycle of ``apb_pready`` with ``apb_prdata`` and
+``apb_pslverr``. The request falls with ``apb_pready``, the core drops its acknowledge in turn, and
+the next access starts only after the bridge has seen the acknowledge fall.
+
+An access takes about four to six ``pclk`` cycles, and a following access waits about three more
+for the handshake to return to idle. The count varies with the phase of the two clocks, so
+verification must not assume it.
+
+The held address, data and direction are not on ``presetn``, and the response register is not on
+``rst_n``. It changes only when an access is served. Register reads are taken in the core cycle in
+which the access is served, so a 32-bit counter is read consistently.
+
+The bridge learns of a core reset through a two-flop synchronizer on ``pclk``, which ``presetn``
+sets to "core in reset". While it shows the core in reset, a new access ends at once, in the cycle
+after its setup phase, with ``apb_pslverr``, and an access waiting for the acknowledge ends the
+same way.
+
+
+Resets
+======
+
+Each reset asserts asynchronously and releases through a two-flop synchronizer in its own clock.
+``test_mode`` bypasses both synchronizers, so in test mode the reset pins act directly.
+
+==============  ===============================================  ===============================================
+Part            ``rst_n`` alone                                  ``presetn`` alone
+==============  ===============================================  ===============================================
+spoke input     ``spk_ready`` low. A spoke in progress is lost,  no effect
+                and the source starts again with a header
+pixel output    ``pix_valid`` low at once. Records not yet       no effect
+                accepted are lost
+core state      pipeline and FIFO emptied, all banks empty,      no effect
+                spoke numbering from 0, leading azimuth and
+                wedge end invalid, pending scale dropped
+registers       reset values of the register table               no effect
+APB             each access ends with ``apb_pslverr`` and has    bridge idle and ``apb_pready`` low. An access
+                no effect (see Concurrent events for an access   in progress is abandoned. If the core has seen
+                already waiting)                                 its request, it serves it once with the held
+                                                                 address and data
+==============  ===============================================  ===============================================
+
+With both resets together the block behaves as after ``rst_n`` alone, and the bridge is also idle.
+The two may be released in either order.
+
+The hold bank is not cleared. The first pass after a core reset only starts pixels, so no byte
+stored before the reset is merged.
+
+==============  ======================================================  ================================
+Reset           Minimum length                                          Reason
+==============  ======================================================  ================================
+``rst_n``       4 ``pclk`` cycles (160 ns at 25 MHz)                    the bridge must see the core in
+                                                                        reset and end a waiting access
+                                                                        while the core is still in reset
+``presetn``     2 ``pclk`` cycles and 3 ``clk`` cycles                  the core must see the request
+                                                                        fall and drop its acknowledge
+                                                                        before the bridge leaves reset
+==============  ======================================================  ================================
+
+The Radar scan converter plan, section Clocks, resets and modes, derives these lengths.
+
+After ``rst_n`` rises, ``spk_ready`` stays low for two or three ``clk`` cycles while the synchronizer
+releases. Data beats are then accepted and counted as stray, and a header waits until CTRL.enable
+is set. On the APB side, an access whose setup phase falls on the first ``pclk`` edge after ``rst_n``
+rises ends with ``apb_pslverr`` and has no effect. One whose setup phase falls on the fifth edge or
+later is served. Between those, either outcome can occur.
+
+After ``presetn`` rises, the bridge leaves reset two or three ``pclk`` edges later, and its view of
+the core starts from "core in reset". An access started in the first cycle after ``presetn`` rises
+waits with ``apb_pready`` low until the bridge leaves reset, then ends with ``apb_pslverr`` and has
+no effect. One whose setup phase falls on the sixth edge or later is served.
+
+
+Concurrent events
+=================
+
+Where two requests can meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Event
+     - Outcome
+   * - APB access during a core reset
+     - A new access ends with ``apb_pslverr`` and has no effect. An access already waiting ends
+       with ``apb_pslverr``, unless the core served it and its acknowledge reached the bridge
+       first, in which case it ends without error and a read returns the value read before the
+       reset, not a reset value. In both cases the registers hold their reset values afterwards.
+   * - APB reset during an access
+     - The master sees no response. If the core saw the request, it serves it exactly once with the
+       held address, data and direction. The target register holds either its old or its new
+       value, not a mixture, and no other register changes.
+   * - Access in the first cycle after a reset ends
+     - See Resets. The outcome is ``apb_pslverr`` with no effect.
+   * - Hold-bank read and write of one word in consecutive cycles
+     - Each read-max-write of a near-zone pixel sees every earlier write in issue order, including
+       a write to the same word in the previous cycle and writes to other byte lanes of the word.
+       Each record equals the reference model's.
+   * - Spoke bank read and spoke write
+     - Cannot meet. The header of spoke k+1 waits until walk k has released the bank of spoke k-7,
+       and the first write waits until the earlier pixels have read.
+   * - Header in mid-spoke
+     - The open spoke ends short, SHORT_SPOKES counts it, and the header opens the next spoke. The
+       short spoke is passed and walked, with the missing cells absent.
+   * - Extra data beats after 128
+     - Accepted, dropped and counted in SPOKE_ERRORS.
+   * - Stray data beats without a header
+     - Accepted, dropped and counted in SPOKE_ERRORS, whatever CTRL.enable holds.
+   * - Back-pressure at the last beat of a wedge
+     - ``pix_valid`` stays high and the beat stays unchanged until accepted. The FIFO fills and the
+       walker stops issuing. No record is lost or reordered, and the next walk's records follow in
+       issue order. A lone last record is paired with the next record if one is in the pipeline
+       before the beat is formed. Once offered, a beat does not change. While the walk cannot end,
+       its bank release may wait, and with it the next header.
+   * - Range-scale change during a rotation
+     - Applies between spokes, at the next completed spoke, once the pipeline and output are empty.
+       Records of earlier spokes use the old scale. The leading azimuth becomes invalid, so the
+       next pass starts afresh. Near-zone pixels that were open are abandoned and not written in
+       that rotation. Far-zone walking goes on without a gap.
+   * - SCALE write in the core cycle in which a spoke completes
+     - The new scale applies at that spoke or at the next one. The order is free.
+   * - Spoke behind the leading azimuth (step 0, or 512 or more)
+     - Its pass only merges into open pixels that hold both its azimuth and the leading azimuth,
+       and the leading azimuth stays. When it becomes spoke k-3, no wedge is walked and the wedge
+       end stays, so no pixel is written twice. Its samples still enter the peak of pixels of
+       neighbouring walks whose span holds its azimuth.
+   * - Skipped azimuths, a step of 2 to 511 spokes
+     - The gap is walked as one wedge in pieces of up to 64 spokes. Far-zone pixels in the gap
+       interpolate between the spokes on either side, and near-zone pixels whose span holds neither
+       boundary are interpolated by the walk. From a step of 9 the pass runs the old and new sweeps.
+       The bank is released at the end of a walk of more than one piece.
+   * - Forward jump of 512 spokes or more
+     - Treated as a late spoke by the pass and the walk, so nothing new is walked until the
+       azimuths come back within 511 spokes ahead of the wedge end.
+   * - CTRL.enable cleared mid-spoke
+     - The open spoke completes and is passed and walked. The next header waits with
+       ``spk_ready`` low until enable is set. Stray beats are still accepted and counted.
+   * - CTRL.enable changed in the cycle a header is taken
+     - The header is taken or waits. The order is free.
+   * - Counter event in the cycle of its clear
+     - The clear applies first and the event is counted after it.
+   * - Counter saturation
+     - SPOKE_ERRORS and SHORT_SPOKES stop at 0xFFFF until a write clears them. BUSY_CYCLES and
+       PIXEL_COUNT wrap to 0 after 0xFFFFFFFF.
+   * - Register read during traffic
+     - The value is the one held in the core cycle in which the access is served.
+
+
+Worked example
+==============
+
+Spokes arrive at azimuths 124 to 135 at range scale 1 (SCALE = 256). All cells are 0 except cell
+500 of the spoke at azimuth 128, which is 255. Azimuth 128 is 45 degrees clockwise from north, so
+the echo lies 500 pixels from the centre toward the north-east, at (353.6, 353.6) pixels east and
+north of the centre.
+
+That point falls in pixel (1377, 670), whose centre is at X = Y = 707, 353.5 pixels east and north.
+The pixel lies on the boundary ray of azimuth 128, so it belongs to wedge [128, 129), which is walked
+after the spoke at azimuth 132 completes. Its span holds azimuth 128 and cell 500 (the mapper values
+are listed in the Radar scan converter plan, section Mapper arithmetic), so it takes the peak 255.
+Its record is 0xAB0A9EFF.
+
+Two neighbours reach the echo with their spans and also take 255. Pixels beside them that hold no
+sample are interpolated. The records near the echo, at the default 16 iterations, are these.
+
+============  ==========  ==========  ====================================
+Pixel         Amplitude   Record      Written after the spoke at azimuth
+============  ==========  ==========  ====================================
+(1375, 669)   20          0xAAFA9D14  131
+(1376, 669)   127         0xAB029D7F  131
+(1377, 669)   255         0xAB0A9DFF  131
+(1376, 668)   27          0xAB029C1B  131
+(1377, 670)   255         0xAB0A9EFF  132
+(1377, 671)   255         0xAB0A9FFF  132
+(1378, 671)   139         0xAB129F8B  132
+(1378, 672)   21          0xAB12A015  132
+(1379, 671)   24          0xAB1A9F18  132
+============  ==========  ==========  ====================================
+
+All other records of this stream have amplitude 0. The reference model reproduces this example in
+its self-check.
