@@ -165,8 +165,9 @@ STATUS.pipeline is 1 while a pixel is in the pipeline, a record is in the output
 offered at ``pix_``. STATUS.lead_valid is 1 while the leading azimuth is valid, and
 STATUS.lead_azimuth holds it. The latter is meaningful only while STATUS.lead_valid is 1.
 
-BUSY_CYCLES counts the core cycles in which a pass or walk is in progress, or a pixel, record or beat
-is anywhere between the walker and ``pix_``. PIXEL_COUNT adds the valid records of each beat accepted
+BUSY_CYCLES counts the core cycles in which STATUS.walking or STATUS.pipeline is 1, that is, a spoke
+waits or is being passed or walked, or a pixel, record or beat is anywhere between the walker and
+``pix_``. PIXEL_COUNT adds the valid records of each beat accepted
 at ``pix_``, one or two. Their ratio over a sustained run is the throughput figure.
 
 A write to SPOKE_ERRORS or SHORT_SPOKES clears it, whatever the data. The two 16-bit counts stop at
