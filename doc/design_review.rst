@@ -1,0 +1,168 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it, in ordinary
+operation, at its limits, under errors and mode changes, and against its budgets. Rows R1 to R11 are
+the findings of that review. Rows P1 to P8 were found afterwards by working further cases through
+the plan. Each fix is now part of the Radar scan converter plan or the Radar scan converter
+interface. A serious fault gives wrong pictures in normal use or misses a target, a moderate one
+does so only in a corner case or has a known fix outside the RTL, and a minor one is an error in the
+plan's figures or drawings.
+
+A test marked planned has not yet landed. Bench runs are named as the testbench names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The writer took spoke k+1 only after walk k had read its last word, and walk k+1 needs
+       spoke k+1. With spokes back to back each spoke cost 3,217 pixels plus 257 write cycles plus
+       the drain, a rate of about 0.91 (45 ms a rotation).
+     - serious
+     - The walk runs outward and frees the bank of spoke k-7 once past the release row, row 40 for
+       consecutive azimuths. The write of spoke k+1 overlaps walk k.
+     - workload bench run (planned) at 13 and 18 iterations, ``pixel_rate`` at least 0.97 and
+       equal at both
+   * - R2
+     - Pixels between radius 20.4 and 28.8 near the diagonals span up to 11.2 spokes, but were
+       handled with the eight-spoke window. Pixel (14.5, 14.5) in wedge 132 missed the sample of
+       spoke 124 at range 20.5, which lies 0.14 pixel inside its square.
+     - serious
+     - The near zone is every pixel whose span exceeds eight spokes, 2,136 pixels. A pixel and its
+       reflection share a slot in a 50 x 25 half box of 1,250 slots.
+     - near_zone bench run (planned), one bright sample inside pixels at radius 20 to 30, at scales
+       1/4, 1 and 5/2
+   * - R3
+     - Cells past 1,023 wrapped. At scale 5/2 a pixel 1,000 pixels out read word 625 mod 256 = 113.
+       At scale 1 a rim pixel's word w+1 = 256 read word 0, so the main bang showed round the rim.
+     - serious
+     - Cell indices carry 12 bits, and cells at or past 1,024 or past the bank's valid words are
+       masked. A pixel with no data is written with amplitude 0.
+     - rim bench run (planned). At scale 5/2 with a target at cell 452 no pixel beyond 409.6 pixels
+       is lit, and at scale 1 with only cell 0 lit the rim reads 0
+   * - R4
+     - The four-cell window started at the first inside cell and could miss the interpolator's
+       lower cell. At scale 1 pixel (700.5, 40.5) needs cells 701 and 702, but the window held 702
+       to 705.
+     - serious
+     - The window starts at the lower of the first inside cell and the interpolator's lower cell.
+     - ramp_scales bench run (planned), a range ramp at scales 1/4, 1 and 5/2 against the model
+   * - R5
+     - Below scale 1 many near-zone pixels hold no range sample. At scale 1/4 pixel (10.5, 0.5)
+       spans 16 spokes and cells 2.50 to 2.76, and the hold merged empty masks.
+     - serious
+     - A pixel with no sample is handled as a far-zone pixel wherever it lies. The walk covers the
+       whole disc and interpolates such near-zone pixels, which never enter the hold.
+     - ramp_scales bench run (planned), ramps at scales 1/4 and 1/2 against the model
+   * - R6
+     - Start, merge and emit failed on a reversed azimuth and after reset. Azimuths 198, 200, 199,
+       201 restarted pixel Q and emitted it again with only the peak of spoke 199. After reset the
+       old azimuth was a reset value, and unwritten SRAM bytes were merged.
+     - moderate
+     - Decisions use a leading azimuth that moves only forward, by 1 to 511 spokes, and is invalid
+       after reset. A spoke behind it only merges, and the first pass after reset only starts.
+     - late_spoke bench run (planned), azimuths 198, 200, 199, 201 with a target in Q's span, and a
+       reset followed by a spoke at azimuth 5 in the four-state simulation
+   * - R7
+     - An APB reset just after the request reached the core's first synchronizer flop cleared the
+       held address and data while the core still saw the request, so the core could write mixed
+       data to a mixed address.
+     - moderate
+     - The held address, data and direction are not on ``presetn``, and the minimum ``presetn``
+       covers the core's synchronizer plus one cycle.
+     - reset_apb bench run (planned), ``presetn`` at each ``clk`` phase 0 to 3 cycles after the
+       request rises. The target holds its old or new value and nothing else changes
+   * - R8
+     - The IHP macros' input hold, 0.80 ns on addresses and up to 1.03 ns on data and mask at
+       slow, exceeds a flop's clock-to-output of 0.29 ns, so the synthesized reference misses hold
+       at every macro input.
+     - moderate
+     - None in the RTL. Setup at slow is the reference's requirement, and hold at these pins needs
+       buffers at placement. The reference's timing report lists the pins, and the port record
+       carries them for an IHP layout.
+     - the reference's post-synthesis timing report (planned), with min-delay checks on every
+       macro pin
+   * - R9
+     - The IR budget was taken as 3% of 1.80 V (54 mV), while the slow corner's supply is 1.60 V
+       (48 mV).
+     - moderate
+     - The grid is sized for 48 mV, so 3% holds at either supply. Sign-off measures at the typical
+       corner.
+     - the sign-off IR figure per rail (planned), with the drop in mV beside 48 mV
+   * - R10
+     - Under MX four of the eight port-1 address pins of a spoke bank, and two of the nine of the
+       hold bank, lie on the north edge, not on the channel side.
+     - minor
+     - The floorplan states the real pin sides, and those bits run up the channel within their
+       cycle.
+     - floorplan check script (planned), which reports each macro pin's side, and the placed timing
+   * - R11
+     - The IHP 512x32 clock-to-output at slow is 6.45 to 6.86 ns, not 5.3 ns.
+     - minor
+     - Figure corrected. The near-zone read still has about 4.5 ns to spare.
+     - the reference's post-synthesis timing report (planned)
+   * - P1
+     - A spoke that arrived after its successor opened a backward wedge nearly the whole disc wide,
+       which rewrote most of the picture from the wrong spokes and held off the input for a
+       rotation's time.
+     - serious
+     - The wedge [E, a(k-3)) is walked only when a(k-3) is 1 to 511 spokes ahead of the last wedge
+       end E.
+     - late_spoke bench run (planned)
+   * - P2
+     - A range-scale change merged hold bytes stored under the old scale into near-zone pixels
+       under the new one.
+     - moderate
+     - The scale applies only between spokes with the pipeline empty, and the leading azimuth then
+       becomes invalid.
+     - scale_change bench run (planned)
+   * - P3
+     - Near-zone pixels inside an azimuth gap were never written, because no spoke's pass reached
+       them and the walk left them to the hold.
+     - moderate
+     - The walk interpolates near-zone pixels whose span holds neither boundary of the wedge.
+     - azimuth bench run (planned)
+   * - P4
+     - Reflected pixels share a hold slot. On a step of the leading azimuth of 186 spokes or more,
+       the new ray's start overwrote the slot of a reflection that was still open.
+     - moderate
+     - The pass visits the pixels that hold the old leading azimuth in a first sweep, before the
+       new ray's sweep. A late spoke merges only into pixels that also hold the leading azimuth.
+     - model check script, and the long rotation run (planned), since a step of 186 spokes walks a
+       wedge of about 600,000 pixels, too long for the bench
+   * - P5
+     - Azimuth zero, its direction and the sense of y were not defined, so the model and the RTL
+       could agree with each other on a rotated or mirrored picture.
+     - moderate
+     - Azimuth 0 is north, azimuth grows clockwise, and rows count southward. A worked echo is
+       given.
+     - the worked example in the model check script
+   * - P6
+     - A core reset during an APB read could end the read without error and with a reset default
+       as its data.
+     - moderate
+     - The read data comes from a core register that is not on ``rst_n`` and changes only when an
+       access is served.
+     - reset_core bench run (planned)
+   * - P7
+     - The pass swept rows 0 to 20, but the near zone reaches row 24 of a frame about 22 degrees
+       off its axis, for example the pixel at X = 21, Y = 49 at radius 26.6. Over a rotation 3,540
+       holdings in rows 21 to 24 were not visited, and those pixels were not emitted.
+     - serious
+     - Sweeps cover rows 0 to 24.
+     - model check script, near-zone and pass candidate checks
+   * - P8
+     - A combined sweep takes the L ray in the frame of a. In a pass from L = 124 to any a from 128
+       to 132, and the same a quarter turn on, that ray lies 132 spokes from the frame axis, where
+       it crosses three columns in a row. The pixel at X = 37, Y = 41 holds azimuth 124 but was not
+       a candidate, so it was not emitted.
+     - moderate
+     - A ray more than 128 spokes from its frame axis takes both extra candidate columns.
+     - model check script, pass candidate check
