@@ -110,7 +110,7 @@ def check_example(iterations):
     top = max(word & 255 for word in model.records)
     brightest = sorted((word >> 19 & 2047, word >> 8 & 2047) for word in model.records if word & 255 == top)
     expect(top == 255, "brightest amplitude %d" % top)
-    expect(EXAMPLE_PIXEL in brightest, "brightest pixels %s" % brightest)
+    expect(brightest == [EXAMPLE_PIXEL], "brightest pixels %s" % brightest)
     return "amplitude 255 at %s" % ", ".join("(%d, %d)" % pixel for pixel in brightest)
 
 

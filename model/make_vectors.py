@@ -190,10 +190,11 @@ def write_case(case, folder, iterations, trace):
                 ["%03x" % case.scale, "%04x" % model.spoke_errors, "%04x" % model.short_spokes, "%08x" % count])
 
     if trace:
-        write_lines(os.path.join(folder, case.name + ".issue.txt"),
-                    ["%d %d %d %d %d %d %d %d %d" % (issue.spoke, issue.mode, issue.x_half, issue.y_half, issue.is_pass,
-                                                     issue.near, issue.released, issue.last, issue.record is not None)
-                     for issue in model.trace])
+        lines = []
+        for issue in model.trace:
+            fields = issue[:-1] + (issue.record is not None,)
+            lines.append(" ".join("%d" % field for field in fields))
+        write_lines(os.path.join(folder, case.name + ".issue.txt"), lines)
     return model, count
 
 

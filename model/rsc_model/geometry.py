@@ -134,6 +134,17 @@ def wedge_walk(a_start, a_end):
     return pixels
 
 
+def release_row(d7):
+    if d7 > 4:
+        return 0
+    if d7 == 0:
+        return None
+    j = 0
+    while (2 * j + 1) * d7 < 240:
+        j += 1
+    return j
+
+
 # near zone and hold slots
 
 def is_near(x_half, y_half):

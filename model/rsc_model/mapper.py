@@ -7,6 +7,7 @@ QUARTER = 1 << 16
 SCALE_GAIN = 39797
 SPAN_GAIN = 2147
 CELLS = 1024
+RADIUS_BITS = 22
 
 
 def _round(value):
@@ -21,8 +22,8 @@ Mapped = namedtuple("Mapped", "theta radius rc hc half_span first last cfl c0 ha
 
 
 def cordic(u, v, iterations=DEFAULT_ITERATIONS):
-    x = v << 4
-    y = u << 4
+    x = v << 8
+    y = u << 8
     z = 0
     for i in range(iterations):
         x_old = x
@@ -35,6 +36,21 @@ def cordic(u, v, iterations=DEFAULT_ITERATIONS):
             y += x_old >> i
             z -= ARCTANGENT[i]
     return x, z
+
+
+def cordic_steps(u, v, iterations=DEFAULT_ITERATIONS):
+    x = v << 8
+    y = u << 8
+    z = 0
+    steps = []
+    for i in range(iterations):
+        x_old = x
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x_old >> i), z + ARCTANGENT[i]
+        else:
+            x, y, z = x - (y >> i), y + (x_old >> i), z - ARCTANGENT[i]
+        steps.append((x, y, z))
+    return steps
 
 
 def azimuth(x_half, y_half, theta0):
@@ -53,13 +69,13 @@ def rho_index(theta0):
 
 
 def leading_zeros(value):
-    return 18 - value.bit_length()
+    return RADIUS_BITS - value.bit_length()
 
 
 def half_span(rho, radius):
     zeros = leading_zeros(radius)
-    mantissa = (radius << zeros) % TURN
-    index = (mantissa >> 10) & 127
+    mantissa = (radius << zeros) % (1 << RADIUS_BITS)
+    index = (mantissa >> 14) & 127
     return (rho * RECIPROCAL[index] * SPAN_GAIN) >> (27 - zeros)
 
 
@@ -83,7 +99,7 @@ def map_pixel(x_half, y_half, scale, iterations=DEFAULT_ITERATIONS):
     theta0 = min(max(z, 0), QUARTER)
     theta = azimuth(x_half, y_half, theta0)
 
-    rc = (radius * ((scale * SCALE_GAIN) >> 10)) >> 11
+    rc = (radius * ((scale * SCALE_GAIN) >> 10)) >> 15
     rho = RHO[rho_index(theta0)]
     hc = (scale * rho) >> 10
     h = half_span(rho, radius)

@@ -12,7 +12,7 @@ WINDOW = 8
 WALK = 5
 RESET_MARK = 0x7FFFFFFF
 
-Issue = namedtuple("Issue", "spoke mode x_half y_half is_pass near released last record")
+Issue = namedtuple("Issue", "segment spoke mode x_half y_half is_pass near released last record")
 
 
 class ModelError(Exception):
@@ -95,7 +95,7 @@ class ScanConverter:
             self.segments[-1].append(record)
             self.record_spokes[-1].append(k)
         if self.keep_trace:
-            self.trace.append(Issue(k, mode, x_half, y_half, is_pass, near, released, last, record))
+            self.trace.append(Issue(len(self.segments) - 1, k, mode, x_half, y_half, is_pass, near, released, last, record))
 
     def _near_map(self, x_half, y_half):
         mapped = self.near_maps.get((x_half, y_half))
@@ -222,12 +222,4 @@ class ScanConverter:
             return 0
         if len(pieces) > 1:
             return None
-        d7 = (spoke4.azimuth - spoke7.azimuth) % geometry.AZIMUTHS
-        if d7 > 4:
-            return 0
-        if d7 == 0:
-            return None
-        j = 0
-        while (2 * j + 1) * d7 < 240:
-            j += 1
-        return j
+        return geometry.release_row((spoke4.azimuth - spoke7.azimuth) % geometry.AZIMUTHS)
