@@ -141,7 +141,6 @@ Target                            Result
 ``make floorplan``                floorplan with the outline, macro row, pins and power grid
 ``make place``                    global placement
 ``make check-floorplan``          floorplan and scan targets checked on the placed block
-``make eqcheck``                  equivalence of the last netlist with the RTL
 ``make signoff``                  every level from a clean checkout to GDS, and the sign-off checks
 ================================  =====================================================================
 
