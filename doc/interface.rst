@@ -167,13 +167,14 @@ STATUS.lead_azimuth holds it. The latter is meaningful only while STATUS.lead_va
 
 BUSY_CYCLES counts the core cycles in which STATUS.walking or STATUS.pipeline is 1, that is, a spoke
 waits or is being passed or walked, or a pixel, record or beat is anywhere between the walker and
-``pix_``. PIXEL_COUNT adds the valid records of each beat accepted
-at ``pix_``, one or two. Their ratio over a sustained run is the throughput figure.
+``pix_``. PIXEL_COUNT adds the valid records of each beat accepted at ``pix_``, one or two. Their
+ratio over a sustained run is the throughput figure.
 
 A write to SPOKE_ERRORS or SHORT_SPOKES clears it, whatever the data. The two 16-bit counts stop at
 0xFFFF and stay there until cleared. BUSY_CYCLES and PIXEL_COUNT wrap modulo 2^32, after about 54 s
 of busy time, so software takes differences modulo 2^32. An event in the cycle of a clear is
-counted after the clear, so the counter then reads 1 (or 2 for PIXEL_COUNT).
+counted after the clear, so the counter then reads 1, or 2 for PIXEL_COUNT after a beat with two
+records.
 
 Error responses
 ---------------
