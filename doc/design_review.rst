@@ -159,10 +159,10 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - Sweeps cover rows 0 to 24.
      - model check script, near-zone and pass candidate checks
    * - P8
-     - A combined sweep takes the L ray in the frame of a. In a pass from L = 124 to any a from 128
-       to 132, and the same a quarter turn on, that ray lies 132 spokes from the frame axis, where
-       it crosses three columns in a row. The pixel at X = 37, Y = 41 holds azimuth 124 but was not
-       a candidate, so it was not emitted.
+     - With four fraction bits the CORDIC's angle was off by as much as 5 spokes next to the origin,
+       and by 0.3 spoke at X = 37, Y = 41. That pixel was taken to hold azimuth 124, which its
+       square does not reach, and lay outside the candidates of the pass from 124 to 128, so it was
+       not emitted. The worked echo also lit three pixels instead of one.
      - moderate
-     - A ray more than 128 spokes from its frame axis takes both extra candidate columns.
-     - model check script, pass candidate check
+     - The CORDIC carries eight guard bits, with x and y 22 bits wide.
+     - model check script, pass candidate check and worked example

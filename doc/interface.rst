@@ -361,21 +361,24 @@ after the spoke at azimuth 132 completes. Its span holds azimuth 128 and cell 50
 are listed in the Radar scan converter plan, section Mapper arithmetic), so it takes the peak 255.
 Its record is 0xAB0A9EFF.
 
-Two neighbours reach the echo with their spans and also take 255. Pixels beside them that hold no
-sample are interpolated. The records near the echo, at the default 16 iterations, are these.
+No other pixel holds a sample of the echo, and the pixels around it are interpolated between the
+spokes on either side. The records near the echo, at the default 16 iterations and in stream order,
+are these.
 
 ============  ==========  ==========  ====================================
 Pixel         Amplitude   Record      Written after the spoke at azimuth
 ============  ==========  ==========  ====================================
-(1375, 669)   20          0xAAFA9D14  131
-(1376, 669)   127         0xAB029D7F  131
-(1377, 669)   255         0xAB0A9DFF  131
-(1376, 668)   27          0xAB029C1B  131
+(1376, 670)   40          0xAB029E28  131
+(1375, 669)   16          0xAAFA9D10  131
+(1376, 669)   124         0xAB029D7C  131
+(1377, 669)   75          0xAB0A9D4B  131
+(1376, 668)   29          0xAB029C1D  131
 (1377, 670)   255         0xAB0A9EFF  132
-(1377, 671)   255         0xAB0A9FFF  132
-(1378, 671)   139         0xAB129F8B  132
-(1378, 672)   21          0xAB12A015  132
-(1379, 671)   24          0xAB1A9F18  132
+(1377, 671)   40          0xAB0A9F28  132
+(1378, 670)   73          0xAB129E49  132
+(1378, 671)   124         0xAB129F7C  132
+(1378, 672)   16          0xAB12A010  132
+(1379, 671)   29          0xAB1A9F1D  132
 ============  ==========  ==========  ====================================
 
 All other records of this stream have amplitude 0. The reference model reproduces this example in

@@ -243,14 +243,12 @@ Sweep candidates
 
 A sweep visits rows j = 0 to 24 in order, with columns increasing. For one ray phi and row j, let
 ``i0 = i_first(phi, j)`` and ``g = (2*i0 + 1)*C - Y'*S``, so that ``0 <= g < 2C``. The candidates
-are columns i0-1 and i0, plus i0-2 when 8g >= 15C, plus i0+1 when 8g <= C. A ray more than 128 spokes from its
-frame axis crosses more than one column per row. Only the L ray of a combined sweep can be there,
-by up to eight spokes, and such a ray takes both extra columns. A combined sweep runs in each row
-from the lowest candidate of the L ray to the highest candidate of the a ray. Only near-zone pixels
-are issued, each once per sweep.
+are columns i0-1 and i0, plus i0-2 when 8g >= 15C, plus i0+1 when 8g <= C. A combined sweep runs
+in each row from the lowest candidate of the L ray to the highest candidate of the a ray. Only
+near-zone pixels are issued, each once per sweep. In every pass mode the candidates include every
+pixel that holds the azimuth of a ray of the sweep.
 
-For consecutive azimuths a pass issues 51.4 candidates on average, 42 to 61, and 80 on the four
-spokes per rotation whose L ray crosses a frame edge.
+For consecutive azimuths a pass issues 51.3 candidates on average, 42 to 61.
 
 Hold bank hazards
 -----------------
@@ -265,11 +263,12 @@ order.
 Mapper arithmetic
 =================
 
-The mapper takes X and Y, works on ``u = |X|`` and ``v = |Y|`` (11 bits) and runs N CORDIC iterations in
-vectoring mode, one per pipeline stage. x, y and z are 18-bit signed, and ``>>>`` is the arithmetic
-shift, which rounds toward minus infinity::
+The mapper takes X and Y, works on ``u = |X|`` and ``v = |Y|`` (11 bits) and runs N CORDIC
+iterations in vectoring mode, one per pipeline stage. x and y are 22-bit signed, with eight guard
+bits below the half-pixel unit, and z is 18-bit signed. ``>>>`` is the arithmetic shift, which
+rounds toward minus infinity::
 
-    x0 = v << 4        y0 = u << 4        z0 = 0
+    x0 = v << 8        y0 = u << 8        z0 = 0
     for i = 0 .. N-1, using the values before the step:
         y >= 0:   x += y >>> i,   y -= x >>> i,   z += AT[i]
         y <  0:   x -= y >>> i,   y += x >>> i,   z -= AT[i]
@@ -293,20 +292,20 @@ The angle and radius follow from the last stage::
              131072 - theta0         X > 0, Y < 0
              131072 + theta0         X < 0, Y < 0
              262144 - theta0         X < 0, Y > 0        (18 bits, mod 2^18)
-    Rr     = x_N                     unsigned, below 2^17
+    Rr     = x_N                     unsigned, below 2^21
 
 The range centre, the range span and the angular span use two tables of 128 entries and one
 reciprocal::
 
     SK   = (S * 39797) >> 10                             range centre, cells*256
-    rc   = (Rr * SK) >> 11
+    rc   = (Rr * SK) >> 15
     t    = theta0 if theta0 <= 32768 else 65536 - theta0
     idx  = min(t >> 8, 127)
     RHO[idx] = round(512 * (cos(p) + sin(p))),  p = (idx + 0.5) * (pi/2) / 256
     hc   = (S * RHO[idx]) >> 10                          half range span, cells*256
-    lz   = leading zeros of Rr in an 18-bit field
-    mant = (Rr << lz) mod 2^18
-    ridx = mant[16:10]
+    lz   = leading zeros of Rr in a 22-bit field
+    mant = (Rr << lz) mod 2^22
+    ridx = mant[20:14]
     RLUT[ridx] = round(2^27 / (2^17 + ridx*2^10 + 2^9))
     h    = ((RHO[idx] * RLUT[ridx]) * 2147) >> (27 - lz)   half angular span, spokes*256
 
@@ -337,8 +336,12 @@ a spoke, ``c < 4 * valid_words(b)`` and ``c <= 1023``. An absent cell reads as 0
 and does not wrap to word 0.
 
 At the default 16 iterations, the pixel (1377, 670) of the worked example (X = Y = 707) gives
-theta = 32772, Rr = 26347, rc = 127991, idx = 127, hc = 181, lz = 3, ridx = 77, h = 59,
+theta = 32768, Rr = 421508, rc = 127977, idx = 127, hc = 181, lz = 3, ridx = 77, h = 59,
 first = last = 500, cfl = 499, c0 = 499 and range mask 0010.
+
+The eight guard bits matter near the origin, where u and v are small. With four, the angle of the
+pixel at X = 37, Y = 41 came out 0.3 spoke off, enough to make it hold an azimuth that its square
+does not reach and that no pass visits near it.
 
 
 Per-pixel results
@@ -411,7 +414,7 @@ is below 230.4/(2j+1) spokes. Its centre lies at or after a(k-4), so it can hold
 that half span reaches D7. Requiring ``(2j+1)*D7 >= 240`` leaves 4% (240/230.4) for the rounding of h and
 theta. For consecutive azimuths D7 = 3, 2j+1 >= 80 and the release row is 40, at 40.5 pixels where
 the geometry needs 38.4. Evaluated over every azimuth, the last far-zone pixel that holds a(k-7)
-lies in row 33 for D7 = 3 and in row 24 for D7 = 4, against release rows 40 and 30. When D7 > 4, no
+lies in row 31 for D7 = 3 and in row 20 for D7 = 4, against release rows 40 and 30. When D7 > 4, no
 far-zone pixel reaches a(k-7), because its half span is below four spokes, and near-zone pixels in
 the walk use spokes k-4 and k-3 only.
 
@@ -678,7 +681,7 @@ return trip, register to register        about 3.5 ns for 2.3 mm, from B0 or B7 
                                          engine
 SRAM read to read register (sky130hd)    falling edge 6.25 + data 0.53 + dout0 around the
                                          macro 0.7 + selector 0.8 = 8.3 ns
-CORDIC stage, 18-bit add and select      about 4 ns
+CORDIC stage, 22-bit add and select      about 4 ns
 near-zone merge loop                     compare, max, forward and lane select, about 3 ns
 ``spk_`` input path                      12.125 - 5.0 = 7.1 ns from pin to first register
 ``pix_`` output path                     12.125 - 5.6 = 6.5 ns from clock pin to pin
@@ -697,7 +700,7 @@ about 2.3 mm in one full cycle, and the write bus over the same distance. A repe
 of 2.3 mm with the launch and capture flops takes about 3.5 ns at ss, well inside the cycle. The
 sky130 SRAM read data follows the falling edge (0.34 to 0.48 ns in the typical-only Liberty, taken
 with a 10% derate to 0.53 ns) and is captured on the next rising edge. This half-cycle path still
-leaves about 3.8 ns. A CORDIC stage is one 18-bit add or subtract with its select, about 4 ns, so one
+leaves about 3.8 ns. A CORDIC stage is one 22-bit add or subtract with its select, about 4 ns, so one
 iteration per stage leaves ample slack and keeps the mapper's cost linear in N (about 500 cells per
 iteration).
 
@@ -766,14 +769,14 @@ pixels on average plus the overhead below, for consecutive azimuths.
 ======================================================  ===============
 Overhead per spoke                                      Cycles
 ======================================================  ===============
-near-zone pass candidates                               51.4 (42 to 80)
+near-zone pass candidates                               51.3 (42 to 61)
 empty rows near the origin, four-row lookahead          6.0 (up to 21)
 changeover between pass and walk (prepared contexts)    0, budget 2
-total                                                   about 59
+total                                                   about 57
 ======================================================  ===============
 
 The rate is 3,217/(3,217 + overhead). It reaches 0.98 below 65.6 cycles and 0.97 below 99.5 cycles.
-The estimate gives 0.982 (about 42.0 ms a rotation). The sign-off goal is 0.97 (42.5 ms). The rate
+The estimate gives 0.982 (about 41.9 ms a rotation). The sign-off goal is 0.97 (42.5 ms). The rate
 does not depend on N, since the mapper only adds latency.
 
 
