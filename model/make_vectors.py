@@ -8,7 +8,7 @@ import time
 from collections import namedtuple
 
 from rsc_model.mapper import DEFAULT_ITERATIONS
-from rsc_model.scan_converter import DEFAULT_SCALE, RESET_MARK
+from rsc_model.scan_converter import RESET_MARK
 from rsc_model.stream import CORE_RESET, END, SET_SCALE, run_stream, spoke_items
 
 Case = namedtuple("Case", "name scale items")

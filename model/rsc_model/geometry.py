@@ -74,13 +74,10 @@ def i_last_before(phi, j):
 
 
 def _row_limit(j):
-    rest = DISC_LIMIT - (2 * j + 1) ** 2
-    i = (math.isqrt(rest - 1) - 1) // 2
-    while (2 * i + 3) ** 2 < rest:
-        i += 1
-    while (2 * i + 1) ** 2 >= rest:
-        i -= 1
-    return i
+    odd = math.isqrt(DISC_LIMIT - (2 * j + 1) ** 2 - 1)
+    if odd % 2 == 0:
+        odd -= 1
+    return (odd - 1) // 2
 
 
 ROW_LIMIT = [_row_limit(j) for j in range(1024)]
