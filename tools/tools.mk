@@ -1,0 +1,69 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+THREADS ?= 8
+EQCHECK_BUDGET ?= 1800
+
+# synthesis
+$(NETLIST): $(RTL) $(SYNTH_SDC) $(SYNTH_VIEWS) tools/synth.tcl
+	@mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl $(KIT) $(SYNTH_SDC) $(VIEWS) $(@D) $(THREADS) $(RTL) > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E '^(Warning|Error)|FLOW-040' $(@D)/synth.log || true
+
+# layout flow, run by the router with the flow's own Makefile
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  RSC_BUILD=$(abspath $(KIT_BUILD)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS)
+
+# a Tcl script on a layout database
+LAYOUT_SCRIPT = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+
+# equivalence of the synthesized netlist and the RTL
+# The checker refuses inputs in its working folder and paths through links, so it runs in the
+# real build folder with the netlist and the reference one folder below. Only exit 0 is a proof.
+# Where the reference holds an x (a read past the end of an array, say), the netlist may give
+# any value there, so the job then takes the reference's x as a don't-care.
+EQCHECK_DIR = $(realpath $(KIT_BUILD))/eqcheck
+EQCHECK_JOB = \
+  "input_paths:" \
+  "  - ['input/ref.v', 'input/ref.v.boxes']" \
+  "  - ['input/rsc.v', 'input/ref.v.boxes']" \
+  "verilog_design1_top: 'rsc'" \
+  "verilog_design2_top: 'rsc'" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
+  "mode: replace" \
+  "golden_x: $$golden_x" \
+  "coarse_cells: true" \
+  "clock: ['clk', 'pclk']" \
+  "control_rule: off" \
+  "reset: {rst_n: 0, presetn: 0}" \
+  "reset_cycles: 4" \
+  "hints: ['input/stages']" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQCHECK_BUDGET)"
+
+$(KIT_BUILD)/eqcheck/proved: $(NETLIST)
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/input
+	cp $(NETLIST) $(EQCHECK_DIR)/input/rsc.v
+	cp -r $(<D)/stages $(EQCHECK_DIR)/input/stages
+	$(GATESYN) ref --top rsc $(addprefix --lib ,$(SYNTH_LIBS)) -o $(EQCHECK_DIR)/input/ref.v \
+	  --findings $(EQCHECK_DIR)/findings.txt $(RTL) > $(EQCHECK_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	golden_x=free; grep -qE '^(x|z|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/findings.txt && golden_x=dont_care; \
+	printf '%s\n' $(EQCHECK_JOB) > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	tail -3 $(EQCHECK_DIR)/eqcheck.log
+	touch $@
+
+# simulation
+# $(call simulate,TOP,SEED,FILES) compiles and runs a testbench in four states, and fails on
+# $error or a failed assertion. $(call simulate_gates,TOP,SEED,FILES) runs a sky130hd netlist
+# among them on the kit's cell and SRAM models, without timing.
+GATE_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(sram).v)
+simulate = $(POPPY) sim --top $(1) --seed $(2) --threads $(THREADS) $(3)
+simulate_gates = $(POPPY) sim --top $(1) --seed $(2) --threads $(THREADS) -nospecify \
+  -DFUNCTIONAL -DUNIT_DELAY= $(GATE_MODELS) $(3)
