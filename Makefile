@@ -1,0 +1,79 @@
+KIT ?= sky130hd
+BUILD ?= build
+
+ifeq ($(KIT),sky130hd)
+  NAME = rsc
+  SYNTH_SDC = constraints/rsc_func.sdc
+else ifeq ($(KIT),ihp_sg13g2)
+  NAME = rsc_ihp
+  SYNTH_SDC = constraints/rsc_ihp.sdc
+else
+  $(error KIT is sky130hd or ihp_sg13g2)
+endif
+
+KIT_BUILD = $(BUILD)/$(NAME)
+RTL = rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/kit/$(KIT)/*.sv))
+NETLIST = $(KIT_BUILD)/synth/rsc.v
+
+# kit views
+ifeq ($(KIT),sky130hd)
+  VIEWS = $(KIT_BUILD)/views
+  SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+  SYNTH_VIEWS = $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef $(VIEWS)/$(sram)_TT_1p8V_25C.lib)
+  SYNTH_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(foreach sram,$(SRAMS),$(VIEWS)/$(sram)_TT_1p8V_25C.lib)
+else
+  VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+  SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+  SYNTH_VIEWS =
+  SYNTH_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach sram,$(SRAMS),$(VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
+endif
+
+# layout stages
+RESULTS = $(KIT_BUILD)/layout/results/sky130hd/rsc/base
+PLACED = $(RESULTS)/3_3_place_gp.odb
+
+comma = ,
+space = $(subst ,, )
+
+.PHONY: all synth views floorplan place check-floorplan eqcheck clean
+
+all: check-floorplan
+
+include tools/tools.mk
+
+synth: $(NETLIST)
+
+views: $(SYNTH_VIEWS)
+
+$(SYNTH_VIEWS) &: flow/macro_views.py
+	python3 flow/macro_views.py $(VIEWS)
+
+# The flow's synthesis step only copies the netlist and the constraints, and it would copy them
+# again on every call, so it runs here when they change, and the flow takes its copies as they are.
+$(RESULTS)/1_synth.odb: $(NETLIST) $(SYNTH_SDC) $(SYNTH_VIEWS)
+	$(ORFS) do-yosys do-1_synth
+
+ORFS_TAKEN = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# Hooks that the flow's own rules do not follow: a change drops the stage's database, so the
+# flow starts again from that stage.
+$(RESULTS)/2_1_floorplan.odb: flow/outline.tcl flow/routing.tcl flow/config.mk
+	rm -f $@
+$(RESULTS)/3_3_place_gp.odb: flow/place.tcl
+	rm -f $@
+
+floorplan: $(RESULTS)/1_synth.odb $(RESULTS)/2_1_floorplan.odb
+	$(ORFS) $(ORFS_TAKEN) floorplan
+
+place: $(RESULTS)/1_synth.odb $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) $(ORFS_TAKEN) $(PLACED)
+
+check-floorplan: place
+	RSC_DB=$(PLACED) RSC_SCAN=$(SCAN) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+
+eqcheck: $(KIT_BUILD)/eqcheck/proved
+
+clean:
+	rm -rf $(KIT_BUILD)

@@ -1,0 +1,53 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
+RSC_BUILD ?= $(ROOT_DIR)/build/rsc
+
+export DESIGN_NAME = rsc
+export DESIGN_NICKNAME = rsc
+export PLATFORM = sky130hd
+export WORK_HOME = $(RSC_BUILD)/layout
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(RSC_BUILD)/synth/rsc.v
+export SDC_FILE = $(ROOT_DIR)/constraints/rsc_func.sdc
+
+# memories, from the copies that flow/macro_views.py writes
+SRAM_VIEWS = $(RSC_BUILD)/views
+SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
+
+# corners
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/routing.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export UTILIZATION = 45
+export NORTH_BAND = 120
+export END_BAND = 75
+export CHANNEL = 60
+export CORE_SPACE = 10
+export MACRO_HALO = 5
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export PIN_TRACKS = 4
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# repair
+export HOLD_SLACK_MARGIN = 0.15
