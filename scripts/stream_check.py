@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+"""Run the testbench's workload on the sky130hd and IHP netlists and require the same stream."""
+
+import argparse
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BENCH = ["tb/rsc_tb_pkg.sv", "tb/rsc_tb_apb.sv", "tb/rsc_tb_pixel_sink.sv", "tb/rsc_tb.sv"]
+CYCLE_LIMIT = 50000
+
+# Yosys reads no statetable, so the two latch clock gates of the IHP library are written here
+# from their Liberty entries: a latch open while CLK is low, and GCLK = CLK & latch.
+IHP_CLOCK_GATES = """
+module sg13g2_lgcp_1(GCLK, GATE, CLK);
+  output GCLK;
+  input GATE, CLK;
+  reg enable;
+  always @(*) if (!CLK) enable = GATE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_slgcp_1(GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE, CLK, SCE;
+  reg enable;
+  always @(*) if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+"""
+
+
+def sky130_models(folder):
+    kit = Path(os.environ["PDK_ROOT"]) / "sky130A/libs.ref"
+    cells = kit / "sky130_fd_sc_hd/verilog"
+    models = ["+define+FUNCTIONAL", "+define+UNIT_DELAY=", cells / "primitives.v", cells / "sky130_fd_sc_hd.v"]
+
+    # the SRAM models print every access unless VERBOSE is 0, so a quiet copy is simulated
+    for sram in ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]:
+        text = (kit / "sky130_sram_macros/verilog" / f"{sram}.v").read_text()
+        quiet = re.sub(r"parameter\s+VERBOSE\s*=\s*1", "parameter VERBOSE = 0", text)
+        if quiet == text:
+            raise RuntimeError(f"{sram}.v has no VERBOSE parameter to turn off")
+        copy = folder / f"{sram}.v"
+        copy.write_text(quiet)
+        models.append(copy)
+    return models
+
+
+def ihp_models(folder):
+    kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
+    liberty = kit / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+    cells = folder / "sg13g2_cells.v"
+    command = ["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"]
+    subprocess.run(command, check=True, env=dict(os.environ, TMPDIR="/tmp"))
+    gates = folder / "sg13g2_clock_gates.v"
+    gates.write_text(IHP_CLOCK_GATES.lstrip())
+
+    srams = kit / "sg13g2_sram/verilog"
+    return ["+define+FUNCTIONAL", cells, gates,
+            srams / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+            srams / "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+            srams / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+
+def modules_of(paths):
+    names = set()
+    for path in paths:
+        if isinstance(path, Path):
+            names.update(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.MULTILINE))
+    return names
+
+
+def cells_of(netlist):
+    text = netlist.read_text()
+    return set(re.findall(r"^\s*([A-Za-z_]\w*)\s+\S+\s*\(\s*$", text, re.MULTILINE)) - {"module"}
+
+
+def simulate(kit, netlist, models, folder, arguments):
+    missing = cells_of(netlist) - modules_of(models) - modules_of([netlist])
+    if missing:
+        return {"kit": kit, "passed": False, "reason": f"no model for {' '.join(sorted(missing))}"}
+
+    files = folder / "files.f"
+    files.write_text("\n".join(str(item) for item in [*models, netlist, *(ROOT / name for name in BENCH)]) + "\n")
+    build = arguments.build_command.format(folder=shlex.quote(str(folder / "obj")), files=shlex.quote(str(files)))
+    with open(folder / "build.log", "w") as log:
+        built = subprocess.run(build, shell=True, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if built.returncode != 0:
+        return {"kit": kit, "passed": False, "reason": f"the build failed, see {folder / 'build.log'}"}
+
+    # exec, so that a time-out ends the simulation and not only its shell
+    run = "exec " + arguments.run_command.format(folder=shlex.quote(str(folder / "obj")))
+    run += f" +test={arguments.test}"
+    try:
+        with open(folder / "run.log", "w") as log:
+            ran = subprocess.run(run, shell=True, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                 timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        return {"kit": kit, "passed": False, "reason": f"no verdict within {arguments.timeout} s"}
+
+    lines = (folder / "run.log").read_text(errors="replace").splitlines()
+    figures = dict(re.findall(r"^FIGURE (\w+) (\S+)$", "\n".join(lines), re.MULTILINE))
+    checked = [re.match(r"^(\d+) records checked in (\d+) beats", line) for line in lines]
+    checked = [match for match in checked if match]
+    result = {
+        "kit": kit,
+        "figures": figures,
+        "records": int(checked[-1].group(1)) if checked else None,
+        "beats": int(checked[-1].group(2)) if checked else None,
+    }
+    faults = [line for line in lines if re.search(r"BENCH FAIL|%Error|%Fatal|Assertion failed|^error at ", line)]
+    if ran.returncode != 0 or "BENCH PASS" not in lines or faults:
+        first = faults[0] if faults else f"exit code {ran.returncode}, no BENCH PASS"
+        result.update(passed=False, reason=f"{first} (see {folder / 'run.log'})")
+        return result
+    result.update(passed=True, reason="BENCH PASS")
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--sky130", type=Path, required=True, help="sky130hd netlist")
+    parser.add_argument("--ihp", type=Path, required=True, help="IHP SG13G2 netlist")
+    parser.add_argument("--folder", type=Path, required=True, help="build folder of the check")
+    parser.add_argument("--build-command", required=True,
+                        help="simulator build, with {folder} for its output and {files} for the file list")
+    parser.add_argument("--run-command", required=True, help="simulation run, with {folder} as above")
+    parser.add_argument("--test", default="workload")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
+    arguments = parser.parse_args()
+
+    expected = (ROOT / "tests/cases" / f"{arguments.test}.info.hex").read_text().split()
+    expected_records = int(expected[3], 16)
+
+    results = []
+    for kit, netlist, make_models in [("sky130hd", arguments.sky130, sky130_models),
+                                      ("ihp_sg13g2", arguments.ihp, ihp_models)]:
+        folder = arguments.folder.resolve() / kit
+        shutil.rmtree(folder, ignore_errors=True)
+        folder.mkdir(parents=True)
+        netlist = netlist.resolve()
+        if not netlist.is_file():
+            results.append({"kit": kit, "passed": False, "reason": f"{netlist} is missing"})
+            continue
+        results.append(simulate(kit, netlist, make_models(folder), folder, arguments))
+
+    # comparison
+    faults = []
+    print(f"{'netlist':12} {'verdict':8} {'records':>8} {'beats':>8} {'cycles':>8} {'pixel_rate':>10}")
+    for result in results:
+        figures = result.get("figures", {})
+        print(f"{result['kit']:12} {'pass' if result['passed'] else 'fail':8} {str(result.get('records')):>8} "
+              f"{str(result.get('beats')):>8} {figures.get('cycles', '-'):>8} {figures.get('pixel_rate', '-'):>10}")
+        if not result["passed"]:
+            faults.append(f"{result['kit']}: {result['reason']}")
+            continue
+        if result["records"] != expected_records:
+            faults.append(f"{result['kit']}: {result['records']} records checked, the case holds {expected_records}")
+        if int(figures.get("cycles", CYCLE_LIMIT)) >= CYCLE_LIMIT:
+            faults.append(f"{result['kit']}: the run took {figures.get('cycles', 'an unknown number of')} cycles, "
+                          f"the workload must stay under {CYCLE_LIMIT}")
+
+    if all(result["passed"] for result in results):
+        sky130, ihp = results
+        if (sky130["records"], sky130["beats"]) != (ihp["records"], ihp["beats"]):
+            faults.append("the two netlists delivered different numbers of records or beats")
+        print("note: the testbench prints no record stream, so the streams are equal because each run "
+              f"matched every record of tests/cases/{arguments.test}.records.hex in order")
+        for name in ["cycles", "pixel_rate"]:
+            if sky130["figures"].get(name) != ihp["figures"].get(name):
+                print(f"note: {name} differs between the netlists: {sky130['figures'].get(name)} and "
+                      f"{ihp['figures'].get(name)}")
+
+    for fault in faults:
+        print(f"STREAM CHECK FAIL: {fault}")
+    if faults:
+        return 1
+    print("STREAM CHECK PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
