@@ -35,6 +35,8 @@ switch $kit {
       read_lef -library $memories/lef/$macro.lef
     }
     set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+    # the library bars the clock gate that the wrapper instantiates
+    unset_dont_use sg13g2_slgcp_1
     set clock_gates sg13g2_slgcp_*
   }
   default {
