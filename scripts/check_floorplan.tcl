@@ -155,11 +155,11 @@ check macros/tap_rows [expr {[dict size $short] == 0}] \
   "margins to the core [dict map {side gap} $margins {format %.1f $gap}], each flush or $tap_row_min um or more"
 
 # channels
-# The plan lets the address registers, the chip-select gates at the side pins, and buffers stand
-# in the channels.
-proc drives_macro {inst} {
+# The plan lets the address registers, buffers and the gates on the nets of the side pins (chip
+# selects, write enables, addresses) stand in the channels.
+proc touches_macro {inst} {
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
     foreach sink [[$iterm getNet] getITerms] {
       if {[[[$sink getInst] getMaster] isBlock]} {
         return 1
@@ -211,7 +211,7 @@ foreach channel $channels {
     set area [expr {$area + [um [$box dx]] * [um [$box dy]]}]
     set name [[$inst getMaster] getName]
     if {![llength [lmap kind $channel_kinds {expr {[string match $kind $name] ? 1 : [continue]}}]] &&
-        ![drives_macro $inst]} {
+        ![touches_macro $inst]} {
       lappend strangers "[$inst getName] ($name)"
     }
   }
