@@ -37,7 +37,7 @@ PLACED = $(RESULTS)/3_3_place_gp.odb
 comma = ,
 space = $(subst ,, )
 
-.PHONY: all synth views floorplan place check-floorplan eqcheck clean
+.PHONY: all synth views layout-kit floorplan place check-floorplan eqcheck clean
 
 all: check-floorplan
 
@@ -64,10 +64,13 @@ $(RESULTS)/2_1_floorplan.odb: flow/outline.tcl flow/routing.tcl flow/config.mk
 $(RESULTS)/3_3_place_gp.odb: flow/place.tcl
 	rm -f $@
 
-floorplan: $(RESULTS)/1_synth.odb $(RESULTS)/2_1_floorplan.odb
+layout-kit:
+	@test $(KIT) = sky130hd || { echo "the layout is built for sky130hd only, the IHP reference is only synthesized"; exit 1; }
+
+floorplan: layout-kit $(RESULTS)/1_synth.odb $(RESULTS)/2_1_floorplan.odb
 	$(ORFS) $(ORFS_TAKEN) floorplan
 
-place: $(RESULTS)/1_synth.odb $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_3_place_gp.odb
+place: layout-kit $(RESULTS)/1_synth.odb $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) $(ORFS_TAKEN) $(PLACED)
 
 check-floorplan: place
