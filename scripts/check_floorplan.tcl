@@ -156,13 +156,34 @@ check macros/tap_rows [expr {[dict size $short] == 0}] \
 
 # channels
 # The plan lets the address registers, buffers and the gates on the nets of the side pins (chip
-# selects, write enables, addresses) stand in the channels.
+# selects, write enables, addresses) stand in the channels, also where repair has put buffers
+# between a gate and its pin.
+proc repeater {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match *__buf_* $name] || [string match *__clkbuf_* $name] ||
+        [string match *__inv_* $name] || [string match *__clkinv_* $name]}
+}
+
 proc touches_macro {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
-    foreach sink [[$iterm getNet] getITerms] {
-      if {[[[$sink getInst] getMaster] isBlock]} {
+  set nets [lmap iterm [$inst getITerms] {
+    expr {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+  }]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net in $seen} continue
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {[[$other getMaster] isBlock]} {
         return 1
+      }
+      if {$other ne $inst && [repeater $other]} {
+        foreach pin [$other getITerms] {
+          if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL"} {
+            lappend nets [$pin getNet]
+          }
+        }
       }
     }
   }
