@@ -22,8 +22,8 @@ LAYOUT_SCRIPT = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 # equivalence of the synthesized netlist and the RTL
 # The checker refuses inputs in its working folder and paths through links, so it runs in the
 # real build folder with the netlist and the reference one folder below. Only exit 0 is a proof.
-# Where the reference holds an x (a read past the end of an array, say), the netlist may give
-# any value there, so the job then takes the reference's x as a don't-care.
+# The netlist must agree whatever an x of the RTL holds (golden_x: free), so an x that the RTL
+# leaves open, such as a read past the end of an array, fails the check.
 EQCHECK_DIR = $(realpath $(KIT_BUILD))/eqcheck
 EQCHECK_JOB = \
   "input_paths:" \
@@ -33,7 +33,7 @@ EQCHECK_JOB = \
   "verilog_design2_top: 'rsc'" \
   "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
   "mode: replace" \
-  "golden_x: $$golden_x" \
+  "golden_x: free" \
   "coarse_cells: true" \
   "clock: ['clk', 'pclk']" \
   "control_rule: off" \
@@ -43,14 +43,13 @@ EQCHECK_JOB = \
   "threads: $(THREADS)" \
   "budget_wall_s: $(EQCHECK_BUDGET)"
 
-$(KIT_BUILD)/eqcheck/proved: $(NETLIST)
+$(KIT_BUILD)/eqcheck/proved: $(NETLIST) tools/tools.mk
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/input
 	cp $(NETLIST) $(EQCHECK_DIR)/input/rsc.v
 	cp -r $(<D)/stages $(EQCHECK_DIR)/input/stages
 	$(GATESYN) ref --top rsc $(addprefix --lib ,$(SYNTH_LIBS)) -o $(EQCHECK_DIR)/input/ref.v \
 	  --findings $(EQCHECK_DIR)/findings.txt $(RTL) > $(EQCHECK_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	golden_x=free; grep -qE '^(x|z|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/findings.txt && golden_x=dont_care; \
 	printf '%s\n' $(EQCHECK_JOB) > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -20 eqcheck.log; exit 1; }
