@@ -68,9 +68,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=spoke_errors",
+      "+test=azimuth",
+      "+test=late_spoke",
+      "+test=ramp_scales",
+      "+test=near_zone",
+      "+test=rim",
+      "+test=scale_change",
+      "+test=reset_core +seed=3",
+      "+test=reset_apb +case=spoke_errors +seed=4",
+      "+test=reset_both +case=reset_core +seed=5"
     ]
   },
   "spec": "doc/plan.rst",
