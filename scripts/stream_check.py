@@ -81,46 +81,56 @@ def cells_of(netlist):
     return set(re.findall(r"^\s*([A-Za-z_]\w*)\s+\S+\s*\(\s*$", text, re.MULTILINE)) - {"module"}
 
 
-def simulate(kit, netlist, models, folder, arguments):
+def build(kit, netlist, models, folder, arguments):
     missing = cells_of(netlist) - modules_of(models) - modules_of([netlist])
     if missing:
-        return {"kit": kit, "passed": False, "reason": f"no model for {' '.join(sorted(missing))}"}
+        return f"no model for {' '.join(sorted(missing))}"
 
     files = folder / "files.f"
     files.write_text("\n".join(str(item) for item in [*models, netlist, *(ROOT / name for name in BENCH)]) + "\n")
-    build = arguments.build_command.format(folder=shlex.quote(str(folder / "obj")), files=shlex.quote(str(files)))
+    command = arguments.build_command.format(folder=shlex.quote(str(folder / "obj")), files=shlex.quote(str(files)))
     with open(folder / "build.log", "w") as log:
-        built = subprocess.run(build, shell=True, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        built = subprocess.run(command, shell=True, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if built.returncode != 0:
-        return {"kit": kit, "passed": False, "reason": f"the build failed, see {folder / 'build.log'}"}
+        return f"the build failed, see {folder / 'build.log'}"
+    return None
+
+
+def simulate(kit, start, folder, arguments):
+    result = {"kit": kit, "start": start, "figures": {}, "records": None, "beats": None}
+    log_path = folder / f"run_{start}.log"
 
     # exec, so that a time-out ends the simulation and not only its shell
-    run = "exec " + arguments.run_command.format(folder=shlex.quote(str(folder / "obj")))
-    run += f" +test={arguments.test}"
+    command = "exec " + arguments.run_command[start].format(folder=shlex.quote(str(folder / "obj")))
+    command += f" +test={arguments.test}"
     try:
-        with open(folder / "run.log", "w") as log:
-            ran = subprocess.run(run, shell=True, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+        with open(log_path, "w") as log:
+            ran = subprocess.run(command, shell=True, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
                                  timeout=arguments.timeout)
     except subprocess.TimeoutExpired:
-        return {"kit": kit, "passed": False, "reason": f"no verdict within {arguments.timeout} s"}
+        result.update(passed=False, reason=f"no verdict within {arguments.timeout} s")
+        return result
 
-    lines = (folder / "run.log").read_text(errors="replace").splitlines()
-    figures = dict(re.findall(r"^FIGURE (\w+) (\S+)$", "\n".join(lines), re.MULTILINE))
+    lines = log_path.read_text(errors="replace").splitlines()
+    result["figures"] = dict(re.findall(r"^FIGURE (\w+) (\S+)$", "\n".join(lines), re.MULTILINE))
     checked = [re.match(r"^(\d+) records checked in (\d+) beats", line) for line in lines]
     checked = [match for match in checked if match]
-    result = {
-        "kit": kit,
-        "figures": figures,
-        "records": int(checked[-1].group(1)) if checked else None,
-        "beats": int(checked[-1].group(2)) if checked else None,
-    }
+    if checked:
+        result.update(records=int(checked[-1].group(1)), beats=int(checked[-1].group(2)))
     faults = [line for line in lines if re.search(r"BENCH FAIL|%Error|%Fatal|Assertion failed|^error at ", line)]
     if ran.returncode != 0 or "BENCH PASS" not in lines or faults:
         first = faults[0] if faults else f"exit code {ran.returncode}, no BENCH PASS"
-        result.update(passed=False, reason=f"{first} (see {folder / 'run.log'})")
+        result.update(passed=False, reason=f"{first} (see {log_path})")
         return result
     result.update(passed=True, reason="BENCH PASS")
     return result
+
+
+def start_command(text):
+    name, _, command = text.partition("=")
+    if not name or not command:
+        raise argparse.ArgumentTypeError("a start is NAME=COMMAND")
+    return name, command
 
 
 def main():
@@ -130,52 +140,61 @@ def main():
     parser.add_argument("--folder", type=Path, required=True, help="build folder of the check")
     parser.add_argument("--build-command", required=True,
                         help="simulator build, with {folder} for its output and {files} for the file list")
-    parser.add_argument("--run-command", required=True, help="simulation run, with {folder} as above")
+    parser.add_argument("--run-command", type=start_command, action="append", required=True,
+                        help="NAME=COMMAND, one simulation run from a start state, with {folder} as above")
     parser.add_argument("--test", default="workload")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     arguments = parser.parse_args()
+    arguments.run_command = dict(arguments.run_command)
 
     expected = (ROOT / "tests/cases" / f"{arguments.test}.info.hex").read_text().split()
     expected_records = int(expected[3], 16)
 
     results = []
+    faults = []
     for kit, netlist, make_models in [("sky130hd", arguments.sky130, sky130_models),
                                       ("ihp_sg13g2", arguments.ihp, ihp_models)]:
         folder = arguments.folder.resolve() / kit
         shutil.rmtree(folder, ignore_errors=True)
         folder.mkdir(parents=True)
         netlist = netlist.resolve()
-        if not netlist.is_file():
-            results.append({"kit": kit, "passed": False, "reason": f"{netlist} is missing"})
-            continue
-        results.append(simulate(kit, netlist, make_models(folder), folder, arguments))
+        fault = f"{netlist} is missing" if not netlist.is_file() else None
+        fault = fault or build(kit, netlist, make_models(folder), folder, arguments)
+        for start in arguments.run_command:
+            if fault:
+                results.append({"kit": kit, "start": start, "figures": {}, "records": None, "beats": None,
+                                "passed": False, "reason": fault})
+            else:
+                results.append(simulate(kit, start, folder, arguments))
 
     # comparison
-    faults = []
-    print(f"{'netlist':12} {'verdict':8} {'records':>8} {'beats':>8} {'cycles':>8} {'pixel_rate':>10}")
+    print(f"{'netlist':12} {'start':10} {'verdict':8} {'records':>8} {'beats':>8} {'cycles':>8} {'pixel_rate':>10}")
     for result in results:
-        figures = result.get("figures", {})
-        print(f"{result['kit']:12} {'pass' if result['passed'] else 'fail':8} {str(result.get('records')):>8} "
-              f"{str(result.get('beats')):>8} {figures.get('cycles', '-'):>8} {figures.get('pixel_rate', '-'):>10}")
+        figures = result["figures"]
+        print(f"{result['kit']:12} {result['start']:10} {'pass' if result['passed'] else 'fail':8} "
+              f"{str(result['records']):>8} {str(result['beats']):>8} {figures.get('cycles', '-'):>8} "
+              f"{figures.get('pixel_rate', '-'):>10}")
+        where = f"{result['kit']} from {result['start']}"
         if not result["passed"]:
-            faults.append(f"{result['kit']}: {result['reason']}")
+            faults.append(f"{where}: {result['reason']}")
             continue
         if result["records"] != expected_records:
-            faults.append(f"{result['kit']}: {result['records']} records checked, the case holds {expected_records}")
+            faults.append(f"{where}: {result['records']} records checked, the case holds {expected_records}")
         if int(figures.get("cycles", CYCLE_LIMIT)) >= CYCLE_LIMIT:
-            faults.append(f"{result['kit']}: the run took {figures.get('cycles', 'an unknown number of')} cycles, "
+            faults.append(f"{where}: the run took {figures.get('cycles', 'an unknown number of')} cycles, "
                           f"the workload must stay under {CYCLE_LIMIT}")
 
-    if all(result["passed"] for result in results):
-        sky130, ihp = results
-        if (sky130["records"], sky130["beats"]) != (ihp["records"], ihp["beats"]):
-            faults.append("the two netlists delivered different numbers of records or beats")
-        print("note: the testbench prints no record stream, so the streams are equal because each run "
-              f"matched every record of tests/cases/{arguments.test}.records.hex in order")
+    passed = [result for result in results if result["passed"]]
+    if len(passed) == len(results):
+        print("note: the testbench prints no record stream, so the streams are equal because every run "
+              f"matched each record of tests/cases/{arguments.test}.records.hex in order")
+        for name in ["records", "beats"]:
+            if len({result[name] for result in passed}) > 1:
+                faults.append(f"the runs delivered different numbers of {name}")
         for name in ["cycles", "pixel_rate"]:
-            if sky130["figures"].get(name) != ihp["figures"].get(name):
-                print(f"note: {name} differs between the netlists: {sky130['figures'].get(name)} and "
-                      f"{ihp['figures'].get(name)}")
+            values = {result["figures"].get(name) for result in passed}
+            if len(values) > 1:
+                print(f"note: {name} differs between the runs: {' '.join(sorted(str(value) for value in values))}")
 
     for fault in faults:
         print(f"STREAM CHECK FAIL: {fault}")
