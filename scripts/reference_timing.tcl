@@ -95,8 +95,9 @@ if {$linked} {
 }
 
 # design-rule repair
-# Buffers are inserted only where the library's fan-out, slew and capacitance limits are
-# broken, as layout will do. No wire load is added, as the synthesis left none in the netlist.
+# Setup is judged after this repair. Buffers are inserted only where the library's fan-out, slew
+# and capacitance limits are broken, as layout will do, and no wire load is added, as the
+# synthesis left none in the netlist.
 if {$linked} {
   set before [llength [get_cells *]]
   repair_design
@@ -225,6 +226,7 @@ if {$linked} {
 # sections
 set sections {
   netlist.rpt {^unmapped 0$}
+  synthesized.rpt {^setup slow\s+wns -?[0-9]}
   repair.rpt {^instances after}
   setup_slow.rpt {slack \((MET|VIOLATED)\)}
   setup_units.rpt {-?[0-9]+\.[0-9]+$}
