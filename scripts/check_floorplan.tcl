@@ -32,7 +32,7 @@ set pin_sides {
   scan_* {west any}
   test_mode {west any}
 }
-set channel_kinds {*__tap* *__conb_* *__buf_* *__clkbuf_* *__inv_* *__clkinv_* *__dly* *__df* *__edf* *__sdf*}
+set channel_kinds {*__tap* *__conb_* *__buf_* *__clkbuf_* *__inv_* *__clkinv_* *__dly* *__df* *__edf* *__sdf* *__sedf*}
 
 set failures 0
 proc check {item passed detail} {
@@ -334,6 +334,16 @@ foreach inst $row {
 check grid/macros [expr {[llength $dropped] == 0}] "[llength $dropped] SRAM supplies without vias from the grid [lrange $dropped 0 4]"
 
 # scan chains
+proc passes_through {master} {
+  foreach pattern {*__buf_* *__bufbuf_* *__bufinv_* *__clkbuf_* *__inv_* *__clkinv_*
+                   *__dlygate* *__dlymetal* *__clkdlybuf*} {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc chain_step {net} {
   # the next scan cell or port behind a net, through buffers and inverters
   set found {}
@@ -343,8 +353,9 @@ proc chain_step {net} {
     set nets [lassign $nets net]
     if {$net in $seen} continue
     lappend seen $net
+    # a flop may also drive a functional output, so only scan outputs end a chain
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend found [list port [$bterm getName]]
       }
     }
@@ -357,8 +368,7 @@ proc chain_step {net} {
         lappend found [list flop $inst]
       } elseif {[string match *__dlxtn* $master] && $pin eq "D"} {
         lappend found [list latch $inst]
-      } elseif {[string match *__buf_* $master] || [string match *__clkbuf_* $master] ||
-                [string match *__inv_* $master] || [string match *__clkinv_* $master]} {
+      } elseif {[passes_through $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
