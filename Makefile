@@ -38,6 +38,7 @@ comma = ,
 space = $(subst ,, )
 
 .PHONY: all synth views layout-kit floorplan place check-floorplan eqcheck clean
+.PHONY: cts grt route final picture check-skew check-layout
 
 all: check-floorplan
 
@@ -59,9 +60,19 @@ ORFS_TAKEN = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # Hooks that the flow's own rules do not follow: a change drops the stage's database, so the
 # flow starts again from that stage.
-$(RESULTS)/2_1_floorplan.odb: flow/outline.tcl flow/routing.tcl flow/config.mk
+$(RESULTS)/2_1_floorplan.odb: flow/outline.tcl flow/routing.tcl flow/scan_replace.tcl flow/config.mk
+	rm -f $@
+$(RESULTS)/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
 	rm -f $@
 $(RESULTS)/3_3_place_gp.odb: flow/place.tcl
+	rm -f $@
+$(RESULTS)/3_5_place_dp.odb: flow/place.tcl
+	rm -f $@
+$(RESULTS)/4_1_cts.odb: flow/cts.tcl flow/cts_repair.tcl
+	rm -f $@
+$(RESULTS)/5_1_grt.odb: flow/global_route.tcl flow/antennas.tcl
+	rm -f $@
+$(RESULTS)/5_2_route.odb: flow/decap.tcl
 	rm -f $@
 
 layout-kit:
@@ -72,6 +83,56 @@ floorplan: layout-kit $(RESULTS)/1_synth.odb $(RESULTS)/2_1_floorplan.odb
 
 place: layout-kit $(RESULTS)/1_synth.odb $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) $(ORFS_TAKEN) $(PLACED)
+
+cts: place $(RESULTS)/3_5_place_dp.odb $(RESULTS)/4_1_cts.odb
+	$(ORFS) $(ORFS_TAKEN) $(RESULTS)/4_cts.odb
+
+grt: cts $(RESULTS)/5_1_grt.odb
+	$(ORFS) $(ORFS_TAKEN) $(RESULTS)/5_1_grt.odb
+
+route: grt $(RESULTS)/5_2_route.odb
+	$(ORFS) $(ORFS_TAKEN) $(RESULTS)/5_route.odb
+
+# final database, DEF and GDS
+# The stream takes a copy of the platform's technology with the fill layers mapped, and the
+# block's pins are copied to the drawing datatype afterwards.
+FINAL = $(KIT_BUILD)/final
+STREAM_TECH = $(VIEWS)/sky130hd.lyt
+
+$(STREAM_TECH): flow/stream_layers.py
+	python3 flow/stream_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@
+
+final: route $(STREAM_TECH)
+	$(ORFS) $(ORFS_TAKEN) KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH)) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+	@mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/rsc.def
+	python3 flow/gds_pins.py $(RESULTS)/6_final.gds $(FINAL)/rsc.gds --top rsc
+
+# layout picture for the README
+picture: final
+	RSC_DEF=$(FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_IMAGE=doc/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+# own checks on the final layout
+CHECKS = $(KIT_BUILD)/checks
+CHECK_DEF ?= $(FINAL)/rsc.def
+CHECK_VIEWS = RSC_DEF=$(CHECK_DEF) RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" \
+  RSC_LIBS="$(abspath $(filter %.lib,$(SYNTH_VIEWS)))" RSC_WORK=$(abspath $(CHECKS))
+RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
+CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+MODES = func constraints/rsc_func.sdc shift constraints/rsc_shift.sdc
+
+check-skew:
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in $(CORNERS); do \
+	  $(CHECK_VIEWS) RSC_CORNER=$${corner%:*} RSC_RULES=$(call RC_RULES,$${corner#*:}) RSC_SKEW_LIMIT=0.7 \
+	    RSC_MACRO_CLOCK_PINS="clk0 clk1" RSC_MODES="$(MODES)" \
+	    $(LAYOUT_SCRIPT) scripts/check_skew.tcl > $(CHECKS)/skew_$${corner%:*}.log 2>&1 || status=1; \
+	  grep -E '^skew|rror' $(CHECKS)/skew_$${corner%:*}.log; \
+	done; exit $$status
+
+check-layout: final
+	$(MAKE) --no-print-directory check-skew
 
 check-floorplan: place
 	RSC_DB=$(PLACED) RSC_SCAN=$(SCAN) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl

@@ -16,9 +16,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
-# Functional mode: shift is off and the clock gates and reset synchronizers work normally.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# The layout flow leaves both pins free, so that its repair also meets hold on the shift paths.
+if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  # Functional mode: shift is off and the clock gates and reset synchronizers work normally.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: the clock gates follow their enables.
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -83,6 +87,13 @@ set_false_path -hold -from [get_ports presetn]
 # so a word is settled before the request that goes with it leaves the synchronizer, and hold is
 # not checked across the clocks.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# The layout flow keeps hold across the clocks, because in shift both clocks come from one
+# source, so the two trees are balanced against each other and the shift paths between them
+# are repaired.
+if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  # Asynchronous in this mode: the synchronizers absorb any arrival.
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+  # Asynchronous in this mode: the synchronizers absorb any arrival.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+}

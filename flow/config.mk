@@ -42,12 +42,44 @@ export CORE_SPACE = 10
 export MACRO_HALO = 5
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export PIN_TRACKS = 4
+export PIN_ROW_BAND = 20
+
+# scan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export FLOW_TEST_PINS_FREE = 1
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # repair
 export HOLD_SLACK_MARGIN = 0.15
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
+export TRUNK_HEIGHT = 0.5
+export TREE_CELLS = sky130_fd_sc_hd__*buf_*
+export TREE_MAX_SKEW = 0.3
+export APB_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
+export APB_DELAY_STEP = 0.6
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+# capacitance of each decap cell in pF, from its gate area at 8.3 fF/um2
+export DECAP_CELLS = sky130_fd_sc_hd__decap_12 0.056 sky130_fd_sc_hd__decap_8 0.034 \
+  sky130_fd_sc_hd__decap_6 0.023 sky130_fd_sc_hd__decap_4 0.012 sky130_fd_sc_hd__decap_3 0.007
+export DECAP_TARGET = 900
+
+# finishing
+export USE_FILL = 1

@@ -53,10 +53,20 @@ foreach inst $row {
 
 # channels
 # Soft blockages keep global placement out of the channels, which carry the side pins and the
-# address paths up to port 1, while repair can still put buffers there.
+# address paths up to port 1, while repair can still put buffers there. Beside the hold bank,
+# which reaches lower than the spoke banks, a channel starts at its foot, since cells left in
+# that corner overfilled global routing there.
 foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
   lassign $left -> x1 y_left
   lassign $right x2 -> y_right
-  set bottom [expr {max($y_left, $y_right)}]
+  set bottom [expr {min($y_left, $y_right)}]
   create_blockage -region [list $x1 $bottom $x2 $top] -soft
+}
+
+# south pin rows
+# The read data and port 1 pins leave each macro on its south edge. A soft band under every
+# macro keeps global placement off that edge, which left global routing a few tracks short there.
+foreach span $spans {
+  lassign $span x1 x2 bottom
+  create_blockage -region [list $x1 [expr {$bottom - $::env(PIN_ROW_BAND)}] $x2 $bottom] -soft
 }
