@@ -66,3 +66,37 @@ GATE_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v 
 simulate = $(POPPY) sim --top $(1) --seed $(2) --threads $(THREADS) $(3)
 simulate_gates = $(POPPY) sim --top $(1) --seed $(2) --threads $(THREADS) -nospecify \
   -DFUNCTIONAL -DUNIT_DELAY= $(GATE_MODELS) $(3)
+
+# workload activity of the final netlist
+# The routed netlist runs the testbench's workload in two states from a random start, and the
+# simulator writes the toggles of every net of the block as SAIF for the power and drop checks.
+# The SRAM models print every access unless VERBOSE is 0, so quiet copies are simulated.
+ACTIVITY = $(KIT_BUILD)/activity
+ACTIVITY_SAIF = $(ACTIVITY)/workload.saif
+ACTIVITY_SCOPE = rsc_power_trace/bench/dut
+ACTIVITY_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(foreach sram,$(SRAMS),$(abspath $(ACTIVITY))/$(sram).v) \
+  $(abspath $(RESULTS))/6_final.v \
+  tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv tests/power/rsc_power_trace.sv
+
+.PHONY: activity
+
+activity: final
+	@mkdir -p $(ACTIVITY)
+	for sram in $(SRAMS); do \
+	  sed -E 's/parameter[[:space:]]+VERBOSE[[:space:]]*=[[:space:]]*1/parameter VERBOSE = 0/' \
+	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$$sram.v > $(ACTIVITY)/$$sram.v; \
+	  grep -q 'VERBOSE = 0' $(ACTIVITY)/$$sram.v || { echo "$$sram: no VERBOSE parameter"; exit 1; }; \
+	done
+	printf '%s\n' $(ACTIVITY_FILES) > $(ACTIVITY)/files.f
+	$(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique --trace-saif --trace-underscore --top-module rsc_power_trace \
+	  -o bench -j $(THREADS) --Mdir $(ACTIVITY)/obj -f $(ACTIVITY)/files.f > $(ACTIVITY)/build.log 2>&1 \
+	  || { tail -20 $(ACTIVITY)/build.log; exit 1; }
+	rm -f $(ACTIVITY_SAIF)
+	$(ACTIVITY)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 +test=workload +saif=$(abspath $(ACTIVITY_SAIF)) \
+	  > $(ACTIVITY)/run.log 2>&1 || { tail -20 $(ACTIVITY)/run.log; exit 1; }
+	grep -q '^BENCH PASS' $(ACTIVITY)/run.log || { tail -20 $(ACTIVITY)/run.log; exit 1; }
+	test -s $(ACTIVITY_SAIF)
