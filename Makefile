@@ -38,7 +38,7 @@ comma = ,
 space = $(subst ,, )
 
 .PHONY: all synth views layout-kit floorplan place check-floorplan eqcheck clean
-.PHONY: cts grt route final picture check-skew check-layout
+.PHONY: cts grt route final picture check-skew check-ir check-utilization check-layout
 
 all: check-floorplan
 
@@ -119,6 +119,7 @@ CHECK_DEF ?= $(FINAL)/rsc.def
 CHECK_VIEWS = RSC_DEF=$(CHECK_DEF) RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" \
   RSC_LIBS="$(abspath $(filter %.lib,$(SYNTH_VIEWS)))" RSC_WORK=$(abspath $(CHECKS))
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
+CHECK_LIMITS ?= signoff/rsc.limits.toml
 CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 MODES = func constraints/rsc_func.sdc shift constraints/rsc_shift.sdc
 
@@ -131,8 +132,26 @@ check-skew:
 	  grep -E '^skew|rror' $(CHECKS)/skew_$${corner%:*}.log; \
 	done; exit $$status
 
-check-layout: final
-	$(MAKE) --no-print-directory check-skew
+# The drop is computed at the typical corner, as sign-off does, and held to 3% of the slow
+# corner's 1.60 V.
+check-ir:
+	@mkdir -p $(CHECKS)
+	$(CHECK_VIEWS) RSC_CORNER=tt_025C_1v80 RSC_RULES=$(call RC_RULES,nom) RSC_SUPPLY=1.80 RSC_DROP_LIMIT_MV=48 \
+	  RSC_SDC=constraints/rsc_func.sdc RSC_SAIF=$(abspath $(ACTIVITY_SAIF)) RSC_SAIF_SCOPE=$(ACTIVITY_SCOPE) \
+	  RSC_LIMITS=$(CHECK_LIMITS) $(LAYOUT_SCRIPT) scripts/check_ir.tcl > $(CHECKS)/ir.log 2>&1 \
+	  || { grep -E '^ir |rror' $(CHECKS)/ir.log; exit 1; }
+	@grep -E '^ir ' $(CHECKS)/ir.log
+
+# A final 68% of the core routed clean on met1 to met4 in this kit, so that is the ceiling.
+check-utilization:
+	@mkdir -p $(CHECKS)
+	RSC_DEF=$(CHECK_DEF) RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_DECAP='sky130_fd_sc_hd__decap_*' \
+	  RSC_UTILIZATION_LIMIT=68 $(LAYOUT_SCRIPT) scripts/check_utilization.tcl > $(CHECKS)/utilization.log 2>&1 \
+	  || { grep -E '^utilization|rror' $(CHECKS)/utilization.log; exit 1; }
+	@grep -E '^utilization' $(CHECKS)/utilization.log
+
+check-layout: activity
+	$(MAKE) --no-print-directory check-skew check-ir check-utilization
 
 check-floorplan: place
 	RSC_DB=$(PLACED) RSC_SCAN=$(SCAN) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl

@@ -1,0 +1,78 @@
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set corner $::env(RSC_CORNER)
+set limit $::env(RSC_SKEW_LIMIT)
+
+# layout and corner
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach lef $::env(RSC_LEFS) {
+  read_lef $lef
+}
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+foreach lib $::env(RSC_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(RSC_DEF)
+
+# parasitics
+# The extraction rules hold no via resistance, so the cuts take the kit's values in ohms.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RSC_RULES)
+set spef $::env(RSC_WORK)/$corner.spef
+write_spef $spef
+read_spef $spef
+
+# macro clock pins, which must be among the sinks
+set block [ord::get_db_block]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $::env(RSC_MACRO_CLOCK_PINS)} {
+      lappend macro_pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {![llength $macro_pins]} {
+  error "check_skew: no macro clock pin found"
+}
+
+set failed 0
+foreach {mode sdc} $::env(RSC_MODES) {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+
+  set sinks [all_registers -clock_pins -clock [get_clocks clk]]
+  set names [lmap pin $sinks {get_full_name $pin}]
+  foreach pin $macro_pins {
+    if {[string map {\\ ""} $pin] ni $names} {
+      error "check_skew: $mode: macro clock pin $pin is not clocked by clk"
+    }
+  }
+
+  # late and early arrivals of the rising edge
+  foreach kind {max min} {
+    set arrivals {}
+    foreach pin $sinks {
+      set arrival [get_property $pin arrival_${kind}_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "check_skew: $mode: [get_full_name $pin] has no $kind arrival"
+      }
+      lappend arrivals [list $arrival [get_full_name $pin]]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    lassign [lindex $arrivals 0] earliest first
+    lassign [lindex $arrivals end] latest last
+    set skew [expr {$latest - $earliest}]
+    set verdict [expr {$skew <= $limit ? "pass" : "FAIL"}]
+    if {$skew > $limit} {
+      set failed 1
+    }
+    puts [format "skew %s %s %s: %.3f ns (limit %.3f) over %d sinks, %d macro clock pins: earliest %.3f %s, latest %.3f %s: %s" \
+      $corner $mode $kind $skew $limit [llength $sinks] [llength $macro_pins] $earliest $first $latest $last $verdict]
+  }
+}
+exit $failed
