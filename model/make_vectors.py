@@ -17,6 +17,8 @@ CASES_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "t
 SPOKE_CYCLES = 258
 SCALE_CYCLES = 300
 DRAIN_CYCLES = 50
+# data bit of a set-scale line: write at once, without waiting for the core to be idle
+SCALE_AT_ONCE = 1 << 63
 
 
 def noise(rng, level=40):
@@ -44,6 +46,8 @@ def random_spokes(rng, azimuths, targets=()):
 
 
 # bench cases
+# The azimuths of the cases are spread so that together their passes and wedge
+# pieces look up every row of the direction table.
 
 def workload():
     rng = random.Random(1)
@@ -54,41 +58,53 @@ def workload():
 
 def backpressure():
     rng = random.Random(2)
-    return Case("backpressure", 256, random_spokes(rng, range(500, 508), [(300, 502, 505, 250)]))
+    return Case("backpressure", 256, random_spokes(rng, range(526, 534), [(300, 528, 531, 250)]))
 
 
 def spoke_errors():
     rng = random.Random(3)
     items = [(0, rng.getrandbits(64)) for n in range(3)]
-    for a in range(700, 709):
+    for a in range(828, 837):
         cells = noise(rng)
-        beats = {702: 40, 706: 64}.get(a, 128)
+        beats = {830: 40, 834: 64}.get(a, 128)
         items += spoke_items(a, cells, beats)
-        if a == 704:
+        if a == 832:
             items += [(0, rng.getrandbits(64)) for n in range(5)]
     return Case("spoke_errors", 256, items)
 
 
+# Wrap through north, where the step of 8 from 1020 to 4 makes the pass sweep
+# jump over the middle columns of rows 21 to 24, then a skip from 4 to 10.
 def azimuth():
     rng = random.Random(4)
-    azimuths = [1022, 1023, 0, 1, 2, 3, 4, 5, 11, 12, 13, 14]
-    return Case("azimuth", 256, random_spokes(rng, azimuths, [(150, 0, 14, 220), (150, 1022, 1023, 220)]))
+    azimuths = [1020, 4, 10, 11, 12, 13]
+    return Case("azimuth", 256, random_spokes(rng, azimuths, [(150, 0, 13, 220), (150, 1020, 1023, 220)]))
+
+
+# R6: 198, 200, 199, 201 with a target in the span of pixel (1044, 1016), cell 22.
+# Then a repeated azimuth, four spokes far behind, and three steps that take the
+# two-sweep pass, last so that their wide wedges are never walked.
+LATE_AZIMUTHS = [193, 194, 195, 196, 197, 198, 200, 199, 201, 202, 203, 203, 116, 117, 118, 119, 204, 205, 206, 415, 610,
+                 669]
+LATE_TARGETS = {198: 210, 199: 120, 200: 160}
 
 
 def late_spoke():
     rng = random.Random(5)
     items = []
-    for a in [95, 96, 97, 98, 99, 100, 101, 100, 102, 103, 104, 105, 106, 120]:
+    for a in LATE_AZIMUTHS:
         cells = noise(rng)
-        add_target(cells, 22 + a % 5, 120 + (a * 37) % 120, 2)
+        add_target(cells, 22, LATE_TARGETS.get(a, 0), 1)
+        add_target(cells, 26 + a % 5, 120 + (a * 37) % 120, 2)
         items += spoke_items(a, cells)
     return Case("late_spoke", 256, items)
 
 
+# ramps at scales 1/4, 1/2, 1 and 5/2
 def ramp_scales():
     items = []
-    azimuths = iter(range(300, 400))
-    for scale, count in [(64, 7), (256, 5), (640, 5)]:
+    azimuths = iter(range(278, 400))
+    for scale, count in [(64, 6), (128, 2), (256, 2), (640, 2)]:
         if scale != 64:
             items.append((SET_SCALE, scale))
         for n in range(count):
@@ -96,23 +112,34 @@ def ramp_scales():
     return Case("ramp_scales", 64, items)
 
 
+# One sample inside pixels at radius 20 to 30 (cells 20 to 30) at scale 1.
+# Then every cell out to radius 30, each of its own value, at scale 1/4 (cells
+# up to 7) and 5/2 (up to 75), with azimuth steps of 3. These two segments lie
+# more than half a turn behind the wedge end, so only their passes run.
 def near_zone():
     items = []
     for a in range(120, 136):
         cells = bytearray(1024)
         cells[20 + (a - 120) % 11] = 60 + (37 * (a - 120)) % 190
         items += spoke_items(a, cells)
+    for scale, last, a in [(64, 7, 802), (640, 75, 853)]:
+        items.append((SET_SCALE, scale))
+        for n in range(12):
+            cells = bytearray(1024)
+            for c in range(last + 1):
+                cells[c] = 20 + (37 * n + 53 * c) % 230
+            items += spoke_items(a + n, cells)
     return Case("near_zone", 256, items)
 
 
 def rim():
     items = []
-    for a in range(300, 309):
+    for a in range(69, 78):
         cells = bytearray(1024)
         cells[0] = 255
         items += spoke_items(a, cells)
     items.append((SET_SCALE, 640))
-    for a in range(309, 316):
+    for a in range(78, 85):
         cells = bytearray(1024)
         cells[452] = 200
         items += spoke_items(a, cells)
@@ -126,26 +153,31 @@ def near_cells(a):
     return cells
 
 
+# the second change is written halfway through spoke 57, while the walk of the
+# spoke before runs, so spoke 57 waits for the pipeline to drain before it takes it
 def scale_change():
     items = []
-    for a in range(124, 129):
+    for a in range(46, 51):
         items += spoke_items(a, near_cells(a))
     items.append((SET_SCALE, 64))
-    for a in range(129, 135):
+    for a in range(51, 57):
         items += spoke_items(a, near_cells(a))
-    items.append((SET_SCALE, 256))
-    for a in range(135, 138):
+    spoke = spoke_items(57, near_cells(57))
+    items += spoke[:65] + [(SET_SCALE, SCALE_AT_ONCE | 256)] + spoke[65:]
+    for a in range(58, 60):
         items += spoke_items(a, near_cells(a))
     return Case("scale_change", 256, items)
 
 
+# R6: after the core reset two stray beats, then a spoke at azimuth 5
 def reset_core():
     rng = random.Random(6)
-    targets = [(24, 200, 203, 240), (400, 201, 205, 255), (30, 600, 604, 230), (700, 602, 608, 250)]
-    items = random_spokes(rng, range(200, 205), targets)
-    items += random_spokes(rng, [205], targets)[:61]
+    targets = [(24, 1022, 1023, 240), (24, 0, 1, 240), (400, 0, 3, 255), (30, 5, 9, 230), (700, 7, 13, 250)]
+    items = random_spokes(rng, [1022, 1023, 0, 1, 2, 3], targets)
+    items += random_spokes(rng, [4], targets)[:61]
     items.append((CORE_RESET, 0))
-    items += random_spokes(rng, range(600, 609), targets)
+    items += [(0, rng.getrandbits(64)) for n in range(2)]
+    items += random_spokes(rng, range(5, 14), targets)
     return Case("reset_core", 256, items)
 
 
