@@ -28,8 +28,8 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - serious
      - The walk runs outward and frees the bank of spoke k-7 once past the release row, row 40 for
        consecutive azimuths. The write of spoke k+1 overlaps walk k.
-     - workload bench run (planned) at 13 and 18 iterations, ``pixel_rate`` at least 0.97 and
-       equal at both
+     - workload bench run at the default 16 iterations, ``pixel_rate`` 0.973 against at least
+       0.97. The same check at 13 and 18 iterations, with equal rates, is planned
    * - R2
      - Pixels between radius 20.4 and 28.8 near the diagonals span up to 11.2 spokes, but were
        handled with the eight-spoke window. Pixel (14.5, 14.5) in wedge 132 missed the sample of
@@ -37,30 +37,30 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - serious
      - The near zone is every pixel whose span exceeds eight spokes, 2,136 pixels. A pixel and its
        reflection share a slot in a 50 x 25 half box of 1,250 slots.
-     - near_zone bench run (planned), one bright sample inside pixels at radius 20 to 30, at scales
-       1/4, 1 and 5/2
+     - near_zone bench run, one bright sample inside pixels at radius 20 to 30 at scale 1, and
+       samples out to radius 30 at scales 1/4 and 5/2
    * - R3
      - Cells past 1,023 wrapped. At scale 5/2 a pixel 1,000 pixels out read word 625 mod 256 = 113.
        At scale 1 a rim pixel's word w+1 = 256 read word 0, so the main bang showed round the rim.
      - serious
      - Cell indices carry 12 bits, and cells at or past 1,024 or past the bank's valid words are
        masked. A pixel with no data is written with amplitude 0.
-     - rim bench run (planned). At scale 5/2 with a target at cell 452 no pixel beyond 409.6 pixels
-       is lit, and at scale 1 with only cell 0 lit the rim reads 0
+     - rim bench run. At scale 5/2 with a target at cell 452 no pixel beyond 409.6 pixels is lit,
+       and at scale 1 with only cell 0 lit the rim reads 0
    * - R4
      - The four-cell window started at the first inside cell and could miss the interpolator's
        lower cell. At scale 1 pixel (700.5, 40.5) needs cells 701 and 702, but the window held 702
        to 705.
      - serious
      - The window starts at the lower of the first inside cell and the interpolator's lower cell.
-     - ramp_scales bench run (planned), a range ramp at scales 1/4, 1 and 5/2 against the model
+     - ramp_scales bench run, a range ramp at scales 1/4, 1/2, 1 and 5/2 against the model
    * - R5
      - Below scale 1 many near-zone pixels hold no range sample. At scale 1/4 pixel (10.5, 0.5)
        spans 16 spokes and cells 2.50 to 2.76, and the hold merged empty masks.
      - serious
      - A pixel with no sample is handled as a far-zone pixel wherever it lies. The walk covers the
        whole disc and interpolates such near-zone pixels, which never enter the hold.
-     - ramp_scales bench run (planned), ramps at scales 1/4 and 1/2 against the model
+     - ramp_scales bench run, ramps at scales 1/4 and 1/2 against the model
    * - R6
      - Start, merge and emit failed on a reversed azimuth and after reset. Azimuths 198, 200, 199,
        201 restarted pixel Q and emitted it again with only the peak of spoke 199. After reset the
@@ -68,8 +68,9 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - moderate
      - Decisions use a leading azimuth that moves only forward, by 1 to 511 spokes, and is invalid
        after reset. A spoke behind it only merges, and the first pass after reset only starts.
-     - late_spoke bench run (planned), azimuths 198, 200, 199, 201 with a target in Q's span, and a
-       reset followed by a spoke at azimuth 5 in the four-state simulation
+     - late_spoke bench run, azimuths 198, 200, 199, 201 with a target in the span of pixel
+       (1044, 1016). reset_core bench run and the four-state simulation, a core reset followed by
+       a spoke at azimuth 5
    * - R7
      - An APB reset just after the request reached the core's first synchronizer flop cleared the
        held address and data while the core still saw the request, so the core could write mixed
@@ -77,8 +78,8 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - moderate
      - The held address, data and direction are not on ``presetn``, and the minimum ``presetn``
        covers the core's synchronizer plus one cycle.
-     - reset_apb bench run (planned), ``presetn`` at each ``clk`` phase 0 to 3 cycles after the
-       request rises. The target holds its old or new value and nothing else changes
+     - reset_apb bench run, ``presetn`` at each ``clk`` cycle 0 to 23 after the request rises, at
+       two phases. The target holds its old or new value and nothing else changes
    * - R8
      - The IHP macros' input hold, 0.80 ns on addresses and up to 1.03 ns on data and mask at
        slow, exceeds a flop's clock-to-output of 0.29 ns, so the synthesized reference misses hold
@@ -115,20 +116,20 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - serious
      - The wedge [E, a(k-3)) is walked only when a(k-3) is 1 to 511 spokes ahead of the last wedge
        end E.
-     - late_spoke bench run (planned)
+     - late_spoke bench run, with spokes one and up to 87 azimuths behind the leading one
    * - P2
      - A range-scale change merged hold bytes stored under the old scale into near-zone pixels
        under the new one.
      - moderate
      - The scale applies only between spokes with the pipeline empty, and the leading azimuth then
        becomes invalid.
-     - scale_change bench run (planned)
+     - scale_change bench run, with one change written while a wedge is walked
    * - P3
      - Near-zone pixels inside an azimuth gap were never written, because no spoke's pass reached
        them and the walk left them to the hold.
      - moderate
      - The walk interpolates near-zone pixels whose span holds neither boundary of the wedge.
-     - azimuth bench run (planned)
+     - azimuth bench run, with gaps of 8 and 6 spokes
    * - P4
      - Reflected pixels share a hold slot. On a step of the leading azimuth of 186 spokes or more,
        the new ray's start overwrote the slot of a reflection that was still open.
@@ -150,7 +151,7 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - moderate
      - The read data comes from a core register that is not on ``rst_n`` and changes only when an
        access is served.
-     - reset_core bench run (planned)
+     - reset_core bench run
    * - P7
      - The pass swept rows 0 to 20, but the near zone reaches row 24 of a frame about 22 degrees
        off its axis, for example the pixel at X = 21, Y = 49 at radius 26.6. Over a rotation 3,540
