@@ -106,7 +106,7 @@ final: route $(STREAM_TECH)
 	$(ORFS) $(ORFS_TAKEN) KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH)) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	@mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.def $(FINAL)/rsc.def
-	python3 flow/gds_pins.py $(RESULTS)/6_final.gds $(FINAL)/rsc.gds --top rsc
+	python3 flow/stream_finish.py $(RESULTS)/6_final.gds $(FINAL)/rsc.gds --top rsc
 
 # layout picture for the README
 picture: final

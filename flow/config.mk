@@ -67,7 +67,7 @@ export FLOW_SDC = $(SDC_FILE)
 export TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 export TRUNK_HEIGHT = 0.5
 export TREE_CELLS = sky130_fd_sc_hd__*buf_*
-export TREE_MAX_SKEW = 0.3
+export TREE_MAX_SKEW = 0.2
 export APB_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
 export APB_DELAY_STEP = 0.6
 

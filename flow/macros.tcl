@@ -53,13 +53,13 @@ foreach inst $row {
 
 # channels
 # Soft blockages keep global placement out of the channels, which carry the side pins and the
-# address paths up to port 1, while repair can still put buffers there. Beside the hold bank,
-# which reaches lower than the spoke banks, a channel starts at its foot, since cells left in
-# that corner overfilled global routing there.
+# address paths up to port 1, while repair can still put buffers there. Each channel starts a
+# pin row band below the lower of its two macros, since cells left at the mouth beside the hold
+# bank overfilled global routing there.
 foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
   lassign $left -> x1 y_left
   lassign $right x2 -> y_right
-  set bottom [expr {min($y_left, $y_right)}]
+  set bottom [expr {min($y_left, $y_right) - $::env(PIN_ROW_BAND)}]
   create_blockage -region [list $x1 $bottom $x2 $top] -soft
 }
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the top cell's pin shapes from the pin datatype to the drawing datatype of each metal."""
+"""Finish the streamed GDS: fill in the top cell and the block's pins on the drawing datatype."""
 
 import argparse
 import sys
@@ -24,6 +24,19 @@ def main():
     if top is None:
         sys.exit(f"{args.gds}: no cell {args.top}")
 
+    # The stream puts the DEF's fill into a cell of its own, which the database does not hold,
+    # so its shapes move into the top cell.
+    fill = layout.cell(f"{args.top}_DEF_FILL")
+    fill_shapes = 0
+    if fill is not None:
+        fill_shapes = sum(fill.shapes(layer).size() for layer in layout.layer_indexes())
+        for instance in list(top.each_inst()):
+            if instance.cell_index == fill.cell_index():
+                instance.flatten()
+        if fill.parent_cells():
+            sys.exit(f"{args.gds}: {fill.name} is still placed")
+        layout.delete_cell(fill.cell_index())
+
     # The flow streams the block's pins on the pin datatype alone, so a wire from the parent
     # that meets only the pin would end at nothing drawn.
     copied = 0
@@ -37,8 +50,9 @@ def main():
         copied += region.count()
     if copied == 0:
         sys.exit(f"{args.gds}: no pin shape found in {args.top}")
+
     layout.write(args.output)
-    print(f"{args.output}: {copied} pin shapes copied to the drawing datatype")
+    print(f"{args.output}: {fill_shapes} fill shapes in the top cell, {copied} pin shapes on the drawing datatype")
 
 
 if __name__ == "__main__":
