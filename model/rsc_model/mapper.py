@@ -1,7 +1,7 @@
 import math
 from collections import namedtuple
 
-DEFAULT_ITERATIONS = 16
+DEFAULT_ITERATIONS = 18
 TURN = 1 << 18
 QUARTER = 1 << 16
 SCALE_GAIN = 39797
