@@ -1,5 +1,11 @@
 proc tree_cell {inst} {
-  string match $::env(TREE_CELLS) [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  foreach pattern $::env(TREE_CELLS) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc mean_arrival {clock} {
@@ -15,7 +21,7 @@ set block [ord::get_db_block]
 
 # every clock port drives a tree
 # A clock of a few registers can be left without a buffer, and a port that drives registers
-# directly has no tree, so it gets one buffer.
+# directly has no tree, so it gets one buffer. Clock gates at the root are part of the tree.
 foreach port {clk pclk} {
   set net [[$block findBTerm $port] getNet]
   set direct 0
