@@ -11,7 +11,7 @@ else
   $(error KIT is sky130hd or ihp_sg13g2)
 endif
 
-KIT_BUILD = $(BUILD)/$(NAME)
+KIT_BUILD = $(abspath $(BUILD))/$(NAME)
 RTL = rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/kit/$(KIT)/*.sv))
 NETLIST = $(KIT_BUILD)/synth/rsc.v
 
