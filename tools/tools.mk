@@ -25,7 +25,7 @@ LAYOUT_SCRIPT = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 # The netlist must agree whatever an x of the RTL holds (golden_x: free), so an x that the RTL
 # leaves open, such as a read past the end of an array, fails the check.
 EQCHECK_DIR = $(realpath $(KIT_BUILD))/eqcheck
-EQCHECK_JOB = \
+EQCHECK_COMMON = \
   "input_paths:" \
   "  - ['input/ref.v', 'input/ref.v.boxes']" \
   "  - ['input/rsc.v', 'input/ref.v.boxes']" \
@@ -39,7 +39,6 @@ EQCHECK_JOB = \
   "control_rule: off" \
   "reset: {rst_n: 0, presetn: 0}" \
   "reset_cycles: 4" \
-  "hints: ['input/stages']" \
   "threads: $(THREADS)" \
   "budget_wall_s: $(EQCHECK_BUDGET)"
 
@@ -50,10 +49,32 @@ $(KIT_BUILD)/eqcheck/proved: $(NETLIST) tools/tools.mk
 	$(GATESYN) ref --top rsc $(addprefix --lib ,$(SYNTH_LIBS)) -o $(EQCHECK_DIR)/input/ref.v \
 	  --findings $(EQCHECK_DIR)/findings.txt $(RTL) > $(EQCHECK_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	printf '%s\n' $(EQCHECK_JOB) > $(EQCHECK_DIR)/job.yaml
+	printf '%s\n' $(EQCHECK_COMMON) "hints: ['input/stages']" > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -20 eqcheck.log; exit 1; }
 	tail -3 $(EQCHECK_DIR)/eqcheck.log
+	touch $@
+
+# equivalence of the placed netlist and the RTL
+# The placed netlist carries the scan chains, so the check holds scan_en at 0, and scan_out, which
+# the RTL ties low, leaves both designs as an output. Taps have no logic.
+PLACED_EQ_DIR = $(realpath $(KIT_BUILD))/equivalence_placed
+PLACED_EQ_JOB = $(EQCHECK_COMMON) \
+  "constants: {scan_en: 0}" \
+  "ignored_cells: ['sky130_fd_sc_hd__tapvpwrvgnd_1']"
+
+$(KIT_BUILD)/equivalence_placed/proved: $(PLACED) tools/tools.mk scripts/drop_output.py
+	rm -rf $(PLACED_EQ_DIR) && mkdir -p $(PLACED_EQ_DIR)/input
+	RSC_DB=$(PLACED) RSC_VERILOG=$(PLACED_EQ_DIR)/placed.v $(LAYOUT_SCRIPT) scripts/write_netlist.tcl \
+	  > $(PLACED_EQ_DIR)/write.log 2>&1 || { tail -20 $(PLACED_EQ_DIR)/write.log; exit 1; }
+	python3 scripts/drop_output.py $(PLACED_EQ_DIR)/placed.v scan_out -o $(PLACED_EQ_DIR)/input/rsc.v
+	$(GATESYN) ref --top rsc $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out -o $(PLACED_EQ_DIR)/input/ref.v \
+	  --findings $(PLACED_EQ_DIR)/findings.txt $(RTL) > $(PLACED_EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(PLACED_EQ_DIR)/ref.log; exit 1; }
+	printf '%s\n' $(PLACED_EQ_JOB) > $(PLACED_EQ_DIR)/job.yaml
+	cd $(PLACED_EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	tail -3 $(PLACED_EQ_DIR)/eqcheck.log
 	touch $@
 
 # simulation
