@@ -37,7 +37,7 @@ PLACED = $(RESULTS)/3_3_place_gp.odb
 comma = ,
 space = $(subst ,, )
 
-.PHONY: all synth views layout-kit floorplan place check-floorplan eqcheck clean
+.PHONY: all synth views layout-kit floorplan place check-floorplan equivalence equivalence-placed clean
 .PHONY: cts grt route final picture check-skew check-ir check-utilization check-layout
 
 all: check-floorplan
@@ -156,7 +156,9 @@ check-layout: activity
 check-floorplan: place
 	RSC_DB=$(PLACED) RSC_SCAN=$(SCAN) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
 
-eqcheck: $(KIT_BUILD)/eqcheck/proved
+equivalence: $(KIT_BUILD)/eqcheck/proved
+
+equivalence-placed: place $(KIT_BUILD)/equivalence_placed/proved
 
 clean:
 	rm -rf $(KIT_BUILD)
