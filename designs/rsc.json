@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/rsc_func.sdc",
-      "constraints/rsc_shift.sdc"
+      "constraints/rsc_func.sdc"
     ]
   },
   "goal": {

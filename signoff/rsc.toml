@@ -1,10 +1,13 @@
 include = "signoff/rsc.limits.toml"
 design = "designs/rsc.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/rsc/synth/rsc.v"
-def = "build/rsc/final/rsc.def"
-gds = "build/rsc/final/rsc.gds"
+synth = "$build/rsc/synth/rsc.v"
+def = "$build/rsc/final/rsc.def"
+gds = "$build/rsc/final/rsc.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +19,75 @@ sdc = ["constraints/rsc_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/rsc/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/rsc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["*.bank.memory/addr0", "*.bank.memory/addr1", "*.bank.memory/wmask0"]
+reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit meets; the flow repairs to the constraints' 0.75 ns on a run-time copy of the view"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan twin after the floorplan and stitches eight chains after the first placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from pclk flops to clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge captures the transfer in the APB setup phase and answers through pready, so the access phase strobe carries no information it needs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_regs.acknowledge"]
+reason = "four-phase request and acknowledge levels of the APB bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.first_stage", "u_apb_reset.second_stage"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+modes = ["func"]
+reason = "the synchronized core reset reaches the APB side only through the bridge's core-ready synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.request_data", "u_bridge.request_address", "u_bridge.request_write"]
+reason = "held address, data and direction, stable while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "read data and error flag, stable while the synchronized acknowledge is high"
