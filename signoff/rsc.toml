@@ -1,4 +1,4 @@
-include = "signoff/rsc.limits.toml"
+include = ["signoff/rsc.limits.toml", "signoff/rsc_power.toml"]
 design = "designs/rsc.json"
 
 [vars]
