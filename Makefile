@@ -43,6 +43,9 @@ space = $(subst ,, )
 all: check-floorplan
 
 include tools/tools.mk
+include tools/scan.mk
+include tools/xcheck.mk
+include tools/reference.mk
 
 synth: $(NETLIST)
 
@@ -162,3 +165,31 @@ equivalence-placed: place $(KIT_BUILD)/equivalence_placed/proved
 
 clean:
 	rm -rf $(KIT_BUILD)
+
+# IHP reference timing after synthesis
+.PHONY: reference-timing
+reference-timing:
+	$(MAKE) --no-print-directory synth KIT=ihp_sg13g2
+	@mkdir -p $(abspath $(BUILD))/rsc_ihp
+	RSC_NETLIST=$(abspath $(BUILD))/rsc_ihp/synth/rsc.v RSC_SDC=constraints/rsc_ihp.sdc \
+	  RSC_REPORTS=$(abspath $(BUILD))/rsc_ihp/reference \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/reference_timing.tcl > $(abspath $(BUILD))/rsc_ihp/reference.log 2>&1 \
+	  || { tail -20 $(abspath $(BUILD))/rsc_ihp/reference.log; exit 1; }
+	tail -5 $(abspath $(BUILD))/rsc_ihp/reference.log
+
+# placed design as DEF, for the early sign-off run
+.PHONY: placed-def
+placed-def: place
+	@mkdir -p $(KIT_BUILD)/placed
+	RSC_DB=$(PLACED) RSC_DEF=$(KIT_BUILD)/placed/rsc.def $(LAYOUT_SCRIPT) scripts/write_def.tcl > $(KIT_BUILD)/placed/write.log 2>&1 \
+	  || { tail -20 $(KIT_BUILD)/placed/write.log; exit 1; }
+
+# continuous integration and sign-off
+.PHONY: ci signoff
+ci:
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh
+
+signoff:
+	$(MAKE) --no-print-directory final check-layout scan-check xcheck reference-timing stream-check
+	signoff run signoff/rsc.toml -j $(THREADS)
+	signoff run signoff/rsc_ihp.toml --only function,logic,timing -j $(THREADS)

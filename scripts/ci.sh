@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Each step runs whatever the others gave; the summary line counts them and the exit code follows it.
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+step lock signoff lock
+step model python3 model/check_model.py
+step function signoff run signoff/rsc.toml --only lock,design,bench,mutants,coverage -j "$threads" --out "$build/signoff/ci-rsc"
+step place make place THREADS="$threads"
+step floorplan make check-floorplan SCAN=1 THREADS="$threads"
+step equivalence make equivalence-placed THREADS="$threads"
+step placed-def make placed-def THREADS="$threads"
+step early-rsc signoff run signoff/rsc.toml --early "$build/rsc/placed/rsc.def" -j "$threads" --out "$build/signoff/ci-rsc-early"
+step synth-ihp make synth KIT=ihp_sg13g2 THREADS="$threads"
+step early-rsc_ihp signoff run signoff/rsc_ihp.toml --early "$build/rsc_ihp/synth/rsc.v" -j "$threads" --out "$build/signoff/ci-rsc_ihp-early"
+
+[ -z "$failures" ] || echo "failed:$failures"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

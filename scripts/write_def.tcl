@@ -1,0 +1,2 @@
+read_db $::env(RSC_DB)
+write_def $::env(RSC_DEF)
