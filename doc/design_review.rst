@@ -28,8 +28,8 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - serious
      - The walk runs outward and frees the bank of spoke k-7 once past the release row, row 40 for
        consecutive azimuths. The write of spoke k+1 overlaps walk k.
-     - workload bench run at the default 16 iterations, ``pixel_rate`` 0.973 against at least
-       0.97. The same check at 13 and 18 iterations, with equal rates, is planned
+     - workload bench run at the default 18 iterations, ``pixel_rate`` 0.973 against at least
+       0.97. The same check at 13 iterations, with an equal rate, is planned
    * - R2
      - Pixels between radius 20.4 and 28.8 near the diagonals span up to 11.2 spokes, but were
        handled with the eight-spoke window. Pixel (14.5, 14.5) in wedge 132 missed the sample of
@@ -88,15 +88,16 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - None in the RTL. Setup at slow is the reference's requirement, and hold at these pins needs
        buffers at placement. The reference's timing report lists the pins, and the port record
        carries them for an IHP layout.
-     - the reference's post-synthesis timing report (planned), with min-delay checks on every
-       macro pin
+     - the reference's post-synthesis timing report, with min-delay checks on every macro pin.
+       476 of the 500 timed SRAM input pins miss hold at fast by up to 0.263 ns
    * - R9
      - The IR budget was taken as 3% of 1.80 V (54 mV), while the slow corner's supply is 1.60 V
        (48 mV).
      - moderate
      - The grid is sized for 48 mV, so 3% holds at either supply. Sign-off measures at the typical
        corner.
-     - the sign-off IR figure per rail (planned), with the drop in mV beside 48 mV
+     - the sign-off drop on the layout of run 03, 8.27 mV (0.46%) on the worse rail against
+       48 mV, and the own drop check per rail, 6.95 mV on VDD and 8.02 mV on VSS
    * - R10
      - Under MX four of the eight port-1 address pins of a spoke bank, and two of the nine of the
        hold bank, lie on the north edge, not on the channel side.
@@ -108,7 +109,7 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - The IHP 512x32 clock-to-output at slow is 6.45 to 6.86 ns, not 5.3 ns.
      - minor
      - Figure corrected. The near-zone read still has about 4.5 ns to spare.
-     - the reference's post-synthesis timing report (planned)
+     - the reference's post-synthesis timing report, 6.885 ns at slow
    * - P1
      - A spoke that arrived after its successor opened a backward wedge nearly the whole disc wide,
        which rewrote most of the picture from the wrong spokes and held off the input for a

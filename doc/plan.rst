@@ -26,12 +26,17 @@ IHP reference             ``rsc_ihp``, synthesis only
 clocks                    ``clk`` (core, 80 MHz), ``pclk`` (APB, 25 MHz)
 resets                    ``rst_n`` (core), ``presetn`` (APB), both active low
 modes                     ``func``, ``shift``
-sizing parameter          ``CORDIC_ITERATIONS`` (N), default 16, accepted 13 to 18
+sizing parameter          ``CORDIC_ITERATIONS`` (N), default 18, accepted 13 to 18
 throughput figure         ``pixel_rate``, records written per busy cycle
 ========================  ==========================================================
 
-The sign-off level is flat. At about 37,000 cells a layout takes minutes, and partitioning a
-macro-dominated 5:1 block would add budgets without shortening any path.
+N sets the depth of the mapper and moves the block's size more than any other choice. The default
+is 18 (commit 90dfc5f), the accepted value nearest the planned 37,000 placed cells. The layout
+placed 35,053 cells at 16 iterations (run 02) and 35,876 at 18 (run 03). Figures measured on a
+layout name the run that made them, as numbered in the run records.
+
+The sign-off level is flat. At 35,876 placed cells a layout takes under two minutes (run 03), and
+partitioning a macro-dominated block of 5.6:1 would add budgets without shortening any path.
 
 
 Coordinates and azimuth
@@ -335,8 +340,8 @@ every cell that either path needs inside the four. A cell c of bank b is present
 a spoke, ``c < 4 * valid_words(b)`` and ``c <= 1023``. An absent cell reads as 0 wherever a value is needed,
 and does not wrap to word 0.
 
-At the default 16 iterations, the pixel (1377, 670) of the worked example (X = Y = 707) gives
-theta = 32768, Rr = 421508, rc = 127977, idx = 127, hc = 181, lz = 3, ridx = 77, h = 59,
+At the default 18 iterations, the pixel (1377, 670) of the worked example (X = Y = 707) gives
+theta = 32767, Rr = 421509, rc = 127978, idx = 127, hc = 181, lz = 3, ridx = 77, h = 59,
 first = last = 500, cfl = 499, c0 = 499 and range mask 0010.
 
 The eight guard bits matter near the origin, where u and v are small. With four, the angle of the
@@ -402,10 +407,11 @@ spoke k-7 is therefore freed during walk k by these rules.
 
 Before spoke 7 the bank that spoke k+1 takes holds no spoke and is free from the start.
 
-Reads of a freed bank are held off for the rest of the walk (its spoke-mask bit is 0). The writer's
-first write to it waits until every pixel issued before the release has read the banks. The writer
-accepts the header of spoke k+1 only once that bank is free, so a bank is never read and written at
-once.
+Reads of a freed bank are held off for the rest of the walk (its spoke-mask bit is 0). The walker
+frees the bank ``RELEASE_DELAY`` = N + 11 cycles (29 at 18 iterations) after the pixel that triggers
+the release leaves the walker. By then every pixel issued before it has passed the mapper's N + 5
+cycles and the bank reads. The writer accepts the header of spoke k+1 only once that bank is free,
+so a bank is never read and written at once.
 
 The release row follows from the span of a far-zone pixel. Its angular span is w/r^2 radians with
 ``w = |x| + |y| <= sqrt(2)*r``, so its half span is at most ``(1024/(2*pi)) * sqrt(2)/(2r) = 115.2/r``
@@ -434,29 +440,21 @@ interface, section Pixel output, gives the beat rules.
 Issue is credit-based against a flop FIFO of 48 records, so nothing in the pipeline stalls. The
 walker issues a pixel only against a free credit. A credit returns when a record leaves the FIFO, or
 at the output select for an issued pixel that makes no record. To sustain one pixel per cycle with
-``pix_ready`` high, the credits must cover the whole loop from issue to credit return::
-
-    issue register                      1
-    mapper                              N + 5
-    window and bank address register    2
-    bank read to output select          5      (cycles 1 to 5 of the table below)
-    packer and FIFO write               1
-    FIFO read to the pix_ beat register 1
-    credit return to the walker         2
-    loop                                N + 17 = 35 cycles at N = 18
-
-The 48 records leave 13 for stages that timing closure may add.
+``pix_ready`` high, the credits must cover the whole loop from issue through the mapper, the window,
+the bank reads, the output select, the packer and the FIFO and back to the walker's credit count.
+The loop is about 34 cycles at 18 iterations, and only the mapper's N + 5 of them depend on N. The
+48 credits leave about 14 for stages that timing closure may add.
 
 
 Pipeline
 ========
 
-The pixel pipeline runs in this order: walker, mapper (N CORDIC stages and five span stages),
-window, per-bank read slices, peak engine and interpolator, near-zone merge, output select, packer
-and FIFO. The sideband (X, Y, pass, near, released, context tag, last) travels with every stage.
-Four context entries carry the per-walk and per-pass fields (banks, azimuths, pass mode, invD), so
-the sequencer prepares the next pass or walk while the current one drains and no cycle is lost
-between them.
+The pixel pipeline runs in this order: walker, mapper (N CORDIC stages and five span stages, a
+latency of N + 5 cycles, 23 at 18 iterations), window, per-bank read slices, peak engine and
+interpolator, near-zone merge, output select, packer and FIFO. The sideband (X, Y, pass, near,
+released, context tag, last) travels with every stage. Four context entries carry the per-walk and
+per-pass fields (banks, azimuths, pass mode, invD), so the sequencer prepares the next pass or walk
+while the current one drains and no cycle is lost between them.
 
 From the bank read address register the timing is fixed.
 
@@ -510,6 +508,11 @@ that each reset must clear.
 The address, data and direction held for the core are not on ``presetn``. A request that the core has
 already seen therefore does not meet a changing bus.
 
+The bridge's synchronizer of the core reset status is on ``presetn`` and restarts at "core in
+reset". After ``presetn`` the bridge waits two ``pclk`` cycles for it to fill before it judges a
+transfer, so an access in the first cycle after ``presetn`` alone waits and is then served, and is
+not refused because of a stale status.
+
 
 Clock gating
 ============
@@ -517,18 +520,23 @@ Clock gating
 Integrated clock gates, behind the ``rsc_clock_gate`` wrapper, cover the pixel pipeline by stage
 group, the writer, and each register word. A stage group's clock runs while a valid pixel is in the
 group or entering it. The pipeline is idle for most of a rotation, so most of the dynamic power saved
-is here. ``test_mode`` forces the gates on for scan.
+is here. ``test_mode`` forces the gates on for scan. The sky130hd netlist holds 139 gates.
 
 
 Scan
 ====
 
 Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at 20 MHz in the shift
-mode. About 6,000 scan flops give chains of about 750, and the lengths must lie within 10% of each
-other. Chains are stitched by location after the first global placement, from the west end where
-the scan pins are. A lockup latch is placed where a chain passes from one clock to the other, and no
-chain ends on the first stage of a synchronizer. The RTL declares the scan ports and ties
-``scan_out`` low, and the flow connects the chains. ``scan_en`` is driven through a buffer tree.
+mode. The lengths must lie within 10% of each other. Chains are stitched by location after the
+first global placement, from the west end where the scan pins are. A lockup latch is placed where a
+chain passes from one clock to the other, and no chain ends on the first stage of a synchronizer.
+The RTL declares the scan ports and ties ``scan_out`` low, and the flow connects the chains.
+
+The layout of run 03 holds 7,345 scan flops, 88 on ``pclk`` and 7,257 on ``clk``, in chains of 918
+and 919 flops. Chain 0 takes the 88 ``pclk`` flops first, then one lockup latch
+(``sky130_fd_sc_hd__dlxtn_1``), then ``clk`` flops. Every other chain holds ``clk`` flops only.
+``scan_en`` reaches the scan enable of all 7,345 flops through a buffer tree. The shift check passes
+on every chain.
 
 
 Floorplan
@@ -537,43 +545,55 @@ Floorplan
 Outline
 -------
 
-The outline follows from the area at 45% utilization of cells and macros over the core.
+The outline follows from the area at 45% utilization of cells and macros over the core. The first
+floorplan derived it from the synthesized cell area at 16 iterations (run 01).
 
 ======================================  =======================================================
 Quantity                                Derivation
 ======================================  =======================================================
-standard cells                          6,000 scan flops x 26 um2 + 31,000 cells x 7.5 um2
-                                        = 0.389 mm2, taken as 0.40 mm2
-macros                                  8 x 479.78 x 397.50 + 683.10 x 416.54 = 1.810 mm2
-core area                               (0.40 + 1.810) / 0.45 = 4.91 mm2
-macro row                               8 x 479.78 + 683.10 + 8 x 60 = 5,001.3 um
-core width                              5,001.3 + 2 x 75 end bands = 5,151 um
-core height                             4.91 mm2 / 5.151 mm = 953 um, in whole rows about 955 um
-aspect                                  5.4:1
-die                                     core plus 10 um on each side
+standard cells                          286,092 um2, synthesized
+macros                                  8 x 479.78 x 397.50 + 683.10 x 416.54 = 1,810,239 um2
+core area                               (286,092 + 1,810,239) / 0.45 = 4,658,513 um2
+macro row                               8 x 479.78 + 683.10 + 8 x 60 = 5,001.34 um
+core width                              5,001.34 + 2 x 75 end bands, on the site grid = 5,151.54 um
+core height                             4,658,513 / 5,151.54 = 904.3 um, in whole rows 905.76 um
+core                                    5,151.54 x 905.76 um = 4,666,059 um2, 5.69:1
+die                                     core plus about 10 um on each side, on the site and row
+                                        grid, 5,171.78 x 927.52 um = 4,796,929 um2, 5.58:1
 ======================================  =======================================================
 
-The first floorplan recomputes these figures from the synthesized cell area, and the outline is
-frozen with the RTL.
+Synthesis at 18 iterations leaves the core height unchanged in whole rows. The outline is frozen
+with the RTL, and at RTL freeze it is fixed in the flow at these figures. The plan's estimate
+before synthesis is kept below for comparison.
 
-=====================  =================  ==========================================
-Figure                 Estimate           Measured
-=====================  =================  ==========================================
-cell area              0.40 mm2           to be filled from the first floorplan run
-core                   5,151 x 955 um     to be filled from the first floorplan run
-die                    5,171 x 975 um     to be filled from the first floorplan run
-south band             418 um             to be filled from the first floorplan run
-=====================  =================  ==========================================
+=====================  =================  ======================================================
+Figure                 Estimate           Result
+=====================  =================  ======================================================
+cell area              0.40 mm2           0.286 mm2 (run 01)
+core                   5,151 x 955 um     5,151.54 x 905.76 um
+die                    5,171 x 975 um     5,171.78 x 927.52 um, 5.58:1
+north band             120 um             122.3 um
+south band             418 um             366.9 um under the hold bank
+channels               60 um              60.26 um
+end bands              75 um              75.4 um west, 72.7 um east
+utilization            45%                48.7% of the placed core by cells, taps and macros
+                                          (run 03)
+=====================  =================  ======================================================
+
+The estimate took 0.40 mm2 of cells (6,000 scan flops at 26 um2 and 31,000 other cells at 7.5 um2).
+Synthesis gave less, so the core is about 49 um lower than planned and the south band about 51 um
+shorter.
 
 Macro row
 ---------
 
 The nine macros stand in one row, from west to east B0, B1, B2, B3, the hold bank, B4, B5, B6, B7,
-with 60 um channels between them. All macros are mirrored about the x axis (MX), so port 0, which
-writes spokes, faces north and the port 1 read bus faces south. The hold bank sits at the
-centre of the block, above the peak engine. The top edges of the row lie 120 um below the core's top
-edge, snapped to 0.8 um above a multiple of 6.9 um, an offset that routes clean against the SRAM pin
-grid. Under MX the pins of each macro fall on these sides.
+with 60.26 um channels between them (60 um on the site grid). All macros are mirrored about the x
+axis (MX), so port 0, which writes spokes, faces north and the port 1 read bus faces south. The hold
+bank sits at the centre of the block, above the peak engine. The top edges of the row are aimed 120
+um below the core's top edge and snapped to 0.8 um above a multiple of 6.9 um, an offset that routes
+clean against the SRAM pin grid. They lie at 794.30 um (115 x 6.9 + 0.8), which leaves a north band
+of 122.3 um. Under MX the pins of each macro fall on these sides.
 
 =============  ======================================  ======================================
 Side           256x32 spoke bank                       512x32 hold bank
@@ -596,31 +616,34 @@ Channels and bands
 Region                     Contents
 =========================  ======================================================================
 north edge, centre         ``spk_`` pins
-north band, 120 um         spoke writer above the hold bank, write bus east and west to each
+north band, 122.3 um       spoke writer above the hold bank, write bus east and west to each
                            port 0
-channels, 60 um            side pins, per-bank address registers, port-1 address bits from the
+channels, 60.26 um         side pins, per-bank address registers, port-1 address bits from the
                            north edge, port-0 read data (dout0) from the north edge down to the
                            read slice
-south band, 418 um         under each bank its read slice (address pair, byte selector, read
+south band, 366.9 um       under each bank its read slice (address pair, byte selector, read
                            register). At the centre the sequencer and mapper to the west, the peak
                            engine, interpolator and near-zone hold under the hold bank, the
                            output FIFO to the east
 south edge, centre         ``pix_`` pins, ``clk`` and ``rst_n`` at the middle
-west end, 75 um            ``pclk``, ``presetn``, ``apb_`` pins and the APB bridge, scan and test pins
+west end, 75.4 um          ``pclk``, ``presetn``, ``apb_`` pins and the APB bridge, scan and test pins
+east end, 72.7 um          no pins
 =========================  ======================================================================
+
+The south band is 366.9 um high under the hold bank and 385.9 um under the spoke banks.
 
 The 60 um channel width comes from its vertical wiring. A channel carries the port-0 read data of the
 two macros beside it (2 x 32), their north-edge port-1 address bits (up to 8), about 20 side pins
 and the clock branch, about 95 wires. Vertical met2 and met4 offer about 195 tracks in 60 um, so the
 channel is about half full, which leaves room for the address registers, a 5 um halo on each macro
-side and one supply strap pair. Soft blockages keep global placement out of the channels, while
-repair can still place buffers there.
+side and the three or four met4 straps of the power grid that cross it. Soft blockages keep global
+placement out of the channels, while repair can still place buffers there.
 
 The north band carries the write bus (32 data, 8 address, 4 mask and the per-bank selects, about 50
 wires) and the port-0 read data along each macro's north edge to the nearest channel. The writer's
 1,500 cells need about 45 um of height over the width of the hold bank. With the pin access of the
-row, 120 um holds both. The south band takes the rest of the core height. Its cell density is low
-(about 0.38 mm2 in 2.15 mm2), which leaves room for the 256-bit return and its repeaters.
+row, 122.3 um holds both. The south band takes the rest of the core height, close to 2 mm2, which
+leaves room for the 256-bit return and its repeaters.
 
 Pins
 ----
@@ -648,49 +671,92 @@ Power grid
 Layer                       Straps
 ==========================  ========================================================================
 met1                        rails on every standard-cell row, 0.48 um
-met4, vertical              VDD and VSS straps 1.6 um wide, a pair every 55.2 um, in the bands and
-                            channels. In each channel one pair 5 um wide
-met5, horizontal            VDD and VSS straps 3.2 um wide, a pair every 54.4 um, over the whole
-                            core, the macros included
+met4, vertical              VDD and VSS straps 1.6 um wide, each net every 27.14 um with the other
+                            net halfway between, from the north and south die edges to the macro
+                            halos. Over the bands, channels and ends they run the full height
+                            (three or four in each channel)
+met5, horizontal            VDD and VSS straps 1.6 um wide, each net every 27.2 um with the other net
+                            halfway between, from the west to the east die edge over the whole
+                            block, the macros included
 macro grid                  met5 straps over each SRAM drop by via4 onto the east and west sides of
                             its met4 supply ring
 ==========================  ========================================================================
 
-The block is fed at its boundary. The power pins are the strap ends at the edges, and the sign-off
-power sources are those feed points, never all the straps. The sizing is derived under Budgets.
+The block is fed at its boundary. The power pins are the strap ends on the die edge, met4 on the
+north and south edges and met5 on the west and east edges, 444 points for VDD and 446 for VSS. The
+sign-off power sources are those feed points, never all the straps. The drop is derived under
+Budgets.
 
 Clock
 -----
 
-``clk`` enters at the centre of the south edge. A balanced trunk runs east and west along the south
-band, with a tap at each channel. Branches run up the channels to both clock pins of each macro
-(``clk1`` on its south edge, ``clk0`` on its north edge, or on its west side for the hold bank). The
-registers of each read slice are fed from the trunk below them. ``pclk`` enters at the west end and
-feeds a small local tree for the bridge. Skew over all core registers and macro clock pins must stay
-within 0.7 ns.
+``clk`` enters at the centre of the south edge. A trunk of fifteen ``sky130_fd_sc_hd__clkbuf_16``
+cells runs east and west along the middle of the south band, a root and levels of two, four and
+eight. Each buffer sits halfway between the two points that it drives, so the trunk is balanced by
+its shape, and the eight buffers of the last level are the taps, one below each channel. Every sink
+is connected to its nearest tap, the SRAM clock pins included (``clk1`` on the south edge of each
+macro, ``clk0`` on its north edge, or on its west side for the hold bank). The tree builder then
+balances all sinks below the taps, gated or not, as one clock with a skew bound of 0.2 ns, which
+leaves room for routing within the 0.7 ns budget.
+
+``pclk`` enters at the west end and feeds a small tree for the bridge. The shift mode times ``clk``
+and ``pclk`` as one source, so the ``pclk`` tree is delayed at its root with delay cells to the
+core clock's latency (4.21 against 4.18 ns, run 02), and the shift paths between the clocks meet
+hold. Skew over all core registers and macro clock pins must stay within 0.7 ns.
 
 
 Budgets
 =======
 
-=======================================  =====================================================
-Item                                     Budget
-=======================================  =====================================================
-available per ``clk`` cycle              12.5 - 0.375 = 12.125 ns
-return trip, register to register        about 3.5 ns for 2.3 mm, from B0 or B7 to the peak
-                                         engine
-SRAM read to read register (sky130hd)    falling edge 6.25 + data 0.53 + dout0 around the
-                                         macro 0.7 + selector 0.8 = 8.3 ns
-CORDIC stage, 22-bit add and select      about 4 ns
-near-zone merge loop                     compare, max, forward and lane select, about 3 ns
-``spk_`` input path                      12.125 - 5.0 = 7.1 ns from pin to first register
-``pix_`` output path                     12.125 - 5.6 = 6.5 ns from clock pin to pin
-``apb_`` paths (``pclk``)                40 - 0.375 - 16 = 23.6 ns
-IR drop, each rail                       3%, grid sized for 48 mV
-skew                                     0.7 ns over core registers and macro clock pins
-scan                                     eight chains of about 750 flops, within 10%
-throughput                               ``pixel_rate`` at least 0.97, aim 0.98
-=======================================  =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Budget
+     - Result
+   * - available per ``clk`` cycle
+     - 12.5 - 0.375 = 12.125 ns
+     - worst setup slack +0.796 ns at ss (run 03)
+   * - return trip, register to register
+     - about 3.5 ns for 2.3 mm, from B0 or B7 to the peak engine
+     -
+   * - SRAM read to read register (sky130hd)
+     - falling edge 6.25 + data 0.53 + dout0 around the macro 0.7 + selector 0.8 = 8.3 ns
+     -
+   * - CORDIC stage, 22-bit add and select
+     - about 4 ns
+     -
+   * - near-zone merge loop
+     - compare, max, forward and lane select, about 3 ns
+     -
+   * - ``spk_`` input path
+     - 12.125 - 5.0 = 7.1 ns from pin to first register
+     -
+   * - ``pix_`` output path
+     - 12.125 - 5.6 = 6.5 ns from clock pin to pin
+     -
+   * - ``apb_`` paths (``pclk``)
+     - 40 - 0.375 - 16 = 23.6 ns
+     -
+   * - hold
+     - slack at least 0 at ff, with 50 ps uncertainty
+     - worst slack +0.109 ns (run 03)
+   * - IR drop, each rail
+     - 3%, grid sized for 48 mV
+     - 8.27 mV, 0.46% (run 03)
+   * - skew
+     - 0.7 ns over core registers and macro clock pins
+     - 0.454 ns (run 03)
+   * - scan
+     - eight chains within 10%
+     - 918 to 919 flops (run 03)
+   * - throughput
+     - ``pixel_rate`` at least 0.97, aim 0.98
+     - 0.973 on the workload
+
+Slack through the SRAMs rests on their typical-only Liberty with a 10% derate, and the drop on the
+specification's SRAM power, so these results are estimates.
 
 Paths
 -----
@@ -708,63 +774,45 @@ The first and last register of each port sits beside its pins. The minimum input
 each input register needs data delay equal to its clock insertion delay to meet hold. Repair adds
 it at the pins, and these buffers are counted in the repair estimate.
 
+On the layout of run 03 sign-off finds a worst setup slack of +0.796 ns at ss in the functional
+mode and +21.2 ns in shift, and a worst hold slack of +0.119 ns at ff in the functional mode and
++0.109 ns in shift. The skew at the port registers is 0.234 ns.
+
 IR drop
 -------
 
 The budget is 3% per rail. The slow corner's 1.60 V makes that 48 mV, and the grid is sized for it,
-so 3% also holds at the typical 1.80 V where sign-off computes the drop. At the workload power the
-eight spoke banks draw 6 mW each and the hold bank 9 mW, about 57 mW, and the logic about 23 mW, 80
-mW in all, or 50 mA per rail at 1.60 V. The worst point is the hold bank at the centre. Each SRAM
-takes its current through the east and west sides of its supply ring, so the load sits at the
-channels.
+so 3% also holds at the typical 1.80 V where sign-off computes the drop. The specification puts
+6 mW on each spoke bank and 9 mW on the hold bank, 57 mW in all. With the logic's power from the
+workload's activity the block draws 121.6 mW at the typical corner (run 03).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 12 12 12
+Each SRAM takes its current through the east and west sides of its supply ring, from the met5
+straps that cross it, about 15 of each net over a bank. Those straps run to the west and east die
+edges, and every 27 um they meet a met4 strap of the same net in the bands, channels and ends,
+whose ends lie 122 um away on the north edge and 367 to 386 um away on the south edge. The current
+of any point therefore spreads over many parallel straps. The worst point is the hold bank at the
+centre, farthest from the west and east edges.
 
-   * - Path
-     - Current
-     - Resistance
-     - Drop
-   * - channel strap beside the hold bank, 5 um wide, 628 um to the south edge and 328 um to the
-       north edge in parallel
-     - 4.7 mA
-     - 2.0 ohm
-     - 9.5 mV
-   * - met5 links and via stacks from the channel strap to the sides of the supply ring
-     - 5.6 mA
-     - below 0.2 ohm
-     - below 1 mV
-   * - datapath cells under the hold bank, 1.6 um met4 strap over 420 um with its load spread along
-       it
-     - 0.4 mA
-     - 6.2 ohm
-     - 2.5 mV
-   * - met1 rails between straps
-     -
-     -
-     - below 0.5 mV
-
-The channel current is half the hold bank and half of B3. The channel strap width follows from it.
-Below 10 mV needs 0.047 ohm/sq x 215 um / W < 2.1 ohm, so W > 4.8 um, and the strap is 5 um wide.
-The worst point, the ring of the hold bank, comes to about 10.5 mV, and the datapath cells under it
-to about 3 mV. The estimate ignores the parallel paths through the met5 straps and the bands, so the
-measured drop will be lower. The margin of more than four to the 48 mV covers the typical-only SRAM
-power figures.
+With the supplies fed at the strap ends on the block edge (444 VDD and 446 VSS points), sign-off
+computes 8.27 mV (0.46%) on the worse rail on the layout of run 03. The project's own drop check,
+with its own power analysis of the workload (92.6 mW), gives 6.95 mV on VDD and 8.02 mV on VSS,
+both at the supply pins of the hold bank. Both are far inside the 48 mV, which leaves margin for the
+typical-only SRAM power figures.
 
 Skew
 ----
 
-The clock tree spans 2.6 mm each way from the root. The trunk is balanced about the centre and the
-tree is built with a skew bound of 0.7 ns over all core registers and the 18 macro clock pins.
+The clock tree spans 2.6 mm each way from the root. The trunk is balanced by its shape and the tree
+below the taps is built with a skew bound of 0.2 ns. On the layout of run 03 sign-off measures a
+skew of 0.454 ns over all core registers and the 18 macro clock pins, a clock latency of 4.05 ns at
+ss, and a clock slew of 127.5 ps at the typical corner.
 
 Throughput
 ----------
 
-A rotation holds 3,294,288 pixels, 41.2 ms at one per clock. With spokes offered back to back and
-``pix_ready`` high, ``pixel_rate`` counts the records written over the cycles from the first walk's
-first issue to the last record. The writer overlaps the walk, so the cost of a spoke is its 3,217
-pixels on average plus the overhead below, for consecutive azimuths.
+A rotation holds 3,294,288 pixels, 41.2 ms at one per clock. The writer overlaps the walk, so with
+spokes offered back to back and ``pix_ready`` high the cost of a spoke is its 3,217 pixels on
+average plus the overhead below, for consecutive azimuths.
 
 ======================================================  ===============
 Overhead per spoke                                      Cycles
@@ -776,8 +824,14 @@ total                                                   about 57
 ======================================================  ===============
 
 The rate is 3,217/(3,217 + overhead). It reaches 0.98 below 65.6 cycles and 0.97 below 99.5 cycles.
-The estimate gives 0.982 (about 41.9 ms a rotation). The sign-off goal is 0.97 (42.5 ms). The rate
-does not depend on N, since the mapper only adds latency.
+The estimate gives 0.982 (about 41.9 ms a rotation). The rate does not depend on N, since the mapper
+only adds latency. The walker alone issues 0.985 records per busy cycle on 16 back-to-back spokes,
+and 0.984 in the worst case, around azimuth 0.
+
+The testbench measures ``pixel_rate`` on its sustained workload as PIXEL_COUNT over BUSY_CYCLES, and
+gets 0.973 against the sign-off goal of 0.97 (42.5 ms). BUSY_CYCLES counts from the counter clear,
+so the figure also carries the passes of the first four spokes, which have no walk, and the final
+drain. This is why it lies below the walker's rate.
 
 
 IHP reference and port record
@@ -788,6 +842,9 @@ post-synthesis setup timing must meet 80 MHz under the same clocks, uncertainty 
 with hold reported. On a sustained workload of under 50,000 cycles its gate-level pixel stream must
 equal the sky130hd netlist's, record for record.
 
+The port record lists every memory, clock cell and constraint that differs between the kits.
+Clocks, uncertainty, case analysis, port budgets and crossing bounds are the same in both.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 26 26 34
@@ -797,16 +854,16 @@ equal the sky130hd netlist's, record for record.
      - IHP SG13G2
      - Reason
    * - spoke bank, 8
-     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``, 190,713 um2
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 96,267 um2
      - each kit's 256x32 memory with a write port and a read port
    * - hold bank, 1
-     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
-     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``, 284,538 um2
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 150,650 um2
      - each kit's 512x32 memory
    * - read data
-     - after the falling edge, 0.34 to 0.48 ns typical
-     - after the rising edge, 5.3 ns (256x32) and 6.45 to 6.86 ns (512x32) at slow
+     - after the falling edge, a half-cycle path that the constraints state
+     - after the rising edge, 6.885 ns at slow on the 512x32
      - macro design. Both wrappers keep a one-cycle read
    * - write mask
      - ``wmask0``, one bit per byte
@@ -820,41 +877,66 @@ equal the sky130hd netlist's, record for record.
      - none
      - BIST inputs tied off, ``A_DLY`` and ``B_DLY`` tied to 1
      - BIST is not used, and the kit specifies the delay setting
-   * - clock gate
-     - ``sky130_fd_sc_hd__sdlclkp_*``
-     - ``sg13g2_slgcp_1``
-     - each kit's integrated clock gate with test enable
-   * - macro input hold
-     - met by repair at placement
-     - 0.80 ns (address) to 1.03 ns (data, mask) at slow
-     - exceeds a flop's clock-to-output (0.29 ns), so it is reported after synthesis and needs hold buffers in an IHP layout
-   * - macro pin slew
-     - 0.04 ns limit on address and mask pins, which no cell meets
-     - none
-     - listed as a macro pin exception, with a run-time copy of the view for repair
+   * - SRAM timing views
+     - typical only, with a 10% derate
+     - slow, typical and fast, with the cells' 5%
+     - the sky130 macros come with a typical Liberty only
+   * - SRAM pin slew
+     - the 0.04 ns limit of the address and mask pins dropped in a run-time copy of the view, with
+       ``set_max_transition`` 0.75 ns
+     - the view's own 0.595 ns
+     - no cell meets 0.04 ns, and the limit stopped repair. Sign-off lists those pins as a macro
+       pin exception
    * - antenna
      - a run-time LEF copy adds antenna gate area
      - none
      - the SRAM LEF lacks the gate area
-   * - half-cycle read
-     - stated in a comment in the constraints
-     - not present
-     - the sky130 read data path starts at the falling edge
-   * - corners
-     - ss 1.60 V 100 C setup, ff 1.95 V -40 C hold
-     - slow 1.08 V 125 C setup, hold reported
-     - each kit's sign-off corners
+   * - clock gate
+     - ``sky130_fd_sc_hd__sdlclkp_2``, 139
+     - ``sg13g2_slgcp_1``, 139
+     - each kit's integrated clock gate with test enable
    * - port driver
      - ``sky130_fd_sc_hd__buf_4``
      - ``sg13g2_buf_4``
-     - each kit's buffer as the port driver
+     - each kit's buffer as the modelled driver of every input
+   * - corners
+     - setup at ss 1.60 V 100 C, hold at ff 1.95 V -40 C
+     - setup at slow 1.08 V 125 C, hold at fast 1.32 V -40 C
+     - each kit's sign-off corners
+   * - macro input hold
+     - met by repair at placement
+     - 0.80 ns (address) to 1.03 ns (data, mask) at slow, more than a flop's clock-to-output
+     - reported after synthesis and left to an IHP layout, which needs hold buffers there
 
-=================  ====================  =====================  =====================================
-Netlist            Cells                 Area                   Source
-=================  ====================  =====================  =====================================
-sky130hd, routed   about 37,000          to be filled           to be filled from the routed run
-IHP, synthesized   about 45,000          to be filled           to be filled from the reference run
-=================  ====================  =====================  =====================================
+Both netlists come from the same synthesis settings. Areas include the macros.
 
-IHP maps this kind of RTL to about 1.4 times the cells of sky130hd, which is where the estimate comes
-from. The stream comparison, the timing report and the counts are recorded with the runs.
+========================================  ======  ==============
+Netlist                                   Cells   Area, um2
+========================================  ======  ==============
+sky130hd, synthesized                     25,353  2,093,964.7
+IHP SG13G2, synthesized                   33,815  1,524,870.5
+IHP SG13G2, without buffers and ties      32,213  1,510,667.4
+========================================  ======  ==============
+
+IHP maps this RTL to 1.33 times the cells of sky130hd, against the 1.4 that the plan first assumed,
+while its memories take about half the area. The routed sky130hd block places 35,876 cells
+(run 03).
+
+The reference's setup slack at slow is -1.045 ns on the netlist as written. Every failing path runs
+through the test-mode bypass mux of the core reset synchronizer, which drives 420 reset pins
+unbuffered with a slew of 13.8 ns. Synthesis leaves the design-rule buffering of such a net to
+layout, and after that buffering the worst setup slack is +3.349 ns, so the reference meets 80 MHz.
+At fast, 476 of the 500 timed SRAM input pins miss hold by up to 0.263 ns (Design review, finding
+R8), and 45 APB inputs miss by 0.026 ns because their minimum input delay is 0. An IHP layout would
+repair both.
+
+Both netlists run the sustained workload at gate level and match the expected records record for
+record (38,607 records in 41,105 cycles), so their pixel streams are identical.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that the README names. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test, and its commit names that reason. The
+outline is fixed in the flow at the freeze, at the figures given under Floorplan.
