@@ -214,7 +214,9 @@ which the access is served, so a 32-bit counter is read consistently.
 The bridge learns of a core reset through a two-flop synchronizer on ``pclk``, which ``presetn``
 sets to "core in reset". While it shows the core in reset, a new access ends at once, in the cycle
 after its setup phase, with ``apb_pslverr``, and an access waiting for the acknowledge ends the
-same way.
+same way. Because the synchronizer restarts at "core in reset" after ``presetn``, the bridge waits
+two ``pclk`` cycles for it to fill before it judges a transfer. An access that opens in those cycles
+waits with ``apb_pready`` low.
 
 
 Resets
@@ -266,9 +268,10 @@ rises ends with ``apb_pslverr`` and has no effect. One whose setup phase falls o
 later is served. Between those, either outcome can occur.
 
 After ``presetn`` rises, the bridge leaves reset two or three ``pclk`` edges later, and its view of
-the core starts from "core in reset". An access started in the first cycle after ``presetn`` rises
-waits with ``apb_pready`` low until the bridge leaves reset, then ends with ``apb_pslverr`` and has
-no effect. One whose setup phase falls on the sixth edge or later is served.
+the core restarts from "core in reset" and takes two more ``pclk`` cycles to fill. An access started
+in the first cycle after ``presetn`` rises waits with ``apb_pready`` low until then. It is then
+served if the bridge sees the core running, as it always does after ``presetn`` alone, and
+otherwise ends with ``apb_pslverr`` and has no effect.
 
 
 Concurrent events
@@ -292,7 +295,9 @@ Where two requests can meet on one address or resource, the outcome is as follow
        held address, data and direction. The target register holds either its old or its new
        value, not a mixture, and no other register changes.
    * - Access in the first cycle after a reset ends
-     - See Resets. The outcome is ``apb_pslverr`` with no effect.
+     - See Resets. After ``rst_n``, alone or with ``presetn``, the access ends with ``apb_pslverr``
+       and has no effect. After ``presetn`` alone it waits until the bridge has left reset and
+       seen the core running, and is then served.
    * - Hold-bank read and write of one word in consecutive cycles
      - Each read-max-write of a near-zone pixel sees every earlier write in issue order, including
        a write to the same word in the previous cycle and writes to other byte lanes of the word.
@@ -362,20 +367,18 @@ are listed in the Radar scan converter plan, section Mapper arithmetic), so it t
 Its record is 0xAB0A9EFF.
 
 No other pixel holds a sample of the echo, and the pixels around it are interpolated between the
-spokes on either side. The records near the echo, at the default 16 iterations and in stream order,
-are these.
+spokes on either side. The records near the echo with a non-zero amplitude, at the default 18
+iterations and in stream order, are these.
 
 ============  ==========  ==========  ====================================
 Pixel         Amplitude   Record      Written after the spoke at azimuth
 ============  ==========  ==========  ====================================
-(1376, 670)   40          0xAB029E28  131
 (1375, 669)   16          0xAAFA9D10  131
-(1376, 669)   124         0xAB029D7C  131
+(1376, 669)   123         0xAB029D7B  131
 (1377, 669)   75          0xAB0A9D4B  131
 (1376, 668)   29          0xAB029C1D  131
 (1377, 670)   255         0xAB0A9EFF  132
-(1377, 671)   40          0xAB0A9F28  132
-(1378, 670)   73          0xAB129E49  132
+(1378, 670)   74          0xAB129E4A  132
 (1378, 671)   124         0xAB129F7C  132
 (1378, 672)   16          0xAB12A010  132
 (1379, 671)   29          0xAB1A9F1D  132
