@@ -2,33 +2,49 @@
 Integration notes
 =================
 
-The radar scan converter ``rsc`` is delivered as a routed sky130hd block of about 5.17 x 0.98 mm,
-about 5:1, with nine SRAM macros in one row along its length. Its long edges face the two
-neighbours, the spoke source to the north and the frame buffer to the south. The APB bus, scan and
-test pins are at the west end. The block uses met1 to met4 for signals and met4 and met5
-for its power grid, so nothing of the chip may route over it. Its function, ports and registers are
-specified in the Radar scan converter plan and the Radar scan converter interface.
+The radar scan converter ``rsc`` is delivered as a routed sky130hd block of 5,171.78 x 927.52 um,
+5.58:1, with nine SRAM macros in one row along its length. Its long edges face the two neighbours,
+the spoke source to the north and the frame buffer to the south. The APB bus, scan and test pins
+are at the west end. The block uses met1 to met4 for signals and met4 and met5 for its power grid,
+so nothing of the chip may route over it. Its function, ports and registers are specified in the
+Radar scan converter plan and the Radar scan converter interface. Figures below name the layout
+run that made them, as numbered in the run records.
 
 
 Views
 =====
 
-==================  ======================================================================
-View                Content and use
-==================  ======================================================================
-GDS                 full layout, with the SRAM macros merged in
-LEF                 abstract with the outline, pins and obstructions on met1 to met5
-Liberty             timing model of the block at each sign-off corner, ss 1.60 V 100 C and
-                    ff 1.95 V -40 C, with the clock insertion delay in its arcs
-Verilog netlist     routed netlist with the scan chains connected, for chip simulation,
-                    equivalence and LVS
-SPEF                extracted parasitics of the routed block, for flat timing of the chip
-SDC                 block constraints for the functional and shift modes
-==================  ======================================================================
+``make final`` writes the routed layout, and ``make handoff`` writes the views for chip integration
+from it, for the corners ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C.
+
+=========  ==================  ====================================================  ================
+View       Written by          Content                                               Status
+=========  ==================  ====================================================  ================
+GDS        ``make final``      full layout with the SRAM macros merged in            DRC and LVS
+                                                                                     clean (run 03)
+DEF        ``make final``      routed block with fill                                read by
+                                                                                     sign-off
+SDC        ``constraints/``    constraints for the functional and shift modes        read by
+                                                                                     sign-off
+LEF        ``make handoff``    abstract with the outline, pins and obstructions      open
+Liberty    ``make handoff``    timing model for each corner, functional mode only    open
+SPEF       ``make handoff``    extracted parasitics for each corner                  open
+netlist    ``make handoff``    routed Verilog netlist with the scan chains            open
+                               connected
+=========  ==================  ====================================================  ================
+
+``make final`` writes its views to ``build/rsc/final/`` and ``make handoff`` to
+``build/rsc/handoff/``, together with copies of the GDS and the SDC.
+
+The LEF, Liberty, SPEF and netlist are open until a check on their content has run, since no
+sign-off or chip-level flow has read them yet. The timing model is written from the functional
+constraints without their driving cells. It leaves out the exceptions that name ``-to`` or
+``-through`` points, the crossing bounds between ``clk`` and ``pclk`` among them, so it may be
+tighter than the block's constraints on those paths.
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10% derate, and is marked as an
-estimate wherever it is reported. The IHP SG13G2 reference is handed off as a synthesized netlist with the port
-record (Radar scan converter plan, section IHP reference and port record).
+estimate wherever it is reported. The IHP SG13G2 reference is handed off as a synthesized netlist
+with the port record (Radar scan converter plan, section IHP reference and port record).
 
 
 Pins
@@ -59,8 +75,11 @@ Clock      Functional       Shift              Entry
 =========  ===============  =================  ================================================
 
 In shift mode both clocks come from one source, and paths between them are timed as ordinary paths.
-Setup uncertainty is 375 ps and hold uncertainty 50 ps on both clocks. The block's core clock skew
-is within 0.7 ns, and its insertion delay to the port registers is in the Liberty model.
+The block balances its ``pclk`` tree against the core tree for this (4.21 against 4.18 ns, run 02),
+so the chip must bring both clocks to the block's pins with matched arrival in shift. Setup
+uncertainty is 375 ps and hold uncertainty 50 ps on both clocks. The core clock skew must stay
+within 0.7 ns. On the layout of run 03 it is 0.454 ns, the clock latency is 4.05 ns at ss, and the
+skew at the port registers is 0.234 ns.
 
 Port budgets count from the mean clock arrival at the block's port registers. The chip's logic on
 the other side of each port has the external delay below, and the block has the rest of the period.
@@ -71,6 +90,7 @@ Ports                              Clock      Input      Output      Minimum, bo
 ``spk_*``                          ``clk``    5.0 ns     5.0 ns      0 ns
 ``pix_*``                          ``clk``    5.6 ns     5.6 ns      0 ns
 ``apb_*``                          ``pclk``   16 ns      16 ns       0 ns
+``scan_in``, ``scan_out`` (func)   ``clk``    2.5 ns     2.5 ns      0 ns
 ``scan_in``, ``scan_out`` (shift)  shift      10 ns      10 ns       0 ns
 =================================  =========  =========  ==========  =====================================
 
@@ -105,27 +125,31 @@ reset pins drive the flops directly.
 Scan
 ====
 
-The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of about 750 flops each
-and within 10% of each other. The lengths measured on the routed block are recorded with its runs.
-For shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 20 MHz from one
-source. ``test_mode`` also forces the clock gates on. Lockup latches inside the block cover the
-places where a chain changes clock, so the chip needs none at the block's boundary. In functional
-operation ``scan_en`` and ``test_mode`` must be 0.
+The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 918 and 919 flops on
+the layout of run 03 (7,345 in all). Chain 0 holds the 88 ``pclk`` flops first, then one lockup
+latch, then ``clk`` flops, and the other chains hold ``clk`` flops only. The latch covers the one
+place where a chain changes clock, so the chip needs none at the block's boundary. For shift,
+``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 20 MHz from one source.
+``test_mode`` also forces the clock gates on. ``scan_en`` and ``test_mode`` each drive one buffer at
+the pin, and the block's own trees take them to the flops and gates. In functional operation
+``scan_en`` and ``test_mode`` must be 0.
 
 
 Power
 =====
 
-The supply pins are ``VDD`` and ``VSS`` at 1.8 V nominal. They are the ends of the block's met4 and
-met5 straps at its edges, and the chip's grid must connect to them there. The block is signed off
-with its power sources at these feed points. At the sustained workload it draws about 80 mW, of
-which about 57 mW is in the SRAMs, and far less while idle, since the pixel pipeline is clock-gated.
+The supply pins are ``VDD`` and ``VSS`` at 1.8 V nominal. They are the ends of the block's straps on
+its edge, 1.6 um wide and about 27 um apart for each net: met4 on the north and south edges and met5
+on the west and east edges, 444 points for VDD and 446 for VSS. The chip's grid must connect to them
+there. Sign-off takes its power sources at these feed points. At the sustained workload the block
+draws 121.6 mW at the typical corner (run 03), which includes 57 mW of SRAM power taken from the
+specification, so the figure is an estimate. It draws far less while idle, since the pixel pipeline
+is clock-gated.
 
 The static IR drop limit is 3% per rail, 48 mV at the slow corner's 1.60 V. The block's own drop is
 measured from its feed points, and the chip's drop up to those pins adds to it. The block's share
-is its measured drop, which the plan estimates at about 10.5 mV at the worst point and which is
-recorded with the sign-off figures. The chip must keep its own drop to the feed points within its
-budget less that share.
+is its drop at sign-off, 8.27 mV (0.46%) on the worse rail on the layout of run 03. The chip must
+keep its own drop to the feed points within the remaining 39.7 mV.
 
 
 Rebuilding
@@ -134,14 +158,27 @@ Rebuilding
 The Makefile rebuilds the block from a clean checkout with the installed tools. ``KIT`` selects the
 kit, ``sky130hd`` by default or ``ihp_sg13g2`` for the reference.
 
-================================  =====================================================================
-Target                            Result
-================================  =====================================================================
-``make synth``                    synthesized netlist of the selected kit
-``make floorplan``                floorplan with the outline, macro row, pins and power grid
-``make place``                    global placement
-``make check-floorplan``          floorplan and scan targets checked on the placed block
-``make signoff``                  every level from a clean checkout to GDS, and the sign-off checks
-================================  =====================================================================
-
-The targets that write the hand-off views are added to this table as the flow reaches them.
+=============================  ========================================================================
+Target                         Result
+=============================  ========================================================================
+``make synth``                 synthesized netlist of the selected kit
+``make floorplan``             floorplan with the outline, macro row, pins and power grid
+``make place``                 global placement with the scan chains stitched
+``make check-floorplan``       floorplan and scan targets checked on the placed block
+``make final``                 routed DEF and GDS in ``build/rsc/final/``
+``make check-layout``          own checks on the final layout: skew at every corner and mode, drop
+                               per rail in mV, utilization
+``make handoff``               hand-off views in ``build/rsc/handoff/``
+``make equivalence``           synthesized netlist proved equal to the RTL
+``make equivalence-placed``    placed netlist with its scan chains proved equal to the RTL
+``make scan-check``            shift through every chain of the stitched netlist
+``make xcheck``                four-state simulation of the control outputs
+``make reference-timing``      IHP reference timing after synthesis, setup at slow and hold at fast
+``make stream-check``          the workload on both synthesized netlists, pixel streams compared
+``make signoff``               the final layout, the own layout checks, the scan, four-state,
+                               reference timing and stream checks, then the sign-off runs of both
+                               levels
+``make ci``                    the checks of continuous integration: lock, model checks, bench,
+                               layout through global placement with the floorplan and scan check,
+                               equivalence of the placed netlist, early sign-off of both levels
+=============================  ========================================================================
