@@ -1,0 +1,22 @@
+Layout runs
+===========
+
+Each row is a run of the flow that decided something, with the commit of its RTL and scripts.
+Setup is the worst slack at ss 1.60 V 100 C in the functional mode, hold the worst at ff in
+either mode, both with the tree built and, from run 02 on, extracted parasitics. Overflow is the
+global router's, DRC the detailed router's count on the final database. Area is that of the
+placed standard cells without fill, taps and decap.
+
+===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
+run  record                       commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cells        area
+===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
+01   `01_first_placement.rst`_    a86f144  global placement    -0.21     -0.41     +0.02      \-        \-   24,658 syn.  0.286
+02   `02_clock_tree_and_routing`  addca52  GDS, 16 iterations  +0.708    0         +0.112     0         0    35,053       \-
+03   `03_first_signoff.rst`_      90dfc5f  GDS and sign-off    +0.796    0         +0.109     0         0    35,876       0.413
+===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
+
+Run 01 timed ideal clocks without parasitics. Area is in mm2.
+
+.. _01_first_placement.rst: 01_first_placement.rst
+.. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
+.. _03_first_signoff.rst: 03_first_signoff.rst
