@@ -204,7 +204,11 @@ handoff: final
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh
 
+# The IHP reference has no layout, so its sign-off takes the checks of the RTL, the bench and the
+# synthesized netlist, and its constraints through the early run.
 signoff:
-	$(MAKE) --no-print-directory final check-layout scan-check xcheck reference-timing stream-check
-	signoff run signoff/rsc.toml -j $(THREADS)
-	signoff run signoff/rsc_ihp.toml --only function,logic,timing -j $(THREADS)
+	$(MAKE) --no-print-directory final handoff check-layout scan-check xcheck reference-timing stream-check
+	signoff run signoff/rsc.toml -j $(THREADS) $(RECORD)
+	signoff run signoff/rsc_ihp.toml --only lock,design,bench,coverage,mutants,size -j $(THREADS) \
+	  --out $(abspath $(BUILD))/signoff/rsc_ihp
+	signoff run signoff/rsc_ihp.toml --early $(abspath $(BUILD))/rsc_ihp/synth/rsc.v -j $(THREADS)
