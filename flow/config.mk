@@ -50,7 +50,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export FLOW_TEST_PINS_FREE = 1
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
+export SLICE_DEPTH = 60
+export HOLD_DEPTH = 80
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_release.tcl
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,118 @@
+global block
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc plain_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+proc macro_box {name} {
+  foreach inst [$::block getInsts] {
+    if {[plain_name $inst] eq $name} {
+      return [$inst getBBox]
+    }
+  }
+  error "regions: no macro $name"
+}
+
+# registers of a unit and the logic that feeds only them
+# The netlist is flat and keeps the hierarchy only in register names, so a unit is its registers
+# and clock gates by name, grown by every gate whose loads all lie inside the unit. The unit's own
+# SRAM counts as inside, so that the logic in front of its pins goes with the unit.
+proc unit_cells {prefixes except} {
+  set inside {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isSequential]} continue
+    set name [plain_name $inst]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        dict set inside $inst 1
+      }
+    }
+    foreach prefix $except {
+      if {[string first $prefix $name] == 0} {
+        dict unset inside $inst
+      }
+    }
+  }
+  set frontier [dict keys $inside]
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[dict exists $inside $source] || [$master isSequential] || [$master isBlock]} continue
+        set loads_inside 1
+        foreach output [$source getITerms] {
+          if {![$output isOutputSignal] || [set load_net [$output getNet]] eq "NULL"} continue
+          if {[llength [$load_net getBTerms]]} {
+            set loads_inside 0
+          }
+          foreach load [$load_net getITerms] {
+            if {$load ne $output && ![dict exists $inside [$load getInst]]} {
+              set loads_inside 0
+            }
+          }
+        }
+        if {$loads_inside} {
+          dict set inside $source 1
+          lappend next $source
+        }
+      }
+    }
+    set frontier $next
+  }
+  lmap inst [dict keys $inside] {expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}
+}
+
+# An inclusive region holds its group's cells, and global placement may still put other cells
+# among them.
+proc unit_region {name prefixes x1 y1 x2 y2 {except {}}} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x1)}] [expr {round($y1)}] [expr {round($x2)}] [expr {round($y2)}]
+  set group [odb::dbGroup_create $region $name]
+  set cells [unit_cells $prefixes $except]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  set to_um [expr {1.0 / [$::block getDbUnitsPerMicron]}]
+  puts [format "regions: %-8s %5d cells in x %7.1f..%7.1f y %5.1f..%5.1f" $name [llength $cells] \
+    [expr {$x1 * $to_um}] [expr {$x2 * $to_um}] [expr {$y1 * $to_um}] [expr {$y2 * $to_um}]]
+}
+
+set half_channel [expr {$::env(CHANNEL) / 2.0 * $units}]
+set band [expr {$::env(PIN_ROW_BAND) * $units}]
+
+# each read slice under its bank
+# A slice reaches half a channel past each side of its bank, so that its address pair can stand
+# at the channel mouth below the side pins.
+for {set k 0} {$k < 8} {incr k} {
+  set bank [macro_box "g_slice\[$k\].u_slice.bank.memory"]
+  set top [expr {[$bank yMin] - $band}]
+  unit_region slice_$k "g_slice\[$k\].u_slice." \
+    [expr {max([$core xMin], [$bank xMin] - $half_channel)}] [expr {$top - $::env(SLICE_DEPTH) * $units}] \
+    [expr {min([$core xMax], [$bank xMax] + $half_channel)}] $top
+}
+
+# spoke writer in the north band above the hold bank
+# The bank azimuths and word counts (144 bits) are read by the window and the sequencer in the
+# south band on every pixel and written once a spoke, so their registers are left to stand
+# near their readers, and only the few write signals cross a channel.
+set hold [macro_box u_hold.bank.memory]
+set left [expr {[$hold xMin] - $half_channel}]
+set right [expr {[$hold xMax] + $half_channel}]
+unit_region writer u_writer. $left [expr {[$hold yMax] + $band}] $right [$core yMax] u_writer.g_meta
+
+# near-zone hold right under the hold bank, with the peak engine and interpolator below it
+set top [expr {[$hold yMin] - $band}]
+set bottom [expr {$top - $::env(HOLD_DEPTH) * $units}]
+unit_region hold u_hold. $left $bottom $right $top
+unit_region datapath {u_peak. u_interp.} $left [$core yMin] $right $bottom
