@@ -16,6 +16,9 @@ $(NETLIST): $(RTL) $(SYNTH_SDC) $(SYNTH_VIEWS) tools/synth.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   RSC_BUILD=$(abspath $(KIT_BUILD)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS)
 
+# overflow that the router leaves after global route and its repairs
+ROUTE_OVERFLOW = python3 tools/route_overflow.py
+
 # a Tcl script on a layout database
 LAYOUT_SCRIPT = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
