@@ -15,6 +15,19 @@ KIT_BUILD = $(abspath $(BUILD))/$(NAME)
 RTL = rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/kit/$(KIT)/*.sv))
 NETLIST = $(KIT_BUILD)/synth/rsc.v
 
+# content stamps
+# Each stage follows the content of its inputs, never their dates, so that a fresh checkout or a
+# change of branch redoes nothing already built. A stamp holds the checksums of a stage's inputs
+# and is rewritten only when they change, and the stage depends on the stamp.
+STAMPS = $(KIT_BUILD)/stamps
+
+$(STAMPS)/%: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+
 # kit views
 ifeq ($(KIT),sky130hd)
   VIEWS = $(KIT_BUILD)/views
@@ -51,49 +64,54 @@ synth: $(NETLIST)
 
 views: $(SYNTH_VIEWS)
 
-$(SYNTH_VIEWS) &: flow/macro_views.py
+inputs_views = flow/macro_views.py
+$(SYNTH_VIEWS) &: $(STAMPS)/views
 	python3 flow/macro_views.py $(VIEWS)
 
 # The flow's synthesis step only copies the netlist and the constraints, and it would copy them
 # again on every call, so it runs here when they change, and the flow takes its copies as they are.
-$(RESULTS)/1_synth.odb: $(NETLIST) $(SYNTH_SDC) $(SYNTH_VIEWS)
+$(RESULTS)/1_synth.odb: $(NETLIST) $(SYNTH_VIEWS)
 	$(ORFS) do-yosys do-1_synth
 
-ORFS_TAKEN = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+# layout stages and the hooks that each one runs
+inputs_2_1_floorplan = flow/config.mk flow/outline.tcl flow/pins.tcl flow/routing.tcl flow/scan_replace.tcl
+inputs_2_2_floorplan_macro = flow/macros.tcl
+inputs_2_3_floorplan_tapcell = flow/tapcell.tcl
+inputs_2_4_floorplan_pdn = flow/pdn.tcl
+inputs_3_1_place_gp_skip_io = flow/regions.tcl flow/scan_stitch.tcl
+inputs_3_3_place_gp = flow/place.tcl flow/regions_release.tcl
+inputs_4_1_cts = flow/cts.tcl flow/cts_repair.tcl
+inputs_5_1_grt = flow/global_route.tcl flow/antennas.tcl
+inputs_5_2_route = flow/decap.tcl
+STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io \
+  3_3_place_gp 4_1_cts 5_1_grt 5_2_route
+STAGE_DATABASES = $(patsubst %,$(RESULTS)/%.odb,$(STAGES))
 
-# Hooks that the flow's own rules do not follow: a change drops the stage's database, so the
-# flow starts again from that stage.
-$(RESULTS)/2_1_floorplan.odb: flow/outline.tcl flow/routing.tcl flow/scan_replace.tcl flow/config.mk
-	rm -f $@
-$(RESULTS)/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
-	rm -f $@
-$(RESULTS)/3_3_place_gp.odb: flow/place.tcl
-	rm -f $@
-$(RESULTS)/3_5_place_dp.odb: flow/place.tcl
-	rm -f $@
-$(RESULTS)/4_1_cts.odb: flow/cts.tcl flow/cts_repair.tcl
-	rm -f $@
-$(RESULTS)/5_1_grt.odb: flow/global_route.tcl flow/antennas.tcl
-	rm -f $@
-$(RESULTS)/5_2_route.odb: flow/decap.tcl
-	rm -f $@
+# A new stamp drops the stage's database, so the flow starts again from that stage.
+$(STAGE_DATABASES): $(RESULTS)/%.odb: $(STAMPS)/%
+	@if [ -f $@ ]; then echo "$*: inputs changed"; rm $@; fi
+
+# The flow's own rules compare the dates of some hooks with its databases, which the stamps
+# stand in for, so it is told to take those files as old.
+ORFS_TAKEN = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc \
+  $(foreach hook,pins macros tapcell pdn routing global_route,-o $(CURDIR)/flow/$(hook).tcl)
 
 layout-kit:
 	@test $(KIT) = sky130hd || { echo "the layout is built for sky130hd only, the IHP reference is only synthesized"; exit 1; }
 
-floorplan: layout-kit $(RESULTS)/1_synth.odb $(RESULTS)/2_1_floorplan.odb
+floorplan: layout-kit $(RESULTS)/1_synth.odb $(STAGE_DATABASES)
 	$(ORFS) $(ORFS_TAKEN) floorplan
 
-place: layout-kit $(RESULTS)/1_synth.odb $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_3_place_gp.odb
+place: layout-kit $(RESULTS)/1_synth.odb $(STAGE_DATABASES)
 	$(ORFS) $(ORFS_TAKEN) $(PLACED)
 
-cts: place $(RESULTS)/3_5_place_dp.odb $(RESULTS)/4_1_cts.odb
+cts: place
 	$(ORFS) $(ORFS_TAKEN) $(RESULTS)/4_cts.odb
 
-grt: cts $(RESULTS)/5_1_grt.odb
+grt: cts
 	$(ORFS) $(ORFS_TAKEN) $(RESULTS)/5_1_grt.odb
 
-route: grt $(RESULTS)/5_2_route.odb
+route: grt
 	$(ORFS) $(ORFS_TAKEN) $(RESULTS)/5_route.odb
 
 # final database, DEF and GDS
@@ -102,7 +120,8 @@ route: grt $(RESULTS)/5_2_route.odb
 FINAL = $(KIT_BUILD)/final
 STREAM_TECH = $(VIEWS)/sky130hd.lyt
 
-$(STREAM_TECH): flow/stream_layers.py
+inputs_stream = flow/stream_layers.py
+$(STREAM_TECH): $(STAMPS)/stream
 	python3 flow/stream_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@
 
 final: route $(STREAM_TECH)
