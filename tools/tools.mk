@@ -6,7 +6,8 @@ THREADS ?= 8
 EQCHECK_BUDGET ?= 1800
 
 # synthesis
-$(NETLIST): $(RTL) $(SYNTH_SDC) $(SYNTH_VIEWS) tools/synth.tcl
+inputs_synth = $(RTL) $(SYNTH_SDC) tools/synth.tcl
+$(NETLIST): $(STAMPS)/synth $(SYNTH_VIEWS)
 	@mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl $(KIT) $(SYNTH_SDC) $(VIEWS) $(@D) $(THREADS) $(RTL) > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; exit 1; }
