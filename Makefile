@@ -45,6 +45,7 @@ endif
 
 # layout stages
 RESULTS = $(KIT_BUILD)/layout/results/sky130hd/rsc/base
+LOGS = $(KIT_BUILD)/layout/logs/sky130hd/rsc/base
 PLACED = $(RESULTS)/3_3_place_gp.odb
 
 comma = ,
@@ -108,8 +109,10 @@ place: layout-kit $(RESULTS)/1_synth.odb $(STAGE_DATABASES)
 cts: place
 	$(ORFS) $(ORFS_TAKEN) $(RESULTS)/4_cts.odb
 
+# Global route fails on overflow, and its database is set aside so that nothing later takes it.
 grt: cts
 	$(ORFS) $(ORFS_TAKEN) $(RESULTS)/5_1_grt.odb
+	$(ROUTE_OVERFLOW) $(LOGS)/5_1_grt.log || { mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt-overflow.odb; exit 1; }
 
 route: grt
 	$(ORFS) $(ORFS_TAKEN) $(RESULTS)/5_route.odb
