@@ -52,7 +52,7 @@ comma = ,
 space = $(subst ,, )
 
 .PHONY: all synth views layout-kit floorplan place check-floorplan equivalence equivalence-placed clean
-.PHONY: cts grt route final picture check-skew check-ir check-utilization check-layout
+.PHONY: cts grt route eco final picture check-skew check-ir check-utilization check-layout
 
 all: check-floorplan
 
@@ -117,6 +117,22 @@ grt: cts
 route: grt
 	$(ORFS) $(ORFS_TAKEN) $(RESULTS)/5_route.odb
 
+# ECO on the routed database
+# Slew, capacitance, fanout, setup and hold are judged on the routed wires as sign-off extracts
+# them, repaired where they fail and routed again in place. The result takes the place of the
+# routed database, which the final stage reads.
+inputs_5_4_eco = flow/eco.tcl
+ECO = $(RESULTS)/5_4_eco.odb
+
+$(ECO): $(RESULTS)/5_3_fillcell.odb $(STAMPS)/5_4_eco
+	rm -f $@
+	$(ORFS) $(ORFS_TAKEN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_RULES_MAX=$(call RC_RULES,max) ECO_RULES_MIN=$(call RC_RULES,min) > /dev/null
+	grep '^eco:' $(LOGS)/5_4_eco.log
+	cp $@ $(RESULTS)/5_route.odb
+
+eco: route $(ECO)
+
 # final database, DEF and GDS
 # The stream takes a copy of the platform's technology with the fill layers mapped, and the
 # block's pins are copied to the drawing datatype afterwards.
@@ -127,7 +143,7 @@ inputs_stream = flow/stream_layers.py
 $(STREAM_TECH): $(STAMPS)/stream
 	python3 flow/stream_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@
 
-final: route $(STREAM_TECH)
+final: eco $(STREAM_TECH)
 	$(ORFS) $(ORFS_TAKEN) KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH)) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	@mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.def $(FINAL)/rsc.def
