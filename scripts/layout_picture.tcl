@@ -6,11 +6,74 @@ foreach lef $::env(RSC_LEFS) {
 }
 read_def $::env(RSC_DEF)
 
-# cells, macros and signal wires, without the grid and fill that hide them
+set block [ord::get_db_block]
+set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2 * $::to_um}] [expr {([$box yMin] + [$box yMax]) / 2 * $::to_um}]
+}
+
+proc median {values} {
+  lindex [lsort -real $values] [expr {[llength $values] / 2}]
+}
+
+# units by the register names that the netlist keeps, each in its own colour, and the name
+# prefix of the registers that place its label
+set units {
+  "read slices" {g_slice*} g_slice[1].
+  "writer" {u_writer.*} u_writer.write
+  "hold" {u_hold.*} u_hold.
+  "peak, interpolator" {u_peak.* u_interp.*} u_peak.
+  "mapper" {u_mapper.*} u_mapper.
+  "sequencer" {u_sequencer.*} u_sequencer.
+  "walker" {u_walker.*} u_walker.
+  "output" {u_output.*} u_output.
+}
+
+# labels at the middle of those registers
+set labels {}
+foreach {name patterns prefix} $units {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+      lassign [centre $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  lappend labels $name [median $xs] [median $ys]
+}
+
+# The leaves of the clock tree are taken off the clock nets in this copy, so that the viewer
+# draws only the trunk and its branches, whose loads are all buffer inputs.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "A"} {
+      $net setSigType SIGNAL
+      break
+    }
+  }
+}
+
+# registers by unit, macros and the clock trunk, without signal wires, grid and fill
 # Display controls work only with the viewer running, so the picture is taken inside it.
 gui::show {
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Instances/Physical/Fill cell" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  set group 0
+  foreach {name patterns prefix} $units {
+    foreach pattern $patterns {
+      select -type Inst -name $pattern -highlight $group
+    }
+    incr group
+  }
+  foreach {name x y} $labels {
+    gui::add_label $x $y $name center white 12
+  }
   save_image -width 1400 $::env(RSC_IMAGE)
 } false
