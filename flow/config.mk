@@ -35,6 +35,8 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export UTILIZATION = 45
+# cell area of the first floorplan, at which the outline was frozen with the RTL
+export FROZEN_CELL_AREA = 286092
 export NORTH_BAND = 120
 export END_BAND = 75
 export CHANNEL = 60

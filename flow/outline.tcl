@@ -28,8 +28,14 @@ if {[llength $macro_widths] != 9} {
 }
 
 # core from utilization
+# The outline was frozen with the RTL, so the core follows the cell area of the first floorplan,
+# not that of later netlists.
 set utilization [expr {$::env(UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set sized_area $cell_area
+if {[info exists ::env(FROZEN_CELL_AREA)]} {
+  set sized_area $::env(FROZEN_CELL_AREA)
+}
+set core_area [expr {($sized_area + $macro_area) / $utilization}]
 
 # width from the macro row
 foreach lib [[ord::get_db] getLibs] {
@@ -56,7 +62,7 @@ set ::env(DIE_AREA) [lmap value $die {format %.3f $value}]
 
 puts "outline: standard cells  $cell_count cells, [format %.0f $cell_area] um2"
 puts "outline: macros          [llength $macro_widths] macros, [format %.0f $macro_area] um2"
-puts "outline: core area       ([format %.0f $cell_area] + [format %.0f $macro_area]) / $utilization = [format %.0f $core_area] um2"
+puts "outline: core area       ([format %.0f $sized_area] + [format %.0f $macro_area]) / $utilization = [format %.0f $core_area] um2"
 puts "outline: macro row       [join [lmap width $macro_widths {format %.2f $width}] " + "] + [expr {[llength $macro_widths] - 1}] x $::env(CHANNEL) = [format %.2f $row_length] um"
 puts "outline: core width      [format %.2f $row_length] + 2 x $::env(END_BAND), on the site grid = [format %.2f $core_width] um"
 puts "outline: core height     [format %.0f $core_area] / [format %.2f $core_width], in whole rows = [format %.2f $core_height] um"
