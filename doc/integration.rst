@@ -21,7 +21,7 @@ from it, for the corners ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C.
 View       Written by          Content                                               Status
 =========  ==================  ====================================================  ================
 GDS        ``make final``      full layout with the SRAM macros merged in            DRC and LVS
-                                                                                     clean (run 03)
+                                                                                     clean (run 05)
 DEF        ``make final``      routed block with fill                                read by
                                                                                      sign-off
 SDC        ``constraints/``    constraints for the functional and shift modes        read by
@@ -78,8 +78,8 @@ In shift mode both clocks come from one source, and paths between them are timed
 The block balances its ``pclk`` tree against the core tree for this (4.21 against 4.18 ns, run 02),
 so the chip must bring both clocks to the block's pins with matched arrival in shift. Setup
 uncertainty is 375 ps and hold uncertainty 50 ps on both clocks. The core clock skew must stay
-within 0.7 ns. On the layout of run 03 it is 0.454 ns, the clock latency is 4.05 ns at ss, and the
-skew at the port registers is 0.234 ns.
+within 0.7 ns. On the layout of run 05 it is 0.305 ns, the clock latency is 4.31 ns at ss, and the
+skew at the port registers is 0.136 ns.
 
 Port budgets count from the mean clock arrival at the block's port registers. The chip's logic on
 the other side of each port has the external delay below, and the block has the rest of the period.
@@ -142,13 +142,13 @@ The supply pins are ``VDD`` and ``VSS`` at 1.8 V nominal. They are the ends of t
 its edge, 1.6 um wide and about 27 um apart for each net: met4 on the north and south edges and met5
 on the west and east edges, 444 points for VDD and 446 for VSS. The chip's grid must connect to them
 there. Sign-off takes its power sources at these feed points. At the sustained workload the block
-draws 121.6 mW at the typical corner (run 03), which includes 57 mW of SRAM power taken from the
+draws 124.0 mW at the typical corner (run 05), which includes 57 mW of SRAM power taken from the
 specification, so the figure is an estimate. It draws far less while idle, since the pixel pipeline
 is clock-gated.
 
 The static IR drop limit is 3% per rail, 48 mV at the slow corner's 1.60 V. The block's own drop is
 measured from its feed points, and the chip's drop up to those pins adds to it. The block's share
-is its drop at sign-off, 8.27 mV (0.46%) on the worse rail on the layout of run 03. The chip must
+is its drop at sign-off, 8.10 mV (0.45%) on the worse rail on the layout of run 05. The chip must
 keep its own drop to the feed points within the remaining 39.7 mV.
 
 

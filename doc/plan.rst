@@ -32,7 +32,8 @@ throughput figure         ``pixel_rate``, records written per busy cycle
 
 N sets the depth of the mapper and moves the block's size more than any other choice. The default
 is 18 (commit 90dfc5f), the accepted value nearest the planned 37,000 placed cells. The layout
-placed 35,053 cells at 16 iterations (run 02) and 35,876 at 18 (run 03). Figures measured on a
+placed 35,053 cells at 16 iterations (run 02), 35,876 at 18 (run 03) and 37,257 once placement
+followed the plan's bands (run 05). Figures measured on a
 layout name the run that made them, as numbered in the run records.
 
 The sign-off level is flat. At 35,876 placed cells a layout takes under two minutes (run 03), and
@@ -576,8 +577,8 @@ north band             120 um             122.3 um
 south band             418 um             366.9 um under the hold bank
 channels               60 um              60.26 um
 end bands              75 um              75.4 um west, 72.7 um east
-utilization            45%                48.7% of the placed core by cells, taps and macros
-                                          (run 03)
+utilization            45%                49.1% of the placed core by cells, taps and macros
+                                          (run 05)
 =====================  =================  ======================================================
 
 The estimate took 0.40 mm2 of cells (6,000 scan flops at 26 um2 and 31,000 other cells at 7.5 um2).
@@ -717,10 +718,10 @@ Budgets
      - Result
    * - available per ``clk`` cycle
      - 12.5 - 0.375 = 12.125 ns
-     - worst setup slack +0.796 ns at ss (run 03)
+     - worst setup slack +0.660 ns at ss (run 05)
    * - return trip, register to register
      - about 3.5 ns for 2.3 mm, from B0 or B7 to the peak engine
-     -
+     - 3.48 ns data path from B0 (run 04)
    * - SRAM read to read register (sky130hd)
      - falling edge 6.25 + data 0.53 + dout0 around the macro 0.7 + selector 0.8 = 8.3 ns
      -
@@ -741,16 +742,16 @@ Budgets
      -
    * - hold
      - slack at least 0 at ff, with 50 ps uncertainty
-     - worst slack +0.109 ns (run 03)
+     - worst slack +0.114 ns (run 05)
    * - IR drop, each rail
      - 3%, grid sized for 48 mV
-     - 8.27 mV, 0.46% (run 03)
+     - 8.10 mV, 0.45% (run 05)
    * - skew
      - 0.7 ns over core registers and macro clock pins
-     - 0.454 ns (run 03)
+     - 0.305 ns (run 05)
    * - scan
      - eight chains within 10%
-     - 918 to 919 flops (run 03)
+     - 918 to 919 flops (run 05)
    * - throughput
      - ``pixel_rate`` at least 0.97, aim 0.98
      - 0.973 on the workload
@@ -774,9 +775,10 @@ The first and last register of each port sits beside its pins. The minimum input
 each input register needs data delay equal to its clock insertion delay to meet hold. Repair adds
 it at the pins, and these buffers are counted in the repair estimate.
 
-On the layout of run 03 sign-off finds a worst setup slack of +0.796 ns at ss in the functional
-mode and +21.2 ns in shift, and a worst hold slack of +0.119 ns at ff in the functional mode and
-+0.109 ns in shift. The skew at the port registers is 0.234 ns.
+On the layout of run 05 sign-off finds a worst setup slack of +0.660 ns at ss in the functional
+mode and +21.1 ns in shift, and a worst hold slack of +0.114 ns at ff in both modes. The skew at
+the port registers is 0.136 ns. Run 03, before the placement followed the plan's bands, read
++0.796 ns setup and +0.109 ns hold.
 
 IR drop
 -------
@@ -784,7 +786,7 @@ IR drop
 The budget is 3% per rail. The slow corner's 1.60 V makes that 48 mV, and the grid is sized for it,
 so 3% also holds at the typical 1.80 V where sign-off computes the drop. The specification puts
 6 mW on each spoke bank and 9 mW on the hold bank, 57 mW in all. With the logic's power from the
-workload's activity the block draws 121.6 mW at the typical corner (run 03).
+workload's activity the block draws 124.0 mW at the typical corner (run 05).
 
 Each SRAM takes its current through the east and west sides of its supply ring, from the met5
 straps that cross it, about 15 of each net over a bank. Those straps run to the west and east die
@@ -794,8 +796,8 @@ of any point therefore spreads over many parallel straps. The worst point is the
 centre, farthest from the west and east edges.
 
 With the supplies fed at the strap ends on the block edge (444 VDD and 446 VSS points), sign-off
-computes 8.27 mV (0.46%) on the worse rail on the layout of run 03. The project's own drop check,
-with its own power analysis of the workload (92.6 mW), gives 6.95 mV on VDD and 8.02 mV on VSS,
+computes 8.10 mV (0.45%) on the worse rail on the layout of run 05. The project's own drop check,
+with its own power analysis of the workload, gives 6.71 mV on VDD and 7.80 mV on VSS,
 both at the supply pins of the hold bank. Both are far inside the 48 mV, which leaves margin for the
 typical-only SRAM power figures.
 
@@ -803,9 +805,9 @@ Skew
 ----
 
 The clock tree spans 2.6 mm each way from the root. The trunk is balanced by its shape and the tree
-below the taps is built with a skew bound of 0.2 ns. On the layout of run 03 sign-off measures a
-skew of 0.454 ns over all core registers and the 18 macro clock pins, a clock latency of 4.05 ns at
-ss, and a clock slew of 127.5 ps at the typical corner.
+below the taps is built with a skew bound of 0.2 ns. On the layout of run 05 sign-off measures a
+skew of 0.305 ns over all core registers and the 18 macro clock pins, a clock latency of 4.31 ns at
+ss, and a clock slew of 104 ps at the typical corner.
 
 Throughput
 ----------
@@ -919,8 +921,8 @@ IHP SG13G2, without buffers and ties      32,213  1,510,667.4
 ========================================  ======  ==============
 
 IHP maps this RTL to 1.33 times the cells of sky130hd, against the 1.4 that the plan first assumed,
-while its memories take about half the area. The routed sky130hd block places 35,876 cells
-(run 03).
+while its memories take about half the area. The routed sky130hd block places 37,257 cells
+(run 05).
 
 The reference's setup slack at slow is -1.045 ns on the netlist as written. Every failing path runs
 through the test-mode bypass mux of the core reset synchronizer, which drives 420 reset pins

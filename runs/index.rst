@@ -13,10 +13,15 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 01   `01_first_placement.rst`_    a86f144  global placement    -0.21     -0.41     +0.02      \-        \-   24,658 syn.  0.286
 02   `02_clock_tree_and_routing`  addca52  GDS, 16 iterations  +0.708    0         +0.112     0         0    35,053       \-
 03   `03_first_signoff.rst`_      90dfc5f  GDS and sign-off    +0.796    0         +0.109     0         0    35,876       0.413
+04   `04_banded_floorplan.rst`_   b553e77  GDS, banded, ECO    +0.660    0         +0.114     0         0    37,257       0.435
+05   `05_signoff_banded.rst`_     3e44e5f  SIGNOFF PASS        +0.660    0         +0.114     0         0    37,257       0.435
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
-Run 01 timed ideal clocks without parasitics. Area is in mm2.
+Run 01 timed ideal clocks without parasitics. Area is in mm2. Run 05 is ``make signoff`` on a
+clean checkout; ``signoff.csv`` holds its recorded figures.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
 .. _03_first_signoff.rst: 03_first_signoff.rst
+.. _04_banded_floorplan.rst: 04_banded_floorplan.rst
+.. _05_signoff_banded.rst: 05_signoff_banded.rst
