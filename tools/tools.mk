@@ -28,7 +28,7 @@ LAYOUT_SCRIPT = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 # real build folder with the netlist and the reference one folder below. Only exit 0 is a proof.
 # The netlist must agree whatever an x of the RTL holds (golden_x: free), so an x that the RTL
 # leaves open, such as a read past the end of an array, fails the check.
-EQCHECK_DIR = $(realpath $(KIT_BUILD))/eqcheck
+EQCHECK_DIR = $(realpath $(KIT_BUILD))/equivalence
 EQCHECK_COMMON = \
   "input_paths:" \
   "  - ['input/ref.v', 'input/ref.v.boxes']" \
@@ -46,7 +46,7 @@ EQCHECK_COMMON = \
   "threads: $(THREADS)" \
   "budget_wall_s: $(EQCHECK_BUDGET)"
 
-$(KIT_BUILD)/eqcheck/proved: $(NETLIST) tools/tools.mk
+$(KIT_BUILD)/equivalence/proved: $(NETLIST) tools/tools.mk
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/input
 	cp $(NETLIST) $(EQCHECK_DIR)/input/rsc.v
 	cp -r $(<D)/stages $(EQCHECK_DIR)/input/stages
