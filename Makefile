@@ -197,7 +197,7 @@ check-layout: activity
 check-floorplan: place
 	RSC_DB=$(PLACED) RSC_SCAN=$(SCAN) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
 
-equivalence: $(KIT_BUILD)/eqcheck/proved
+equivalence: $(KIT_BUILD)/equivalence/proved
 
 equivalence-placed: place $(KIT_BUILD)/equivalence_placed/proved
 
