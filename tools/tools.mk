@@ -46,17 +46,23 @@ EQCHECK_COMMON = \
   "threads: $(THREADS)" \
   "budget_wall_s: $(EQCHECK_BUDGET)"
 
+# $(call prove,FOLDER,REFERENCE_FLAGS,JOB_LINES) writes the RTL's reference beside the netlist in
+# FOLDER/input, then runs the job there.
+define prove
+	$(GATESYN) ref --top rsc $(addprefix --lib ,$(SYNTH_LIBS)) $(2) -o $(1)/input/ref.v \
+	  --findings $(1)/findings.txt $(RTL) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+	printf '%s\n' $(3) > $(1)/job.yaml
+	cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	tail -3 $(1)/eqcheck.log
+endef
+
 $(KIT_BUILD)/equivalence/proved: $(NETLIST) tools/tools.mk
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/input
 	cp $(NETLIST) $(EQCHECK_DIR)/input/rsc.v
 	cp -r $(<D)/stages $(EQCHECK_DIR)/input/stages
-	$(GATESYN) ref --top rsc $(addprefix --lib ,$(SYNTH_LIBS)) -o $(EQCHECK_DIR)/input/ref.v \
-	  --findings $(EQCHECK_DIR)/findings.txt $(RTL) > $(EQCHECK_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	printf '%s\n' $(EQCHECK_COMMON) "hints: ['input/stages']" > $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
-	  || { tail -20 eqcheck.log; exit 1; }
-	tail -3 $(EQCHECK_DIR)/eqcheck.log
+	$(call prove,$(EQCHECK_DIR),,$(EQCHECK_COMMON) "hints: ['input/stages']")
 	touch $@
 
 # equivalence of the placed netlist and the RTL
@@ -72,13 +78,7 @@ $(KIT_BUILD)/equivalence_placed/proved: $(PLACED) tools/tools.mk scripts/drop_ou
 	RSC_DB=$(PLACED) RSC_VERILOG=$(PLACED_EQ_DIR)/placed.v $(LAYOUT_SCRIPT) scripts/write_netlist.tcl \
 	  > $(PLACED_EQ_DIR)/write.log 2>&1 || { tail -20 $(PLACED_EQ_DIR)/write.log; exit 1; }
 	python3 scripts/drop_output.py $(PLACED_EQ_DIR)/placed.v scan_out -o $(PLACED_EQ_DIR)/input/rsc.v
-	$(GATESYN) ref --top rsc $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out -o $(PLACED_EQ_DIR)/input/ref.v \
-	  --findings $(PLACED_EQ_DIR)/findings.txt $(RTL) > $(PLACED_EQ_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(PLACED_EQ_DIR)/ref.log; exit 1; }
-	printf '%s\n' $(PLACED_EQ_JOB) > $(PLACED_EQ_DIR)/job.yaml
-	cd $(PLACED_EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
-	  || { tail -20 eqcheck.log; exit 1; }
-	tail -3 $(PLACED_EQ_DIR)/eqcheck.log
+	$(call prove,$(PLACED_EQ_DIR),--remove-port scan_out,$(PLACED_EQ_JOB))
 	touch $@
 
 # simulation
