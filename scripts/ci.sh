@@ -24,7 +24,6 @@ step() {
   fi
 }
 
-step lock signoff lock
 step model python3 model/check_model.py
 step function signoff run signoff/rsc.toml --only lock,design,bench,mutants,coverage -j "$threads" --out "$build/signoff/ci-rsc"
 step place make place THREADS="$threads"
