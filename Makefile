@@ -60,6 +60,9 @@ include tools/tools.mk
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/reference.mk
+-include tools/bench.mk
+include make/reference.mk
+include make/handoff.mk
 
 synth: $(NETLIST)
 
@@ -204,38 +207,12 @@ equivalence-placed: place $(KIT_BUILD)/equivalence_placed/proved
 clean:
 	rm -rf $(KIT_BUILD)
 
-# IHP reference timing after synthesis
-.PHONY: reference-timing
-reference-timing:
-	$(MAKE) --no-print-directory synth KIT=ihp_sg13g2
-	@mkdir -p $(abspath $(BUILD))/rsc_ihp
-	RSC_NETLIST=$(abspath $(BUILD))/rsc_ihp/synth/rsc.v RSC_SDC=constraints/rsc_ihp.sdc \
-	  RSC_REPORTS=$(abspath $(BUILD))/rsc_ihp/reference \
-	  openroad -no_splash -threads $(THREADS) -exit scripts/reference_timing.tcl > $(abspath $(BUILD))/rsc_ihp/reference.log 2>&1 \
-	  || { tail -20 $(abspath $(BUILD))/rsc_ihp/reference.log; exit 1; }
-	tail -5 $(abspath $(BUILD))/rsc_ihp/reference.log
-
 # placed design as DEF, for the early sign-off run
 .PHONY: placed-def
 placed-def: place
 	@mkdir -p $(KIT_BUILD)/placed
 	RSC_DB=$(PLACED) RSC_DEF=$(KIT_BUILD)/placed/rsc.def $(LAYOUT_SCRIPT) scripts/write_def.tcl > $(KIT_BUILD)/placed/write.log 2>&1 \
 	  || { tail -20 $(KIT_BUILD)/placed/write.log; exit 1; }
-
-# hand-off views: GDS, abstract, timing models and parasitics by corner, netlist, constraints
-HANDOFF = $(KIT_BUILD)/handoff
-.PHONY: handoff
-handoff: final
-	@mkdir -p $(HANDOFF)
-	grep -v '^ *set_driving_cell' constraints/rsc_func.sdc > $(HANDOFF)/rsc_views.sdc
-	cp $(FINAL)/rsc.gds constraints/rsc_func.sdc constraints/rsc_shift.sdc $(HANDOFF)/
-	@for corner in $(CORNERS); do \
-	  $(CHECK_VIEWS) RSC_DEF=$(FINAL)/rsc.def RSC_CORNER=$${corner%:*} RSC_RULES=$(call RC_RULES,$${corner#*:}) \
-	    RSC_SDC=$(HANDOFF)/rsc_views.sdc RSC_OUT=$(HANDOFF) \
-	    $(LAYOUT_SCRIPT) scripts/handoff.tcl > $(HANDOFF)/$${corner%:*}.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/$${corner%:*}.log; exit 1; }; \
-	done
-	ls $(HANDOFF)
 
 # continuous integration and sign-off
 .PHONY: ci signoff
