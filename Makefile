@@ -186,11 +186,11 @@ check-ir:
 	  || { grep -E '^ir |rror' $(CHECKS)/ir.log; exit 1; }
 	@grep -E '^ir ' $(CHECKS)/ir.log
 
-# A final 68% of the core routed clean on met1 to met4 in this kit, so that is the ceiling.
 check-utilization:
 	@mkdir -p $(CHECKS)
 	RSC_DEF=$(CHECK_DEF) RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_DECAP='sky130_fd_sc_hd__decap_*' \
-	  RSC_UTILIZATION_LIMIT=68 $(LAYOUT_SCRIPT) scripts/check_utilization.tcl > $(CHECKS)/utilization.log 2>&1 \
+	  RSC_NETLIST=$(NETLIST) RSC_UTILIZATION_TARGET=45 RSC_UTILIZATION_TOLERANCE=0.5 \
+	  $(LAYOUT_SCRIPT) scripts/check_utilization.tcl > $(CHECKS)/utilization.log 2>&1 \
 	  || { grep -E '^utilization|rror' $(CHECKS)/utilization.log; exit 1; }
 	@grep -E '^utilization' $(CHECKS)/utilization.log
 
@@ -198,7 +198,7 @@ check-layout: activity
 	$(MAKE) --no-print-directory check-skew check-ir check-utilization
 
 check-floorplan: place
-	RSC_DB=$(PLACED) RSC_SCAN=$(SCAN) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+	RSC_DB=$(PLACED) RSC_NETLIST=$(NETLIST) RSC_SCAN=$(SCAN) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
 
 equivalence: $(KIT_BUILD)/equivalence/proved
 

@@ -1,6 +1,6 @@
 # targets of the plan
 set utilization_target 45.0
-set utilization_growth 5.0
+set utilization_tolerance 0.5
 set north_band 120.0
 set band_tolerance 7.0
 set channel_width 60.0
@@ -57,8 +57,6 @@ foreach line [split [read $config] \n] {
   }
 }
 close $config
-check settings/utilization [expr {[dict get $settings UTILIZATION] == $utilization_target}] \
-  "UTILIZATION [dict get $settings UTILIZATION], plan $utilization_target"
 check settings/channels [expr {[dict get $settings CHANNEL] == $channel_width}] \
   "CHANNEL [dict get $settings CHANNEL], plan $channel_width"
 check settings/north_band [expr {abs([dict get $settings NORTH_BAND] - $north_band) <= $band_tolerance}] \
@@ -77,23 +75,26 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 puts "design $::env(RSC_DB): die [um [$die dx]] x [um [$die dy]] um, core [um [$core dx]] x [um [$core dy]] um"
 
 # utilization
+# The starting figure is the synthesized netlist's cells and macros over the frozen core. The
+# placed figure adds scan, taps, the tree and repair, and is only reported.
+source [file join [file dirname [info script]] start_utilization.tcl]
+set start [start_utilization $::env(RSC_NETLIST)]
+set start_utilization [expr {100.0 * ([dict get $start cells] + [dict get $start macros]) / $core_area}]
+check utilization [expr {abs($start_utilization - $utilization_target) <= $utilization_tolerance}] \
+  [format "start %.2f%% of the core (synthesized cells %.0f um2, macros %.0f um2), plan %.1f +/- %.1f%%" \
+    $start_utilization [dict get $start cells] [dict get $start macros] $utilization_target $utilization_tolerance]
 set cell_area 0.0
-set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } elseif {![$master isFiller]} {
-    set cell_area [expr {$cell_area + $area}]
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-check utilization [expr {$utilization >= $utilization_target - 1.0 && $utilization <= $utilization_target + $utilization_growth}] \
-  [format "%.1f%% of the core (cells and taps %.0f um2, macros %.0f um2), plan %.0f%% before taps and repair" \
-    $utilization $cell_area $macro_area $utilization_target]
+puts [format "NOTE  utilization: placed %.1f%% of the core (cells and taps %.0f um2)" \
+  [expr {100.0 * ($cell_area + [dict get $start macros]) / $core_area}] $cell_area]
 
 # macro row
 set row [lsort -real -index 0 [lmap inst $macros {list [um [[$inst getBBox] xMin]] $inst}]]

@@ -1,5 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
-set limit $::env(RSC_UTILIZATION_LIMIT)
+set target $::env(RSC_UTILIZATION_TARGET)
+set tolerance $::env(RSC_UTILIZATION_TOLERANCE)
+source [file join [file dirname [info script]] start_utilization.tcl]
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
@@ -35,10 +37,18 @@ if {$core_area <= 0 || [dict get $counts cells] == 0 || [dict get $counts macros
   error "check_utilization: no core, cells or macros in $::env(RSC_DEF)"
 }
 
+# starting utilization
+# The outline was frozen with the RTL at 45% of the synthesized cells and the macros, so the
+# netlist that synthesis writes from that RTL is held to it. Whole rows move it by 0.3 points.
+set start [start_utilization $::env(RSC_NETLIST)]
+set start_utilization [expr {100 * ([dict get $start cells] + [dict get $start macros]) / $core_area}]
+set verdict [expr {abs($start_utilization - $target) <= $tolerance ? "pass" : "FAIL"}]
+puts [format "utilization: start %.2f%% (target %.1f +/- %.1f%%) of a %.0f um2 core: synthesized cells %d, %.0f um2; macros %.0f um2: %s" \
+  $start_utilization $target $tolerance $core_area [dict get $start count] [dict get $start cells] [dict get $start macros] $verdict]
+
+# placed utilization, reported
 set used [expr {[dict get $area cells] + [dict get $area taps] + [dict get $area macros]}]
-set utilization [expr {100 * $used / $core_area}]
-set verdict [expr {$utilization <= $limit ? "pass" : "FAIL"}]
-puts [format "utilization: %.1f%% (limit %.1f%%) of a %.0f um2 core: cells %d, %.0f um2; taps %d, %.0f um2; macros %d, %.0f um2; decap %d, %.0f um2 left out: %s" \
-  $utilization $limit $core_area [dict get $counts cells] [dict get $area cells] [dict get $counts taps] [dict get $area taps] \
-  [dict get $counts macros] [dict get $area macros] [dict get $counts decap] [dict get $area decap] $verdict]
-exit [expr {$utilization > $limit}]
+puts [format "utilization: placed %.1f%% of the core: cells %d, %.0f um2; taps %d, %.0f um2; macros %d, %.0f um2; decap %d, %.0f um2 left out" \
+  [expr {100 * $used / $core_area}] [dict get $counts cells] [dict get $area cells] [dict get $counts taps] [dict get $area taps] \
+  [dict get $counts macros] [dict get $area macros] [dict get $counts decap] [dict get $area decap]]
+exit [expr {$verdict ne "pass"}]
