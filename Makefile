@@ -152,6 +152,13 @@ final: eco $(STREAM_TECH)
 	cp $(RESULTS)/6_final.def $(FINAL)/rsc.def
 	python3 flow/stream_finish.py $(RESULTS)/6_final.gds $(FINAL)/rsc.gds --top rsc
 
+# setup paths between units and where their registers lie, on the database with the tree
+.PHONY: unit-paths
+unit-paths: cts
+	$(ORFS) $(ORFS_TAKEN) run RUN_SCRIPT=$(CURDIR)/scripts/unit_paths.tcl RUN_LOG_NAME_STEM=unit_paths \
+	  UNIT_DATABASE=4_cts.odb UNIT_SDC=4_cts.sdc > /dev/null
+	grep -E '^(unit|pair)' $(LOGS)/unit_paths.log
+
 # layout picture for the README
 picture: final
 	RSC_DEF=$(FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_IMAGE=doc/layout.png \
