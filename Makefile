@@ -159,6 +159,20 @@ unit-paths: cts
 	  UNIT_DATABASE=4_cts.odb UNIT_SDC=4_cts.sdc > /dev/null
 	grep -E '^(unit|pair)' $(LOGS)/unit_paths.log
 
+# placed cells by origin: the synthesized netlist, the stage that added each other cell, and
+# where the hold and port buffer chains of the final database start and end
+ORIGIN_STAGES = 2_1_floorplan 3_3_place_gp 3_4_place_resized 4_cts 5_1_grt 5_2_route 5_4_eco 6_final
+.PHONY: cell-origins
+cell-origins: final
+	@mkdir -p $(CHECKS)/origins
+	@for stage in $(ORIGIN_STAGES); do \
+	  RSC_DB=$(RESULTS)/$$stage.odb RSC_LIST=$(CHECKS)/origins/$$stage.txt RSC_CHAINS=$$([ $$stage = 6_final ] && echo 1) \
+	    $(LAYOUT_SCRIPT) scripts/cell_origins.tcl > $(CHECKS)/origins/$$stage.log 2>&1 \
+	    || { tail -5 $(CHECKS)/origins/$$stage.log; exit 1; }; \
+	done
+	python3 scripts/cell_origins.py $(NETLIST) $(foreach stage,$(ORIGIN_STAGES),$(stage)=$(CHECKS)/origins/$(stage).txt) \
+	  | tee $(CHECKS)/origins.log
+
 # layout picture for the README
 picture: final
 	RSC_DEF=$(FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_IMAGE=doc/layout.png \
