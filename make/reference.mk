@@ -1,10 +1,58 @@
-# IHP reference timing after synthesis
-.PHONY: reference-timing
-reference-timing:
+# IHP reference netlist
+# The delivered reference is the synthesized IHP netlist with buffer trees on every net over the
+# library's fan-out, slew or capacitance limit. Its file is replaced only when its content
+# changes, so the checks behind it are not redone for nothing.
+IHP_BUILD = $(abspath $(BUILD))/rsc_ihp
+REFERENCE = $(IHP_BUILD)/reference
+REFERENCE_NETLIST = $(REFERENCE)/rsc.v
+
+.PHONY: reference-netlist reference-timing reference-signoff handoff-reference
+
+reference-netlist:
 	$(MAKE) --no-print-directory synth KIT=ihp_sg13g2
-	@mkdir -p $(abspath $(BUILD))/rsc_ihp
-	RSC_NETLIST=$(abspath $(BUILD))/rsc_ihp/synth/rsc.v RSC_SDC=constraints/rsc_ihp.sdc \
-	  RSC_REPORTS=$(abspath $(BUILD))/rsc_ihp/reference \
-	  openroad -no_splash -threads $(THREADS) -exit scripts/reference_timing.tcl > $(abspath $(BUILD))/rsc_ihp/reference.log 2>&1 \
-	  || { tail -20 $(abspath $(BUILD))/rsc_ihp/reference.log; exit 1; }
-	tail -5 $(abspath $(BUILD))/rsc_ihp/reference.log
+	@mkdir -p $(REFERENCE)
+	RSC_NETLIST=$(IHP_BUILD)/synth/rsc.v RSC_SDC=constraints/rsc_ihp.sdc RSC_OUT=$(REFERENCE_NETLIST).new \
+	  RSC_REPORT=$(REFERENCE)/buffers.rpt RSC_REPAIR_OPTIONS="$(REFERENCE_REPAIR_OPTIONS)" \
+	  $(LAYOUT_SCRIPT) scripts/reference_buffers.tcl > $(REFERENCE)/buffers.log 2>&1 \
+	  || { tail -20 $(REFERENCE)/buffers.log; exit 1; }
+	@if cmp -s $(REFERENCE_NETLIST).new $(REFERENCE_NETLIST); then rm $(REFERENCE_NETLIST).new; \
+	  else mv $(REFERENCE_NETLIST).new $(REFERENCE_NETLIST); fi
+	cat $(REFERENCE)/buffers.rpt
+
+# timing of the delivered netlist, setup at slow and hold at fast
+reference-timing: reference-netlist
+	RSC_NETLIST=$(REFERENCE_NETLIST) RSC_SDC=constraints/rsc_ihp.sdc RSC_REPORTS=$(REFERENCE)/timing \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/reference_timing.tcl > $(REFERENCE)/timing.log 2>&1 \
+	  || { tail -20 $(REFERENCE)/timing.log; exit 1; }
+	tail -6 $(REFERENCE)/timing.log
+
+# sign-off of the reference
+# Without a layout the reference takes the checks of the RTL, the bench and a netlist, and its
+# constraints through the early run.
+REFERENCE_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings
+
+reference-signoff: reference-netlist
+	signoff run signoff/rsc_ihp.toml --only $(REFERENCE_CHECKS) -D build=$(BUILD) -j $(THREADS) \
+	  --out $(abspath $(BUILD))/signoff/rsc_ihp
+	signoff run signoff/rsc_ihp.toml --early $(REFERENCE_NETLIST) -D build=$(BUILD) -j $(THREADS) \
+	  --out $(abspath $(BUILD))/signoff/rsc_ihp.early
+
+# hand-off of the reference
+# Every result in the folder must come from the delivered file, so each one's netlist checksum
+# is compared with it.
+HANDOFF_REFERENCE = $(IHP_BUILD)/handoff
+
+handoff-reference: reference-timing reference-equivalence stream-check
+	rm -rf $(HANDOFF_REFERENCE)
+	@mkdir -p $(HANDOFF_REFERENCE)
+	cp $(REFERENCE_NETLIST) constraints/rsc_ihp.sdc $(REFERENCE)/buffers.rpt $(HANDOFF_REFERENCE)/
+	cp $(REFERENCE)/timing/setup_slow.rpt $(REFERENCE)/timing/hold_fast.rpt $(REFERENCE)/timing/hold_sram.rpt \
+	  $(REFERENCE)/timing/design_rules.rpt $(HANDOFF_REFERENCE)/
+	cp $(REFERENCE_EQUIVALENCE)/result.txt $(HANDOFF_REFERENCE)/equivalence.txt
+	cp $(STREAM_FOLDER)/result.txt $(HANDOFF_REFERENCE)/stream_check.txt
+	@sum=$$(sha256sum < $(HANDOFF_REFERENCE)/rsc.v | cut -d' ' -f1); \
+	for result in $(REFERENCE)/timing/netlist.rpt $(HANDOFF_REFERENCE)/equivalence.txt $(HANDOFF_REFERENCE)/stream_check.txt; do \
+	  grep -q "$$sum" $$result || { echo "$$result was not made from the delivered netlist"; exit 1; }; \
+	done
+	cd $(HANDOFF_REFERENCE) && sha256sum * > SHA256SUMS
+	ls $(HANDOFF_REFERENCE)

@@ -5,9 +5,9 @@ proc setting {name default} {
   }
   return $default
 }
-set netlist [setting RSC_NETLIST $root/build/rsc_ihp/synth/rsc.v]
+set netlist [setting RSC_NETLIST $root/build/rsc_ihp/reference/rsc.v]
 set sdc [setting RSC_SDC $root/constraints/rsc_ihp.sdc]
-set reports [setting RSC_REPORTS [file join [file dirname [file dirname $netlist]] reference]]
+set reports [setting RSC_REPORTS [file join [file dirname $netlist] timing]]
 file delete -force $reports
 file mkdir $reports
 set failures {}
@@ -30,7 +30,7 @@ foreach macro $macros {
 
 # unmapped cells
 # The netlist is scanned as text, because linking stops at the first cell without a view and
-# names no others.
+# names no others. An instance may open its pin list on its own line or on the next.
 set known {}
 foreach cell [get_lib_cells */*] {
   dict set known [get_name $cell] 1
@@ -43,7 +43,7 @@ foreach {line module} [regexp -all -inline -line {^\s*module\s+(\S+?)\s*\(} $sou
 }
 set instances 0
 set unmapped {}
-foreach {line type} [regexp -all -inline -line {^\s*([A-Za-z_\\]\S*)\s+\S+\s*\(\s*$} $source] {
+foreach {line type} [regexp -all -inline -line {^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(} $source] {
   if {$type in {module function task}} {
     continue
   }
@@ -55,6 +55,7 @@ foreach {line type} [regexp -all -inline -line {^\s*([A-Za-z_\\]\S*)\s+\S+\s*\(\
 unset source
 set report [open $reports/netlist.rpt w]
 puts $report "netlist $netlist"
+puts $report "sha256 [lindex [exec sha256sum $netlist] 0]"
 puts $report "instances $instances"
 puts $report "unmapped [dict size $unmapped]"
 dict for {type count} $unmapped {
@@ -83,27 +84,32 @@ proc scene_tns {scene side} {
   sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
 }
 
-# timing as synthesized
-# Synthesis leaves the asynchronous reset trees and the widest data fan-outs to layout, so the
-# netlist as written is timed first and its figures are kept for the record.
+# design rules
+# The netlist is timed as written, so every net but the clocks' has to keep the library's
+# fan-out, slew and capacitance limits already.
 if {$linked} {
-  set report [open $reports/synthesized.rpt w]
-  puts $report [format "setup slow  wns %.3f  tns %.3f" [scene_slack slow max] [scene_tns slow max]]
-  close $report
-  report_checks -path_delay max -scenes slow -group_path_count 1 -fields {fanout cap slew} \
-    -digits 3 >> $reports/synthesized.rpt
-}
-
-# design-rule repair
-# Setup is judged after this repair. Buffers are inserted only where the library's fan-out, slew
-# and capacitance limits are broken, as layout will do, and no wire load is added, as the
-# synthesis left none in the netlist.
-if {$linked} {
-  set before [llength [get_cells *]]
-  repair_design
-  set report [open $reports/repair.rpt w]
-  puts $report "instances before $before"
-  puts $report "instances after [llength [get_cells *]]"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/design_rules.tmp
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set kind ""
+  set text [open $reports/design_rules.tmp]
+  set listing [read $text]
+  close $text
+  foreach line [split $listing \n] {
+    if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> heading]} {
+      set kind $heading
+    } elseif {$kind ne "" && [string match *VIOLATED* $line]} {
+      dict incr counts $kind
+    }
+  }
+  file delete $reports/design_rules.tmp
+  set report [open $reports/design_rules.rpt w]
+  dict for {kind count} $counts {
+    puts $report "$kind violations $count"
+    if {$count} {
+      lappend failures "the library's $kind limit is broken at $count pins"
+    }
+  }
+  puts $report $listing
   close $report
 }
 
@@ -226,8 +232,7 @@ if {$linked} {
 # sections
 set sections {
   netlist.rpt {^unmapped 0$}
-  synthesized.rpt {^setup slow\s+wns -?[0-9]}
-  repair.rpt {^instances after}
+  design_rules.rpt {^fanout violations [0-9]+$}
   setup_slow.rpt {slack \((MET|VIOLATED)\)}
   setup_units.rpt {-?[0-9]+\.[0-9]+$}
   hold_fast.rpt {slack \((MET|VIOLATED)\)}
@@ -248,7 +253,7 @@ foreach {section pattern} $sections {
 }
 
 # verdict
-foreach section {netlist.rpt setup_slow.rpt hold_fast.rpt} {
+foreach section {netlist.rpt design_rules.rpt setup_slow.rpt hold_fast.rpt} {
   if {[file exists $reports/$section]} {
     set text [open $reports/$section]
     puts "$section: [join [lrange [split [read $text] \n] 0 2] {, }]"

@@ -78,7 +78,8 @@ def modules_of(paths):
 
 def cells_of(netlist):
     text = netlist.read_text()
-    return set(re.findall(r"^\s*([A-Za-z_]\w*)\s+\S+\s*\(\s*$", text, re.MULTILINE)) - {"module"}
+    names = re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.MULTILINE)
+    return set(names) - {"module"}
 
 
 def build(kit, netlist, models, folder, arguments):
