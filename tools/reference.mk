@@ -1,16 +1,44 @@
-# gate-level stream check of the sky130hd and IHP netlists
+# buffering of the IHP reference
+# Nets that only a constant port under case analysis drives (test_mode) are buffered too, so
+# the delivered netlist keeps the library's limits in the test mode as well.
+REFERENCE_REPAIR_OPTIONS = -case_ports
+
+# gate-level stream check of the sky130hd netlist and the IHP reference
 # Both netlists run the workload in two states, from all ones and from a random start, compiled
 # by the simulator's Verilator-compatible front end. {folder} and {files} are filled in by the script.
-STREAM_FOLDER = $(BUILD)/rsc_ihp/stream
+STREAM_FOLDER = $(abspath $(BUILD))/rsc_ihp/stream
 STREAM_BUILD = $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --x-initial unique --x-assign unique --top-module rsc_tb -o bench -j $(THREADS) --Mdir {folder} -f {files}
 STREAM_STARTS = --run-command ones='{folder}/bench +verilator+rand+reset+1' \
   --run-command random1='{folder}/bench +verilator+rand+reset+2 +verilator+seed+1'
 
-.PHONY: stream-check
+.PHONY: stream-check reference-equivalence
 
-stream-check:
+stream-check: reference-netlist
 	$(MAKE) --no-print-directory synth KIT=sky130hd
-	$(MAKE) --no-print-directory synth KIT=ihp_sg13g2
-	python3 scripts/stream_check.py --sky130 $(BUILD)/rsc/synth/rsc.v --ihp $(BUILD)/rsc_ihp/synth/rsc.v \
-	  --folder $(STREAM_FOLDER) --build-command '$(STREAM_BUILD)' $(STREAM_STARTS)
+	@mkdir -p $(STREAM_FOLDER)
+	python3 scripts/stream_check.py --sky130 $(abspath $(BUILD))/rsc/synth/rsc.v --ihp $(REFERENCE_NETLIST) \
+	  --folder $(STREAM_FOLDER) --build-command '$(STREAM_BUILD)' $(STREAM_STARTS) > $(STREAM_FOLDER)/result.txt 2>&1; \
+	  status=$$?; cat $(STREAM_FOLDER)/result.txt; exit $$status
+
+# equivalence of the IHP reference and the RTL
+# The reference is the synthesized netlist with buffers added, so the stages of synthesis still
+# serve as hints. REFERENCE_PROVED names another netlist to put through the same proof, and a
+# proof of another netlist than the one named is never taken as done.
+REFERENCE_EQUIVALENCE = $(abspath $(BUILD))/rsc_ihp/reference_equivalence
+REFERENCE_PROVED = $(abspath $(BUILD))/rsc_ihp/reference/rsc.v
+
+reference-equivalence: reference-netlist
+	@grep -qs $$(sha256sum < $(REFERENCE_PROVED) | cut -d' ' -f1) $(REFERENCE_EQUIVALENCE)/result.txt \
+	  || rm -f $(REFERENCE_EQUIVALENCE)/proved
+	$(MAKE) --no-print-directory KIT=ihp_sg13g2 REFERENCE_PROVED=$(REFERENCE_PROVED) $(REFERENCE_EQUIVALENCE)/proved
+
+$(REFERENCE_EQUIVALENCE)/proved: $(REFERENCE_PROVED) tools/tools.mk tools/reference.mk
+	@test $(KIT) = ihp_sg13g2 || { echo "the reference is proved with KIT=ihp_sg13g2"; exit 1; }
+	rm -rf $(realpath $(KIT_BUILD))/reference_equivalence
+	mkdir -p $(realpath $(KIT_BUILD))/reference_equivalence/input
+	cp $(REFERENCE_PROVED) $(realpath $(KIT_BUILD))/reference_equivalence/input/rsc.v
+	cp -r $(KIT_BUILD)/synth/stages $(realpath $(KIT_BUILD))/reference_equivalence/input/stages
+	$(call prove,$(realpath $(KIT_BUILD))/reference_equivalence,,$(EQCHECK_COMMON) "hints: ['input/stages']")
+	{ sha256sum $(@D)/input/rsc.v; tail -3 $(@D)/eqcheck.log; } > $(@D)/result.txt
+	touch $@
