@@ -2,6 +2,7 @@
 """Run the testbench's workload on the sky130hd and IHP netlists and require the same stream."""
 
 import argparse
+import hashlib
 import os
 import re
 import shlex
@@ -160,6 +161,8 @@ def main():
         folder.mkdir(parents=True)
         netlist = netlist.resolve()
         fault = f"{netlist} is missing" if not netlist.is_file() else None
+        if not fault:
+            print(f"{kit:12} {hashlib.sha256(netlist.read_bytes()).hexdigest()}  {netlist}")
         fault = fault or build(kit, netlist, make_models(folder), folder, arguments)
         for start in arguments.run_command:
             if fault:
