@@ -24,7 +24,7 @@ figure at global route (ss)                 placer's order  layout A        layo
 routed wire                                 3,653,082 um    4,161,592 um    4,243,171 um
 overflow after global route and repair      0               7 (47)          2 (2)
 die above 100% of routable tracks           0.6%            3.5%            2.6%
-worst setup slack                           +0.67 ns        not reached     -0.28 ns
+worst setup slack                           +0.67 ns        not kept        -0.28 ns
 worst slack, walker to walker (tree)        0.269 ns        0.372 ns        0.246 ns
 worst slack, mapper to mapper (tree)        0.268 ns        0.292 ns        0.208 ns
 worst slack, walker to mapper (tree)        0.688 ns        0.807 ns        0.962 ns
