@@ -6,7 +6,7 @@ IHP_BUILD = $(abspath $(BUILD))/rsc_ihp
 REFERENCE = $(IHP_BUILD)/reference
 REFERENCE_NETLIST = $(REFERENCE)/rsc.v
 
-.PHONY: reference-netlist reference-timing reference-signoff handoff-reference
+.PHONY: reference-netlist reference-def reference-timing reference-signoff handoff-reference
 
 reference-netlist:
 	$(MAKE) --no-print-directory synth KIT=ihp_sg13g2
@@ -18,6 +18,11 @@ reference-netlist:
 	@if cmp -s $(REFERENCE_NETLIST).new $(REFERENCE_NETLIST); then rm $(REFERENCE_NETLIST).new; \
 	  else mv $(REFERENCE_NETLIST).new $(REFERENCE_NETLIST); fi
 	cat $(REFERENCE)/buffers.rpt
+
+# the delivered netlist as an unplaced DEF, for the sign-off checks that read a database
+reference-def: reference-netlist
+	RSC_NETLIST=$(REFERENCE_NETLIST) RSC_DEF=$(REFERENCE)/rsc.def $(LAYOUT_SCRIPT) scripts/reference_def.tcl \
+	  > $(REFERENCE)/def.log 2>&1 || { tail -20 $(REFERENCE)/def.log; exit 1; }
 
 # timing of the delivered netlist, setup at slow and hold at fast
 reference-timing: reference-netlist
@@ -31,7 +36,7 @@ reference-timing: reference-netlist
 # constraints through the early run.
 REFERENCE_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings
 
-reference-signoff: reference-netlist
+reference-signoff: reference-def
 	signoff run signoff/rsc_ihp.toml --only $(REFERENCE_CHECKS) -D build=$(BUILD) -j $(THREADS) \
 	  --out $(abspath $(BUILD))/signoff/rsc_ihp
 	signoff run signoff/rsc_ihp.toml --early $(REFERENCE_NETLIST) -D build=$(BUILD) -j $(THREADS) \
