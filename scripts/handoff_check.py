@@ -123,10 +123,21 @@ def check_model(arguments):
            f"{len(misses)} beyond 20 ps or 2% of the arc")
     for line in misses:
         print(line)
+
+    # what the model leaves out, and the exceptions that the chip must keep for it
+    exceptions = [line.strip() for line in open(arguments.exceptions) if line.strip()]
     for name in left_out:
         path = block.get((name, "max")) or block.get((name, "min"))
-        print(f"  left out {corner}: {name}, bound by an exception in the block ({path['launch']} to {path['capture']}, "
-              f"slack {path['slack']:.4f} ns)")
+        named = [line for line in exceptions if "{" + name + "}" in line]
+        if not named:
+            named = [line for line in exceptions
+                     if "{" + path["launch"] + "}" in line.split("-to")[0] and "{" + path["capture"] + "}" in line.split("-to")[-1]]
+        print(f"  left out {corner}: {name} (block slack {path['slack']:.4f} ns), constrain as the block does: "
+              + "; ".join(named or ["no exception found"]))
+    crossings = [line for line in exceptions if "get_clocks" in line]
+    if crossings:
+        print(f"  left out {corner}: the crossings between clk and pclk inside the block, held by its sign-off. "
+              "The chip keeps the two clocks asynchronous at the block's pins, as the block does: " + "; ".join(crossings))
 
 
 # abstract against the routed DEF
@@ -519,6 +530,7 @@ def main():
     model.add_argument("--block", required=True, help="port timing of the routed netlist")
     model.add_argument("--model", required=True, help="port timing of the wrapper around the model")
     model.add_argument("--sdc", required=True, help="functional hand-off constraints of the corner")
+    model.add_argument("--exceptions", required=True, help="exception lines that the model leaves out")
     model.add_argument("--absolute", type=float, default=0.020, help="ns")
     model.add_argument("--relative", type=float, default=0.02)
 

@@ -58,7 +58,11 @@ foreach port [get_ports *] {
       continue
     }
     set end [lindex $ends 0]
-    puts $result "port\t$name\t$side\t[ns [$end slack]]\t[get_full_name [$end pin]]"
+    set bound [expr {[$end is_path_delay] ? "exception" : "clock"}]
+    set launch [get_property $end startpoint_clock]
+    set capture [$end target_clk]
+    set clocks [lmap clock [list $launch $capture] { expr {$clock in {NULL {}} ? "-" : [get_full_name $clock]} }]
+    puts $result "port\t$name\t$side\t[ns [$end slack]]\t$bound\t[join $clocks \t]\t[get_full_name [$end pin]]"
   }
 }
 close $result
