@@ -285,8 +285,8 @@ def check_abstract(arguments):
             missing = sorted(routed["shapes"] - lef["shapes"])[:2]
             differences.append(f"  {name}: shapes differ, abstract only {extra}, DEF only {missing}")
     signal = [name for name in def_pins if def_pins[name]["use"] not in ("POWER", "GROUND")]
-    report(not differences, f"abstract pins: {len(signal)} signal pins with name, direction, use, layer and rectangle "
-           f"equal to the DEF's, {len(differences)} differences")
+    report(not differences, f"abstract pins: {len(signal)} signal pins, name, direction, use, layer and rectangle "
+           f"against the DEF's: {len(differences)} differences")
     for line in differences[:20]:
         print(line)
 
@@ -299,7 +299,7 @@ def check_abstract(arguments):
         feeds = sources.get(net, [])
         off = [feed for feed in feeds if feed[0] not in by_layer or not by_layer[feed[0]].covers(feed[1], feed[2])]
         report(shapes == def_pins[net]["shapes"] and feeds and not off,
-               f"abstract supply {net}: {len(shapes)} shapes on {', '.join(layers)} equal to the DEF's, "
+               f"abstract supply {net}: {len(shapes)} shapes on {', '.join(layers)} against the DEF's {len(def_pins[net]['shapes'])}, "
                f"{len(feeds) - len(off)} of {len(feeds)} sign-off feed points on them")
         for feed in off[:5]:
             print(f"  feed point {feed} lies on no {net} pin shape of the abstract")
@@ -477,8 +477,8 @@ def check_netlist(arguments):
         elif instances[name] != compared[name]:
             differences.append(f"  {name}: master or connections differ")
     nets = net_pins(instances)
-    report(not differences, f"netlist: {len(instances)} instances, {len(nets)} nets and {len(ports)} ports equal to "
-           f"those that sign-off compared with the GDS, {len(differences)} differences")
+    report(not differences, f"netlist: {len(instances)} instances, {len(nets)} nets and {len(ports)} ports against "
+           f"those that sign-off compared with the GDS: {len(differences)} differences")
     for line in differences[:20]:
         print(line)
 
@@ -511,10 +511,12 @@ def check_netlist(arguments):
     gds = sha256(arguments.gds)
     layout = sha256(arguments.def_file)
     report(len(streams) == 1 and gds in streams.values() and all(status == "pass" for status in decks.values()),
-           f"gds: sha256 {gds[:16]} equal to the file that sign-off read ({', '.join(streams) or 'none'}), "
+           f"gds: sha256 {gds[:16]} against {', '.join(digest[:16] for digest in streams.values()) or 'none'} of the file "
+           f"that sign-off read ({', '.join(streams) or 'none'}), "
            f"drc {decks['drc']}, lvs {decks['lvs']}, verdict {record.get('verdict')}")
     report(len(layouts) == 1 and layout in layouts.values(),
-           f"def: sha256 {layout[:16]} of the hand-off's layout equal to the one that sign-off read ({', '.join(layouts) or 'none'})")
+           f"def: sha256 {layout[:16]} of the hand-off's layout against {', '.join(digest[:16] for digest in layouts.values()) or 'none'} "
+           f"of the one that sign-off read ({', '.join(layouts) or 'none'})")
 
 
 def main():
