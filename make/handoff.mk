@@ -72,7 +72,7 @@ handoff-check:
 	    $(STA_SCRIPT) scripts/handoff_model.tcl > $(HANDOFF_WORK)/timing_model_$$name.log 2>&1 \
 	    || { echo "FAIL model $$name: session failed, see $(HANDOFF_WORK)/timing_model_$$name.log" >> $(HANDOFF)/checks.log; status=1; }; \
 	done; \
-	$(HANDOFF_CHECK) sdc $$pairs >> $(HANDOFF)/checks.log 2>&1 || status=1; \
+	$(HANDOFF_CHECK) sdc $$pairs --standalone $(HANDOFF)/rsc_*_*.sdc >> $(HANDOFF)/checks.log 2>&1 || status=1; \
 	for corner in $(CORNERS); do \
 	  name=$${corner%:*}; \
 	  $(HANDOFF_CHECK) model --corner $$name --block $(HANDOFF_WORK)/timing_handoff_func_$$name.tsv \

@@ -57,6 +57,17 @@ def check_sdc(arguments):
             print(f"  port {name} {side}: timed in only one of the two")
 
 
+def check_standalone(paths):
+    """Hand-off constraints that any timer reads with the netlist and parasitics alone."""
+    for path in paths:
+        text = open(path).read()
+        found = [word for word in ("source", "proc", "-reference_pin", "at_mean_arrival", "mean_clock_arrival")
+                 if re.search(r"(^|[\s\[])" + re.escape(word) + r"(\s|$)", text, re.M)]
+        found += [part for part in ("::env(", "/opt/") if part in text]
+        report(not found, f"sdc {path.rsplit('/', 1)[-1]}: stand-alone, "
+               + (f"but uses {', '.join(found)}" if found else "no sourced file, reference pin, procedure or path"))
+
+
 def hand_off_budgets(path):
     """Periods, uncertainties and port delays of a hand-off SDC."""
     text = open(path).read().replace("\\\n", " ")
@@ -526,6 +537,7 @@ def main():
     sdc = commands.add_parser("sdc", help=check_sdc.__doc__)
     sdc.add_argument("runs", nargs="+", help="MODE CORNER REFERENCE.tsv HANDOFF.tsv, repeated")
     sdc.add_argument("--tolerance", type=float, default=0.001, help="ns")
+    sdc.add_argument("--standalone", nargs="+", default=[], help="hand-off constraints to read as text")
 
     model = commands.add_parser("model", help=check_model.__doc__)
     model.add_argument("--corner", required=True)
@@ -559,6 +571,7 @@ def main():
     elif arguments.command == "sdc":
         if len(arguments.runs) % 4:
             parser.error("runs come in fours: MODE CORNER REFERENCE.tsv HANDOFF.tsv")
+        check_standalone(arguments.standalone)
         check_sdc(arguments)
     elif arguments.command == "model":
         check_model(arguments)
