@@ -33,7 +33,9 @@ reference-timing: reference-netlist
 
 # sign-off of the reference
 # Without a layout the reference takes the checks of the RTL, the bench and a netlist, and its
-# constraints through the early run.
+# constraints through the early run. The layout, power, drop, DRC and LVS checks need a database
+# with wires, and so does every timing check of a whole run, because sign-off times only the
+# parasitics that it extracts itself. Post-synthesis timing is the reference-timing target's.
 REFERENCE_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings
 
 reference-signoff: reference-def
