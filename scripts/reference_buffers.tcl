@@ -35,9 +35,8 @@ proc figures {} {
 set before [figures]
 
 # buffering
-# With no cell placed, the buffers are planned by load alone, so every net over the library's
-# fan-out, slew or capacitance limit gets a tree. Synthesis leaves asynchronous reset nets to
-# layout, and the core reset's test-mode bypass alone reaches about 420 reset pins.
+# With no cell placed, the trees are planned by load alone. Synthesis leaves asynchronous reset
+# nets to layout, and the core reset's test-mode bypass alone drives 414 reset pins.
 set options {}
 if {[info exists ::env(RSC_REPAIR_OPTIONS)]} {
   set options $::env(RSC_REPAIR_OPTIONS)
