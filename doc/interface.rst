@@ -176,6 +176,29 @@ of busy time, so software takes differences modulo 2^32. An event in the cycle o
 counted after the clear, so the counter then reads 1, or 2 for PIXEL_COUNT after a beat with two
 records.
 
+Busy cycles of a lone pass
+--------------------------
+
+The walker issues one pixel per cycle. A near-zone pass issues each of its candidates (Radar scan
+converter plan, section Sweep candidates) in one cycle, and rows and columns outside the near zone
+take no cycle, nor does the change from one sweep to the next. A pass stands alone when its spoke
+completes while the core is idle, the spoke walks no wedge, and ``pix_ready`` stays high. Let n be
+the number of its candidates, r the position of the last candidate that makes a record (the first
+candidate is 0), and L = N + 36 cycles, where N is ``CORDIC_ITERATIONS`` (L = 54 at the default 18).
+BUSY_CYCLES then rises by exactly the count below.
+
+=========================  ==============================
+Records made by the pass   BUSY_CYCLES increase
+=========================  ==============================
+none                       n + L
+an even number             max(n + L, r + L + 3)
+an odd number              max(n + L + 2, r + L + 4)
+=========================  ==============================
+
+L is the time from the spoke's completion to the last pixel leaving the pipeline. A beat that a
+late record closes adds up to three cycles beyond the pipeline, and a lone last record waits until
+the pipeline is empty (see Pixel output).
+
 Error responses
 ---------------
 

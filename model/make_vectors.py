@@ -10,6 +10,7 @@ from collections import namedtuple
 from rsc_model.mapper import DEFAULT_ITERATIONS
 from rsc_model.scan_converter import RESET_MARK
 from rsc_model.stream import CORE_RESET, END, SET_SCALE, run_stream, spoke_items
+from rsc_model.timing import spoke_cycles
 
 Case = namedtuple("Case", "name scale items")
 
@@ -114,7 +115,7 @@ def ramp_scales():
 
 # One sample inside pixels at radius 20 to 30 (cells 20 to 30) at scale 1.
 # Then every cell out to radius 30, each of its own value, at scale 1/4 (cells
-# up to 7) and 5/2 (up to 75), with azimuth steps of 3. These two segments lie
+# up to 7) and 5/2 (up to 75), with consecutive azimuths. These two segments lie
 # more than half a turn behind the wedge end, so only their passes run.
 def near_zone():
     items = []
@@ -184,6 +185,11 @@ def reset_core():
 BENCH_CASES = [workload, backpressure, spoke_errors, azimuth, late_spoke, ramp_scales,
                near_zone, rim, scale_change, reset_core]
 
+# The bench paces the lone passes of these cases and checks BUSY_CYCLES for each.
+# Their passes include the combined sweep of the step from 1020 to 4, which
+# crosses the north axis between the two halves of rows 21 to 24.
+PACED_CASES = {"azimuth", "late_spoke", "near_zone"}
+
 
 # long case, outside the bench
 
@@ -204,7 +210,7 @@ def write_lines(path, lines):
 
 def write_case(case, folder, iterations, trace):
     items = case.items + [(END, 0)]
-    model = run_stream(items, case.scale, iterations, keep_trace=trace)
+    model = run_stream(items, case.scale, iterations, keep_trace=trace or case.name in PACED_CASES)
 
     write_lines(os.path.join(folder, case.name + ".spokes.hex"),
                 ["%x%016x" % (flags, data) for flags, data in items])
@@ -217,9 +223,18 @@ def write_case(case, folder, iterations, trace):
     records.append("%08x" % 0)
     write_lines(os.path.join(folder, case.name + ".records.hex"), records)
 
+    cycles = []
+    if case.name in PACED_CASES:
+        if any(flags & CORE_RESET for flags, data in case.items) or model.short_spokes:
+            raise ValueError("case %s is paced, so it needs whole spokes and no core reset" % case.name)
+        cycles = spoke_cycles(model.trace, len(model.spokes), iterations)
+        write_lines(os.path.join(folder, case.name + ".cycles.hex"),
+                    ["ffffffff" if value is None else "%08x" % value for value in cycles])
+
     count = sum(len(segment) for segment in model.segments)
     write_lines(os.path.join(folder, case.name + ".info.hex"),
-                ["%03x" % case.scale, "%04x" % model.spoke_errors, "%04x" % model.short_spokes, "%08x" % count])
+                ["%03x" % case.scale, "%04x" % model.spoke_errors, "%04x" % model.short_spokes, "%08x" % count,
+                 "%04x" % len(cycles)])
 
     if trace:
         lines = []
