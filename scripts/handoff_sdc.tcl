@@ -40,13 +40,13 @@ proc reference_arrival {clock pin side} {
 # late one for -max and the early one for -min, as the timer does for the reference pin itself.
 set port_delay {^(set_(input|output)_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
 set input [open $effective]
-set output [open $::env(RSC_HANDOFF_SDC) w]
+set lines {}
 set references {}
 set resolved 0
 while {[gets $input line] >= 0} {
   regsub -all {get_lib_cells \{[^/\}]+/} $line "get_lib_cells \{*/" line
   if {![regexp $port_delay $line -> command direction value clock flags pin ports]} {
-    puts $output $line
+    lappend lines $line
     continue
   }
   if {[regexp -- {-clock_fall|-rise|-fall} $flags]} {
@@ -66,14 +66,22 @@ while {[gets $input line] >= 0} {
       set plain [expr {$value - $arrival}]
     }
     set rest [string trim [regsub -all -- {-(min|max) } "$flags " {}]]
-    puts $output [format "%s %.6f -clock \[get_clocks {%s}\] -%s %s %s" $command $plain $clock $side $rest $ports]
+    lappend lines [format "%s %.6f -clock \[get_clocks {%s}\] -%s %s %s" $command $plain $clock $side $rest $ports]
     incr resolved
   }
 }
 close $input
-close $output
 
+# the arrivals in the port delays, noted at the top of the file
+set output [open $::env(RSC_HANDOFF_SDC) w]
+puts $output "# Port delays count from the clock edge at the block's pins. Each includes the clock arrival at the"
+puts $output "# register nearest the mean arrival at $corner, early for -min and late for -max:"
 dict for {key value} $references {
+  lassign $key clock side
+  lassign $value pin arrival
+  puts $output "#   $clock $side [format %.6f $arrival] ns at $pin"
   puts "reference $corner $key $value"
 }
+puts $output [join $lines \n]
+close $output
 puts "resolved $resolved port delays into [file tail $::env(RSC_HANDOFF_SDC)]"
