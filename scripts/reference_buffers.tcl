@@ -36,7 +36,7 @@ set before [figures]
 
 # buffering
 # With no cell placed, the trees are planned by load alone. Synthesis leaves asynchronous reset
-# nets to layout, and the core reset's test-mode bypass alone drives 414 reset pins.
+# nets to layout, and the core reset's test-mode bypass alone drives 414 pins, 410 of them resets.
 set options {}
 if {[info exists ::env(RSC_REPAIR_OPTIONS)]} {
   set options $::env(RSC_REPAIR_OPTIONS)
