@@ -201,6 +201,27 @@ def rotation_low():
     return Case("rotation_low", 64, items)
 
 
+# Leading-azimuth jumps of 186 spokes or more, from 280 to 480 and from 790 to
+# 990, in both halves of the turn. Only the four pixels next to the origin span
+# that far, and each shares its hold slot with its reflection, which the jump
+# opens as the pixel is emitted. Every cell out to radius 40 carries an echo,
+# so both pixels of each slot pair hold samples. The last step of 11 emits the
+# pixel that the jump to 990 opened. About 2.3 million records, too long for
+# the bench's time budget.
+HOLD_JUMP_AZIMUTHS = [276, 277, 278, 279, 280, 480, 481, 482, 483, 787, 788, 789, 790, 990, 991, 992, 993, 280, 291]
+
+
+def hold_jumps():
+    rng = random.Random(7)
+    items = []
+    for a in HOLD_JUMP_AZIMUTHS:
+        cells = bytearray(1024)
+        for c in range(41):
+            cells[c] = rng.randrange(1, 256)
+        items += spoke_items(a, cells)
+    return Case("hold_jumps", 256, items)
+
+
 # files
 
 def write_lines(path, lines):
@@ -255,14 +276,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--iterations", type=int, default=DEFAULT_ITERATIONS)
     parser.add_argument("--out", default=CASES_FOLDER, help="folder for the vector files")
-    parser.add_argument("--long", action="store_true", help="write only the full-rotation case rotation_low")
+    parser.add_argument("--long", action="store_true", help="write only the long cases rotation_low and hold_jumps")
     parser.add_argument("--trace", action="store_true", help="also write <case>.issue.txt, the issued pixels")
     parser.add_argument("cases", nargs="*", help="case names, all bench cases when omitted")
     args = parser.parse_args()
 
-    builders = [rotation_low] if args.long else BENCH_CASES
+    long_cases = [rotation_low, hold_jumps]
+    builders = long_cases if args.long else BENCH_CASES
     if args.cases:
-        builders = [builder for builder in builders + [rotation_low] if builder.__name__ in args.cases]
+        builders = [builder for builder in BENCH_CASES + long_cases if builder.__name__ in args.cases]
     os.makedirs(args.out, exist_ok=True)
 
     print("%-14s %6s %6s %6s %7s %6s %6s %7s %6s" % (
