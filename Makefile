@@ -240,11 +240,9 @@ placed-def: place
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh
 
-# The IHP reference has no layout, so its sign-off takes the checks of the RTL, the bench and the
-# synthesized netlist, and its constraints through the early run.
+# The own checks run first, on the layout and on both netlists, then the block's sign-off and the
+# reference's, which takes only the checks that a netlist without a layout can have.
 signoff:
-	$(MAKE) --no-print-directory final handoff check-layout scan-check xcheck reference-timing stream-check
+	$(MAKE) --no-print-directory final handoff check-layout cell-origins scan-check xcheck handoff-reference
 	signoff run signoff/rsc.toml -j $(THREADS) $(RECORD)
-	signoff run signoff/rsc_ihp.toml --only lock,design,bench,coverage,mutants,size -j $(THREADS) \
-	  --out $(abspath $(BUILD))/signoff/rsc_ihp
-	signoff run signoff/rsc_ihp.toml --early $(abspath $(BUILD))/rsc_ihp/synth/rsc.v -j $(THREADS)
+	$(MAKE) --no-print-directory reference-signoff
