@@ -29,7 +29,10 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - The walk runs outward and frees the bank of spoke k-7 once past the release row, row 40 for
        consecutive azimuths. The write of spoke k+1 overlaps walk k.
      - workload bench run at the default 18 iterations, ``pixel_rate`` 0.973 against at least
-       0.97. The same check at 13 iterations, with an equal rate, is planned
+       0.97. The throughput run outside the bench builds the workload at 13 and at 18 iterations
+       and requires 0.97 and rates within 0.001 of each other, 0.9735 against 0.9729. The
+       azimuth, late_spoke and near_zone bench runs hold the busy cycles of each lone pass to the
+       count that the interface gives, one cycle per candidate
    * - R2
      - Pixels between radius 20.4 and 28.8 near the diagonals span up to 11.2 spokes, but were
        handled with the eight-spoke window. Pixel (14.5, 14.5) in wedge 132 missed the sample of
@@ -70,7 +73,8 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
        after reset. A spoke behind it only merges, and the first pass after reset only starts.
      - late_spoke bench run, azimuths 198, 200, 199, 201 with a target in the span of pixel
        (1044, 1016). reset_core bench run and the four-state simulation, a core reset followed by
-       a spoke at azimuth 5
+       a spoke at azimuth 5. The hold_jumps run outside the bench moves the leading azimuth
+       forward by 197 to 311 spokes
    * - R7
      - An APB reset just after the request reached the core's first synchronizer flop cleared the
        held address and data while the core still saw the request, so the core could write mixed
@@ -137,8 +141,11 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - moderate
      - The pass visits the pixels that hold the old leading azimuth in a first sweep, before the
        new ray's sweep. A late spoke merges only into pixels that also hold the leading azimuth.
-     - model check script, and the long rotation run (planned), since a step of 186 spokes walks a
-       wedge of about 600,000 pixels, too long for the bench
+     - model check script, and the hold_jumps run outside the bench, since a step of 186 spokes
+       walks a wedge of about 600,000 pixels. Its leading azimuth jumps from 280 to 480 and from
+       790 to 990, every cell out to radius 40 carries an echo, and each of the four pixels next
+       to the origin is emitted before its reflection starts in the shared slot. All 2,303,465
+       records equal the model's
    * - P5
      - Azimuth zero, its direction and the sense of y were not defined, so the model and the RTL
        could agree with each other on a rotated or mirrored picture.
