@@ -131,7 +131,7 @@ def check_model(arguments):
                           f"{apart * 1000:+.1f} ps on an arc of {arc:.3f} ns (allowed {allowed * 1000:.0f} ps)")
     report(not misses and compared > 0,
            f"model {corner}: {compared} port arcs, worst {worst[0] * 1000:.1f} ps apart ({worst[1]}), "
-           f"{len(misses)} beyond 20 ps or 2% of the arc")
+           f"{len(misses)} beyond {arguments.absolute * 1000:.0f} ps or {arguments.relative:.0%} of the arc")
     for line in misses:
         print(line)
 
