@@ -1,0 +1,74 @@
+# testbench runs outside sign-off
+# The simulator builds the RTL with the testbench, the kit's cell models and quiet copies of the
+# SRAM models, which print every access unless VERBOSE is 0. It overrides parameters of tops
+# alone, so a build-only top sets CORDIC_ITERATIONS of the bench's design by defparam.
+BENCH_DIR = $(KIT_BUILD)/bench
+BENCH_ITERATIONS = 18
+BENCH_TB = tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv tb/rsc_tb_gates_sky130hd.sv
+BENCH_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v)
+BENCH_MODEL_SOURCES = $(wildcard model/*.py model/rsc_model/*.py)
+
+.PHONY: bench-kit bench-long bench-hold-jumps bench-throughput mutant-proof
+
+bench-kit:
+	@test $(KIT) = sky130hd || { echo "the long bench runs use the sky130hd models"; exit 1; }
+
+$(BENCH_DIR)/models/%.v:
+	@mkdir -p $(@D)
+	sed -E 's/parameter[[:space:]]+VERBOSE[[:space:]]*=[[:space:]]*1/parameter VERBOSE = 0/' \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$*.v > $@
+	grep -q 'VERBOSE = 0' $@ || { echo "$*: no VERBOSE parameter"; rm $@; exit 1; }
+
+$(BENCH_DIR)/iterations_%/obj/bench: $(RTL) $(BENCH_TB) $(BENCH_MODELS) tools/bench.mk
+	@mkdir -p $(BENCH_DIR)/iterations_$*
+	printf 'module rsc_iterations;\n  defparam rsc_tb.dut.CORDIC_ITERATIONS = $*;\nendmodule\n' \
+	  > $(BENCH_DIR)/iterations_$*/iterations.sv
+	$(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --timescale 1ns/1ps \
+	  -DFUNCTIONAL -DUNIT_DELAY= -o bench -j $(THREADS) --Mdir $(BENCH_DIR)/iterations_$*/obj \
+	  $(addprefix -v ,$(BENCH_MODELS)) $(RTL) $(BENCH_TB) $(BENCH_DIR)/iterations_$*/iterations.sv \
+	  > $(BENCH_DIR)/iterations_$*/build.log 2>&1 || { tail -20 $(BENCH_DIR)/iterations_$*/build.log; exit 1; }
+
+bench-long: bench-hold-jumps bench-throughput
+
+# shared hold slot at leading-azimuth jumps of 186 spokes and more, about 2.3 million records
+# compared with the model's, which takes about 40 s to write them
+HOLD_JUMPS = $(BENCH_DIR)/hold_jumps
+
+$(HOLD_JUMPS)/hold_jumps.records.hex: $(BENCH_MODEL_SOURCES)
+	@mkdir -p $(@D)
+	python3 model/make_vectors.py --iterations $(BENCH_ITERATIONS) --out $(@D) hold_jumps
+
+bench-hold-jumps: bench-kit $(BENCH_DIR)/iterations_$(BENCH_ITERATIONS)/obj/bench $(HOLD_JUMPS)/hold_jumps.records.hex
+	$(BENCH_DIR)/iterations_$(BENCH_ITERATIONS)/obj/bench +test=hold_jumps +cases=$(HOLD_JUMPS) \
+	  > $(HOLD_JUMPS)/run.log 2>&1 || { tail -20 $(HOLD_JUMPS)/run.log; exit 1; }
+	@grep -q '^BENCH PASS' $(HOLD_JUMPS)/run.log || { tail -20 $(HOLD_JUMPS)/run.log; exit 1; }
+	grep -E 'records checked|^BENCH' $(HOLD_JUMPS)/run.log
+
+# throughput at the fewest accepted CORDIC iterations against the default
+# The rate must reach 0.97 and stay within 0.001 of the default's, since the mapper only adds
+# latency. Each run compares its records with the model's at its own iteration count.
+THROUGHPUT = $(BENCH_DIR)/throughput
+THROUGHPUT_LOW = 13
+
+.PRECIOUS: $(BENCH_DIR)/iterations_%/obj/bench $(THROUGHPUT)/n%/workload.records.hex
+
+$(THROUGHPUT)/n%/workload.records.hex: $(BENCH_MODEL_SOURCES)
+	@mkdir -p $(@D)
+	python3 model/make_vectors.py --iterations $* --out $(@D) workload
+
+$(THROUGHPUT)/n%.log: $(BENCH_DIR)/iterations_%/obj/bench $(THROUGHPUT)/n%/workload.records.hex
+	$< +test=workload +cases=$(THROUGHPUT)/n$* > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@grep -q '^BENCH PASS' $@.new || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+bench-throughput: bench-kit $(THROUGHPUT)/n$(THROUGHPUT_LOW).log $(THROUGHPUT)/n$(BENCH_ITERATIONS).log
+	@for n in $(THROUGHPUT_LOW) $(BENCH_ITERATIONS); do \
+	  printf '%s iterations: ' $$n; grep '^FIGURE pixel_rate' $(THROUGHPUT)/n$$n.log; done
+	@awk '/^workload:/ { rate[FILENAME] = $$2 / $$5 } \
+	  END { low = rate["$(THROUGHPUT)/n$(THROUGHPUT_LOW).log"]; base = rate["$(THROUGHPUT)/n$(BENCH_ITERATIONS).log"]; \
+	    printf "throughput: %.5f at $(THROUGHPUT_LOW) iterations, %.5f at $(BENCH_ITERATIONS)\n", low, base; \
+	    if (low == 0 || base == 0) { print "throughput: a workload run printed no counts"; exit 1 } \
+	    if (low < 0.97 || low - base > 0.001 || base - low > 0.001) { print "throughput: FAIL"; exit 1 } \
+	    print "throughput: PASS" }' $(THROUGHPUT)/n$(THROUGHPUT_LOW).log $(THROUGHPUT)/n$(BENCH_ITERATIONS).log
