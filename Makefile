@@ -240,9 +240,10 @@ placed-def: place
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh
 
-# The own checks run first, on the layout and on both netlists, then the block's sign-off and the
-# reference's, which takes only the checks that a netlist without a layout can have.
+# The own checks run first, on the layout and on both netlists, then the block's sign-off, the
+# hand-off views, which are checked against what sign-off compared, and the reference's sign-off,
+# which takes only the checks that a netlist without a layout can have.
 signoff:
-	$(MAKE) --no-print-directory final handoff check-layout cell-origins scan-check xcheck handoff-reference
+	$(MAKE) --no-print-directory final check-layout cell-origins scan-check xcheck handoff-reference
 	signoff run signoff/rsc.toml -j $(THREADS) $(RECORD)
-	$(MAKE) --no-print-directory reference-signoff
+	$(MAKE) --no-print-directory handoff reference-signoff
