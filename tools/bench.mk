@@ -4,7 +4,8 @@
 # alone, so a build-only top sets CORDIC_ITERATIONS of the bench's design by defparam.
 BENCH_DIR = $(KIT_BUILD)/bench
 BENCH_ITERATIONS = 18
-BENCH_TB = tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv tb/rsc_tb_gates_sky130hd.sv
+BENCH_TB = tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv tb/rsc_tb_watch.sv \
+  tb/rsc_tb_gates_sky130hd.sv
 BENCH_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v)
