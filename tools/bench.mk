@@ -73,3 +73,33 @@ bench-throughput: bench-kit $(THROUGHPUT)/n$(THROUGHPUT_LOW).log $(THROUGHPUT)/n
 	    if (low == 0 || base == 0) { print "throughput: a workload run printed no counts"; exit 1 } \
 	    if (low < 0.97 || low - base > 0.001 || base - low > 0.001) { print "throughput: FAIL"; exit 1 } \
 	    print "throughput: PASS" }' $(THROUGHPUT)/n$(THROUGHPUT_LOW).log $(THROUGHPUT)/n$(BENCH_ITERATIONS).log
+
+# proof of a sign-off mutant against the RTL
+# The mutants check writes the RTL flattened into one module, with every mutant behind one select.
+# Two copies get the select fixed: the reference with no mutant, and a copy with MUTANT on, which
+# is synthesized and proved against the reference. The proof holds test_mode and scan_en at 0 and
+# starts registers that no reset sets at zero, as the mutants check's own proof does. Only exit 0
+# is a proof.
+MUTANT ?= 108
+MUTANTS ?= $(abspath $(BUILD))/signoff/rsc/mutants
+MUTANT_DIR = $(realpath $(KIT_BUILD))/mutant_$(MUTANT)
+MUTANT_SELECT = /function automatic int chosen/,/int number = chosen();/d
+
+mutant-proof: bench-kit $(SYNTH_VIEWS)
+	@test -f $(MUTANTS)/mutated.v || { echo "$(MUTANTS)/mutated.v is missing: run the mutants check first"; exit 1; }
+	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/input
+	sed -e '$(MUTANT_SELECT)' -e "s/assign on = \([0-9]*\)'(1) << number;/assign on = \1'(0);/" \
+	  $(MUTANTS)/mutated.v > $(MUTANT_DIR)/reference.v
+	sed -e '$(MUTANT_SELECT)' -e "s/assign on = \([0-9]*\)'(1) << number;/assign on = \1'(1) << $(MUTANT);/" \
+	  $(MUTANTS)/mutated.v > $(MUTANT_DIR)/mutant.v
+	grep -q "<< $(MUTANT);" $(MUTANT_DIR)/mutant.v || { echo "the mutant select was not found"; exit 1; }
+	$(GATESYN) tools/synth.tcl $(KIT) $(SYNTH_SDC) $(VIEWS) $(MUTANT_DIR)/synth $(THREADS) $(MUTANT_DIR)/mutant.v \
+	  > $(MUTANT_DIR)/synth.log 2>&1 || { tail -30 $(MUTANT_DIR)/synth.log; exit 1; }
+	cp $(MUTANT_DIR)/synth/rsc.v $(MUTANT_DIR)/input/rsc.v
+	$(GATESYN) ref --top rsc $(addprefix --lib ,$(SYNTH_LIBS)) -o $(MUTANT_DIR)/input/ref.v \
+	  --findings $(MUTANT_DIR)/findings.txt $(MUTANT_DIR)/reference.v > $(MUTANT_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(MUTANT_DIR)/ref.log; exit 1; }
+	printf '%s\n' $(EQCHECK_COMMON) "constants: {test_mode: 0, scan_en: 0}" "unset_registers: fixed" \
+	  > $(MUTANT_DIR)/job.yaml
+	cd $(MUTANT_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+	tail -3 $(MUTANT_DIR)/eqcheck.log
