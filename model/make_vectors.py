@@ -115,9 +115,9 @@ def ramp_scales():
 
 # One sample inside pixels at radius 20 to 30 (cells 20 to 30) at scale 1.
 # Then every cell out to radius 30, each of its own value, at scale 1/4 (cells
-# up to 7) and 5/2 (up to 75), with consecutive azimuths but for one step of 17
-# at 5/2, which takes the two-sweep pass. These two segments lie more than half
-# a turn behind the wedge end, so only their passes run.
+# up to 7) and 5/2 (up to 75), with consecutive azimuths and, at 5/2, a last step
+# of 17, which takes the two-sweep pass. These two segments lie more than half a
+# turn behind the wedge end, so only their passes run.
 def near_zone():
     items = []
     for a in range(120, 136):
@@ -126,11 +126,12 @@ def near_zone():
         items += spoke_items(a, cells)
     for scale, last, a in [(64, 7, 802), (640, 75, 853)]:
         items.append((SET_SCALE, scale))
-        for n in range(12):
+        azimuths = [a + n for n in range(12)] + ([a + 28] if scale == 640 else [])
+        for n, azimuth in enumerate(azimuths):
             cells = bytearray(1024)
             for c in range(last + 1):
                 cells[c] = 20 + (37 * n + 53 * c) % 230
-            items += spoke_items(a + n + (16 if scale == 640 and n >= 6 else 0), cells)
+            items += spoke_items(azimuth, cells)
     return Case("near_zone", 256, items)
 
 
