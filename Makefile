@@ -60,7 +60,7 @@ include tools/tools.mk
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/reference.mk
--include tools/bench.mk
+include tools/bench.mk
 include make/reference.mk
 include make/handoff.mk
 
@@ -244,6 +244,6 @@ ci:
 # hand-off views, which are checked against what sign-off compared, and the reference's sign-off,
 # which takes only the checks that a netlist without a layout can have.
 signoff:
-	$(MAKE) --no-print-directory final check-layout cell-origins scan-check xcheck handoff-reference
+	$(MAKE) --no-print-directory final check-layout cell-origins scan-check xcheck bench-long handoff-reference
 	signoff run signoff/rsc.toml -j $(THREADS) $(RECORD)
 	$(MAKE) --no-print-directory handoff reference-signoff

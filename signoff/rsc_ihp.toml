@@ -11,6 +11,13 @@ build = "build"
 synth = "$build/rsc_ihp/reference/rsc.v"
 def = "$build/rsc_ihp/reference/rsc.def"
 
+# The idle watches bind into the kit's clock-gate cell and the SRAM macros, which sign-off's design
+# check counts as reaching inside the design, so they stand in a second bench of the same top.
+[[extra_bench]]
+top = "rsc_tb"
+files = ["tb/rsc_tb_pkg.sv", "tb/rsc_tb_apb.sv", "tb/rsc_tb_pixel_sink.sv", "tb/rsc_tb.sv", "tb/rsc_tb_watch.sv"]
+plusargs = ["+test=azimuth"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rsc_ihp.sdc"]
