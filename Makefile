@@ -146,11 +146,19 @@ inputs_stream = flow/stream_layers.py
 $(STREAM_TECH): $(STAMPS)/stream
 	python3 flow/stream_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@
 
+# The final views are rewritten only when the flow's own change, so that the views that sign-off
+# read are the ones handed off.
 final: eco $(STREAM_TECH)
 	$(ORFS) $(ORFS_TAKEN) KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH)) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
-	@mkdir -p $(FINAL)
-	cp $(RESULTS)/6_final.def $(FINAL)/rsc.def
-	python3 flow/stream_finish.py $(RESULTS)/6_final.gds $(FINAL)/rsc.gds --top rsc
+	$(MAKE) --no-print-directory $(FINAL)/rsc.def $(FINAL)/rsc.gds
+
+$(FINAL)/rsc.def: $(RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL)/rsc.gds: $(RESULTS)/6_final.gds flow/stream_finish.py
+	@mkdir -p $(@D)
+	python3 flow/stream_finish.py $< $@ --top rsc
 
 # setup paths between units and where their registers lie, on the database with the tree
 .PHONY: unit-paths

@@ -51,7 +51,10 @@ def main():
     if copied == 0:
         sys.exit(f"{args.gds}: no pin shape found in {args.top}")
 
-    layout.write(args.output)
+    # no timestamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
     print(f"{args.output}: {fill_shapes} fill shapes in the top cell, {copied} pin shapes on the drawing datatype")
 
 
