@@ -146,7 +146,7 @@ inputs_stream = flow/stream_layers.py
 $(STREAM_TECH): $(STAMPS)/stream
 	python3 flow/stream_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@
 
-# The final views are rewritten only when the flow's own change, so that the views that sign-off
+# The final views are rewritten only when the flow's own views change, so that the ones that sign-off
 # read are the ones handed off.
 final: eco $(STREAM_TECH)
 	$(ORFS) $(ORFS_TAKEN) KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH)) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
