@@ -909,31 +909,75 @@ Clocks, uncertainty, case analysis, port budgets and crossing bounds are the sam
      - met by repair at placement
      - 0.80 ns (address) to 1.03 ns (data, mask) at slow, more than a flop's clock-to-output
      - reported after synthesis and left to an IHP layout, which needs hold buffers there
+   * - scan cells
+     - every flop swapped for its scan twin (``sky130_fd_sc_hd__sdf*``) after the floorplan, one
+       lockup latch ``sky130_fd_sc_hd__dlxtn_1``
+     - none, plain flops
+     - scan is inserted by the layout flow, and the reference has no layout
+   * - clock tree cells
+     - ``sky130_fd_sc_hd__clkbuf_16`` trunk, the tree builder's buffers and inverters, and
+       ``sky130_fd_sc_hd__clkdlybuf4s50_1`` on ``pclk``
+     - none, ideal clocks
+     - the tree is built at layout
+   * - reference netlist
+     - the synthesized netlist, placed and repaired by the layout flow
+     - the synthesized netlist with buffer trees on every net over the library's fan-out, slew or
+       capacitance limit (281 buffers)
+     - IHP synthesis leaves the buffering of reset and test-mode nets to layout, and the reference
+       has no layout, so its delivered netlist is buffered after synthesis
 
-Both netlists come from the same synthesis settings. Areas include the macros.
+Both kits are synthesized with the same settings. Areas include the nine macros. The figures come
+from the release run (run 07, ``make signoff`` on a clean checkout of commit 6012e56).
 
-========================================  ======  ==============
-Netlist                                   Cells   Area, um2
-========================================  ======  ==============
-sky130hd, synthesized                     25,353  2,093,964.7
-IHP SG13G2, synthesized                   33,815  1,524,870.5
-IHP SG13G2, without buffers and ties      32,213  1,510,667.4
-========================================  ======  ==============
+==========================================  ======  ==============
+Netlist                                     Cells   Area, um2
+==========================================  ======  ==============
+sky130hd, synthesized                       25,538  2,098,109.9
+sky130hd, routed, without taps and fill     37,257  2,244,843
+IHP SG13G2, synthesized                     34,050  1,532,702.9
+IHP SG13G2, delivered reference             34,331  1,534,764.0
+==========================================  ======  ==============
 
 IHP maps this RTL to 1.33 times the cells of sky130hd, against the 1.4 that the plan first assumed,
-while its memories take about half the area. The routed sky130hd block places 37,257 cells
-(run 05).
+while its memories take about half the area. The routed sky130hd cells come from these sources
+(``make cell-origins``, by the first stage whose database holds each cell):
 
-The reference's setup slack at slow is -1.045 ns on the netlist as written. Every failing path runs
-through the test-mode bypass mux of the core reset synchronizer, which drives 420 reset pins
-unbuffered with a slew of 13.8 ns. Synthesis leaves the design-rule buffering of such a net to
-layout, and after that buffering the worst setup slack is +3.349 ns, so the reference meets 80 MHz.
-At fast, 476 of the 500 timed SRAM input pins miss hold by up to 0.263 ns (Design review, finding
-R8), and 45 APB inputs miss by 0.026 ns because their minimum input delay is 0. An IHP layout would
-repair both.
+====================================  ======  =====  ===================================================
+Origin                                Cells   Share  Added at
+====================================  ======  =====  ===================================================
+synthesized logic                     24,969  67.0%  synthesis (569 of its cells removed or merged later)
+timing repair                          8,008  21.5%  7,410 in timing-driven global placement, 580 after
+                                                     the tree, 18 at the floorplan
+clock tree                             1,375   3.7%  tree build
+hold buffers                           1,205   3.2%  873 after the tree, 332 after global route
+design-rule repair                       931   2.5%  803 after placement, 124 after global route, 4 in
+                                                     the ECO
+scan enable and test-mode trees          355   1.0%  placement
+antenna diodes and buffers               183   0.5%  global and detailed route
+port buffers                             172   0.5%  placement (96 of them now delay cells)
+tie cells                                 58   0.2%  floorplan
+scan lockup latch                          1   0.0%  scan stitching
+====================================  ======  =====  ===================================================
 
-Both netlists run the sustained workload at gate level and match the expected records record for
-record (38,607 records in 41,105 cycles), so their pixel streams are identical.
+Hold buffers are a small share. Of the 1,205 hold buffer chains, 1,178 lie between registers, 12 end
+at SRAM pins and 2 start at input ports. The ports' own 96 delay cells hold the inputs, whose
+minimum delay is 0 against a clock latency of 4.31 ns at ss. A shorter tree would remove most of
+those 96 delay cells and little else. The largest share added by the flow is the timing-driven
+global placement's rebuffering of long nets, which the router keeps in the netlist.
+
+The reference's setup slack at slow is -0.987 ns on the synthesized netlist. Every failing path runs
+through the test-mode bypass mux of the core reset synchronizer, which drives 414 pins (410 of them
+resets) unbuffered with a slew of 13.6 ns. The delivered reference carries buffer trees on that net
+and on every other net over the library's limits, and its worst setup slack at slow is +3.288 ns as
+written, so it meets 80 MHz. At fast, 491 of the 500 timed SRAM input pins miss hold by up to
+0.263 ns (Design review, finding R8), and 45 APB inputs miss by 0.026 ns because their minimum input
+delay is 0. An IHP layout repairs both. One tie cell drives the reset pins of about 7,200 flops that
+have no reset, which an IHP layout splits, as the sky130hd flow does. The delivered reference is
+proved equal to the RTL by the equivalence checker.
+
+Both the sky130hd netlist and the delivered reference run the sustained workload at gate level,
+from all ones and from a random start, and match the expected records record for record (38,607
+records in 41,089 cycles), so their pixel streams are identical.
 
 
 RTL freeze
