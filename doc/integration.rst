@@ -15,36 +15,61 @@ Views
 =====
 
 ``make final`` writes the routed layout, and ``make handoff`` writes the views for chip integration
-from it, for the corners ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C.
+from it and checks each one against the layout and the sign-off run, for the corners ss 1.60 V
+100 C, tt 1.80 V 25 C and ff 1.95 V -40 C. ``make handoff`` runs after the block's sign-off run
+and writes everything to ``build/rsc/handoff/``, with the check results in ``checks.log``.
 
-=========  ==================  ====================================================  ================
-View       Written by          Content                                               Status
-=========  ==================  ====================================================  ================
-GDS        ``make final``      full layout with the SRAM macros merged in            DRC and LVS
-                                                                                     clean (run 05)
-DEF        ``make final``      routed block with fill                                read by
-                                                                                     sign-off
-SDC        ``constraints/``    constraints for the functional and shift modes        read by
-                                                                                     sign-off
-LEF        ``make handoff``    abstract with the outline, pins and obstructions      open
-Liberty    ``make handoff``    timing model for each corner, functional mode only    open
-SPEF       ``make handoff``    extracted parasitics for each corner                  open
-netlist    ``make handoff``    routed Verilog netlist with the scan chains            open
-                               connected
-=========  ==================  ====================================================  ================
+=================================  =================================================  ==========================================
+View                               Content                                            Checked against
+=================================  =================================================  ==========================================
+``rsc.gds``                        full layout with the SRAM macros merged in         checksum of the GDS that passed sign-off
+                                                                                      DRC and LVS
+``rsc.lef``                        outline, pins, supply straps and obstructions      routed DEF: outline, every pin's name,
+                                                                                      direction, use, layer and rectangle, the
+                                                                                      supply feed points, obstruction of every
+                                                                                      routed point on li1 to met5
+``rsc_CORNER.lib``                 timing model of the functional mode                the block's own timing from its netlist
+                                                                                      and SPEF: every port arc within 20 ps or 2%
+``rsc_CORNER.spef``                extracted parasitics                               every connected net annotated at every pin
+``rsc.v``                          routed netlist with the scan chains connected      the netlist that sign-off's LVS compared,
+                                                                                      eight chains traced from ``scan_in`` to
+                                                                                      ``scan_out``
+``rsc_MODE_CORNER.sdc``            stand-alone constraints of ``func`` and ``shift``  the project's constraints: equal worst
+                                                                                      setup and hold slack, port by port
+=================================  =================================================  ==========================================
 
-``make final`` writes its views to ``build/rsc/final/`` and ``make handoff`` to
-``build/rsc/handoff/``, together with copies of the GDS and the SDC.
+The constraints in ``constraints/`` count the port budgets from the mean clock arrival at the port
+registers through a helper of the sign-off tool. The hand-off constraints resolve those arrivals on
+the routed layout for each corner and hold plain delays, so they read in any timer with the netlist
+and the SPEF alone. Each file names the registers and arrivals that its delays include.
 
-The LEF, Liberty, SPEF and netlist are open until a check on their content has run, since no
-sign-off or chip-level flow has read them yet. The timing model is written from the functional
-constraints without their driving cells. It leaves out the exceptions that name ``-to`` or
-``-through`` points, the crossing bounds between ``clk`` and ``pclk`` among them, so it may be
-tighter than the block's constraints on those paths.
+The timing models carry the block's own 5% on-chip variation on their clock-to-output arcs, so the
+chip must not derate the ``rsc`` cell again (cell derate 1.0 on it). The models leave out the
+exceptions below, which the chip must keep in its own constraints:
 
-Timing through the SRAMs rests on their typical-only Liberty with a 10% derate, and is marked as an
-estimate wherever it is reported. The IHP SG13G2 reference is handed off as a synthesized netlist
-with the port record (Radar scan converter plan, section IHP reference and port record).
+- ``rst_n`` and ``presetn``: ``set_max_delay -ignore_clock_latency`` of 12.5 ns and 40 ns from the
+  port, and no hold check.
+- The crossings between ``clk`` and ``pclk`` inside the block: the two clocks stay asynchronous at
+  the block's pins, each direction bounded by ``set_max_delay -ignore_clock_latency`` 12.5 ns with
+  no hold check.
+- ``scan_in[0]``: its first flops are ``pclk`` flops. It is budgeted against ``clk`` in the
+  functional constraints and needs the ``clk`` to ``pclk`` bound above. In functional operation
+  ``scan_en`` is 0 and the pin carries nothing.
+
+The hand-off SPEF comes from the project's own extraction with the kit's extraction rules. On the
+routed block it reads the worst functional setup slack at ss as 0.507 ns, against 0.660 ns from the
+sign-off extraction, so it is the more pessimistic of the two. Timing through the SRAMs rests on
+their typical-only Liberty with a 10% derate, and is marked as an estimate wherever it is reported.
+
+The IHP SG13G2 reference is handed off by ``make handoff-reference`` in ``build/rsc_ihp/handoff/``:
+the delivered netlist, its constraints, the setup report at slow, the hold reports at fast (every
+SRAM input pin listed), the design-rule report, its equivalence proof against the RTL and the
+stream-check result, with the checksums of each file. The port record is in the Radar scan
+converter plan, section IHP reference and port record. An IHP layout must add hold buffers at the
+SRAM inputs (Design review, finding R8): 491 SRAM input pins miss hold at fast by up to 0.263 ns
+after synthesis, and 45 APB inputs by 0.026 ns, because their minimum input delay is 0. The tie
+cell of the reference's flops without reset drives about 7,200 reset pins, which an IHP layout
+splits as it does for the sky130hd block.
 
 
 Pins
@@ -75,11 +100,21 @@ Clock      Functional       Shift              Entry
 =========  ===============  =================  ================================================
 
 In shift mode both clocks come from one source, and paths between them are timed as ordinary paths.
-The block balances its ``pclk`` tree against the core tree for this (4.21 against 4.18 ns, run 02),
-so the chip must bring both clocks to the block's pins with matched arrival in shift. Setup
-uncertainty is 375 ps and hold uncertainty 50 ps on both clocks. The core clock skew must stay
-within 0.7 ns. On the layout of run 05 it is 0.305 ns, the clock latency is 4.31 ns at ss, and the
-skew at the port registers is 0.136 ns.
+The block balances its ``pclk`` tree against the core tree for this, so the chip must bring both
+clocks to the block's pins with matched arrival in shift. Setup uncertainty is 375 ps and hold
+uncertainty 50 ps on both clocks. The core clock skew must stay within 0.7 ns.
+
+Clock arrivals at the core registers and the SRAM clock pins, from the release run (run 07), with
+the latest and earliest arrival at each corner. The tree is the same in both modes, and so are the
+figures. Sign-off's own clock check gives 0.305 ns of skew and 0.136 ns at the port registers.
+
+===============  ===================  ===================  ==========
+Corner           Earliest arrival     Latest arrival       Skew
+===============  ===================  ===================  ==========
+ss 1.60 V 100 C  4.117 ns             4.527 ns             0.410 ns
+tt 1.80 V 25 C   2.238 ns             2.455 ns             0.217 ns
+ff 1.95 V -40 C  1.483 ns             1.638 ns             0.155 ns
+===============  ===================  ===================  ==========
 
 Port budgets count from the mean clock arrival at the block's port registers. The chip's logic on
 the other side of each port has the external delay below, and the block has the rest of the period.
@@ -126,7 +161,7 @@ Scan
 ====
 
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 918 and 919 flops on
-the layout of run 03 (7,345 in all). Chain 0 holds the 88 ``pclk`` flops first, then one lockup
+the layout of run 07 (7,345 in all). Chain 0 holds the 88 ``pclk`` flops first, then one lockup
 latch, then ``clk`` flops, and the other chains hold ``clk`` flops only. The latch covers the one
 place where a chain changes clock, so the chip needs none at the block's boundary. For shift,
 ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 20 MHz from one source.
@@ -142,13 +177,13 @@ The supply pins are ``VDD`` and ``VSS`` at 1.8 V nominal. They are the ends of t
 its edge, 1.6 um wide and about 27 um apart for each net: met4 on the north and south edges and met5
 on the west and east edges, 444 points for VDD and 446 for VSS. The chip's grid must connect to them
 there. Sign-off takes its power sources at these feed points. At the sustained workload the block
-draws 124.0 mW at the typical corner (run 05), which includes 57 mW of SRAM power taken from the
+draws 124.0 mW at the typical corner (run 07), which includes 57 mW of SRAM power taken from the
 specification, so the figure is an estimate. It draws far less while idle, since the pixel pipeline
 is clock-gated.
 
 The static IR drop limit is 3% per rail, 48 mV at the slow corner's 1.60 V. The block's own drop is
 measured from its feed points, and the chip's drop up to those pins adds to it. The block's share
-is its drop at sign-off, 8.10 mV (0.45%) on the worse rail on the layout of run 05. The chip must
+is its drop at sign-off, 8.10 mV (0.45%) on the worse rail on the layout of run 07. The chip must
 keep its own drop to the feed points within the remaining 39.7 mV.
 
 
