@@ -93,7 +93,8 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
        buffers at placement. The reference's timing report lists the pins, and the port record
        carries them for an IHP layout.
      - the reference's post-synthesis timing report, with min-delay checks on every macro pin.
-       476 of the 500 timed SRAM input pins miss hold at fast by up to 0.263 ns
+       491 of the 500 timed SRAM input pins miss hold at fast by up to 0.263 ns on the delivered
+       reference (run 07)
    * - R9
      - The IR budget was taken as 3% of 1.80 V (54 mV), while the slow corner's supply is 1.60 V
        (48 mV).
@@ -141,7 +142,8 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - moderate
      - The pass visits the pixels that hold the old leading azimuth in a first sweep, before the
        new ray's sweep. A late spoke merges only into pixels that also hold the leading azimuth.
-     - model check script, and the hold_jumps run outside the bench, since a step of 186 spokes
+     - model check script, and the hold_jumps run outside the bench (``make bench-hold-jumps``, part
+       of ``make signoff``), since a step of 186 spokes
        walks a wedge of about 600,000 pixels. Its leading azimuth jumps from 280 to 480 and from
        790 to 990, every cell out to radius 40 carries an echo, and each of the four pixels next
        to the origin is emitted before its reflection starts in the shared slot. All 2,303,465
