@@ -15,13 +15,19 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 03   `03_first_signoff.rst`_      90dfc5f  GDS and sign-off    +0.796    0         +0.109     0         0    35,876       0.413
 04   `04_banded_floorplan.rst`_   b553e77  GDS, banded, ECO    +0.660    0         +0.114     0         0    37,257       0.435
 05   `05_signoff_banded.rst`_     3e44e5f  SIGNOFF PASS        +0.660    0         +0.114     0         0    37,257       0.435
+06   `06_unit_placement.rst`_     151d7d2  global route, B     -0.28     \-        \-         2         \-   \-           \-
+07   `07_release.rst`_            6012e56  SIGNOFF PASS        +0.660    0         +0.114     0         0    37,257       0.435
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
-Run 01 timed ideal clocks without parasitics. Area is in mm2. Run 05 is ``make signoff`` on a
-clean checkout; ``signoff.csv`` holds its recorded figures.
+Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
+on a clean checkout; ``signoff.csv`` holds run 05's recorded figures, which run 07's record check
+held its own to. Run 06 compared two guided placements with the placer's order at global route and kept
+the placer's order; the row gives layout B, whose slack was kept (layout A overflowed by 7 tracks). Run 07 is the release run.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
 .. _03_first_signoff.rst: 03_first_signoff.rst
 .. _04_banded_floorplan.rst: 04_banded_floorplan.rst
 .. _05_signoff_banded.rst: 05_signoff_banded.rst
+.. _06_unit_placement.rst: 06_unit_placement.rst
+.. _07_release.rst: 07_release.rst
