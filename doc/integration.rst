@@ -193,27 +193,32 @@ Rebuilding
 The Makefile rebuilds the block from a clean checkout with the installed tools. ``KIT`` selects the
 kit, ``sky130hd`` by default or ``ihp_sg13g2`` for the reference.
 
-=============================  ========================================================================
-Target                         Result
-=============================  ========================================================================
-``make synth``                 synthesized netlist of the selected kit
-``make floorplan``             floorplan with the outline, macro row, pins and power grid
-``make place``                 global placement with the scan chains stitched
-``make check-floorplan``       floorplan and scan targets checked on the placed block
-``make final``                 routed DEF and GDS in ``build/rsc/final/``
-``make check-layout``          own checks on the final layout: skew at every corner and mode, drop
-                               per rail in mV, utilization
-``make handoff``               hand-off views in ``build/rsc/handoff/``
-``make equivalence``           synthesized netlist proved equal to the RTL
-``make equivalence-placed``    placed netlist with its scan chains proved equal to the RTL
-``make scan-check``            shift through every chain of the stitched netlist
-``make xcheck``                four-state simulation of the control outputs
-``make reference-timing``      IHP reference timing after synthesis, setup at slow and hold at fast
-``make stream-check``          the workload on both synthesized netlists, pixel streams compared
-``make signoff``               the final layout, the own layout checks, the scan, four-state,
-                               reference timing and stream checks, then the sign-off runs of both
-                               levels
-``make ci``                    the checks of continuous integration: lock, model checks, bench,
-                               layout through global placement with the floorplan and scan check,
-                               equivalence of the placed netlist, early sign-off of both levels
-=============================  ========================================================================
+===============================  ========================================================================
+Target                           Result
+===============================  ========================================================================
+``make synth``                   synthesized netlist of the selected kit
+``make floorplan``               floorplan with the outline, macro row, pins and power grid
+``make place``                   global placement with the scan chains stitched
+``make check-floorplan``         floorplan and scan targets checked on the placed block
+``make final``                   routed DEF and GDS in ``build/rsc/final/``
+``make check-layout``            own checks on the final layout: skew at every corner and mode, drop
+                                 per rail in mV, utilization
+``make handoff``                 hand-off views in ``build/rsc/handoff/``
+``make equivalence``             synthesized netlist proved equal to the RTL
+``make equivalence-placed``      placed netlist with its scan chains proved equal to the RTL
+``make scan-check``              shift through every chain of the stitched netlist
+``make xcheck``                  four-state simulation of the control outputs
+``make reference-netlist``       the delivered IHP reference, buffered to the library's limits
+``make reference-timing``        the reference's timing, setup at slow and hold at fast
+``make reference-equivalence``   the delivered reference proved equal to the RTL
+``make stream-check``            the workload on the sky130hd netlist and the delivered reference,
+                                 pixel streams compared
+``make handoff-reference``       the reference's hand-off in ``build/rsc_ihp/handoff/``
+``make bench-long``              the shared hold slot run and the workload at 13 and 18 iterations
+``make cell-origins``            routed cells by origin
+``make signoff``                 the final layout, the own checks, the block's sign-off run, the
+                                 hand-off views with their checks and the reference's sign-off
+``make ci``                      the checks of continuous integration: lock, model checks, bench,
+                                 layout through global placement with the floorplan and scan check,
+                                 equivalence of the placed netlist, early sign-off of both levels
+===============================  ========================================================================

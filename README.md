@@ -16,10 +16,10 @@ The same RTL is synthesized for IHP SG13G2 as the reference.
 Release 1.0 is this commit. The block is signed off: `make signoff` on a clean checkout of commit
 6012e56 (run 07 in [runs/index.rst](runs/index.rst), the release run) gave **SIGNOFF PASS** for
 `rsc`, with the die-area goal and the record check judged, and `signoff run signoff/rsc.toml
---release` on the same build gave SIGNOFF PASS as well (30 checks passed). The project's own checks passed in that run. The
-IHP reference passed every sign-off check that a netlist without a layout can take and its own
-timing, equivalence and stream checks. Later commits change only documents. The release note is
-[doc/release.rst](doc/release.rst).
+--release` on the same build gave SIGNOFF PASS as well (30 checks passed). The project's own checks
+passed in that run. The IHP reference passed every sign-off check that a netlist without a layout
+can take and its own timing, equivalence and stream checks. Later commits change only documents
+and the wording of `signoff/pending`. The release note is [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
