@@ -51,41 +51,9 @@ close $file
 close $left_out
 read_sdc $constraints
 
-proc ns {seconds} {
-  format %.6f [expr {$seconds * 1e9}]
-}
-
 # worst path through each port
+source [file dirname [info script]]/port_paths.tcl
 set result [open $::env(RSC_RESULT) w]
-set sources {}
-foreach clock [all_clocks] {
-  lappend sources {*}[get_full_name [get_property $clock sources]]
-}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name in $sources} {
-    continue
-  }
-  set direction [get_property $port direction]
-  if {$direction eq "input"} {
-    set through "-from"
-  } elseif {$direction eq "output"} {
-    set through "-to"
-  } else {
-    continue
-  }
-  foreach side {max min} {
-    set ends [find_timing_paths $through $port -path_delay $side]
-    if {![llength $ends]} {
-      continue
-    }
-    set end [lindex $ends 0]
-    set bound [expr {[$end is_path_delay] ? "exception" : "clock"}]
-    set launch [get_property $end startpoint_clock]
-    set capture [$end target_clk]
-    set clocks [lmap clock [list $launch $capture] { expr {$clock in {NULL {}} ? "-" : [get_full_name $clock]} }]
-    puts $result "port\t$name\t$side\t[ns [$end slack]]\t$bound\t[join $clocks \t]\t[get_full_name [$end pin]]"
-  }
-}
+write_port_paths $result
 close $result
 puts "wrote $::env(RSC_RESULT)"

@@ -1,16 +1,5 @@
-set corner $::env(RSC_CORNER)
-set platform $::env(FLOW_HOME)/platforms/sky130hd
-
 # routed layout and its hand-off parasitics
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-foreach lef $::env(RSC_LEFS) {
-  read_lef $lef
-}
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-foreach lib $::env(RSC_LIBS) {
-  read_liberty $lib
-}
+source [file dirname [info script]]/read_views.tcl
 read_def $::env(RSC_DEF)
 read_spef $::env(RSC_SPEF)
 

@@ -1,18 +1,8 @@
 # Reads the final layout at one corner and annotates parasitics extracted from it. The caller
 # names the SPEF file in the variable spef and the corner in RSC_CORNER.
-set platform $::env(FLOW_HOME)/platforms/sky130hd
-set corner $::env(RSC_CORNER)
 
 # layout and corner
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-foreach lef $::env(RSC_LEFS) {
-  read_lef $lef
-}
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-foreach lib $::env(RSC_LIBS) {
-  read_liberty $lib
-}
+source [file dirname [info script]]/read_views.tcl
 read_def $::env(RSC_DEF)
 
 # parasitics
