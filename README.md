@@ -18,8 +18,9 @@ Release 1.0 is this commit. The block is signed off: `make signoff` on a clean c
 `rsc`, with the die-area goal and the record check judged, and `signoff run signoff/rsc.toml
 --release` on the same build gave SIGNOFF PASS as well (30 checks passed). The project's own checks
 passed in that run. The IHP reference passed every sign-off check that a netlist without a layout
-can take and its own timing, equivalence and stream checks. Later commits change only documents
-and the wording of `signoff/pending`. The release note is [doc/release.rst](doc/release.rst).
+can take and its own timing, equivalence and stream checks. Later commits change documents, the
+wording of `signoff/pending`, and (b8f25dd) the sharing of code between the layout reader and the
+hand-off scripts, which on the release build gives identical views, hand-off checks, skew and drop. The release note is [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
