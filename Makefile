@@ -11,8 +11,21 @@ else
   $(error KIT is sky130hd or ihp_sg13g2)
 endif
 
-KIT_BUILD = $(abspath $(BUILD))/$(NAME)
-RTL = rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/kit/$(KIT)/*.sv))
+# LEVEL=threshold builds release 1.1 from a patched copy of the sources (make/eco.mk)
+LEVEL ?= base
+ifeq ($(LEVEL),base)
+  LEVEL_NAME = $(NAME)
+  SOURCE =
+else ifeq ($(LEVEL),threshold)
+  LEVEL_NAME = $(NAME)_threshold
+  SOURCE = $(abspath $(BUILD))/rsc_threshold/source/
+else
+  $(error LEVEL is base or threshold)
+endif
+
+KIT_BUILD = $(abspath $(BUILD))/$(LEVEL_NAME)
+RTL = $(addprefix $(SOURCE),rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+  $(sort $(wildcard rtl/kit/$(KIT)/*.sv)))
 NETLIST = $(KIT_BUILD)/synth/rsc.v
 
 # content stamps
@@ -30,7 +43,7 @@ $(STAMPS)/%: FORCE
 
 # kit views
 ifeq ($(KIT),sky130hd)
-  VIEWS = $(KIT_BUILD)/views
+  VIEWS = $(abspath $(BUILD))/$(NAME)/views
   SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
   SYNTH_VIEWS = $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef $(VIEWS)/$(sram)_TT_1p8V_25C.lib)
   SYNTH_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -63,6 +76,7 @@ include tools/reference.mk
 include tools/bench.mk
 include make/reference.mk
 include make/handoff.mk
+include make/eco.mk
 
 synth: $(NETLIST)
 
