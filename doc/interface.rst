@@ -8,6 +8,11 @@ south edge, both as valid/ready streams on the core clock ``clk``. An APB3 slave
 specifies what is seen at the ports and registers. The Radar scan converter plan gives the
 arithmetic behind the records and the order in which they are issued.
 
+Two releases share this specification. Release 1.0 is the signed-off block. Release 1.1 adds a
+video threshold, made as a functional change of the routed 1.0 block, and is otherwise the same.
+What holds for release 1.1 only is marked as such. The 1.0 block answers every access to offset
+0x024 with ``apb_pslverr``, its STATUS bit 4 reads 0, and every amplitude leaves as computed.
+
 
 Ports
 =====
@@ -122,6 +127,7 @@ record is sent with ``pix_data[63:32]`` = 0 once no other pixel is in the pipeli
 whether the upper half holds a record. The lower half always holds one.
 
 Records leave in the issue order that the plan fixes, and a pixel outside the disc is not written.
+In release 1.1 the amplitude field is the one left by the video threshold (see Video threshold).
 Which records share a beat depends on timing, because a lone record is sent only when the pipeline
 holds no further pixel. The sequence of records does not. Verification therefore compares records in
 order and ignores beat boundaries.
@@ -139,9 +145,7 @@ Offset      Name            Access           Reset         Content
 0x000       ID              RO               0x52534301    identification
 0x004       CTRL            RW               0             bit 0 enable
 0x008       SCALE           RW               256           bits 9:0 range scale x 256, 64 to 640
-0x00C       STATUS          RO               0             bit 0 walking, bit 1 pipeline, bit 2
-                                                           scale_pending, bit 3 lead_valid, bits 25:16
-                                                           lead_azimuth
+0x00C       STATUS          RO               0             status fields, listed below
 0x010       SPOKE_ERRORS    RO, write        0             bits 15:0 dropped beats, saturating
                             clears
 0x014       SHORT_SPOKES    RO, write        0             bits 15:0 short spokes, saturating
@@ -149,6 +153,7 @@ Offset      Name            Access           Reset         Content
 0x018       BUSY_CYCLES     RO               0             busy cycles, 32 bits, wrapping
 0x01C       PIXEL_COUNT     RO               0             records accepted at ``pix_``, 32 bits, wrapping
 0x020       COUNTER_CLEAR   WO               none          a write clears BUSY_CYCLES and PIXEL_COUNT
+0x024       THRESHOLD       RW               0             bits 7:0 video threshold, release 1.1 only
 ==========  ==============  ===============  ============  ================================================
 
 CTRL.enable lets the writer take headers. It has no other effect, so completed spokes are still
@@ -157,13 +162,22 @@ passed and walked while it is 0.
 A SCALE write whose 32-bit value lies in 64 to 640 is taken, reads back at once, and sets
 STATUS.scale_pending. The value becomes active between spokes, when the next spoke has completed
 and the pipeline and output are empty. STATUS.scale_pending then clears. If several values are
-written before that, the last one applies. Even a write of the active value restarts the near zone
+written before that, the last one applies. Video threshold, section Activation, gives the exact
+point, which is the same in both releases. Even a write of the active value restarts the near zone
 (see Concurrent events).
 
-STATUS.walking is 1 while a completed spoke waits or a pass or walk is in progress.
-STATUS.pipeline is 1 while a pixel is in the pipeline, a record is in the output FIFO, or a beat is
-offered at ``pix_``. STATUS.lead_valid is 1 while the leading azimuth is valid, and
-STATUS.lead_azimuth holds it. The latter is meaningful only while STATUS.lead_valid is 1.
+======  ===================  =================================================================
+Bits    Field                Meaning
+======  ===================  =================================================================
+0       walking              a completed spoke waits, or a pass or walk is in progress
+1       pipeline             a pixel is in the pipeline, a record is in the output FIFO, or a
+                             beat is offered at ``pix_``
+2       scale_pending        a SCALE value has been written and is not yet active
+3       lead_valid           the leading azimuth is valid
+4       threshold_pending    release 1.1 only: a THRESHOLD value has been written and is not
+                             yet active
+25:16   lead_azimuth         the leading azimuth, meaningful only while lead_valid is 1
+======  ===================  =================================================================
 
 BUSY_CYCLES counts the core cycles in which STATUS.walking or STATUS.pipeline is 1, that is, a spoke
 waits or is being passed or walked, or a pixel, record or beat is anywhere between the walker and
@@ -210,7 +224,91 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
 * any access while the bridge sees the core in reset (see Resets)
 
 ``apb_prdata`` is 0 on writes and on responses with ``apb_pslverr``. A read of
-COUNTER_CLEAR returns 0 without error.
+COUNTER_CLEAR returns 0 without error. In release 1.1 an access to THRESHOLD ends with an error
+only while the bridge sees the core in reset, while in release 1.0 offset 0x024 is an address not
+in the table.
+
+
+Video threshold
+===============
+
+This section holds for release 1.1 only. The video threshold suppresses receiver noise in the
+picture. THRESHOLD holds an 8-bit amplitude, and a record whose amplitude is below the active
+threshold leaves with amplitude 0. A written value does not act at once. It is pending until the
+next activation, the point between spokes at which a SCALE value also becomes active.
+
+Record rule
+-----------
+
+The threshold acts on both records of a beat as the beat is formed at ``pix_``, whatever made the
+amplitude (window peak, interpolation or near-zone peak). A record whose amplitude is below the
+active threshold leaves with amplitude 0, and its px and py are unchanged. A record whose amplitude
+is equal to or above the active threshold leaves unchanged. Every record is still written, because
+the frame buffer keeps each pixel until its next rotation and a suppressed pixel must overwrite its
+old value. The number and order of the records, and PIXEL_COUNT, therefore do not depend on the
+threshold. Threshold 0 passes every record, and threshold 255 sets every amplitude below 255 to 0.
+
+Writes and reads
+----------------
+
+A write to THRESHOLD is taken whatever its data. Bits 7:0 of the data become the written value, bits 31:8 are
+ignored, and STATUS.threshold_pending is set. A read returns the last value written, whether it is
+active yet or not. The active threshold cannot be read, but it equals the value read whenever
+STATUS.threshold_pending is 0. If several values are written before one activation, the last one
+applies.
+
+Activation
+----------
+
+When the sequencer takes up the next completed spoke, it first enters its drain step. If
+STATUS.scale_pending or STATUS.threshold_pending is 1, it waits there until the walker is idle and
+no pixel, record or beat is left between the walker and ``pix_``. The pending values of both
+registers then become active in the same core cycle, the activation, and both pending bits clear.
+With nothing pending the spoke goes on without waiting, and no activation takes place. For SCALE
+alone this is the rule of release 1.0 as well.
+
+Every record of the earlier spokes has been accepted at ``pix_`` before the activation, and the pass
+and walk of the spoke taken up, and of every later spoke, use the new values. The records of one
+spoke therefore always meet one threshold. A THRESHOLD activation alone leaves the leading azimuth
+valid, unlike a SCALE activation, so the near zone goes on without a restart.
+
+The activation takes the THRESHOLD value of a write served in an earlier core cycle. A write served
+in the cycle of the activation stays pending, so STATUS.threshold_pending stays 1, the activation
+takes the value written before it, and the new value becomes active at the next activation. A SCALE
+value takes one cycle longer to reach the sequencer, so the activation takes a SCALE write only if
+it was served at least two cycles earlier, and one served in the cycle before the activation, or in
+it, waits for the next one. Writes of both registers served before that become active together.
+
+While a walk is in progress, a pending value makes the next spoke wait in the drain step until the
+last pixel of the previous walk has left the pipeline, which it would otherwise follow without a
+gap. With spokes back to back, each activation therefore costs one drain of about N + 36 cycles,
+where N is ``CORDIC_ITERATIONS`` (about 54 cycles at the default 18), and longer while ``pix_ready``
+holds the output back. Writes that meet at one activation share its drain. BUSY_CYCLES counts the
+drain, so each activation during a sustained run lowers the throughput figure. A write while the
+core is idle, before the first spoke for example, costs no cycle, since nothing is left to drain
+when the next spoke is taken up.
+
+A core reset clears THRESHOLD, STATUS.threshold_pending and the active threshold to 0. An APB reset
+alone changes none of them, so a value pending at an APB reset stays pending and becomes active at
+the next activation. SCALE and its pending value behave the same way at either reset, with 256 in
+place of 0.
+
+Differences from release 1.0
+----------------------------
+
+========================  =====================================  ======================================
+Item                      Release 1.0                            Release 1.1
+========================  =====================================  ======================================
+access to 0x024           ends with ``apb_pslverr``, no effect   THRESHOLD, no error
+STATUS bit 4              reads 0                                threshold_pending
+record amplitude          as computed                            0 where below the active threshold
+activation                only for a pending SCALE value         for a pending SCALE or THRESHOLD
+                                                                 value, or both
+========================  =====================================  ======================================
+
+At threshold 0 the record stream of release 1.1 equals that of release 1.0 for the same input,
+record for record. This holds even when THRESHOLD is written with 0 during traffic, since such an
+activation leaves the leading azimuth valid and costs only its drain.
 
 
 APB bridge
@@ -257,7 +355,9 @@ pixel output    ``pix_valid`` low at once. Records not yet       no effect
                 accepted are lost
 core state      pipeline and FIFO emptied, all banks empty,      no effect
                 spoke numbering from 0, leading azimuth and
-                wedge end invalid, pending scale dropped
+                wedge end invalid, pending scale dropped. In
+                release 1.1 the pending and active thresholds
+                are cleared as well
 registers       reset values of the register table               no effect
 APB             each access ends with ``apb_pslverr`` and has    bridge idle and ``apb_pready`` low. An access
                 no effect (see Concurrent events for an access   in progress is abandoned. If the core has seen
@@ -348,6 +448,14 @@ Where two requests can meet on one address or resource, the outcome is as follow
        that rotation. Far-zone walking goes on without a gap.
    * - SCALE write in the core cycle in which a spoke completes
      - The new scale applies at that spoke or at the next one. The order is free.
+   * - THRESHOLD write during traffic (release 1.1)
+     - Applies from the next activation on, as Video threshold, section Activation, gives. Records
+       of the spokes taken up before it keep the old threshold, no record is lost, and the near
+       zone goes on. The activation costs one drain.
+   * - THRESHOLD write near an activation, or with a reset (release 1.1)
+     - Video threshold, section Activation, gives the outcome of a write in the cycle of an
+       activation, of writes of both registers before one activation, and of each reset alone with
+       a value pending.
    * - Spoke behind the leading azimuth (step 0, or 512 or more)
      - Its pass only merges into open pixels that hold both its azimuth and the leading azimuth,
        and the leading azimuth stays. When it becomes spoke k-3, no wedge is walked and the wedge
