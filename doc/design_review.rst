@@ -5,8 +5,10 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it, in ordinary
 operation, at its limits, under errors and mode changes, and against its budgets. Rows R1 to R11 are
 the findings of that review. Rows P1 to P8 were found afterwards by working further cases through
-the plan. Each fix is now part of the Radar scan converter plan or the Radar scan converter
-interface. A serious fault gives wrong pictures in normal use or misses a target, a moderate one
+the plan. Rows E1 to E5 are the findings of the review of release 1.1, the video threshold made as a
+functional change of the routed block, whose plan was read against the requirements, the released
+specification and the RTL. Each fix is now part of the Radar scan converter plan or the Radar scan
+converter interface. A serious fault gives wrong pictures in normal use or misses a target, a moderate one
 does so only in a corner case or has a known fix outside the RTL, and a minor one is an error in the
 plan's figures or drawings.
 
@@ -177,3 +179,53 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - moderate
      - The CORDIC carries eight guard bits, with x and y 22 bits wide.
      - model check script, pass candidate check and worked example
+   * - E1
+     - Each activation of a new threshold drains the pipeline, about N + 36 = 54 cycles. The
+       release 1.0 workload has about 120 busy cycles to spare over ``pixel_rate`` 0.97, so writes
+       of 1, 255 and 0 during it give about 0.969 and miss the goal.
+     - moderate
+     - The workload writes THRESHOLD once, before the counters are cleared and the first spoke
+       arrives, which costs no drain. Changes during traffic are short runs of their own, and the
+       interface states that each activation during traffic costs one drain.
+     - ``pixel_rate`` of the patched workload, at least 0.97, in the bench check of sign-off level
+       ``rsc_threshold`` (planned). The short run of a change during traffic (planned)
+   * - E2
+     - The plan said that release 1.1 at threshold 0 behaves exactly as release 1.0, which is
+       false at 0x024. The bench's register check writes 1 and 0xFFFFFFFF to 0x024 and expects an
+       error. On release 1.1 both writes are taken, 0xFF becomes active at the next spoke, and
+       every later record below 255 mismatches.
+     - moderate
+     - The interface states that the register map differs at 0x024 and in STATUS bit 4. The test
+       patch takes 0x024 out of the bench's undefined addresses and checks the new register and
+       bit.
+     - register case of the patched testbench (planned)
+   * - E3
+     - The ECO stage of release 1.0 repairs setup with the default moves and locks only unchanged
+       cells before legalization. Removing a buffer, upsizing a start cell or a legalization shift
+       of one fails the frozen placement.
+     - moderate
+     - Every start cell is locked before repair, and repair only adds buffers on changed nets. Any
+       remaining change is listed as an exception of the frozen placement with its reason.
+     - frozen check of sign-off level ``rsc_threshold`` with ``cells_moved`` at 0, and the locked
+       repair of the ECO stage (both planned)
+   * - E4
+     - The equivalence check compares the ECO netlist with a fresh synthesis of the patched RTL.
+       On release 1.0 the interpolator's lower-cell cone left 94 points undecided between
+       differently built netlists (run 03), and in that check an undecided point fails.
+     - moderate
+     - The equivalence is run early, and synthesis keeps the structure of the unchanged modules if
+       undecided points appear.
+     - equiv and rtl checks of sign-off level ``rsc_threshold``, run early (planned)
+   * - E5
+     - The plan put the compare on two lanes where records enter the output FIFO, beside the
+       ``pix_`` pins. The FIFO takes one record a cycle on one lane and sits about 1.5 mm east of
+       the pins. The plan also called the path from the register to the output quasi-static,
+       which a write at any time makes false, and a write served in the activation cycle could
+       leave a stale pending bit.
+     - minor
+     - The compare sits in the output packer on the two amplitude fields in front of
+       ``pix_data[7:0]`` and ``pix_data[39:32]``, beside the register of the active value. That
+       register loads from the pending copy at the activation, a write in the activation cycle
+       stays pending, and the path is single-cycle with no exception.
+     - the short run with a write in the activation cycle (planned), and the timing of sign-off
+       level ``rsc_threshold``, its slack check (planned)
