@@ -449,9 +449,9 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - SCALE write in the core cycle in which a spoke completes
      - The new scale applies at that spoke or at the next one. The order is free.
    * - THRESHOLD write during traffic (release 1.1)
-     - Applies from the next activation on, as Video threshold, section Activation, gives. Records
-       of the spokes taken up before it keep the old threshold, no record is lost, and the near
-       zone goes on. The activation costs one drain.
+     - Applies from the next activation on (Video threshold, section Activation). Records of the
+       spokes taken up before it keep the old threshold, no record is lost, and the near zone goes
+       on. The activation costs one drain.
    * - THRESHOLD write near an activation, or with a reset (release 1.1)
      - Video threshold, section Activation, gives the outcome of a write in the cycle of an
        activation, of writes of both registers before one activation, and of each reset alone with
