@@ -2,13 +2,17 @@
 # The delivered reference is the synthesized IHP netlist with buffer trees on every net over the
 # library's fan-out, slew or capacitance limit. Its file is replaced only when its content
 # changes, so the checks behind it are not redone for nothing.
-IHP_BUILD = $(abspath $(BUILD))/rsc_ihp
+# Each release has its own reference, synthesized from that release's sources into rsc_ihp for
+# 1.0 and rsc_ihp_threshold for 1.1, beside the sky130hd folders of the same level.
+LEVEL_SUFFIX = $(patsubst $(NAME)%,%,$(LEVEL_NAME))
+IHP_BUILD = $(abspath $(BUILD))/rsc_ihp$(LEVEL_SUFFIX)
+SKY130_BUILD = $(abspath $(BUILD))/rsc$(LEVEL_SUFFIX)
 REFERENCE = $(IHP_BUILD)/reference
 REFERENCE_NETLIST = $(REFERENCE)/rsc.v
 
 .PHONY: reference-netlist reference-def reference-timing reference-signoff handoff-reference
 
-reference-netlist:
+reference-netlist: $(if $(SOURCE),eco-source)
 	$(MAKE) --no-print-directory synth KIT=ihp_sg13g2
 	@mkdir -p $(REFERENCE)
 	RSC_NETLIST=$(IHP_BUILD)/synth/rsc.v RSC_SDC=constraints/rsc_ihp.sdc RSC_OUT=$(REFERENCE_NETLIST).new \
@@ -39,6 +43,7 @@ reference-timing: reference-netlist
 REFERENCE_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings
 
 reference-signoff: reference-def
+	@test -z "$(SOURCE)" || { echo "release 1.1 has no sign-off configuration of its IHP reference"; exit 1; }
 	signoff run signoff/rsc_ihp.toml --only $(REFERENCE_CHECKS) -D build=$(BUILD) -j $(THREADS) \
 	  --out $(abspath $(BUILD))/signoff/rsc_ihp
 	signoff run signoff/rsc_ihp.toml --early $(REFERENCE_NETLIST) -D build=$(BUILD) -j $(THREADS) \

@@ -14,6 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ["tb/rsc_tb_pkg.sv", "tb/rsc_tb_apb.sv", "tb/rsc_tb_pixel_sink.sv", "tb/rsc_tb.sv"]
 CYCLE_LIMIT = 50000
+SET_THRESHOLD = 16
 
 # Yosys reads no statetable, so the two latch clock gates of the IHP library are written here
 # from their Liberty entries: a latch open while CLK is low, and GCLK = CLK & latch.
@@ -83,13 +84,27 @@ def cells_of(netlist):
     return set(names) - {"module"}
 
 
+def shown(path):
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+
+
+def thresholds(spokes):
+    """Values of the case's threshold writes, from its spoke lines: the data is the last 16 digits."""
+    values = []
+    for line in spokes.read_text().split():
+        if len(line) > 16 and int(line[:-16], 16) & SET_THRESHOLD:
+            values.append(int(line[-16:], 16) & 0xFF)
+    return values
+
+
 def build(kit, netlist, models, folder, arguments):
     missing = cells_of(netlist) - modules_of(models) - modules_of([netlist])
     if missing:
         return f"no model for {' '.join(sorted(missing))}"
 
     files = folder / "files.f"
-    files.write_text("\n".join(str(item) for item in [*models, netlist, *(ROOT / name for name in BENCH)]) + "\n")
+    bench = [arguments.source / name for name in BENCH]
+    files.write_text("\n".join(str(item) for item in [*models, netlist, *bench]) + "\n")
     command = arguments.build_command.format(folder=shlex.quote(str(folder / "obj")), files=shlex.quote(str(files)))
     with open(folder / "build.log", "w") as log:
         built = subprocess.run(command, shell=True, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
@@ -104,7 +119,7 @@ def simulate(kit, start, folder, arguments):
 
     # exec, so that a time-out ends the simulation and not only its shell
     command = "exec " + arguments.run_command[start].format(folder=shlex.quote(str(folder / "obj")))
-    command += f" +test={arguments.test}"
+    command += f" +test={arguments.test} +cases={shlex.quote(str(arguments.source / 'tests/cases'))}"
     try:
         with open(log_path, "w") as log:
             ran = subprocess.run(command, shell=True, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
@@ -146,14 +161,25 @@ def main():
                         help="NAME=COMMAND, one simulation run from a start state, with {folder} as above")
     parser.add_argument("--test", default="workload")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
+    parser.add_argument("--source", type=Path, default=ROOT,
+                        help="folder with the testbench in tb/ and the cases in tests/cases/")
+    parser.add_argument("--threshold", action="store_true",
+                        help="require the case to write a nonzero video threshold")
     arguments = parser.parse_args()
     arguments.run_command = dict(arguments.run_command)
+    arguments.source = arguments.source.resolve()
 
-    expected = (ROOT / "tests/cases" / f"{arguments.test}.info.hex").read_text().split()
+    cases = arguments.source / "tests/cases"
+    expected = (cases / f"{arguments.test}.info.hex").read_text().split()
     expected_records = int(expected[3], 16)
 
     results = []
     faults = []
+    if arguments.threshold:
+        written = thresholds(cases / f"{arguments.test}.spokes.hex")
+        print(f"threshold writes in {arguments.test}: {' '.join(f'{value:#04x}' for value in written) or 'none'}")
+        if not any(written):
+            faults.append(f"the case {cases / arguments.test} writes no nonzero threshold")
     for kit, netlist, make_models in [("sky130hd", arguments.sky130, sky130_models),
                                       ("ihp_sg13g2", arguments.ihp, ihp_models)]:
         folder = arguments.folder.resolve() / kit
@@ -191,7 +217,7 @@ def main():
     passed = [result for result in results if result["passed"]]
     if len(passed) == len(results):
         print("note: the testbench prints no record stream, so the streams are equal because every run "
-              f"matched each record of tests/cases/{arguments.test}.records.hex in order")
+              f"matched each record of {shown(cases / arguments.test)}.records.hex in order")
         for name in ["records", "beats"]:
             if len({result[name] for result in passed}) > 1:
                 faults.append(f"the runs delivered different numbers of {name}")
