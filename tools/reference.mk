@@ -6,34 +6,45 @@ REFERENCE_REPAIR_OPTIONS = -case_ports
 # gate-level stream check of the sky130hd netlist and the IHP reference
 # Both netlists run the workload in two states, from all ones and from a random start, compiled
 # by the simulator's Verilator-compatible front end. {folder} and {files} are filled in by the script.
-STREAM_FOLDER = $(abspath $(BUILD))/rsc_ihp/stream
+# Release 1.1 runs its patched testbench and cases, whose workload must write a nonzero
+# threshold, against the ECO layout's netlist as sign-off wrote it, or the synthesized one until
+# that run exists.
+STREAM_FOLDER = $(IHP_BUILD)/stream
 STREAM_BUILD = $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --x-initial unique --x-assign unique --top-module rsc_tb -o bench -j $(THREADS) --Mdir {folder} -f {files}
 STREAM_STARTS = --run-command ones='{folder}/bench +verilator+rand+reset+1' \
   --run-command random1='{folder}/bench +verilator+rand+reset+2 +verilator+seed+1'
+ifeq ($(SOURCE),)
+  STREAM_SKY130 = $(SKY130_BUILD)/synth/rsc.v
+  STREAM_OPTIONS =
+else
+  STREAM_SKY130 = $(firstword $(wildcard $(abspath $(BUILD))/signoff/rsc$(LEVEL_SUFFIX)/layout/final.v) $(SKY130_BUILD)/synth/rsc.v)
+  STREAM_OPTIONS = --source $(SOURCE) --threshold
+endif
 
 .PHONY: stream-check reference-equivalence
 
 stream-check: reference-netlist
-	$(MAKE) --no-print-directory synth KIT=sky130hd
+	$(if $(filter $(SKY130_BUILD)/synth/rsc.v,$(STREAM_SKY130)),$(MAKE) --no-print-directory synth KIT=sky130hd)
 	@mkdir -p $(STREAM_FOLDER)
-	python3 scripts/stream_check.py --sky130 $(abspath $(BUILD))/rsc/synth/rsc.v --ihp $(REFERENCE_NETLIST) \
+	python3 scripts/stream_check.py --sky130 $(STREAM_SKY130) --ihp $(REFERENCE_NETLIST) $(STREAM_OPTIONS) \
 	  --folder $(STREAM_FOLDER) --build-command '$(STREAM_BUILD)' $(STREAM_STARTS) > $(STREAM_FOLDER)/result.txt 2>&1; \
 	  status=$$?; cat $(STREAM_FOLDER)/result.txt; exit $$status
 
 # equivalence of the IHP reference and the RTL
 # The reference is the synthesized netlist with buffers added, so the stages of synthesis still
 # serve as hints. REFERENCE_PROVED names another netlist to put through the same proof, and a
-# proof of another netlist than the one named is never taken as done.
-REFERENCE_EQUIVALENCE = $(abspath $(BUILD))/rsc_ihp/reference_equivalence
-REFERENCE_PROVED = $(abspath $(BUILD))/rsc_ihp/reference/rsc.v
+# proof of another netlist than the one named is never taken as done. Its default is the delivered
+# netlist of the level, spelled out because the rule below reads it before that name is set.
+REFERENCE_EQUIVALENCE = $(IHP_BUILD)/reference_equivalence
+REFERENCE_PROVED = $(abspath $(BUILD))/rsc_ihp$(patsubst $(NAME)%,%,$(LEVEL_NAME))/reference/rsc.v
 
 reference-equivalence: reference-netlist
 	@grep -qs $$(sha256sum < $(REFERENCE_PROVED) | cut -d' ' -f1) $(REFERENCE_EQUIVALENCE)/result.txt \
 	  || rm -f $(REFERENCE_EQUIVALENCE)/proved
 	$(MAKE) --no-print-directory KIT=ihp_sg13g2 REFERENCE_PROVED=$(REFERENCE_PROVED) $(REFERENCE_EQUIVALENCE)/proved
 
-$(REFERENCE_EQUIVALENCE)/proved: $(REFERENCE_PROVED) tools/tools.mk tools/reference.mk
+$(KIT_BUILD)/reference_equivalence/proved: $(REFERENCE_PROVED) tools/tools.mk tools/reference.mk
 	@test $(KIT) = ihp_sg13g2 || { echo "the reference is proved with KIT=ihp_sg13g2"; exit 1; }
 	rm -rf $(realpath $(KIT_BUILD))/reference_equivalence
 	mkdir -p $(realpath $(KIT_BUILD))/reference_equivalence/input
