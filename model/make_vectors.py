@@ -9,8 +9,8 @@ from collections import namedtuple
 
 from rsc_model.mapper import DEFAULT_ITERATIONS
 from rsc_model.scan_converter import RESET_MARK
-from rsc_model.stream import CORE_RESET, END, SET_SCALE, run_stream, spoke_items
-from rsc_model.timing import spoke_cycles
+from rsc_model.stream import CORE_RESET, END, HEADER, SET_SCALE, run_stream, spoke_items
+from rsc_model.timing import lone_pass_cycles, spoke_cycles
 
 Case = namedtuple("Case", "name scale items")
 
@@ -184,13 +184,40 @@ def reset_core():
     return Case("reset_core", 256, items)
 
 
+# A full spoke at 768, then five short spokes of four beats, each ended by the
+# next header, so that their six passes run back to back: a first sweep, four
+# late sweeps and a combined sweep, each of 42 candidates, the fewest of any ray.
+# The sweeps are shorter than the pipeline, so four jobs are in flight at once,
+# and a job that waits for a context tag adds busy cycles. The step of 21 to 790
+# then emits the peaks that the late sweeps merged.
+BURST_SPOKES = [(768, 128), (767, 4), (766, 4), (765, 4), (768, 4), (769, 4), (790, 128)]
+
+
+def pass_burst():
+    rng = random.Random(8)
+    items = []
+    for azimuth, beats in BURST_SPOKES:
+        cells = noise(rng)
+        for c in range(32):
+            cells[c] = rng.randrange(1, 256)
+        items += spoke_items(azimuth, cells, beats)
+    return Case("pass_burst", 256, items)
+
+
 BENCH_CASES = [workload, backpressure, spoke_errors, azimuth, late_spoke, ramp_scales,
-               near_zone, rim, scale_change, reset_core]
+               near_zone, rim, scale_change, reset_core, pass_burst]
 
 # The bench paces the lone passes of these cases and checks BUSY_CYCLES for each.
 # Their passes include the combined sweep of the step from 1020 to 4, which
 # crosses the north axis between the two halves of rows 21 to 24.
-PACED_CASES = {"azimuth", "late_spoke", "near_zone"}
+PACED_CASES = {"azimuth", "late_spoke", "near_zone", "pass_burst"}
+
+# A short spoke of a paced case ends at the next header, a few cycles after the
+# spoke before it completed, so its pass runs on from that one and the bench
+# counts both together. The first spoke of such a run holds the busy cycles of
+# all, and the others hold JOINED_PASS.
+JOIN_BEATS = 4
+JOINED_PASS = 0xFFFFFFFE
 
 
 # long case, outside the bench
@@ -248,9 +275,9 @@ def write_case(case, folder, iterations, trace):
 
     cycles = []
     if case.name in PACED_CASES:
-        if any(flags & CORE_RESET for flags, data in case.items) or model.short_spokes:
-            raise ValueError("case %s is paced, so it needs whole spokes and no core reset" % case.name)
-        cycles = spoke_cycles(model.trace, len(model.spokes), iterations)
+        if any(flags & CORE_RESET for flags, data in case.items):
+            raise ValueError("case %s is paced, so it needs no core reset" % case.name)
+        cycles = paced_cycles(case, model, iterations)
         write_lines(os.path.join(folder, case.name + ".cycles.hex"),
                     ["ffffffff" if value is None else "%08x" % value for value in cycles])
 
@@ -266,6 +293,45 @@ def write_case(case, folder, iterations, trace):
             lines.append(" ".join("%d" % field for field in fields))
         write_lines(os.path.join(folder, case.name + ".issue.txt"), lines)
     return model, count
+
+
+# data beats of each spoke that completes, and whether a header ended it
+def spoke_lengths(items):
+    lengths = []
+    beats = None
+    for flags, data in items:
+        if flags & (HEADER | END) and beats is not None and beats < 128:
+            if flags & HEADER:
+                lengths.append((beats, True))
+            beats = None
+        if flags & END:
+            break
+        if flags & HEADER:
+            beats = 0
+        elif flags == 0 and beats is not None:
+            beats += 1
+            if beats == 128:
+                lengths.append((beats, False))
+                beats = None
+    return lengths
+
+
+def paced_cycles(case, model, iterations):
+    lone = spoke_cycles(model.trace, len(model.spokes), iterations)
+    cycles = list(lone)
+    leader = 0
+    for k, (beats, short) in enumerate(spoke_lengths(case.items)):
+        if not short or k == 0:
+            leader = k
+            continue
+        if beats > JOIN_BEATS:
+            raise ValueError("short spoke %d of case %s has %d beats, more than the %d that let its pass join"
+                             % (k, case.name, beats, JOIN_BEATS))
+        made = [issue.record is not None for issue in model.trace if leader <= issue.spoke <= k]
+        walks = any(lone[n] is None for n in range(leader, k + 1))
+        cycles[leader] = None if walks else lone_pass_cycles(made, iterations)
+        cycles[k] = JOINED_PASS
+    return cycles
 
 
 def estimate_cycles(case, model):
