@@ -162,7 +162,16 @@ $(STREAM_TECH): $(STAMPS)/stream
 
 # The final views are rewritten only when the flow's own views change, so that the ones that sign-off
 # read are the ones handed off.
-final: eco $(STREAM_TECH)
+# Release 1.1 takes its routed database from the ECO stage (make/eco.mk), and the flow's own
+# fill, report and stream stages follow it.
+ifeq ($(LEVEL),threshold)
+  ROUTED_STAGE = eco-threshold
+  ORFS_TAKEN += -o $(RESULTS)/5_route.odb -o $(RESULTS)/5_route.sdc
+else
+  ROUTED_STAGE = eco
+endif
+
+final: $(ROUTED_STAGE) $(STREAM_TECH)
 	$(ORFS) $(ORFS_TAKEN) KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH)) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory $(FINAL)/rsc.def $(FINAL)/rsc.gds
 

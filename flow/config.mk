@@ -12,7 +12,8 @@ export SYNTH_NETLIST_FILES = $(RSC_BUILD)/synth/rsc.v
 export SDC_FILE = $(ROOT_DIR)/constraints/rsc_func.sdc
 
 # memories, from the copies that flow/macro_views.py writes
-SRAM_VIEWS = $(RSC_BUILD)/views
+RSC_VIEWS ?= $(RSC_BUILD)/views
+SRAM_VIEWS = $(RSC_VIEWS)
 SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_TT_1p8V_25C.lib)
