@@ -7,20 +7,34 @@ HANDOFF_DEF = $(FINAL)/rsc.def
 HANDOFF_GDS = $(FINAL)/rsc.gds
 HANDOFF_LEFS = $(abspath $(filter %.lef,$(SYNTH_VIEWS)))
 HANDOFF_LIBS = $(abspath $(filter %.lib,$(SYNTH_VIEWS)))
-HANDOFF_SIGNOFF = $(abspath $(BUILD))/signoff/rsc
+HANDOFF_SIGNOFF = $(abspath $(BUILD))/signoff/$(LEVEL_NAME)
+HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = RSC_DEF=$(HANDOFF_DEF) RSC_LEFS="$(HANDOFF_LEFS)" RSC_LIBS="$(HANDOFF_LIBS)" RSC_WORK=$(HANDOFF_WORK)
 OPENROAD_SCRIPT = openroad -threads $(THREADS) -no_splash -exit
 STA_SCRIPT = sta -threads $(THREADS) -no_splash -exit
 
-.PHONY: handoff handoff-views handoff-check
+.PHONY: handoff handoff-views handoff-check handoff-layout
 
-handoff: final
+# Release 1.0's layout is the flow's own. Release 1.1's is the ECO on it, which the flow does not
+# build, so its hand-off only requires the final DEF and GDS to be there.
+ifeq ($(SOURCE),)
+handoff-layout: final
+else
+handoff-layout:
+	@for file in $(HANDOFF_DEF) $(HANDOFF_GDS); do \
+	  test -s $$file || { echo "$$file is missing: build the ECO layout of $(LEVEL_NAME) first"; exit 1; }; \
+	done
+endif
+
+handoff: handoff-layout
 	$(MAKE) --no-print-directory handoff-views handoff-check
 
 # Each corner's timing model is written in a session of its own, since a second corner in the
 # session would give the fast model slow delays. The constraints for the views leave out the
-# driving cells, which the model would otherwise count into every arc.
+# driving cells, which the model would otherwise count into every arc. The abstract is written
+# with one obstruction over the die on each layer in use, which is then opened at the pins and
+# kept on the routing layers only.
 handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK)
@@ -41,7 +55,8 @@ handoff-views:
 	    grep '^resolved' $(HANDOFF_WORK)/sdc_$${mode}_$$name.log; \
 	  done; \
 	done
-	ls $(HANDOFF)
+	python3 scripts/handoff_abstract.py $(HANDOFF_WORK)/rsc_occupied.lef --tech $(HANDOFF_TECH_LEF) -o $(HANDOFF)/rsc.lef
+	ls -l $(HANDOFF)
 
 # checks of the views against the layout and the sign-off run
 # The project's constraints are read in OpenROAD, whose database tells the macros apart for the
@@ -80,6 +95,7 @@ handoff-check:
 	    --exceptions $(HANDOFF_WORK)/rsc_wrapper_$$name.left_out >> $(HANDOFF)/checks.log 2>&1 || status=1; \
 	done; \
 	$(HANDOFF_CHECK) abstract --lef $(HANDOFF)/rsc.lef --def $(HANDOFF_DEF) --sources signoff/rsc_power.toml \
+	  --tech $(HANDOFF_TECH_LEF) \
 	  >> $(HANDOFF)/checks.log 2>&1 || status=1; \
 	$(HANDOFF_CHECK) netlist --netlist $(HANDOFF)/rsc.v --compared $(HANDOFF_SIGNOFF)/layout/final.v \
 	  --spef $(foreach corner,$(CORNERS),$(HANDOFF)/rsc_$(firstword $(subst :, ,$(corner))).spef) \

@@ -19,7 +19,7 @@ write_timing_model -library_name rsc_$corner $out/rsc_$corner.lib
 # The netlist leaves out the cells without signal pins (fill, decap and taps), as the layout
 # comparison does.
 if {$corner eq "tt_025C_1v80"} {
-  write_abstract_lef $out/rsc.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RSC_WORK)/rsc_occupied.lef
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

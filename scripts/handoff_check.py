@@ -3,6 +3,7 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import sys
 import tomllib
@@ -193,12 +194,13 @@ def read_abstract(path):
 
 
 def def_sections(path):
-    """Die area, pins, and the routed points of every wire by layer."""
+    """Die area, pins, and the routed points of every wire by layer, each with its net."""
     die = None
     units = 1000.0
     pins_text = []
     points = defaultdict(list)
     section = None
+    net = None
     point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
     route = re.compile(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)(.*)")
     for line in open(path):
@@ -219,6 +221,8 @@ def def_sections(path):
         if section == "PINS":
             pins_text.append(line)
             continue
+        if line.lstrip().startswith("- "):
+            net = unescape(line.split()[1])
         found = route.search(line)
         if not found:
             continue
@@ -228,14 +232,15 @@ def def_sections(path):
         for first, second in point.findall(rest):
             x = x if first == "*" else int(first)
             y = y if second == "*" else int(second)
-            points[layer].append((x / units, y / units))
+            points[layer].append((x / units, y / units, net))
     pins = {}
     for chunk in re.split(r"\n\s*- ", "\n" + "".join(pins_text))[1:]:
         name = chunk.split()[0]
         direction = re.search(r"\+ DIRECTION (\w+)", chunk)
         use = re.search(r"\+ USE (\w+)", chunk)
+        connected = re.search(r"\+ NET (\S+)", chunk)
         pin = {"direction": direction.group(1) if direction else None, "use": use.group(1) if use else "SIGNAL",
-               "shapes": set()}
+               "net": unescape(connected.group(1)) if connected else name, "shapes": set()}
         if "POLYGON" in chunk:
             sys.exit(f"{path}: pin {name} has polygons, which are not read")
         for port in re.split(r"\+ PORT", chunk):
@@ -270,6 +275,63 @@ class Boxes:
             if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
                 return True
         return False
+
+    def overlapping(self, box):
+        """Rectangles that share area with the box."""
+        found = set()
+        for column in range(int(box[0] // self.step), int(box[2] // self.step) + 1):
+            for row in range(int(box[1] // self.step), int(box[3] // self.step) + 1):
+                for other in self.buckets.get((column, row), ()):
+                    if other[0] < box[2] and box[0] < other[2] and other[1] < box[3] and box[1] < other[3]:
+                        found.add(other)
+        return found
+
+
+def nanometres(box):
+    return tuple(round(value * 1000) for value in box)
+
+
+def union_area(boxes):
+    """Area covered by rectangles that may overlap."""
+    edges = sorted({box[1] for box in boxes} | {box[3] for box in boxes})
+    area = 0
+    for bottom, top in zip(edges, edges[1:]):
+        spans = sorted((box[0], box[2]) for box in boxes if box[1] <= bottom and box[3] >= top)
+        covered = 0
+        right = None
+        for left, end in spans:
+            if right is None or left > right:
+                covered += end - left
+                right = end
+            elif end > right:
+                covered += end - right
+                right = end
+        area += covered * (top - bottom)
+    return area
+
+
+def spacings(path):
+    """Largest spacing of each routing layer of a technology LEF, in um."""
+    found = {}
+    layer = None
+    table = False
+    for line in open(path):
+        words = line.split("#")[0].replace(";", " ; ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) >= 2 and words[1] != "LEF58_TYPE":
+            layer = words[1]
+        elif words[:2] == ["TYPE", "ROUTING"] and layer:
+            found[layer] = 0.0
+        elif layer in found and words[0] == "SPACINGTABLE":
+            table = True
+        elif layer in found and words[0] == "SPACING" and len(words) > 1:
+            found[layer] = max(found[layer], float(words[1]))
+        elif layer in found and table and words[0] == "WIDTH":
+            found[layer] = max([found[layer]] + [float(value) for value in words[2:] if value != ";"])
+        if ";" in words:
+            table = False
+    return found
 
 
 def check_abstract(arguments):
@@ -315,20 +377,59 @@ def check_abstract(arguments):
         for feed in off[:5]:
             print(f"  feed point {feed} lies on no {net} pin shape of the abstract")
 
-    # obstructions over every routing layer that the block uses
+    # obstructions
+    # Each routing layer that the block uses carries one obstruction: the die less an opening at
+    # every pin of the layer. A signal pin's opening reaches past the pin by the layer's largest
+    # spacing, a supply pin's is the pin itself. The rectangles must not overlap, must stay out of the
+    # openings and must fill the rest of the die, and every routed point must lie on the
+    # obstruction, on a pin or in an opening of its own net. Other layers, such as the wells,
+    # carry none.
+    others = sorted(set(obstructions) - set(arguments.layers))
+    report(not others, f"abstract obstruction layers: {', '.join(sorted(obstructions)) or 'none'}"
+           + (f", of which {', '.join(others)} are not routing layers" if others else ", routing layers only"))
+    spacing = spacings(arguments.tech)
+    outline_box = nanometres((0, 0) + outline)
+    nets = {name: def_pins[name]["net"] for name in def_pins}
     routing = [layer for layer in points if layer in arguments.layers]
-    for layer in sorted(routing, key=arguments.layers.index):
-        pins_here = [shape[1:] for pin in lef_pins.values() for shape in pin["shapes"] if shape[0] == layer]
-        boxes = Boxes(obstructions.get(layer, []) + pins_here)
-        outside = [point for point in points[layer] if not boxes.covers(*point)]
-        report(layer in obstructions and not outside,
-               f"abstract obstruction {layer}: {len(obstructions.get(layer, []))} rectangles, "
-               f"{len(points[layer]) - len(outside)} of {len(points[layer])} routed points covered")
-        for point in outside[:5]:
-            print(f"  {layer} wire at ({point[0]:.3f}, {point[1]:.3f}) um lies outside the obstruction")
-    unused = sorted(set(obstructions) & set(arguments.layers) - set(routing))
-    if unused:
-        print(f"  obstructions also on {', '.join(unused)}, where the block has no wire")
+    for layer in [layer for layer in arguments.layers if layer in routing or layer in obstructions]:
+        rectangles = obstructions.get(layer, [])
+        openings = []
+        by_net = defaultdict(list)
+        pins_here = []
+        for name, pin in lef_pins.items():
+            for shape in pin["shapes"]:
+                if shape[0] != layer:
+                    continue
+                pins_here.append(shape[1:])
+                grow = 0.0 if pin["use"] in ("POWER", "GROUND") else spacing.get(layer, 0.0)
+                opening = tuple(round(value, 3) for value in
+                                (shape[1] - grow, shape[2] - grow, shape[3] + grow, shape[4] + grow))
+                openings.append(opening)
+                by_net[nets.get(name, name)].append(opening)
+        boxes = Boxes(rectangles)
+        overlapping = sum(len(boxes.overlapping(box)) - 1 for box in rectangles)
+        outside = [box for box in rectangles if box[0] < 0 or box[1] < 0 or box[2] > outline[0] or box[3] > outline[1]]
+        blocked = sum(1 for opening in openings if boxes.overlapping(opening))
+        filled = sum((box[2] - box[0]) * (box[3] - box[1]) for box in map(nanometres, rectangles))
+        clipped = [(max(a, 0), max(b, 0), min(c, outline_box[2]), min(d, outline_box[3]))
+                   for a, b, c, d in map(nanometres, openings)]
+        free = union_area([box for box in clipped if box[0] < box[2] and box[1] < box[3]])
+        whole = outline_box[2] * outline_box[3]
+        covering = Boxes(rectangles + pins_here)
+        opened = {net: Boxes(shapes) for net, shapes in by_net.items()}
+        exposed = [point for point in points.get(layer, [])
+                   if not covering.covers(point[0], point[1])
+                   and not (point[2] in opened and opened[point[2]].covers(point[0], point[1]))]
+        passed = (rectangles and not overlapping and not outside and not blocked and filled + free == whole
+                  and not exposed)
+        report(passed, f"abstract obstruction {layer}: {len(rectangles)} rectangles, {overlapping} overlaps, "
+               f"{len(outside)} outside the die, {blocked} of {len(openings)} pin openings blocked, "
+               f"{(filled + free) / whole:.6f} of the die filled with the openings, "
+               f"{len(points.get(layer, [])) - len(exposed)} of {len(points.get(layer, []))} routed points covered")
+        for point in exposed[:5]:
+            print(f"  {layer} wire of {point[2]} at ({point[0]:.3f}, {point[1]:.3f}) um lies outside the obstruction")
+        if layer not in routing:
+            print(f"  {layer} has no routed wire, only the shapes inside the cells")
 
 
 # netlist, parasitics and GDS against the sign-off run
@@ -525,9 +626,14 @@ def check_netlist(arguments):
            f"gds: sha256 {gds[:16]} against {', '.join(digest[:16] for digest in streams.values()) or 'none'} of the file "
            f"that sign-off read ({', '.join(streams) or 'none'}), "
            f"drc {decks['drc']}, lvs {decks['lvs']}, verdict {record.get('verdict')}")
-    report(len(layouts) == 1 and layout in layouts.values(),
-           f"def: sha256 {layout[:16]} of the hand-off's layout against {', '.join(digest[:16] for digest in layouts.values()) or 'none'} "
-           f"of the one that sign-off read ({', '.join(layouts) or 'none'})")
+    # An ECO's run also reads the layout it started from, so the layout is found by its path.
+    handed = os.path.realpath(arguments.def_file)
+    same = {path: digest for path, digest in layouts.items() if os.path.realpath(path) == handed}
+    report(len(same) == 1 and layout in same.values(),
+           f"def: sha256 {layout[:16]} of the hand-off's layout against {', '.join(digest[:16] for digest in same.values()) or 'none'} "
+           f"of the one that sign-off read from the same path ({', '.join(same) or 'none'})")
+    for path in sorted(set(layouts) - set(same)):
+        print(f"  sign-off also read {path} (sha256 {layouts[path][:16]})")
 
 
 def main():
@@ -552,6 +658,7 @@ def main():
     abstract.add_argument("--lef", required=True)
     abstract.add_argument("--def", dest="def_file", required=True)
     abstract.add_argument("--sources", required=True, help="sign-off configuration with the [power] sources")
+    abstract.add_argument("--tech", required=True, help="technology LEF, for the spacing of each routing layer")
     abstract.add_argument("--layers", nargs="+", default=["li1", "met1", "met2", "met3", "met4", "met5"],
                           help="routing layers of the kit")
 
