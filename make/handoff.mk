@@ -14,20 +14,10 @@ HANDOFF_VIEWS = RSC_DEF=$(HANDOFF_DEF) RSC_LEFS="$(HANDOFF_LEFS)" RSC_LIBS="$(HA
 OPENROAD_SCRIPT = openroad -threads $(THREADS) -no_splash -exit
 STA_SCRIPT = sta -threads $(THREADS) -no_splash -exit
 
-.PHONY: handoff handoff-views handoff-check handoff-layout
+.PHONY: handoff handoff-views handoff-check
 
-# Release 1.0's layout is the flow's own. Release 1.1's is the ECO on it, which the flow does not
-# build, so its hand-off only requires the final DEF and GDS to be there.
-ifeq ($(SOURCE),)
-handoff-layout: final
-else
-handoff-layout:
-	@for file in $(HANDOFF_DEF) $(HANDOFF_GDS); do \
-	  test -s $$file || { echo "$$file is missing: build the ECO layout of $(LEVEL_NAME) first"; exit 1; }; \
-	done
-endif
-
-handoff: handoff-layout
+# With LEVEL=threshold the final layout is release 1.1's ECO on the routed 1.0 block.
+handoff: final
 	$(MAKE) --no-print-directory handoff-views handoff-check
 
 # Each corner's timing model is written in a session of its own, since a second corner in the
