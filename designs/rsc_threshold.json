@@ -72,14 +72,14 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=2",
-      "+test=spoke_errors",
+      "+test=spoke_errors,pass_burst,threshold_values",
       "+test=azimuth",
       "+test=late_spoke",
-      "+test=ramp_scales",
-      "+test=near_zone",
-      "+test=rim",
-      "+test=scale_change",
-      "+test=reset_core +seed=3",
+      "+test=ramp_scales,threshold_scale",
+      "+test=near_zone,threshold_reset_apb",
+      "+test=rim,threshold_cycle",
+      "+test=scale_change,threshold_change",
+      "+test=reset_core,threshold_reset_core +seed=3",
       "+test=reset_apb +case=spoke_errors +seed=4",
       "+test=reset_both +case=reset_core +seed=5"
     ]
