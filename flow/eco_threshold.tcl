@@ -103,7 +103,7 @@ global_route -start_incremental
 # the patch
 # Each row is a new cell: its name, its kit cell and its inputs. q:NAME is a start register's
 # output and d:NAME the net at its D pin as routed, which the new logic takes over. Other inputs
-# name a row, whose output net has the row's name. The registers of the patch carry the names
+# name a row, whose output net is the row's name with _net added. The registers of the patch carry the names
 # that synthesis gives the RTL's registers, so that the proofs pair them.
 set patch {
   address_high_zero      nor4_1   {A q:u_bridge.request_address[11] B q:u_bridge.request_address[10] C q:u_bridge.request_address[9] D q:u_bridge.request_address[8]}
@@ -278,7 +278,7 @@ foreach {name suffix input unit} $new_registers {
 
 foreach {name master inputs} $patch {
   set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] $prefix$name]
-  set output [odb::dbNet_create $block $prefix$name]
+  set output [odb::dbNet_create $block $prefix${name}_net]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       $iterm connect $output
@@ -295,7 +295,7 @@ proc source_net {source} {
   if {[dict exists $::sources $source]} {
     return [dict get $::sources $source]
   }
-  set net [$::block findNet $::prefix$source]
+  set net [$::block findNet $::prefix${source}_net]
   if {$net eq "NULL"} {
     error "eco: no patch row $source"
   }
@@ -312,7 +312,7 @@ foreach {name master inputs} $patch {
 foreach {register row} $rewired {
   set pin [[register $register] findITerm D]
   $pin disconnect
-  $pin connect [$block findNet $prefix$row]
+  $pin connect [$block findNet $prefix${row}_net]
 }
 
 # reset and clock of each new register from the nearest register of its unit on the core reset
@@ -439,7 +439,7 @@ foreach inst $new_cells {
 
 foreach {inst input} $register_inputs {
   set near [nearest_register [dict get $register_units $inst] [dict get $places $inst]]
-  [$inst findITerm D] connect [$block findNet $prefix$input]
+  [$inst findITerm D] connect [$block findNet $prefix${input}_net]
   [$inst findITerm RESET_B] connect [pin_net $near RESET_B]
   [$inst findITerm CLK] connect [pin_net $near CLK]
   puts "eco: [$inst getName] clocked and reset as [$near getName]"

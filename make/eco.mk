@@ -56,6 +56,8 @@ eco-cases:
 # ECO on the routed release 1.0 block
 # The ECO's stages run in their own layout folder from a copy of release 1.0's routed database,
 # each saving a database, and the flow's own fill, report and stream stages follow them there.
+# The flow takes the ECO's database as given and would not see it change, so a new one drops the
+# flow's later results.
 BASE_RESULTS = $(abspath $(BUILD))/rsc/layout/results/sky130hd/rsc/base
 ECO_RESULTS = $(abspath $(BUILD))/rsc_threshold/layout/results/sky130hd/rsc/base
 ECO_LOGS = $(abspath $(BUILD))/rsc_threshold/layout/logs/sky130hd/rsc/base
@@ -79,3 +81,4 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_5_eco_start.odb $(STAMPS)/eco_thres
 	  ECO_RULES_MAX=$(call RC_RULES,max) ECO_RULES_MIN=$(call RC_RULES,min) > /dev/null \
 	  || { grep -E 'rror|^eco' $(ECO_LOGS)/5_6_eco_threshold.log | tail -20; exit 1; }
 	grep '^eco:' $(ECO_LOGS)/5_6_eco_threshold.log
+	rm -f $(ECO_RESULTS)/6_* $(ECO_LOGS)/6_*
