@@ -2,11 +2,12 @@
 SCAN_DIR = $(KIT_BUILD)/scan
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
 SCAN_DB ?= $(PLACED)
+SCAN_STAGE ?= place
 SCAN_NETLIST ?= $(SCAN_DIR)/rsc.v
 
 .PHONY: scan-check
 
-$(SCAN_DIR)/rsc.v: place
+$(SCAN_DIR)/rsc.v: $(SCAN_STAGE)
 	@mkdir -p $(@D)
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(SCAN_DB)) $(abspath $@) > $(SCAN_DIR)/netlist.tcl
 	$(LAYOUT_SCRIPT) $(SCAN_DIR)/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \

@@ -104,7 +104,7 @@ ACTIVITY_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(foreach sram,$(SRAMS),$(abspath $(ACTIVITY))/$(sram).v) \
   $(abspath $(RESULTS))/6_final.v \
-  tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv tests/power/rsc_power_trace.sv
+  $(addprefix $(SOURCE),tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv) tests/power/rsc_power_trace.sv
 
 .PHONY: activity
 
@@ -121,7 +121,7 @@ activity: final
 	  -o bench -j $(THREADS) --Mdir $(ACTIVITY)/obj -f $(ACTIVITY)/files.f > $(ACTIVITY)/build.log 2>&1 \
 	  || { tail -20 $(ACTIVITY)/build.log; exit 1; }
 	rm -f $(ACTIVITY_SAIF)
-	$(ACTIVITY)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 +test=workload +saif=$(abspath $(ACTIVITY_SAIF)) \
+	$(ACTIVITY)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 +test=workload +cases=$(CASES) +saif=$(abspath $(ACTIVITY_SAIF)) \
 	  > $(ACTIVITY)/run.log 2>&1 || { tail -20 $(ACTIVITY)/run.log; exit 1; }
 	grep -q '^BENCH PASS' $(ACTIVITY)/run.log || { tail -20 $(ACTIVITY)/run.log; exit 1; }
 	test -s $(ACTIVITY_SAIF)

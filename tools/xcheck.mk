@@ -1,6 +1,6 @@
 # four-state simulation of the RTL from an unknown start: no control output may be
 # unknown once the resets have acted
-XCHECK_DIR = $(BUILD)/xcheck
+XCHECK_DIR = $(KIT_BUILD)/xcheck
 
 .PHONY: xcheck
 
