@@ -19,11 +19,14 @@ ifeq ($(LEVEL),base)
 else ifeq ($(LEVEL),threshold)
   LEVEL_NAME = $(NAME)_threshold
   SOURCE = $(abspath $(BUILD))/rsc_threshold/source/
+  SCAN_STAGE = final
+  SCAN_DB = $(RESULTS)/6_final.odb
 else
   $(error LEVEL is base or threshold)
 endif
 
 KIT_BUILD = $(abspath $(BUILD))/$(LEVEL_NAME)
+CASES = $(SOURCE)tests/cases
 RTL = $(addprefix $(SOURCE),rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard rtl/kit/$(KIT)/*.sv)))
 NETLIST = $(KIT_BUILD)/synth/rsc.v

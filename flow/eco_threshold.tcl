@@ -503,7 +503,12 @@ proc scan_sinks {net depth} {
   return $found
 }
 
+proc chain_flops {cells} {
+  lmap inst $cells {expr {[dict exists $::lockups $inst] ? [continue] : $inst}}
+}
+
 set chains [dict create]
+set lockups [dict create]
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -515,13 +520,14 @@ foreach bterm [$block getBTerms] {
     }
     lassign [lindex $sinks 0] kind sink
     if {$kind eq "port"} break
-    if {![string match *dlxtn* [[$sink getMaster] getName]]} {
-      lappend flops $sink
+    if {[string match *dlxtn* [[$sink getMaster] getName]]} {
+      dict set lockups $sink 1
     }
+    lappend flops $sink
     set net [output_net $sink]
   }
   dict set chains [$bterm getName] $flops
-  puts "eco: chain [$bterm getName] holds [llength $flops] flops"
+  puts "eco: chain [$bterm getName] holds [llength [chain_flops $flops]] flops"
 }
 
 # Each unit's new registers go into the chain that is shortest at the time, between the chain's
@@ -538,10 +544,10 @@ foreach unit [dict keys $scan_registers] {
   set best ""
   foreach name [lsort [dict keys $chains]] {
     set flops [dict get $chains $name]
-    foreach flop $flops {
+    foreach flop [chain_flops $flops] {
       if {![core_clock $flop]} continue
       lassign [$flop getLocation] fx fy
-      set score [list [llength $flops] [expr {abs($fx - $x) + abs($fy - $y)}]]
+      set score [list [llength [chain_flops $flops]] [expr {abs($fx - $x) + abs($fy - $y)}]]
       if {$best eq "" || [lindex $score 0] < [lindex $best 0]
           || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
         set best [list {*}$score $name $flop]
@@ -573,8 +579,21 @@ foreach unit [dict keys $scan_registers] {
   dict set chains $chain [linsert $flops $index {*}$walk]
   puts "eco: $unit registers ([llength $walk]) join chain $chain before [$after getName], [expr {round($distance * $to_um)}] um away"
 }
-set lengths [lmap name [dict keys $chains] {llength [dict get $chains $name]}]
+set lengths [lmap name [dict keys $chains] {llength [chain_flops [dict get $chains $name]]}]
 puts "eco: chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+
+# chain list for the scan shift check, in the form that the stitching step writes
+set stream [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach name [lsort -dictionary [dict keys $chains]] {
+  regexp {\[([0-9]+)\]} $name -> index
+  set cells [dict get $chains $name]
+  puts $stream "chain $index [llength [chain_flops $cells]] $name scan_out\[$index\]"
+  foreach inst $cells {
+    set domain [lindex [clock_source [pin_net $inst [expr {[dict exists $lockups $inst] ? "GATE_N" : "CLK"}]]] 0]
+    puts $stream "[expr {[dict exists $lockups $inst] ? "lockup" : "flop"}] [$inst getName] $domain"
+  }
+}
+close $stream
 write_db $::env(RESULTS_DIR)/5_7_eco_scan.odb
 
 # new cells into free sites near their first places, with every start cell locked
