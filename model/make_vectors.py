@@ -9,8 +9,8 @@ from collections import namedtuple
 
 from rsc_model.mapper import DEFAULT_ITERATIONS
 from rsc_model.scan_converter import RESET_MARK
-from rsc_model.stream import CORE_RESET, END, HEADER, SET_SCALE, run_stream, spoke_items
-from rsc_model.timing import lone_pass_cycles, spoke_cycles
+from rsc_model.stream import CORE_RESET, END, SET_SCALE, run_stream, spoke_items
+from rsc_model.timing import spoke_cycles
 
 Case = namedtuple("Case", "name scale items")
 
@@ -184,13 +184,16 @@ def reset_core():
     return Case("reset_core", 256, items)
 
 
-# A full spoke at 768, then five short spokes of four beats, each ended by the
-# next header, so that their six passes run back to back: a first sweep, four
-# late sweeps and a combined sweep, each of 42 candidates, the fewest of any ray.
-# The sweeps are shorter than the pipeline, so four jobs are in flight at once,
-# and a job that waits for a context tag adds busy cycles. The step of 21 to 790
-# then emits the peaks that the late sweeps merged.
-BURST_SPOKES = [(768, 128), (767, 4), (766, 4), (765, 4), (768, 4), (769, 4), (790, 128)]
+# The spokes are sent in two paced groups, with no wait between the spokes of a
+# group. In the first, a short spoke of 30 beats ends 63 cycles after the spoke
+# before it, once that pass has issued its 42 candidates but before they have
+# left the pipeline, and the same again after a whole spoke. The sequencer then
+# hands out a context tag while the tag before it is still taken. In the second,
+# three short spokes of four beats end while the pass before them runs, so five
+# sweeps of 42 to 48 candidates run back to back and four jobs are in flight. A
+# tag that is handed out late adds busy cycles in either group. The late sweeps
+# only merge, and the steps to 790 and 800 emit the peaks.
+BURST_SPOKES = [(768, 128), (767, 30), (766, 128), (765, 30), (768, 128), (767, 4), (766, 4), (790, 4), (800, 128)]
 
 
 def pass_burst():
@@ -212,12 +215,11 @@ BENCH_CASES = [workload, backpressure, spoke_errors, azimuth, late_spoke, ramp_s
 # crosses the north axis between the two halves of rows 21 to 24.
 PACED_CASES = {"azimuth", "late_spoke", "near_zone", "pass_burst"}
 
-# A short spoke of a paced case ends at the next header, a few cycles after the
-# spoke before it completed, so its pass runs on from that one and the bench
-# counts both together. The first spoke of such a run holds the busy cycles of
-# all, and the others hold JOINED_PASS.
-JOIN_BEATS = 4
-JOINED_PASS = 0xFFFFFFFE
+# Spokes that join the paced group of the spoke before them. A cycles line holds
+# the busy cycles of the spoke's pass in bits 15:0, its candidates in bits 29:16
+# where another spoke joins after it, and JOINS where the spoke joins.
+PACED_GROUPS = {"pass_burst": {1, 2, 3, 5, 6, 7}}
+JOINS = 1 << 30
 
 
 # long case, outside the bench
@@ -295,43 +297,38 @@ def write_case(case, folder, iterations, trace):
     return model, count
 
 
-# data beats of each spoke that completes, and whether a header ended it
-def spoke_lengths(items):
-    lengths = []
-    beats = None
-    for flags, data in items:
-        if flags & (HEADER | END) and beats is not None and beats < 128:
-            if flags & HEADER:
-                lengths.append((beats, True))
-            beats = None
-        if flags & END:
-            break
-        if flags & HEADER:
-            beats = 0
-        elif flags == 0 and beats is not None:
-            beats += 1
-            if beats == 128:
-                lengths.append((beats, False))
-                beats = None
-    return lengths
-
-
+# Passes of a group that overlap are counted as a union, which is exact only
+# while the records come from its last pass, so the others must make none.
 def paced_cycles(case, model, iterations):
-    lone = spoke_cycles(model.trace, len(model.spokes), iterations)
-    cycles = list(lone)
-    leader = 0
-    for k, (beats, short) in enumerate(spoke_lengths(case.items)):
-        if not short or k == 0:
-            leader = k
+    cycles = spoke_cycles(model.trace, len(model.spokes), iterations)
+    joining = PACED_GROUPS.get(case.name, set())
+    issues = [[] for value in cycles]
+    for issue in model.trace:
+        issues[issue.spoke].append(issue)
+
+    groups = []
+    for k in range(len(cycles)):
+        if k in joining and groups:
+            groups[-1].append(k)
+        else:
+            groups.append([k])
+
+    lines = []
+    for group in groups:
+        if any(cycles[k] is None for k in group):
+            lines += [None] * len(group)
             continue
-        if beats > JOIN_BEATS:
-            raise ValueError("short spoke %d of case %s has %d beats, more than the %d that let its pass join"
-                             % (k, case.name, beats, JOIN_BEATS))
-        made = [issue.record is not None for issue in model.trace if leader <= issue.spoke <= k]
-        walks = any(lone[n] is None for n in range(leader, k + 1))
-        cycles[leader] = None if walks else lone_pass_cycles(made, iterations)
-        cycles[k] = JOINED_PASS
-    return cycles
+        for k in group:
+            value = cycles[k]
+            if k != group[-1]:
+                if any(issue.record is not None for issue in issues[k]):
+                    raise ValueError("spoke %d of case %s makes records, so its pass must end its paced group"
+                                     % (k, case.name))
+                value |= len(issues[k]) << 16
+            if k in joining:
+                value |= JOINS
+            lines.append(value)
+    return lines
 
 
 def estimate_cycles(case, model):
