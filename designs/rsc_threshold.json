@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=2",
-      "+test=spoke_errors,pass_burst,threshold_values",
+      "+test=pass_burst,threshold_values",
       "+test=azimuth",
       "+test=late_spoke",
       "+test=ramp_scales,threshold_scale",

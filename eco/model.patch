@@ -5,9 +5,9 @@ diff -ruN -x __pycache__ a/model/make_vectors.py b/model/make_vectors.py
  
  from rsc_model.mapper import DEFAULT_ITERATIONS
  from rsc_model.scan_converter import RESET_MARK
--from rsc_model.stream import CORE_RESET, END, HEADER, SET_SCALE, run_stream, spoke_items
-+from rsc_model.stream import CORE_RESET, END, HEADER, SET_SCALE, SET_THRESHOLD, run_stream, spoke_items
- from rsc_model.timing import lone_pass_cycles, spoke_cycles
+-from rsc_model.stream import CORE_RESET, END, SET_SCALE, run_stream, spoke_items
++from rsc_model.stream import CORE_RESET, END, SET_SCALE, SET_THRESHOLD, run_stream, spoke_items
+ from rsc_model.timing import spoke_cycles
  
 -Case = namedtuple("Case", "name scale items")
 +Case = namedtuple("Case", "name scale items threshold", defaults=(0,))
@@ -49,7 +49,7 @@ diff -ruN -x __pycache__ a/model/make_vectors.py b/model/make_vectors.py
      for a in range(58, 60):
          items += spoke_items(a, near_cells(a))
      return Case("scale_change", 256, items)
-@@ -204,8 +212,88 @@
+@@ -207,8 +215,86 @@
      return Case("pass_burst", 256, items)
  
  
@@ -81,7 +81,7 @@ diff -ruN -x __pycache__ a/model/make_vectors.py b/model/make_vectors.py
 +    return Case("threshold_change", 256, sum(plain, []) + [(CORE_RESET, 0)] + sum(changed, []))
 +
 +
-+# 1 zeroes only amplitude 0 and 255 all but 255, written while the core is idle
++# values 1 and 255, written while the core is idle: 1 zeroes only amplitude 0, and 255 all but 255
 +def threshold_values():
 +    rng = random.Random(12)
 +    spokes = threshold_spokes(rng, range(700, 711))
@@ -130,8 +130,6 @@ diff -ruN -x __pycache__ a/model/make_vectors.py b/model/make_vectors.py
 +    return Case("threshold_reset_apb", 256, sum(spokes, []))
 +
 +
-+
-+
  BENCH_CASES = [workload, backpressure, spoke_errors, azimuth, late_spoke, ramp_scales,
 -               near_zone, rim, scale_change, reset_core, pass_burst]
 +               near_zone, rim, scale_change, reset_core, pass_burst, threshold_change, threshold_values,
@@ -139,7 +137,7 @@ diff -ruN -x __pycache__ a/model/make_vectors.py b/model/make_vectors.py
  
  # The bench paces the lone passes of these cases and checks BUSY_CYCLES for each.
  # Their passes include the combined sweep of the step from 1020 to 4, which
-@@ -260,7 +348,8 @@
+@@ -262,7 +348,8 @@
  
  def write_case(case, folder, iterations, trace):
      items = case.items + [(END, 0)]
@@ -149,7 +147,7 @@ diff -ruN -x __pycache__ a/model/make_vectors.py b/model/make_vectors.py
  
      write_lines(os.path.join(folder, case.name + ".spokes.hex"),
                  ["%x%016x" % (flags, data) for flags, data in items])
-@@ -284,7 +373,7 @@
+@@ -286,7 +373,7 @@
      count = sum(len(segment) for segment in model.segments)
      write_lines(os.path.join(folder, case.name + ".info.hex"),
                  ["%03x" % case.scale, "%04x" % model.spoke_errors, "%04x" % model.short_spokes, "%08x" % count,
@@ -158,7 +156,7 @@ diff -ruN -x __pycache__ a/model/make_vectors.py b/model/make_vectors.py
  
      if trace:
          lines = []
-@@ -336,8 +425,8 @@
+@@ -333,8 +420,8 @@
  
  def estimate_cycles(case, model):
      segments = 1 + sum(1 for flags, data in case.items if flags & CORE_RESET)
@@ -169,7 +167,7 @@ diff -ruN -x __pycache__ a/model/make_vectors.py b/model/make_vectors.py
  
  
  def main():
-@@ -355,14 +444,14 @@
+@@ -352,14 +439,14 @@
          builders = [builder for builder in BENCH_CASES + long_cases if builder.__name__ in args.cases]
      os.makedirs(args.out, exist_ok=True)
  

@@ -27,7 +27,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
    logic [31:0] pass_cycles [PACED_LINES];
    int line = 0;
  
-@@ -107,9 +111,22 @@
+@@ -108,9 +112,22 @@
    bit beat_pending = 0;
    int trials_cut = 0;
    int trials_refused = 0;
@@ -51,7 +51,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
  
    // Ports are judged only from the second edge inside a reset on, because the
    // first edge may come before the reset has acted on a random start state.
-@@ -156,29 +173,21 @@
+@@ -157,29 +174,21 @@
  
    // settings
    task automatic read_settings();
@@ -91,7 +91,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
      // pclk runs 0.02% slow, so its edges drift through every phase of clk
      pclk_period_ns = 40.008;
      apb.skew = pclk_period_ns / 4;
-@@ -223,6 +232,7 @@
+@@ -224,6 +233,7 @@
    always @(posedge clk)
      if (spk_valid === 1'b1 && spk_ready === 1'b1) begin
        beats_taken++;
@@ -99,7 +99,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
        spk_valid <= 0;
        spk_header <= 1'($urandom);
        spk_data <= {$urandom, $urandom};
-@@ -263,7 +273,7 @@
+@@ -265,7 +275,7 @@
  
      for (int index = 0; index < SPOKE_LINES; index++)
        spoke_lines[index] = '1;
@@ -108,7 +108,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
        case_info[index] = '1;
      for (int index = 0; index < PACED_LINES; index++)
        pass_cycles[index] = 0;
-@@ -272,7 +282,7 @@
+@@ -274,7 +284,7 @@
      $readmemh({stem, ".spokes.hex"}, spoke_lines);
      $readmemh({stem, ".records.hex"}, sink.expected);
      $readmemh({stem, ".info.hex"}, case_info);
@@ -117,7 +117,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
        stop($sformatf("the case files %s.* are missing or empty", stem));
      if (case_info[4] !== '1 && case_info[4] != 0) begin
        $readmemh({stem, ".cycles.hex"}, pass_cycles);
-@@ -293,15 +303,24 @@
+@@ -295,15 +305,24 @@
      for (int index = 0; spoke_lines[index][67] !== 1'b1; index++)
        spokes += spoke_lines[index][64];
      limit = 3 * (records + 300 * spokes) + 150_000;
@@ -145,7 +145,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
      if (test == "workload") begin
        apb.check_write(ADDR_COUNTER_CLEAR, 1, APB_OKAY, "COUNTER_CLEAR");
        sink.clear_count();
-@@ -342,6 +361,180 @@
+@@ -344,6 +363,180 @@
      drive_point();
    endtask
  
@@ -326,7 +326,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
    // While block_idle is set, every clock gate must hold its clock and no SRAM
    // port may be selected, which the watches of rsc_tb_watch.sv judge. A gate
    // stuck open changes no record, so only this window shows it. Called once
-@@ -365,16 +558,19 @@
+@@ -367,16 +560,19 @@
      apb.check_read(ADDR_SHORT_SPOKES, 0, {"SHORT_SPOKES after ", after});
      apb.check_read(ADDR_BUSY_CYCLES, 0, {"BUSY_CYCLES after ", after});
      apb.check_read(ADDR_PIXEL_COUNT, 0, {"PIXEL_COUNT after ", after});
@@ -349,7 +349,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
      else if (status != APB_OKAY && status != APB_SLAVE_ERROR)
        fail($sformatf("the first access after rst_n rose ended with %s", status.name()));
    endtask
-@@ -459,12 +655,15 @@
+@@ -461,12 +657,15 @@
    endtask
  
    task automatic core_reset_command();
@@ -366,7 +366,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
      // with both resets, an access is in flight at a random point
      if (both) begin
        fork
-@@ -478,21 +677,21 @@
+@@ -480,21 +679,21 @@
        both_resets(1, 1);
        wait (background_done);
      end else begin
@@ -391,7 +391,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
  
      apb.check_read(ADDR_ID, ID_VALUE, "ID");
      check_defaults("both resets");
-@@ -517,13 +716,23 @@
+@@ -519,13 +718,23 @@
      apb.check_write(ADDR_SCALE, SCALE_DEFAULT, APB_OKAY, "SCALE");
      apb.check_read(ADDR_SCALE, SCALE_DEFAULT, "SCALE");
  
@@ -416,7 +416,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
      apb.check_read(ADDR_BUSY_CYCLES, 0, "BUSY_CYCLES after a refused write");
      apb.check_read(ADDR_PIXEL_COUNT, 0, "PIXEL_COUNT after a refused write");
  
-@@ -547,6 +756,7 @@
+@@ -549,6 +758,7 @@
      apb.check_read(ADDR_SCALE, SCALE_DEFAULT, "SCALE after writes to undefined addresses");
      apb.check_read(ADDR_SPOKE_ERRORS, 0, "SPOKE_ERRORS after writes to undefined addresses");
      apb.check_read(ADDR_SHORT_SPOKES, 0, "SHORT_SPOKES after writes to undefined addresses");
@@ -424,7 +424,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
    endtask
  
    // lone passes
-@@ -595,15 +805,17 @@
+@@ -626,14 +836,16 @@
    endtask
  
    task automatic play_stream();
@@ -432,7 +432,6 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
 +    logic [7:0] flags;
      logic [63:0] data;
 +    logic [71:0] next;
-     bit joins;
      bit taken;
  
      drive_point();
@@ -441,10 +440,10 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
 +      flags = spoke_lines[line][71:64];
        data = spoke_lines[line][63:0];
 +      next = line + 1 < SPOKE_LINES ? spoke_lines[line + 1] : '1;
-       joins = flags[0] && spokes_sent < PACED_LINES && pass_cycles[spokes_sent] == JOINS_PASS;
        taken = 0;
-       if (pacing && flags != 0 && !joins) begin
-@@ -627,6 +839,14 @@
+       if (pacing && flags[0] && spoke_beats < 128) begin
+         send_beat(1, data);
+@@ -654,6 +866,14 @@
          core_reset_command();
        else if (flags[1])
          set_scale(data);
@@ -454,12 +453,12 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
 +        // a set-threshold line with data bit 62 is served in the activation of this last beat's spoke
 +        write_in_activation(data, next[31:0]);
 +        line++;
-+      end else if (!taken && flags == 0 && probe_armed && spoke_beats == 128)
++      end else if (!taken && flags == 0 && probe_armed && spoke_beats == 127)
 +        probe_activation(data);
        else if (!taken)
          send_beat(flags[0], data);
-     end
-@@ -639,15 +859,15 @@
+       if (flags == 0) begin
+@@ -671,15 +891,15 @@
      int delay_cycles = trial % TRIAL_CYCLES;
      real fraction = (trial / TRIAL_CYCLES) % 2 ? 0.7 : 0.2;
      int kind = trial % 3;
@@ -478,7 +477,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
        apb.read_okay(12'(4 * index), old_values[index], "a register before the presetn trial");
  
      apb.claim();
-@@ -703,11 +923,12 @@
+@@ -735,11 +955,12 @@
        fail($sformatf("the first access after presetn rose ended with %s", status.name()));
  
      apb.wait_core("presetn");
@@ -495,7 +494,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
      if (new_values[1] !== 1 && !(kind == 1 && new_values[1] === 0))
        fail($sformatf("presetn trial %0d left CTRL at %h", trial, new_values[1]));
      for (int index = 4; index < 8; index++)
-@@ -738,6 +959,7 @@
+@@ -770,6 +991,7 @@
      for (int trial = 0; trial < TRIAL_CYCLES; trial++) begin
        apb.check_write(ADDR_CTRL, 1, APB_OKAY, "CTRL");
        apb.check_write(ADDR_SCALE, 320, APB_OKAY, "SCALE");
@@ -503,7 +502,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
        reading = trial % 2 == 0;
        fork
          if (reading)
-@@ -785,7 +1007,7 @@
+@@ -817,7 +1039,7 @@
        fail($sformatf("PIXEL_COUNT reads %0d, the bench took %0d records", pixels, sink.records_since_clear));
      if (busy < pixels)
        fail($sformatf("BUSY_CYCLES reads %0d, fewer than the %0d records", busy, pixels));
@@ -512,7 +511,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
        fail($sformatf("STATUS reads %h at the end of the stream", value));
  
      if (test == "workload") begin
-@@ -801,6 +1023,8 @@
+@@ -833,6 +1055,8 @@
        $display("FIGURE traffic_start_ns %0.1f", traffic_start);
        $display("FIGURE traffic_end_ns %0.1f", traffic_end);
      end
@@ -521,7 +520,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
  
      // counters clear on a write
      apb.check_write(ADDR_SPOKE_ERRORS, 0, APB_OKAY, "SPOKE_ERRORS");
-@@ -819,12 +1043,53 @@
+@@ -851,12 +1075,53 @@
        $display("%0d lone passes checked against their cycle counts", passes_checked);
    endtask
  
@@ -576,7 +575,7 @@ diff -ruN a/tb/rsc_tb.sv b/tb/rsc_tb.sv
      if (test == "reset_apb")
        fork
          play_stream();
-@@ -887,32 +1152,39 @@
+@@ -919,32 +1184,39 @@
      sink.check_tally();
    endtask
  
