@@ -577,22 +577,25 @@ def sha256(path):
 def check_netlist(arguments):
     """Netlist, parasitics and GDS of the hand-off against the layout that sign-off compared."""
     ports, instances, assigns = read_netlist(arguments.netlist)
-    compared_ports, compared, compared_assigns = read_netlist(arguments.compared)
-    differences = []
-    if ports != compared_ports:
-        differences.append(f"  ports differ: {sorted(set(ports.items()) ^ set(compared_ports.items()))[:4]}")
-    if assigns != compared_assigns:
-        differences.append(f"  assignments differ: {sorted(assigns ^ compared_assigns)[:4]}")
-    for name in sorted(set(instances) | set(compared)):
-        if name not in instances or name not in compared:
-            differences.append(f"  {name}: only in the {'hand-off' if name in instances else 'compared'} netlist")
-        elif instances[name] != compared[name]:
-            differences.append(f"  {name}: master or connections differ")
     nets = net_pins(instances)
-    report(not differences, f"netlist: {len(instances)} instances, {len(nets)} nets and {len(ports)} ports against "
-           f"those that sign-off compared with the GDS: {len(differences)} differences")
-    for line in differences[:20]:
-        print(line)
+    if os.path.isfile(arguments.compared):
+        compared_ports, compared, compared_assigns = read_netlist(arguments.compared)
+        differences = []
+        if ports != compared_ports:
+            differences.append(f"  ports differ: {sorted(set(ports.items()) ^ set(compared_ports.items()))[:4]}")
+        if assigns != compared_assigns:
+            differences.append(f"  assignments differ: {sorted(assigns ^ compared_assigns)[:4]}")
+        for name in sorted(set(instances) | set(compared)):
+            if name not in instances or name not in compared:
+                differences.append(f"  {name}: only in the {'hand-off' if name in instances else 'compared'} netlist")
+            elif instances[name] != compared[name]:
+                differences.append(f"  {name}: master or connections differ")
+        report(not differences, f"netlist: {len(instances)} instances, {len(nets)} nets and {len(ports)} ports against "
+               f"those that sign-off compared with the GDS: {len(differences)} differences")
+        for line in differences[:20]:
+            print(line)
+    else:
+        report(False, f"netlist: {len(instances)} instances, nothing to compare them with, {arguments.compared} is missing")
 
     chains = scan_chains(ports, instances, nets)
     whole = {index: chain for index, chain in chains.items() if isinstance(chain, tuple)}
@@ -616,6 +619,9 @@ def check_netlist(arguments):
             print(f"  {net}")
 
     # the GDS that passed sign-off
+    if not os.path.isfile(arguments.report):
+        report(False, f"gds and def: nothing to compare them with, {arguments.report} is missing")
+        return
     record = json.load(open(arguments.report))
     streams = {path: digest for path, digest in record.get("inputs", {}).items() if path.endswith(".gds")}
     layouts = {path: digest for path, digest in record.get("inputs", {}).items() if path.endswith(".def")}
