@@ -42,12 +42,16 @@ reference-timing: reference-netlist
 # parasitics that it extracts itself. Post-synthesis timing is the reference-timing target's.
 REFERENCE_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings
 
+ifeq ($(SOURCE),)
 reference-signoff: reference-def
-	@test -z "$(SOURCE)" || { echo "release 1.1 has no sign-off configuration of its IHP reference"; exit 1; }
 	signoff run signoff/rsc_ihp.toml --only $(REFERENCE_CHECKS) -D build=$(BUILD) -j $(THREADS) \
 	  --out $(abspath $(BUILD))/signoff/rsc_ihp
 	signoff run signoff/rsc_ihp.toml --early $(REFERENCE_NETLIST) -D build=$(BUILD) -j $(THREADS) \
 	  --out $(abspath $(BUILD))/signoff/rsc_ihp.early
+else
+reference-signoff:
+	@echo "the IHP reference of LEVEL=$(LEVEL) has no sign-off configuration"; exit 1
+endif
 
 # hand-off of the reference
 # Every result in the folder must come from the delivered file, so each one's netlist checksum
