@@ -207,9 +207,15 @@ cell-origins: final
 	python3 scripts/cell_origins.py $(NETLIST) $(foreach stage,$(ORIGIN_STAGES),$(stage)=$(CHECKS)/origins/$(stage).txt) \
 	  | tee $(CHECKS)/origins.log
 
-# layout picture for the README
+# layout picture for the README, with the ECO's cells marked in that of release 1.1
+ifeq ($(LEVEL),threshold)
+  PICTURE = RSC_IMAGE=doc/layout_threshold.png RSC_MARK=$(RESULTS)/eco_cells.txt
+else
+  PICTURE = RSC_IMAGE=doc/layout.png
+endif
+
 picture: final
-	RSC_DEF=$(FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_IMAGE=doc/layout.png \
+	RSC_DEF=$(FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" $(PICTURE) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # own checks on the final layout

@@ -315,8 +315,8 @@ foreach {register row} $rewired {
   $pin connect [$block findNet $prefix${row}_net]
 }
 
-# reset and clock of each new register from the nearest register of its unit on the core reset
-# and the free-running clock, so that no clock gate is added
+# reset of each new register from the nearest register of its unit on the core reset, and its
+# clock from a nearby leaf of the free-running clock, so that no clock gate is added
 # the port behind a clock net, whether a clock gate lies on the way, and whether the clock arrives
 # inverted, since the tree is built of inverters as well as buffers
 proc clock_source {net} {
@@ -355,14 +355,11 @@ proc clock_is_free {net} {
   expr {[clock_source $net] eq {clk 0 0}}
 }
 
-proc nearest_register {unit place} {
+proc nearest {place condition} {
   set best ""
   set best_distance Inf
   foreach inst [$::block getInsts] {
-    if {![dict exists $::start_cells [$inst getName]] || ![string match $unit* [$inst getName]]} continue
-    set reset [$inst findITerm RESET_B]
-    set clock [$inst findITerm CLK]
-    if {$reset eq "NULL" || $clock eq "NULL" || [$clock getNet] eq "NULL" || ![clock_is_free [$clock getNet]]} continue
+    if {![dict exists $::start_cells [$inst getName]] || ![apply $condition $inst]} continue
     lassign [centre $inst] x y
     set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
     if {$distance < $best_distance} {
@@ -371,9 +368,25 @@ proc nearest_register {unit place} {
     }
   }
   if {$best eq ""} {
-    error "eco: no register of $unit on a free clock"
+    error "eco: no register for a new one at $place"
   }
   return $best
+}
+
+proc reset_of_unit {unit inst} {
+  expr {[string match $unit* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"}
+}
+
+proc free_leaf {inst} {
+  set clock [$inst findITerm CLK]
+  if {[$inst findITerm Q] eq "NULL" || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  set leaf [[$clock getNet] getName]
+  if {[dict exists $::leaf_sinks $leaf] && [dict get $::leaf_sinks $leaf] >= $::sinks_per_leaf} {
+    return 0
+  }
+  clock_is_free [$clock getNet]
 }
 
 # first places
@@ -437,12 +450,23 @@ foreach inst $new_cells {
   dict set places_first [$inst getName] [dict get $places $inst]
 }
 
+# Each leaf of the tree takes at most three new registers, so that its slew stays within the
+# limit, and leaves of the register's own unit come first, since a leaf of another unit delayed by
+# the new load eats into the hold slack of that unit's paths.
+set leaf_sinks [dict create]
+set sinks_per_leaf 3
 foreach {inst input} $register_inputs {
-  set near [nearest_register [dict get $register_units $inst] [dict get $places $inst]]
+  set place [dict get $places $inst]
+  set unit [dict get $register_units $inst]
+  set reset [nearest $place [list {inst} "reset_of_unit $unit \$inst"]]
+  if {[catch {nearest $place [list {inst} "expr {\[string match $unit* \[\$inst getName\]\] && \[free_leaf \$inst\]}"]} clock]} {
+    set clock [nearest $place {{inst} {free_leaf $inst}}]
+  }
+  dict incr leaf_sinks [[pin_net $clock CLK] getName]
   [$inst findITerm D] connect [$block findNet $prefix${input}_net]
-  [$inst findITerm RESET_B] connect [pin_net $near RESET_B]
-  [$inst findITerm CLK] connect [pin_net $near CLK]
-  puts "eco: [$inst getName] clocked and reset as [$near getName]"
+  [$inst findITerm RESET_B] connect [pin_net $reset RESET_B]
+  [$inst findITerm CLK] connect [pin_net $clock CLK]
+  puts "eco: [$inst getName] reset as [$reset getName], clocked as [$clock getName]"
 }
 global_connect
 puts "eco: [llength $new_cells] cells added, [expr {[llength $rewired] / 2}] start registers take a new D input"
@@ -705,6 +729,8 @@ foreach net [$block getNets] {
   }
 }
 
+# Hold is repaired to a margin, since sign-off's extraction differs from this one by some ps.
+set hold_margin 0.05
 extract_corners
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 2 -digits 3
@@ -713,9 +739,10 @@ while 1 {
   set found [violations]
   set design_misses [expr {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > $baseline_misses}]
   set setup_miss [expr {[dict get $found setup] < 0}]
-  set hold_miss [expr {[dict get $found hold] < 0}]
+  set hold_miss [expr {[dict get $found hold] < $hold_margin}]
   if {!$design_misses && !$setup_miss && !$hold_miss} break
   if {$round == 3} {
+    if {!$design_misses && !$setup_miss && [dict get $found hold] >= 0} break
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
     report_check_types -max_slew -violators
     error "eco: violations remain after 3 rounds of repair"
@@ -736,7 +763,7 @@ while 1 {
     repair_timing -setup -setup_margin 0.05
   }
   if {$hold_miss} {
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin $hold_margin
   }
 
   legalize_new_cells
@@ -750,6 +777,7 @@ while 1 {
   extract_corners
 }
 puts "eco: $round rounds of repair"
+report_checks -path_delay min -group_path_count 2 -digits 3
 write_db $::env(RESULTS_DIR)/5_10_eco_repaired.odb
 
 # fill
@@ -766,6 +794,13 @@ set added [llength [lmap inst [$block getInsts] {
 set removed [llength [lmap name [dict keys $start_cells] {
   expr {[$block findInst $name] ne "NULL" || [lindex [dict get $start_cells $name] 0] in $fill_cells ? [continue] : $name}
 }]]
-puts "eco: [dict size $changed_nets] nets routed again, $added cells added, $removed start cells removed, [moved_start_cells] moved"
+set stream [open $::env(RESULTS_DIR)/eco_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getName] ni $fill_cells} {
+    puts $stream [$inst getName]
+  }
+}
+close $stream
+puts "eco: [dict size $changed_nets] nets routed again, $added cells added, $removed start cells removed"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

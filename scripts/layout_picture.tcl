@@ -46,6 +46,25 @@ foreach {name patterns prefix} $units {
   lappend labels $name [median $xs] [median $ys]
 }
 
+# cells that an ECO added, listed in RSC_MARK, with a label at the middle of each group of them
+set marked {}
+if {[info exists ::env(RSC_MARK)]} {
+  set stream [open $::env(RSC_MARK)]
+  set marked [lmap name [split [string trim [read $stream]] \n] {$block findInst $name}]
+  close $stream
+  if {![llength $marked] || "NULL" in $marked} {
+    error "layout_picture: $::env(RSC_MARK) names cells that the layout lacks"
+  }
+  set groups {}
+  foreach inst $marked {
+    lassign [centre $inst] x y
+    dict lappend groups [expr {int($x / 500)}] [list $x $y]
+  }
+  dict for {column places} $groups {
+    lappend labels "ECO" [median [lmap place $places {lindex $place 0}]] [expr {[median [lmap place $places {lindex $place 1}]] + 60}]
+  }
+}
+
 # The leaves of the clock tree are taken off the clock nets in this copy, so that the viewer
 # draws only the trunk and its branches, whose loads are all buffer inputs.
 foreach net [$block getNets] {
@@ -71,6 +90,9 @@ gui::show {
       select -type Inst -name $pattern -highlight $group
     }
     incr group
+  }
+  foreach inst $marked {
+    select -type Inst -name [$inst getName] -highlight 8
   }
   foreach {name x y} $labels {
     gui::add_label $x $y $name center white 12
