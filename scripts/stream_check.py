@@ -88,10 +88,14 @@ def shown(path):
     return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
 
 
-def thresholds(spokes):
-    """Values of the case's threshold writes, from its spoke lines: the data is the last 16 digits."""
+def thresholds(stem):
+    """Threshold values that a case writes: the one before the first spoke, from line 5 of its info
+    file, then those of its set-threshold lines, whose data is the last 16 digits."""
     values = []
-    for line in spokes.read_text().split():
+    info = Path(f"{stem}.info.hex").read_text().split()
+    if len(info) > 5:
+        values.append(int(info[5], 16))
+    for line in Path(f"{stem}.spokes.hex").read_text().split():
         if len(line) > 16 and int(line[:-16], 16) & SET_THRESHOLD:
             values.append(int(line[-16:], 16) & 0xFF)
     return values
@@ -176,7 +180,7 @@ def main():
     results = []
     faults = []
     if arguments.threshold:
-        written = thresholds(cases / f"{arguments.test}.spokes.hex")
+        written = thresholds(cases / arguments.test)
         print(f"threshold writes in {arguments.test}: {' '.join(f'{value:#04x}' for value in written) or 'none'}")
         if not any(written):
             faults.append(f"the case {cases / arguments.test} writes no nonzero threshold")
