@@ -980,6 +980,112 @@ from all ones and from a random start, and match the expected records record for
 records in 41,089 cycles), so their pixel streams are identical.
 
 
+Release 1.1: video threshold ECO
+================================
+
+Release 1.1 adds the video threshold of the Radar scan converter interface (section Video
+threshold) to the routed block of release 1.0 as a functional ECO. The released RTL, model,
+testbench and cases stay as they are. The change lives in ``eco/`` as patches, which ``make
+eco-source`` applies to a copy of the sources, and ``LEVEL=threshold`` builds, checks and signs off
+release 1.1 from that copy as the level ``rsc_threshold``.
+
+Where the change sits
+---------------------
+
+THRESHOLD and its pending bit are registers of the register file, beside SCALE. THRESHOLD itself is
+the pending copy, since it always holds the value that the next activation takes. The sequencer's
+drain step waits while either pending bit is set, and its activation strobe loads the active
+threshold. The active threshold is registered in the output packer beside the two amplitude fields
+that it acts on, in front of ``pix_data[7:0]`` and ``pix_data[39:32]``. The lower field comes from
+the packer's pending record, the upper one from the head of the record FIFO ahead of the gate that
+the send strobe drives. The compare therefore never sees ``pix_ready``, whose input delay leaves
+only the last gate in front of the beat register any time.
+
+The new registers have no clock gate of their own. A new gate would need a new branch of the
+clock tree, while an enable mux in front of each flop needs only a leaf of the existing tree.
+
+Method
+------
+
+No tool computes a functional patch, so the patch is a table of kit cells in
+``flow/eco_threshold.tcl``. It finds its inputs by query: a register's output or its D net by the
+register's RTL name, and the head bits as the inputs that the eight upper amplitude gates do not
+share with each other. The ECO stage reads the routed database of release 1.0 and saves a database
+after each of these steps:
+
+1. Add the 122 gates and 17 registers of the patch and connect them. 28 start registers (the
+   three state bits of the sequencer, nine response bits and 16 beat bits) take their D input from
+   the patch, whose logic takes over the old D net.
+2. Swap each new register for its scan twin and stitch each unit's new registers, in a
+   nearest-neighbour walk, into the chain that is shortest at that moment, before its register of
+   the core clock nearest to them.
+3. Take the fillers out, lock every start cell, and legalize the new cells near their first places.
+   Each new cell starts at a register of its unit or at the middle of the start cells that it
+   connects. Each new register takes its reset from the nearest register of its unit and its clock
+   from a leaf of the free-running core clock, at most three to a leaf, leaves of its own unit
+   first.
+4. Route every net whose pins changed again, from the incremental global route, and repair
+   antennas on them.
+5. Repair on the extracted wires with every start cell and every unchanged net set dont_touch and
+   every start cell locked, so that repair adds buffers only on changed nets and sizes only new
+   cells. Route the changed nets again, up to three rounds.
+6. Put the fillers back, and let the flow's fill, report and stream stages write the DEF, GDS and
+   netlist.
+
+The stage fails if a start cell moved or was removed, if the router leaves a violation, or if a
+design rule miss, setup miss or hold miss is left after three rounds. The ECO's layout is checked
+against the routed database of release 1.0 by sign-off's frozen check, which keeps the ports, pins,
+pin order, outline and placement. No start cell is removed, because the patch only adds function
+and takes over D nets.
+
+Expected cells
+--------------
+
+The patch adds these cells. The repair adds buffers on the long new nets between the register file
+at the west end (x about 50 um), the sequencer (x about 1,200 to 1,900 um) and the output packer (x
+about 3,820 um).
+
+=====================================================  =====  =========================================
+Function                                               Cells  Cells used
+=====================================================  =====  =========================================
+address decode, write strobe, read selects             9      ``nor4``, ``and3b``, ``and4b``, ``and2b``,
+                                                              ``and3``
+THRESHOLD, pending bit and their next-state logic      18     ``sdfrtp_1``, ``mux2``, ``a21o``
+read data and error of 0x024 and STATUS bit 4          9      ``a21o``, ``a221o``, ``and2b``
+drain wait and activation                              17     ``nor4``, ``nor3b``, ``nor2``, ``and3``,
+                                                              ``and4``, ``nand2``, ``and4bb``,
+                                                              ``and2b``, ``or2``
+active threshold                                       16     ``sdfrtp_1``, ``mux2``
+two 8-bit compares and zeroing                         70     ``and2b``, ``xnor2``, ``nand2b``,
+                                                              ``nand2`` to ``nand4``, ``and4``,
+                                                              ``a221oi``
+total of the patch                                     139
+=====================================================  =====  =========================================
+
+About 100 repair buffers are expected on top: eight 3.8 mm nets from THRESHOLD to the active
+register, the pending bit's nets to the sequencer and the packer, the activation strobe to the
+eight muxes of the packer, and the request data to the register file. The ECO level's goal of 300
+added cells is the patch's 139 and these buffers with about a third in hand.
+
+Timing of the new paths
+-----------------------
+
+Every new path is a single-cycle path on ``clk`` and is timed with no exception. At ss a buffered
+route on met3 and met4 costs about 0.5 ns/mm, and a register's clock-to-output about 0.9 ns.
+
+* THRESHOLD to the active register: 3.8 mm of buffered route, about 1.9 ns, and the enable mux,
+  about 4 ns of the 11.7 ns that setup uncertainty and setup time leave.
+* Drain wait and activation: 27 registers of the walker and the packer and the sequencer's own
+  drained flag gather into one ready term, which reaches the sequencer's state bits through about
+  2 mm and the eight enable muxes of the packer through about 2.5 mm, some 5 ns in all.
+* Lower compare: from the packer's pending record, within 100 um of the beat registers, about
+  3 ns.
+* Upper compare: the FIFO head settles about 8 ns after the clock edge, so the compare has under
+  3 ns. A ripple of majority cells took about 5 ns and missed setup by 3.7 ns after repair. The
+  compare is therefore built from bitwise greater and equal terms in two groups of four, in NAND
+  form, whose three levels take about 2 ns.
+
+
 RTL freeze
 ==========
 
