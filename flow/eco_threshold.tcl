@@ -316,7 +316,7 @@ foreach {register row} $rewired {
 }
 
 # reset of each new register from the nearest register of its unit on the core reset, and its
-# clock from a nearby leaf of the free-running clock, so that no clock gate is added
+# clock from a leaf of the free-running clock, so that no clock gate is added
 # the port behind a clock net, whether a clock gate lies on the way, and whether the clock arrives
 # inverted, since the tree is built of inverters as well as buffers
 proc clock_source {net} {
@@ -377,16 +377,21 @@ proc reset_of_unit {unit inst} {
   expr {[string match $unit* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"}
 }
 
-proc free_leaf {inst} {
-  set clock [$inst findITerm CLK]
-  if {[$inst findITerm Q] eq "NULL" || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
-    return 0
+# leaves of the free-running clock whose driver is strong enough to take a few more sinks
+proc strong_leaves {} {
+  set leaves [dict create]
+  foreach inst [$::block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {[$inst findITerm Q] eq "NULL" || $clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set net [$clock getNet]
+    if {[dict exists $leaves [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {_(8|12|16)$} [[[$driver getInst] getMaster] getName]]} continue
+    if {[clock_is_free $net]} {
+      dict set leaves [$net getName] [centre [$driver getInst]]
+    }
   }
-  set leaf [[$clock getNet] getName]
-  if {[dict exists $::leaf_sinks $leaf] && [dict get $::leaf_sinks $leaf] >= $::sinks_per_leaf} {
-    return 0
-  }
-  clock_is_free [$clock getNet]
+  return $leaves
 }
 
 # first places
@@ -450,23 +455,34 @@ foreach inst $new_cells {
   dict set places_first [$inst getName] [dict get $places $inst]
 }
 
-# Each leaf of the tree takes at most three new registers, so that its slew stays within the
-# limit, and leaves of the register's own unit come first, since a leaf of another unit delayed by
-# the new load eats into the hold slack of that unit's paths.
+# Each register's clock comes from the nearest strong driver of a leaf, at most three registers
+# to a leaf, and the register moves next to that driver, so that the leaf's slew stays within the
+# limit. A weak leaf driver, or one far from the new register, gave 184 to 410 ps of slew, and the
+# data nets that grow instead are buffered by the repair.
+set leaves [strong_leaves]
 set leaf_sinks [dict create]
-set sinks_per_leaf 3
 foreach {inst input} $register_inputs {
   set place [dict get $places $inst]
   set unit [dict get $register_units $inst]
   set reset [nearest $place [list {inst} "reset_of_unit $unit \$inst"]]
-  if {[catch {nearest $place [list {inst} "expr {\[string match $unit* \[\$inst getName\]\] && \[free_leaf \$inst\]}"]} clock]} {
-    set clock [nearest $place {{inst} {free_leaf $inst}}]
+  set leaf ""
+  set best_distance Inf
+  dict for {name driver} $leaves {
+    if {[dict exists $leaf_sinks $name] && [dict get $leaf_sinks $name] >= 3} continue
+    set distance [expr {abs([lindex $driver 0] - [lindex $place 0]) + abs([lindex $driver 1] - [lindex $place 1])}]
+    if {$distance < $best_distance} {
+      set leaf $name
+      set best_distance $distance
+    }
   }
-  dict incr leaf_sinks [[pin_net $clock CLK] getName]
+  dict incr leaf_sinks $leaf
+  set place [dict get $leaves $leaf]
+  $inst setLocation {*}$place
+  dict set places_first [$inst getName] $place
   [$inst findITerm D] connect [$block findNet $prefix${input}_net]
   [$inst findITerm RESET_B] connect [pin_net $reset RESET_B]
-  [$inst findITerm CLK] connect [pin_net $clock CLK]
-  puts "eco: [$inst getName] reset as [$reset getName], clocked as [$clock getName]"
+  [$inst findITerm CLK] connect [$block findNet $leaf]
+  puts "eco: [$inst getName] reset as [$reset getName], clocked from $leaf, [expr {round($best_distance * $to_um)}] um from its driver"
 }
 global_connect
 puts "eco: [llength $new_cells] cells added, [expr {[llength $rewired] / 2}] start registers take a new D input"
