@@ -46,7 +46,8 @@ foreach {name patterns prefix} $units {
   lappend labels $name [median $xs] [median $ys]
 }
 
-# cells that an ECO added, listed in RSC_MARK, with a label at the middle of each group of them
+# cells that an ECO added, listed in RSC_MARK, with a label at the middle of each group of 20 or
+# more in a 500 um column
 set marked {}
 if {[info exists ::env(RSC_MARK)]} {
   set stream [open $::env(RSC_MARK)]
@@ -61,7 +62,9 @@ if {[info exists ::env(RSC_MARK)]} {
     dict lappend groups [expr {int($x / 500)}] [list $x $y]
   }
   dict for {column places} $groups {
-    lappend labels "ECO" [median [lmap place $places {lindex $place 0}]] [expr {[median [lmap place $places {lindex $place 1}]] + 60}]
+    if {[llength $places] >= 20} {
+      lappend labels "ECO" [median [lmap place $places {lindex $place 0}]] [expr {[median [lmap place $places {lindex $place 1}]] + 60}]
+    }
   }
 }
 
@@ -81,18 +84,22 @@ foreach net [$block getNets] {
 # Display controls work only with the viewer running, so the picture is taken inside it.
 gui::show {
   gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Nets/Clock" visible [expr {[llength $marked] == 0}]
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
-  set group 0
-  foreach {name patterns prefix} $units {
-    foreach pattern $patterns {
-      select -type Inst -name $pattern -highlight $group
+  # With cells to mark, only they are highlighted, so that they stand out from the units.
+  if {[llength $marked]} {
+    foreach inst $marked {
+      select -type Inst -name [$inst getName] -highlight 0
     }
-    incr group
-  }
-  foreach inst $marked {
-    select -type Inst -name [$inst getName] -highlight 8
+  } else {
+    set group 0
+    foreach {name patterns prefix} $units {
+      foreach pattern $patterns {
+        select -type Inst -name $pattern -highlight $group
+      }
+      incr group
+    }
   }
   foreach {name x y} $labels {
     gui::add_label $x $y $name center white 12
