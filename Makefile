@@ -282,8 +282,13 @@ ci:
 
 # The own checks run first, on the layout and on both netlists, then the block's sign-off, the
 # hand-off views, which are checked against what sign-off compared, and the reference's sign-off,
-# which takes only the checks that a netlist without a layout can have.
+# which takes only the checks that a netlist without a layout can have. Release 1.1 follows from
+# release 1.0's routed block: the ECO, its own checks, its sign-off, and its hand-off views and IHP
+# reference, whose stream check takes the netlist that sign-off read.
 signoff:
 	$(MAKE) --no-print-directory final check-layout cell-origins scan-check xcheck bench-long handoff-reference
 	signoff run signoff/rsc.toml -j $(THREADS) $(RECORD)
 	$(MAKE) --no-print-directory handoff reference-signoff
+	$(MAKE) --no-print-directory LEVEL=threshold final check-layout scan-check xcheck
+	signoff run signoff/rsc_threshold.toml -j $(THREADS)
+	$(MAKE) --no-print-directory LEVEL=threshold handoff handoff-reference
