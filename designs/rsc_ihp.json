@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=2",
-      "+test=spoke_errors",
+      "+test=pass_burst",
       "+test=azimuth",
       "+test=late_spoke",
       "+test=ramp_scales",

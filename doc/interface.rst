@@ -213,6 +213,14 @@ L is the time from the spoke's completion to the last pixel leaving the pipeline
 late record closes adds up to three cycles beyond the pipeline, and a lone last record waits until
 the pipeline is empty (see Pixel output).
 
+Passes of spokes that complete one after the other, while the pass before is still in the
+pipeline, form a group, and the count holds for a group whose passes walk no wedge and of which
+only the last makes records. Each pass starts at the later of its spoke's completion and the end of
+the previous pass's n candidate cycles, and is busy for the count of the table from its start.
+BUSY_CYCLES then rises by the length of the union of the passes' busy intervals. A spoke completes
+at the clock edge that takes its last beat, or, for a spoke shorter than 128 beats, at the first
+edge at which the next header is offered.
+
 Error responses
 ---------------
 
