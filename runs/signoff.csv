@@ -16,3 +16,20 @@ rsc,setup_slack_ns,0.660068
 rsc,synth_cells,25529
 rsc,timed_endpoints,33480
 rsc,wire_length_um,2.88808e+06
+rsc_threshold,bench_cycles,41147
+rsc_threshold,bench_pixel_rate,0.973
+rsc_threshold,bench_traffic_end_ns,508706
+rsc_threshold,bench_traffic_start_ns,1797.6
+rsc_threshold,cell_area_um2,437004
+rsc_threshold,core_area_um2,4.66606e+06
+rsc_threshold,die_area_um2,4.79693e+06
+rsc_threshold,excepted_endpoints,2458
+rsc_threshold,exceptions,18
+rsc_threshold,hold_slack_ns,0.110661
+rsc_threshold,max_delays_ns,102.5
+rsc_threshold,period_ns,12.5
+rsc_threshold,power_mw,124.089
+rsc_threshold,setup_slack_ns,0.655608
+rsc_threshold,synth_cells,25464
+rsc_threshold,timed_endpoints,33582
+rsc_threshold,wire_length_um,2.96619e+06
