@@ -64,9 +64,13 @@ ECO_LOGS = $(abspath $(BUILD))/rsc_threshold/layout/logs/sky130hd/rsc/base
 
 .PHONY: eco-threshold
 
+# The patched sources and their synthesis come first, since the level's checks and sign-off read
+# them, though the ECO itself starts from release 1.0's database.
 eco-threshold:
 	@test $(LEVEL) = threshold || { echo "the ECO stage runs with LEVEL=threshold"; exit 1; }
 	$(MAKE) --no-print-directory LEVEL=base eco
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_route.odb
 
 $(ECO_RESULTS)/5_5_eco_start.odb: $(BASE_RESULTS)/5_route.odb
