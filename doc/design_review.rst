@@ -187,8 +187,9 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - The workload writes THRESHOLD once, before the counters are cleared and the first spoke
        arrives, which costs no drain. Changes during traffic are short runs of their own, and the
        interface states that each activation during traffic costs one drain.
-     - ``pixel_rate`` of the patched workload, at least 0.97, in the bench check of sign-off level
-       ``rsc_threshold`` (planned). The short run of a change during traffic (planned)
+     - ``pixel_rate`` of the patched workload in the bench check of sign-off level
+       ``rsc_threshold``: 0.973, with the same busy count as release 1.0's workload (run 08). The
+       ``threshold_change`` run checks the drain of each write during traffic (52 cycles a write)
    * - E2
      - The plan said that release 1.1 at threshold 0 behaves exactly as release 1.0, which is
        false at 0x024. The bench's register check writes 1 and 0xFFFFFFFF to 0x024 and expects an
@@ -198,7 +199,9 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - The interface states that the register map differs at 0x024 and in STATUS bit 4. The test
        patch takes 0x024 out of the bench's undefined addresses and checks the new register and
        bit.
-     - register case of the patched testbench (planned)
+     - register check of the patched testbench, in the ``reset_both`` run: 0x030 is probed as
+       undefined, THRESHOLD's reset value, read-back and bits 31:8 and STATUS bit 4 are checked
+       (run 08)
    * - E3
      - The ECO stage of release 1.0 repairs setup with the default moves and locks only unchanged
        cells before legalization. Removing a buffer, upsizing a start cell or a legalization shift
@@ -206,8 +209,9 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - moderate
      - Every start cell is locked before repair, and repair only adds buffers on changed nets. Any
        remaining change is listed as an exception of the frozen placement with its reason.
-     - frozen check of sign-off level ``rsc_threshold`` with ``cells_moved`` at 0, and the locked
-       repair of the ECO stage (both planned)
+     - frozen check of sign-off level ``rsc_threshold``: passed with 0 cells moved, removed or
+       resized (run 08). The ECO stage locks every start cell through repair and legalization and
+       fails if one moved
    * - E4
      - The equivalence check compares the ECO netlist with a fresh synthesis of the patched RTL.
        On release 1.0 the interpolator's lower-cell cone left 94 points undecided between
@@ -215,7 +219,9 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
      - moderate
      - The equivalence is run early, and synthesis keeps the structure of the unchanged modules if
        undecided points appear.
-     - equiv and rtl checks of sign-off level ``rsc_threshold``, run early (planned)
+     - equiv and rtl checks of sign-off level ``rsc_threshold``, first run on the first ECO layout
+       before the rest of sign-off: equiv decided every point with the synthesis unchanged, rtl
+       left 96 of 22,698 points to random cycles as in release 1.0 (run 08)
    * - E5
      - The plan put the compare on two lanes where records enter the output FIFO, beside the
        ``pix_`` pins. The FIFO takes one record a cycle on one lane and sits about 1.5 mm east of
@@ -227,5 +233,7 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
        ``pix_data[7:0]`` and ``pix_data[39:32]``, beside the register of the active value. That
        register loads from the pending copy at the activation, a write in the activation cycle
        stays pending, and the path is single-cycle with no exception.
-     - the short run with a write in the activation cycle (planned), and the timing of sign-off
-       level ``rsc_threshold``, its slack check (planned)
+     - the ``threshold_cycle`` test, in the ``rim`` run, which times its write into the
+       activation cycle from STATUS reads and checks that STATUS bit 4 stays set, and the slack
+       check of sign-off level ``rsc_threshold``: +0.656 ns setup at ss and +0.111 ns hold at ff,
+       with every new path single-cycle and no exception (run 08)

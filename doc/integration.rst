@@ -24,10 +24,12 @@ View                               Content                                      
 =================================  =================================================  ==========================================
 ``rsc.gds``                        full layout with the SRAM macros merged in         checksum of the GDS that passed sign-off
                                                                                       DRC and LVS
-``rsc.lef``                        outline, pins, supply straps and obstructions      routed DEF: outline, every pin's name,
-                                                                                      direction, use, layer and rectangle, the
-                                                                                      supply feed points, obstruction of every
-                                                                                      routed point on li1 to met5
+``rsc.lef``                        outline, pins, supply straps, and one obstruction  routed DEF: outline, every pin's name,
+                                   on each routing layer: the die less an opening at  direction, use, layer and rectangle, the
+                                   each pin                                           supply feed points, obstructions on
+                                                                                      routing layers only, filling the die with
+                                                                                      the openings, every routed point on li1
+                                                                                      to met5 covered
 ``rsc_CORNER.lib``                 timing model of the functional mode                the block's own timing from its netlist
                                                                                       and SPEF: every port arc within 20 ps or 2%
 ``rsc_CORNER.spef``                extracted parasitics                               every connected net annotated at every pin
@@ -70,6 +72,21 @@ SRAM inputs (Design review, finding R8): 491 SRAM input pins miss hold at fast b
 after synthesis, and 45 APB inputs by 0.026 ns, because their minimum input delay is 0. The tie
 cell of the reference's flops without reset drives about 7,200 reset pins, which an IHP layout
 splits as it does for the sky130hd block.
+
+
+Release 1.1
+===========
+
+Release 1.1 is the same block with the video threshold added by an ECO (Radar scan converter
+interface, section Video threshold). Its outline, pins, pin order, supply straps and the place of
+every release 1.0 cell are unchanged, so a chip floorplanned with release 1.0 takes it without
+change there. ``make handoff LEVEL=threshold`` writes its views to ``build/rsc_threshold/handoff/``
+from the ECO layout and its own sign-off run, with the same checks as release 1.0 (run 08: 33 checks passed, 0 failed).
+The software sees THRESHOLD at 0x024 and STATUS bit 4, where release 1.0 answers 0x024 with an
+error. The scan chains are 918 to 927 flops long (919, 918, 927 and 926 on chains 0 to 3). On the ECO
+layout the worst functional setup slack at ss is +0.656 ns and the worst hold slack at ff +0.111 ns
+(run 08, sign-off), the block draws 124.1 mW on the workload, and its drop is 8.10 mV. The IHP
+reference of release 1.1 is in ``build/rsc_ihp_threshold/handoff/``.
 
 
 Pins
@@ -200,7 +217,8 @@ Target                           Result
 ``make floorplan``               floorplan with the outline, macro row, pins and power grid
 ``make place``                   global placement with the scan chains stitched
 ``make check-floorplan``         floorplan and scan targets checked on the placed block
-``make final``                   routed DEF and GDS in ``build/rsc/final/``
+``make final``                   routed DEF and GDS in ``build/rsc/final/`` (``LEVEL=threshold``:
+                                 release 1.1's ECO in ``build/rsc_threshold/final/``)
 ``make check-layout``            own checks on the final layout: skew at every corner and mode, drop
                                  per rail in mV, utilization
 ``make handoff``                 hand-off views in ``build/rsc/handoff/``
@@ -217,7 +235,8 @@ Target                           Result
 ``make bench-long``              the shared hold slot run and the workload at 13 and 18 iterations
 ``make cell-origins``            routed cells by origin
 ``make signoff``                 the final layout, the own checks, the block's sign-off run, the
-                                 hand-off views with their checks and the reference's sign-off
+                                 hand-off views with their checks and the reference's sign-off, then
+                                 the same for release 1.1 from the ECO stage
 ``make ci``                      the checks of continuous integration: lock, model checks, bench,
                                  layout through global placement with the floorplan and scan check,
                                  equivalence of the placed netlist, early sign-off of both levels

@@ -1021,9 +1021,10 @@ after each of these steps:
    the core clock nearest to them.
 3. Take the fillers out, lock every start cell, and legalize the new cells near their first places.
    Each new cell starts at a register of its unit or at the middle of the start cells that it
-   connects. Each new register takes its reset from the nearest register of its unit and its clock
-   from a leaf of the free-running core clock, at most three to a leaf, leaves of its own unit
-   first.
+   connects. Each new register takes its reset from the nearest register of its unit, and its
+   clock from the nearest leaf of the free-running core clock whose driver has a strength of 8 or
+   more, at most three to a leaf. The register moves next to that driver, so that the leaf's slew
+   and delay barely change, and repair buffers the longer data nets instead.
 4. Route every net whose pins changed again, from the incremental global route, and repair
    antennas on them.
 5. Repair on the extracted wires with every start cell and every unchanged net set dont_touch and
@@ -1065,7 +1066,48 @@ total of the patch                                     139
 About 100 repair buffers are expected on top: eight 3.8 mm nets from THRESHOLD to the active
 register, the pending bit's nets to the sequencer and the packer, the activation strobe to the
 eight muxes of the packer, and the request data to the register file. The ECO level's goal of 300
-added cells is the patch's 139 and these buffers with about a third in hand.
+added cells is the patch's 139 and these buffers with about a quarter in hand.
+
+Port record of release 1.1
+--------------------------
+
+The IHP reference of release 1.1 is synthesized from the patched RTL with the same settings and
+buffered as release 1.0's. Its delivered netlist meets 80 MHz at slow as written (+3.276 ns), is
+proved equal to the patched RTL, and runs the patched workload, which writes THRESHOLD 0x20 before
+the first spoke, record for record like the sky130hd ECO netlist (38,607 records in 41,147 cycles).
+At fast 495 of its SRAM input pins miss hold, as in release 1.0 (finding R8). Areas include the
+nine macros. The figures come from run 08.
+
+==============================================  ======  ==============
+Netlist, release 1.1                            Cells   Area, um2
+==============================================  ======  ==============
+sky130hd, patched RTL synthesized               25,473  2,098,728.0
+sky130hd, ECO layout, without taps and fill     37,508  2,247,243
+IHP SG13G2, patched RTL synthesized             34,327  1,535,710.7
+IHP SG13G2, delivered reference                 34,614  1,537,810.0
+==============================================  ======  ==============
+
+The fresh synthesis of the patched RTL has 65 cells fewer than release 1.0's, because synthesis
+restructures the whole netlist. It serves as the reference of the ECO's proof only. The layout keeps
+release 1.0's cells and adds the patch and its buffers.
+
+The ECO stage of run 08 added 251 cells to the layout, of which sign-off counts 247 as added cells,
+leaving out the antenna diodes, and moved, removed or resized none of release 1.0's.
+
+=========================================  =====  ===============================================
+Added cells, run 08                        Cells  Kinds
+=========================================  =====  ===============================================
+patch gates                                122    as in the table above, 13 of them sized up by
+                                                  the repair
+patch registers                            17     ``sdfrtp_1``
+repair buffers on changed nets             108    ``buf_1`` to ``buf_12``, three ``clkbuf``
+antenna diodes on changed nets             4      ``diode_2``
+=========================================  =====  ===============================================
+
+349 nets were routed again by the stage, and sign-off counts 494 nets whose wires differ from
+release 1.0's, since the router also moves neighbouring wires. The new registers are in scan chains
+2 (nine, from the register file) and 3 (eight, from the output packer), which now hold 927 and 926
+flops against 918 and 919 in the others.
 
 Timing of the new paths
 -----------------------

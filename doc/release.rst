@@ -1,4 +1,88 @@
 ===========
+Release 1.1
+===========
+
+Release 1.1 of ``rsc`` adds the video threshold of the Radar scan converter interface (section
+Video threshold) to the routed release 1.0 block by a functional ECO. The outline, pins, pin order
+and every cell of release 1.0 stay where they are, and 247 cells are added. Every figure below comes
+from run 08: ``make signoff`` on a clean checkout of commit f9431af, which builds and signs
+off release 1.0 and then release 1.1, followed by ``signoff run signoff/rsc_threshold.toml
+--release`` on the same build. The release 1.1 RTL is release 1.0's RTL, frozen at commit 90dfc5f,
+with ``eco/rtl.patch`` applied.
+
+What changes for the chip
+=========================
+
+=====================  ===========================================  ===========================================
+Item                   Release 1.0                                  Release 1.1
+=====================  ===========================================  ===========================================
+offset 0x024           ends with ``apb_pslverr``                    THRESHOLD, read and write, reset 0
+STATUS bit 4           reads 0                                      THRESHOLD pending
+record amplitude       as computed                                  0 where below the active threshold
+ports, pins, outline   as in the LEF                                unchanged
+scan chains            918 and 919 flops                            918 to 927 flops, 17 new flops in chains
+                                                                    2 and 3
+=====================  ===========================================  ===========================================
+
+At threshold 0 the record stream equals release 1.0's. Each THRESHOLD write during traffic costs one
+drain of about N + 36 cycles, and a write before the first spoke costs none.
+
+Sign-off verdicts
+=================
+
+=========================================  ===============================================================
+Run                                        Verdict
+=========================================  ===============================================================
+``rsc``, whole run (release 1.0 rebuilt)   SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels
+                                           and faults not applicable
+``rsc_threshold``, whole run               SIGNOFF PASS, 31 checks passed, frozen, goals and record
+                                           among them; rebuilt, levels and faults not applicable
+``rsc_threshold``, ``--release``           SIGNOFF PASS, 31 checks passed. The second bench is not
+                                           credited, so control mutants read 19 of 20 (bar 14)
+=========================================  ===============================================================
+
+``rsc_threshold`` includes the same locked limits as ``rsc``, every mode and check of ``rsc``, and a
+frozen table whose start is release 1.0's routed DEF, keeping ports, pins, pin order, outline and
+placement. Its goals are ``cells_moved`` at most 0 and ``cells_added`` at most 300, the patch's 139
+cells and the repair's buffers with about a quarter in hand (Radar scan converter plan, section
+Release 1.1: video threshold ECO).
+
+The project's own checks on the ECO layout passed in the same run:
+
+============================================  ==========================================================
+Check                                         Result
+============================================  ==========================================================
+scan shift, ``make scan-check``               eight chains of 918 to 927 flops, every bit shifted out
+four-state control outputs, ``make xcheck``   no unknown bit on a control output after reset
+skew, ``make check-skew``                     0.412 ns at ss, 0.216 ns at tt, 0.154 ns at ff (limit 0.7)
+drop, ``make check-ir``                       6.71 mV on VDD, 7.80 mV on VSS (limit 48 mV)
+starting utilization                          44.98% (45 +/- 0.5%), 49.2% placed
+IHP reference of release 1.1                  34,614 cells as delivered, setup +3.276 ns at slow,
+                                              proved equal to the patched RTL
+stream check                                  38,607 records in 41,147 cycles with THRESHOLD 0x20, equal
+                                              on the ECO netlist and the IHP reference
+hand-off views, ``make handoff LEVEL=threshold``  33 checks passed, 0 failed
+============================================  ==========================================================
+
+The hand-off views of release 1.1 are written to ``build/rsc_threshold/handoff/`` with the same
+checks as release 1.0's, and the IHP reference's to ``build/rsc_ihp_threshold/handoff/``. The
+abstract of both releases now carries one obstruction per routing layer, the die less an opening at
+each pin, in place of the rows' well shapes: 0.25 MB against 15.8 MB.
+
+Known limitations
+=================
+
+The rows of ``signoff/pending`` hold for both releases: the clock-gate watch's scope
+(``gate_watch_scope``), the plan's aim of 0.98 for ``pixel_rate`` (``pixel_rate_aim``), the IHP
+reference's hold at the SRAM inputs and its tie-cell fan-out (``ihp_sram_hold``,
+``ihp_tie_fanout``, 495 SRAM pins in release 1.1), and the clock trunk's drift (``trunk_drift``).
+The register file's nine new flops join scan chain 2 about 1.1 mm east of them, because that chain
+was the shortest, which costs two long scan wires in the shift mode and nothing in function.
+Sign-off's ``rtl`` check leaves 96 of 22,698 compare points to random cycles, as release 1.0's
+leaves 94.
+
+
+===========
 Release 1.0
 ===========
 
@@ -96,5 +180,6 @@ These items stay open and stand in ``signoff/pending``:
 
 Figures that pass through the sky130 SRAMs rest on their typical-only Liberty with a 10% derate and
 are estimates: the read paths' slack, the SRAMs' share of power (57 mW of 124 mW, taken from the
-specification) and the drop. The abstract carries the cell rows' well shapes as obstructions and is
-about 15 MB.
+specification) and the drop. Release 1.0's abstract as
+released carried the cell rows' well shapes as obstructions and was about 15 MB. A rebuild at a later
+commit writes the merged form of release 1.1.

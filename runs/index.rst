@@ -17,12 +17,15 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 05   `05_signoff_banded.rst`_     3e44e5f  SIGNOFF PASS        +0.660    0         +0.114     0         0    37,257       0.435
 06   `06_unit_placement.rst`_     151d7d2  global route, B     -0.28     \-        \-         2         \-   \-           \-
 07   `07_release.rst`_            6012e56  SIGNOFF PASS        +0.660    0         +0.114     0         0    37,257       0.435
+08   `08_threshold_eco.rst`_      f9431af  SIGNOFF PASS, ECO   +0.656    0         +0.111     0         0    37,508       0.437
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
 Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
 on a clean checkout; ``signoff.csv`` holds run 05's recorded figures, which run 07's record check
 held its own to. Run 06 compared two guided placements with the placer's order at global route and kept
-the placer's order; the row gives layout B, whose slack was kept (layout A overflowed by 7 tracks). Run 07 is the release run.
+the placer's order; the row gives layout B, whose slack was kept (layout A overflowed by 7 tracks). Run 07 is the release run
+of release 1.0. Run 08 is the release run of release 1.1: it rebuilds release 1.0 with the same
+figures as run 07, and its row gives the ECO layout of level ``rsc_threshold``.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
@@ -31,3 +34,4 @@ the placer's order; the row gives layout B, whose slack was kept (layout A overf
 .. _05_signoff_banded.rst: 05_signoff_banded.rst
 .. _06_unit_placement.rst: 06_unit_placement.rst
 .. _07_release.rst: 07_release.rst
+.. _08_threshold_eco.rst: 08_threshold_eco.rst
