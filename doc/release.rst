@@ -61,7 +61,7 @@ IHP reference of release 1.1                  34,614 cells as delivered, setup +
                                               proved equal to the patched RTL
 stream check                                  38,607 records in 41,147 cycles with THRESHOLD 0x20, equal
                                               on the ECO netlist and the IHP reference
-hand-off views, ``make handoff``             33 checks passed, 0 failed, with ``LEVEL=threshold``
+hand-off views, ``make handoff``              33 checks passed, 0 failed, with ``LEVEL=threshold``
 ============================================  ==========================================================
 
 The hand-off views of release 1.1 are written to ``build/rsc_threshold/handoff/`` with the same
