@@ -804,26 +804,23 @@ if {![design_is_routed]} {
   error "eco: unrouted nets"
 }
 
-set added [llength [lmap inst [$block getInsts] {
+set added [lmap inst [$block getInsts] {
   expr {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] getName] in $fill_cells ? [continue] : $inst}
-}]]
+}]
 set removed [llength [lmap name [dict keys $start_cells] {
   expr {[$block findInst $name] ne "NULL" || [lindex [dict get $start_cells $name] 0] in $fill_cells ? [continue] : $name}
 }]]
 set stream [open $::env(RESULTS_DIR)/eco_cells.txt w]
 set masters [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![dict exists $start_cells [$inst getName]] && $master ni $fill_cells} {
-    puts $stream [$inst getName]
-    dict incr masters [string map {sky130_fd_sc_hd__ {}} $master]
-  }
+foreach inst $added {
+  puts $stream [$inst getName]
+  dict incr masters [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
 }
 close $stream
 foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $masters] {
   lappend counts "$count $master"
 }
 puts "eco: added cells by kind: [join $counts {, }]"
-puts "eco: [dict size $changed_nets] nets routed again, $added cells added, $removed start cells removed"
+puts "eco: [dict size $changed_nets] nets routed again, [llength $added] cells added, $removed start cells removed"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
