@@ -26,7 +26,7 @@ built the ECO and gave **SIGNOFF PASS** for `rsc_threshold`, with the own checks
 checks of both. `signoff run signoff/rsc_threshold.toml --release` on the same build gave
 **SIGNOFF PASS** as well (31 checks passed, control mutants 19 of 20 with mutant 107 left, as the
 `gate_watch_scope` row says). Commits after f9431af change documents, `signoff/pending` and the
-run records only. The release note of both releases is [doc/release.rst](doc/release.rst).
+run records, and one (the ECO stage's closing count) gives the same release 1.1 DEF as run 08. The release note of both releases is [doc/release.rst](doc/release.rst).
 
 ![layout of release 1.1, ECO cells highlighted](doc/layout_threshold.png)
 
