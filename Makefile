@@ -11,24 +11,9 @@ else
   $(error KIT is sky130hd or ihp_sg13g2)
 endif
 
-# LEVEL=threshold builds release 1.1 from a patched copy of the sources (make/eco.mk)
-LEVEL ?= base
-ifeq ($(LEVEL),base)
-  LEVEL_NAME = $(NAME)
-  SOURCE =
-else ifeq ($(LEVEL),threshold)
-  LEVEL_NAME = $(NAME)_threshold
-  SOURCE = $(abspath $(BUILD))/rsc_threshold/source/
-  SCAN_STAGE = final
-  SCAN_DB = $(RESULTS)/6_final.odb
-else
-  $(error LEVEL is base or threshold)
-endif
-
-KIT_BUILD = $(abspath $(BUILD))/$(LEVEL_NAME)
-CASES = $(SOURCE)tests/cases
-RTL = $(addprefix $(SOURCE),rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-  $(sort $(wildcard rtl/kit/$(KIT)/*.sv)))
+KIT_BUILD = $(abspath $(BUILD))/$(NAME)
+CASES = tests/cases
+RTL = rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/kit/$(KIT)/*.sv))
 NETLIST = $(KIT_BUILD)/synth/rsc.v
 
 # content stamps
@@ -79,7 +64,6 @@ include tools/reference.mk
 include tools/bench.mk
 include make/reference.mk
 include make/handoff.mk
-include make/eco.mk
 
 synth: $(NETLIST)
 
@@ -165,16 +149,7 @@ $(STREAM_TECH): $(STAMPS)/stream
 
 # The final views are rewritten only when the flow's own views change, so that the ones that sign-off
 # read are the ones handed off.
-# Release 1.1 takes its routed database from the ECO stage (make/eco.mk), and the flow's own
-# fill, report and stream stages follow it.
-ifeq ($(LEVEL),threshold)
-  ROUTED_STAGE = eco-threshold
-  ORFS_TAKEN += -o $(RESULTS)/5_route.odb -o $(RESULTS)/5_route.sdc
-else
-  ROUTED_STAGE = eco
-endif
-
-final: $(ROUTED_STAGE) $(STREAM_TECH)
+final: eco $(STREAM_TECH)
 	$(ORFS) $(ORFS_TAKEN) KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH)) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory $(FINAL)/rsc.def $(FINAL)/rsc.gds
 
@@ -207,15 +182,9 @@ cell-origins: final
 	python3 scripts/cell_origins.py $(NETLIST) $(foreach stage,$(ORIGIN_STAGES),$(stage)=$(CHECKS)/origins/$(stage).txt) \
 	  | tee $(CHECKS)/origins.log
 
-# layout picture for the README, with the ECO's cells marked in that of release 1.1
-ifeq ($(LEVEL),threshold)
-  PICTURE = RSC_IMAGE=doc/layout_threshold.png RSC_MARK=$(RESULTS)/eco_cells.txt
-else
-  PICTURE = RSC_IMAGE=doc/layout.png
-endif
-
+# layout picture for the README
 picture: final
-	RSC_DEF=$(FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" $(PICTURE) \
+	RSC_DEF=$(FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_IMAGE=doc/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # own checks on the final layout
@@ -282,13 +251,8 @@ ci:
 
 # The own checks run first, on the layout and on both netlists, then the block's sign-off, the
 # hand-off views, which are checked against what sign-off compared, and the reference's sign-off,
-# which takes only the checks that a netlist without a layout can have. Release 1.1 follows from
-# release 1.0's routed block: the ECO, its own checks, its sign-off, and its hand-off views and IHP
-# reference, whose stream check takes the netlist that sign-off read.
+# which takes only the checks that a netlist without a layout can have.
 signoff:
 	$(MAKE) --no-print-directory final check-layout cell-origins scan-check xcheck bench-long handoff-reference
 	signoff run signoff/rsc.toml -j $(THREADS) $(RECORD)
 	$(MAKE) --no-print-directory handoff reference-signoff
-	$(MAKE) --no-print-directory LEVEL=threshold final check-layout scan-check xcheck
-	signoff run signoff/rsc_threshold.toml -j $(THREADS)
-	$(MAKE) --no-print-directory LEVEL=threshold handoff handoff-reference

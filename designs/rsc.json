@@ -70,18 +70,18 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure +seed=2",
-      "+test=pass_burst",
-      "+test=azimuth",
-      "+test=late_spoke",
-      "+test=ramp_scales",
-      "+test=near_zone",
-      "+test=rim",
-      "+test=scale_change",
-      "+test=reset_core +seed=3",
-      "+test=reset_apb +case=spoke_errors +seed=4",
-      "+test=reset_both +case=reset_core +seed=5"
+      "+test=workload +cases=tests/cases",
+      "+test=backpressure +seed=2 +cases=tests/cases",
+      "+test=pass_burst,threshold_values +cases=tests/cases",
+      "+test=azimuth +cases=tests/cases",
+      "+test=late_spoke +cases=tests/cases",
+      "+test=ramp_scales,threshold_scale +cases=tests/cases",
+      "+test=near_zone,threshold_reset_apb +cases=tests/cases",
+      "+test=rim,threshold_cycle +cases=tests/cases",
+      "+test=scale_change,threshold_change +cases=tests/cases",
+      "+test=reset_core,threshold_reset_core +seed=3 +cases=tests/cases",
+      "+test=reset_apb +case=spoke_errors +seed=4 +cases=tests/cases",
+      "+test=reset_both +case=reset_core +seed=5 +cases=tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,7 +7,7 @@ HANDOFF_DEF = $(FINAL)/rsc.def
 HANDOFF_GDS = $(FINAL)/rsc.gds
 HANDOFF_LEFS = $(abspath $(filter %.lef,$(SYNTH_VIEWS)))
 HANDOFF_LIBS = $(abspath $(filter %.lib,$(SYNTH_VIEWS)))
-HANDOFF_SIGNOFF = $(abspath $(BUILD))/signoff/$(LEVEL_NAME)
+HANDOFF_SIGNOFF = $(abspath $(BUILD))/signoff/$(NAME)
 HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = RSC_DEF=$(HANDOFF_DEF) RSC_LEFS="$(HANDOFF_LEFS)" RSC_LIBS="$(HANDOFF_LIBS)" RSC_WORK=$(HANDOFF_WORK)
@@ -16,7 +16,6 @@ STA_SCRIPT = sta -threads $(THREADS) -no_splash -exit
 
 .PHONY: handoff handoff-views handoff-check
 
-# With LEVEL=threshold the final layout is release 1.1's ECO on the routed 1.0 block.
 handoff: final
 	$(MAKE) --no-print-directory handoff-views handoff-check
 

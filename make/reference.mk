@@ -2,17 +2,14 @@
 # The delivered reference is the synthesized IHP netlist with buffer trees on every net over the
 # library's fan-out, slew or capacitance limit. Its file is replaced only when its content
 # changes, so the checks behind it are not redone for nothing.
-# Each release has its own reference, synthesized from that release's sources into rsc_ihp for
-# 1.0 and rsc_ihp_threshold for 1.1, beside the sky130hd folders of the same level.
-LEVEL_SUFFIX = $(patsubst $(NAME)%,%,$(LEVEL_NAME))
-IHP_BUILD = $(abspath $(BUILD))/rsc_ihp$(LEVEL_SUFFIX)
-SKY130_BUILD = $(abspath $(BUILD))/rsc$(LEVEL_SUFFIX)
+IHP_BUILD = $(abspath $(BUILD))/rsc_ihp
+SKY130_BUILD = $(abspath $(BUILD))/rsc
 REFERENCE = $(IHP_BUILD)/reference
 REFERENCE_NETLIST = $(REFERENCE)/rsc.v
 
 .PHONY: reference-netlist reference-def reference-timing reference-signoff handoff-reference
 
-reference-netlist: $(if $(SOURCE),eco-source)
+reference-netlist:
 	$(MAKE) --no-print-directory synth KIT=ihp_sg13g2
 	@mkdir -p $(REFERENCE)
 	RSC_NETLIST=$(IHP_BUILD)/synth/rsc.v RSC_SDC=constraints/rsc_ihp.sdc RSC_OUT=$(REFERENCE_NETLIST).new \
@@ -42,16 +39,11 @@ reference-timing: reference-netlist
 # parasitics that it extracts itself. Post-synthesis timing is the reference-timing target's.
 REFERENCE_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings
 
-ifeq ($(SOURCE),)
 reference-signoff: reference-def
 	signoff run signoff/rsc_ihp.toml --only $(REFERENCE_CHECKS) -D build=$(BUILD) -j $(THREADS) \
 	  --out $(abspath $(BUILD))/signoff/rsc_ihp
 	signoff run signoff/rsc_ihp.toml --early $(REFERENCE_NETLIST) -D build=$(BUILD) -j $(THREADS) \
 	  --out $(abspath $(BUILD))/signoff/rsc_ihp.early
-else
-reference-signoff:
-	@echo "the IHP reference of LEVEL=$(LEVEL) has no sign-off configuration"; exit 1
-endif
 
 # hand-off of the reference
 # Every result in the folder must come from the delivered file, so each one's netlist checksum

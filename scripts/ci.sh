@@ -26,8 +26,6 @@ step() {
 
 step model python3 model/check_model.py
 step function signoff run signoff/rsc.toml --only lock,design,bench,mutants,coverage -j "$threads" --out "$build/signoff/ci-rsc"
-step source-threshold make eco-source
-step function-threshold signoff run signoff/rsc_threshold.toml --only lock,design,bench -j "$threads" --out "$build/signoff/ci-rsc_threshold"
 step place make place THREADS="$threads"
 step floorplan make check-floorplan SCAN=1 THREADS="$threads"
 step equivalence make equivalence-placed THREADS="$threads"

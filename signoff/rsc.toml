@@ -14,7 +14,7 @@ gds = "$build/rsc/final/rsc.gds"
 [[extra_bench]]
 top = "rsc_tb"
 files = ["tb/rsc_tb_pkg.sv", "tb/rsc_tb_apb.sv", "tb/rsc_tb_pixel_sink.sv", "tb/rsc_tb.sv", "tb/rsc_tb_watch.sv", "tb/rsc_tb_gates_sky130hd.sv"]
-plusargs = ["+test=azimuth"]
+plusargs = ["+test=azimuth +cases=tests/cases"]
 
 [[mode]]
 name = "func"

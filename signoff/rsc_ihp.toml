@@ -16,7 +16,7 @@ def = "$build/rsc_ihp/reference/rsc.def"
 [[extra_bench]]
 top = "rsc_tb"
 files = ["tb/rsc_tb_pkg.sv", "tb/rsc_tb_apb.sv", "tb/rsc_tb_pixel_sink.sv", "tb/rsc_tb.sv", "tb/rsc_tb_watch.sv"]
-plusargs = ["+test=azimuth"]
+plusargs = ["+test=azimuth +cases=tests/cases"]
 
 [[mode]]
 name = "func"

@@ -38,6 +38,8 @@ class ScanConverter:
         self.wedge_end = None
         self.scale = DEFAULT_SCALE
         self.pending_scale = None
+        self.threshold = 0
+        self.pending_threshold = None
         self.hold = [None] * 1250
         self.near_maps = {}
 
@@ -65,6 +67,9 @@ class ScanConverter:
         self.pending_scale = scale
         return True
 
+    def set_threshold(self, threshold):
+        self.pending_threshold = threshold & 255
+
     def core_reset(self):
         self.writer.reset()
         self._reset_state()
@@ -77,11 +82,15 @@ class ScanConverter:
         k = len(self.spokes)
         self.spokes.append(spoke)
 
+        # both pending values become active together, and only a new scale restarts the near zone
         if self.pending_scale is not None:
             self.scale = self.pending_scale
             self.pending_scale = None
             self.lead = None
             self.near_maps = {}
+        if self.pending_threshold is not None:
+            self.threshold = self.pending_threshold
+            self.pending_threshold = None
 
         self._near_pass(k)
         self._wedge_walk(k)
@@ -92,6 +101,8 @@ class ScanConverter:
         else:
             self.walk_issued += 1
         if record is not None:
+            if record & 255 < self.threshold:
+                record &= ~255
             self.segments[-1].append(record)
             self.record_spokes[-1].append(k)
         if self.keep_trace:
