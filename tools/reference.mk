@@ -6,21 +6,14 @@ REFERENCE_REPAIR_OPTIONS = -case_ports
 # gate-level stream check of the sky130hd netlist and the IHP reference
 # Both netlists run the workload in two states, from all ones and from a random start, compiled
 # by the simulator's Verilator-compatible front end. {folder} and {files} are filled in by the script.
-# Release 1.1 runs its patched testbench and cases, whose workload must write a nonzero
-# threshold, against the ECO layout's netlist as sign-off wrote it, or the synthesized one until
-# that run exists.
+# The workload must write a nonzero video threshold, so that the check compares thresholded records.
 STREAM_FOLDER = $(IHP_BUILD)/stream
 STREAM_BUILD = $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --x-initial unique --x-assign unique --top-module rsc_tb -o bench -j $(THREADS) --Mdir {folder} -f {files}
 STREAM_STARTS = --run-command ones='{folder}/bench +verilator+rand+reset+1' \
   --run-command random1='{folder}/bench +verilator+rand+reset+2 +verilator+seed+1'
-ifeq ($(SOURCE),)
-  STREAM_SKY130 = $(SKY130_BUILD)/synth/rsc.v
-  STREAM_OPTIONS =
-else
-  STREAM_SKY130 = $(firstword $(wildcard $(abspath $(BUILD))/signoff/rsc$(LEVEL_SUFFIX)/layout/final.v) $(SKY130_BUILD)/synth/rsc.v)
-  STREAM_OPTIONS = --source $(SOURCE) --threshold
-endif
+STREAM_SKY130 = $(SKY130_BUILD)/synth/rsc.v
+STREAM_OPTIONS = --threshold
 
 .PHONY: stream-check reference-equivalence
 
@@ -35,9 +28,9 @@ stream-check: reference-netlist
 # The reference is the synthesized netlist with buffers added, so the stages of synthesis still
 # serve as hints. REFERENCE_PROVED names another netlist to put through the same proof, and a
 # proof of another netlist than the one named is never taken as done. Its default is the delivered
-# netlist of the level, spelled out because the rule below reads it before that name is set.
+# netlist, spelled out because the rule below reads it before that name is set.
 REFERENCE_EQUIVALENCE = $(IHP_BUILD)/reference_equivalence
-REFERENCE_PROVED = $(abspath $(BUILD))/rsc_ihp$(patsubst $(NAME)%,%,$(LEVEL_NAME))/reference/rsc.v
+REFERENCE_PROVED = $(abspath $(BUILD))/rsc_ihp/reference/rsc.v
 
 reference-equivalence: reference-netlist
 	@grep -qs $$(sha256sum < $(REFERENCE_PROVED) | cut -d' ' -f1) $(REFERENCE_EQUIVALENCE)/result.txt \

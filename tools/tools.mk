@@ -104,7 +104,7 @@ ACTIVITY_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(foreach sram,$(SRAMS),$(abspath $(ACTIVITY))/$(sram).v) \
   $(abspath $(RESULTS))/6_final.v \
-  $(addprefix $(SOURCE),tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv) tests/power/rsc_power_trace.sv
+  tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv tests/power/rsc_power_trace.sv
 
 .PHONY: activity
 
