@@ -1065,8 +1065,10 @@ total of the patch                                     139
 
 About 100 repair buffers are expected on top: eight 3.8 mm nets from THRESHOLD to the active
 register, the pending bit's nets to the sequencer and the packer, the activation strobe to the
-eight muxes of the packer, and the request data to the register file. The ECO level's goal of 300
-added cells is the patch's 139 and these buffers with about a quarter in hand.
+eight muxes of the packer, and the request data to the register file. The estimate was therefore
+about 300 added cells, the patch's 139 and these buffers with about a quarter in hand. The ECO
+level's sign-off configuration held ``cells_added`` to at most 400, and the 247 added cells of
+run 08 met both.
 
 Port record of release 1.1
 --------------------------

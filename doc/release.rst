@@ -43,9 +43,11 @@ Run                                        Verdict
 
 ``rsc_threshold`` includes the same locked limits as ``rsc``, every mode and check of ``rsc``, and a
 frozen table whose start is release 1.0's routed DEF, keeping ports, pins, pin order, outline and
-placement. Its goals are ``cells_moved`` at most 0 and ``cells_added`` at most 300, the patch's 139
-cells and the repair's buffers with about a quarter in hand (Radar scan converter plan, section
-Release 1.1: video threshold ECO).
+placement. Its goals are ``cells_moved`` at most 0 and ``cells_added`` at most 400. The plan's
+estimate was about 300 added cells, the patch's 139 and the repair's buffers with about a quarter in
+hand (Radar scan converter plan, section Release 1.1: video threshold ECO), and the 247 cells that
+run 08 added met both. The earlier text of this note, the plan and the README stated the sign-off
+bar as 300. That figure was the plan's estimate, and sign-off checked at most 400.
 
 The project's own checks on the ECO layout passed in the same run:
 

@@ -78,7 +78,7 @@ Lines of the whole run of ``rsc_threshold`` and of its ``--release`` run::
     PASS  rtl          7 of 7 items passed                   (96 of 22,698 points on random cycles)
     PASS  lvs          11 of 11 items passed
     PASS  drc          3 of 3 items passed
-    PASS  goals        4 of 4 items passed                   (cells_moved 0, cells_added 247, pixel_rate, die area)
+    PASS  goals        4 of 4 items passed                   (cells_moved 0, cells_added 247 of at most 400, pixel_rate, die area)
     PASS  record       19 of 19 items passed
     SIGNOFF PASS rsc_threshold: 31 passed; not applicable: rebuilt, levels, faults
     note: survivor 107 (control): rsc_hold.sv:93: u_hold.access[4] stuck at 1        (--release)

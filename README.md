@@ -57,7 +57,7 @@ Both columns come from run 08, whose release 1.0 figures equal run 07's.
 | eight scan chains within 10% | 918 to 919 flops, shift passes on each | 918 to 927 flops, shift passes on each | own scan check |
 | one pixel a clock, 0.97 or more | pixel_rate 0.973 | 0.973, with THRESHOLD written before the first spoke | bench workload |
 | about 37,000 cells | 37,257 placed cells | 37,508 placed cells | sign-off placement |
-| ECO: no start cell moved, added cells as planned | | 0 moved, 0 removed, 247 added (goal at most 300: 139 in the patch, the rest repair buffers) | sign-off frozen, goals |
+| ECO: no start cell moved, added cells as planned | | 0 moved, 0 removed, 247 added (sign-off goal at most 400, the plan's estimate about 300: 139 in the patch, the rest repair buffers) | sign-off frozen, goals |
 | ECO netlist equal to the resynthesized patched RTL | | proved, every point decided | sign-off equiv |
 | DRC, LVS, antennas | 0 markers, clean, 0 violations | the same | sign-off drc, lvs, antenna |
 | IHP reference at 80 MHz, slow 1.08 V 125 C | setup +3.288 ns as delivered | +3.276 ns as delivered, from the patched RTL | own reference timing |
