@@ -8,11 +8,6 @@ south edge, both as valid/ready streams on the core clock ``clk``. An APB3 slave
 specifies what is seen at the ports and registers. The Radar scan converter plan gives the
 arithmetic behind the records and the order in which they are issued.
 
-Two releases share this specification. Release 1.0 is the signed-off block. Release 1.1 adds a
-video threshold, made as a functional change of the routed 1.0 block, and is otherwise the same.
-What holds for release 1.1 only is marked as such. The 1.0 block answers every access to offset
-0x024 with ``apb_pslverr``, its STATUS bit 4 reads 0, and every amplitude leaves as computed.
-
 
 Ports
 =====
@@ -127,7 +122,7 @@ record is sent with ``pix_data[63:32]`` = 0 once no other pixel is in the pipeli
 whether the upper half holds a record. The lower half always holds one.
 
 Records leave in the issue order that the plan fixes, and a pixel outside the disc is not written.
-In release 1.1 the amplitude field is the one left by the video threshold (see Video threshold).
+The amplitude field is the one left by the video threshold (see Video threshold).
 Which records share a beat depends on timing, because a lone record is sent only when the pipeline
 holds no further pixel. The sequence of records does not. Verification therefore compares records in
 order and ignores beat boundaries.
@@ -153,7 +148,7 @@ Offset      Name            Access           Reset         Content
 0x018       BUSY_CYCLES     RO               0             busy cycles, 32 bits, wrapping
 0x01C       PIXEL_COUNT     RO               0             records accepted at ``pix_``, 32 bits, wrapping
 0x020       COUNTER_CLEAR   WO               none          a write clears BUSY_CYCLES and PIXEL_COUNT
-0x024       THRESHOLD       RW               0             bits 7:0 video threshold, release 1.1 only
+0x024       THRESHOLD       RW               0             bits 7:0 video threshold
 ==========  ==============  ===============  ============  ================================================
 
 CTRL.enable lets the writer take headers. It has no other effect, so completed spokes are still
@@ -163,8 +158,7 @@ A SCALE write whose 32-bit value lies in 64 to 640 is taken, reads back at once,
 STATUS.scale_pending. The value becomes active between spokes, when the next spoke has completed
 and the pipeline and output are empty. STATUS.scale_pending then clears. If several values are
 written before that, the last one applies. Video threshold, section Activation, gives the exact
-point, which is the same in both releases. Even a write of the active value restarts the near zone
-(see Concurrent events).
+point. Even a write of the active value restarts the near zone (see Concurrent events).
 
 ======  ===================  =================================================================
 Bits    Field                Meaning
@@ -174,8 +168,7 @@ Bits    Field                Meaning
                              beat is offered at ``pix_``
 2       scale_pending        a SCALE value has been written and is not yet active
 3       lead_valid           the leading azimuth is valid
-4       threshold_pending    release 1.1 only: a THRESHOLD value has been written and is not
-                             yet active
+4       threshold_pending    a THRESHOLD value has been written and is not yet active
 25:16   lead_azimuth         the leading azimuth, meaningful only while lead_valid is 1
 ======  ===================  =================================================================
 
@@ -232,18 +225,17 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
 * any access while the bridge sees the core in reset (see Resets)
 
 ``apb_prdata`` is 0 on writes and on responses with ``apb_pslverr``. A read of
-COUNTER_CLEAR returns 0 without error. In release 1.1 an access to THRESHOLD ends with an error
-only while the bridge sees the core in reset, while in release 1.0 offset 0x024 is an address not
-in the table.
+COUNTER_CLEAR returns 0 without error. An access to THRESHOLD ends with an error only while the
+bridge sees the core in reset.
 
 
 Video threshold
 ===============
 
-This section holds for release 1.1 only. The video threshold suppresses receiver noise in the
-picture. THRESHOLD holds an 8-bit amplitude, and a record whose amplitude is below the active
-threshold leaves with amplitude 0. A written value does not act at once. It is pending until the
-next activation, the point between spokes at which a SCALE value also becomes active.
+The video threshold suppresses receiver noise in the picture. THRESHOLD holds an 8-bit amplitude,
+and a record whose amplitude is below the active threshold leaves with amplitude 0. A written value
+does not act at once. It is pending until the next activation, the point between spokes at which a
+SCALE value also becomes active.
 
 Record rule
 -----------
@@ -272,8 +264,7 @@ When the sequencer takes up the next completed spoke, it first enters its drain 
 STATUS.scale_pending or STATUS.threshold_pending is 1, it waits there until the walker is idle and
 no pixel, record or beat is left between the walker and ``pix_``. The pending values of both
 registers then become active in the same core cycle, the activation, and both pending bits clear.
-With nothing pending the spoke goes on without waiting, and no activation takes place. For SCALE
-alone this is the rule of release 1.0 as well.
+With nothing pending the spoke goes on without waiting, and no activation takes place.
 
 Every record of the earlier spokes has been accepted at ``pix_`` before the activation, and the pass
 and walk of the spoke taken up, and of every later spoke, use the new values. The records of one
@@ -301,22 +292,9 @@ alone changes none of them, so a value pending at an APB reset stays pending and
 the next activation. SCALE and its pending value behave the same way at either reset, with 256 in
 place of 0.
 
-Differences from release 1.0
-----------------------------
-
-========================  =====================================  ======================================
-Item                      Release 1.0                            Release 1.1
-========================  =====================================  ======================================
-access to 0x024           ends with ``apb_pslverr``, no effect   THRESHOLD, no error
-STATUS bit 4              reads 0                                threshold_pending
-record amplitude          as computed                            0 where below the active threshold
-activation                only for a pending SCALE value         for a pending SCALE or THRESHOLD
-                                                                 value, or both
-========================  =====================================  ======================================
-
-At threshold 0 the record stream of release 1.1 equals that of release 1.0 for the same input,
-record for record. This holds even when THRESHOLD is written with 0 during traffic, since such an
-activation leaves the leading azimuth valid and costs only its drain.
+At threshold 0 every amplitude leaves as computed, so the record stream is the one that the plan
+defines for the same input, record for record. This holds even when THRESHOLD is written with 0
+during traffic, since such an activation leaves the leading azimuth valid and costs only its drain.
 
 
 APB bridge
@@ -363,9 +341,8 @@ pixel output    ``pix_valid`` low at once. Records not yet       no effect
                 accepted are lost
 core state      pipeline and FIFO emptied, all banks empty,      no effect
                 spoke numbering from 0, leading azimuth and
-                wedge end invalid, pending scale dropped. In
-                release 1.1 the pending and active thresholds
-                are cleared as well
+                wedge end invalid, pending scale dropped,
+                pending and active thresholds cleared
 registers       reset values of the register table               no effect
 APB             each access ends with ``apb_pslverr`` and has    bridge idle and ``apb_pready`` low. An access
                 no effect (see Concurrent events for an access   in progress is abandoned. If the core has seen
@@ -456,11 +433,11 @@ Where two requests can meet on one address or resource, the outcome is as follow
        that rotation. Far-zone walking goes on without a gap.
    * - SCALE write in the core cycle in which a spoke completes
      - The new scale applies at that spoke or at the next one. The order is free.
-   * - THRESHOLD write during traffic (release 1.1)
+   * - THRESHOLD write during traffic
      - Applies from the next activation on (Video threshold, section Activation). Records of the
        spokes taken up before it keep the old threshold, no record is lost, and the near zone goes
        on. The activation costs one drain.
-   * - THRESHOLD write near an activation, or with a reset (release 1.1)
+   * - THRESHOLD write near an activation, or with a reset
      - Video threshold, section Activation, gives the outcome of a write in the cycle of an
        activation, of writes of both registers before one activation, and of each reset alone with
        a value pending.

@@ -71,8 +71,9 @@ The sequencer keeps a leading azimuth L and a wedge end E, each with a valid fla
 after a core reset, spoke numbering then restarts at 0 and all banks are empty. For each completed
 spoke k with azimuth a(k), in order of acceptance, the sequencer takes three steps.
 
-1. Scale. A SCALE value written since the last spoke becomes active here, once the pipeline and the
-   output are empty. L then becomes invalid.
+1. Scale and threshold. A SCALE or THRESHOLD value written since the last spoke becomes active
+   here, once the pipeline and the output are empty. After a new SCALE value L becomes invalid,
+   while a THRESHOLD value alone leaves it valid.
 2. Near-zone pass for spoke k, described under Near zone and hold.
 3. Wedge walk. Let B = a(k-3), which exists from spoke 3 on. If E is invalid, E takes B and nothing
    is walked, so the first walk follows spoke 4. If E is valid and (B - E) mod 1024 lies in 1 to
@@ -436,7 +437,8 @@ Output
 A record is 32 bits, {1'b1, 1'b0, px[10:0], py[10:0], amplitude[7:0]}. A packer pairs records into
 64-bit beats, the first in ``pix_data[31:0]`` and the second in ``pix_data[63:32]``. A lone record
 is sent with the upper half 0 once no other pixel is in the pipeline. The Radar scan converter
-interface, section Pixel output, gives the beat rules.
+interface, section Pixel output, gives the beat rules. The video threshold acts on both records of
+a beat as the beat is formed (see Video threshold).
 
 Issue is credit-based against a flop FIFO of 48 records, so nothing in the pipeline stalls. The
 walker issues a pixel only against a free credit. A credit returns when a record leaves the FIFO, or
@@ -445,6 +447,41 @@ at the output select for an issued pixel that makes no record. To sustain one pi
 the bank reads, the output select, the packer and the FIFO and back to the walker's credit count.
 The loop is about 34 cycles at 18 iterations, and only the mapper's N + 5 of them depend on N. The
 48 credits leave about 14 for stages that timing closure may add.
+
+
+Video threshold
+===============
+
+The video threshold suppresses receiver noise. Its register, record rule and activation are
+specified in the Radar scan converter interface, section Video threshold. THRESHOLD and its pending
+bit are registers of the register file, beside SCALE. THRESHOLD itself is the pending copy, since
+it always holds the value that the next activation takes.
+
+The active threshold is registered in the output packer beside the two amplitude fields that it
+acts on, in front of ``pix_data[7:0]`` and ``pix_data[39:32]``. The lower field comes from the
+packer's pending record, the upper one from the head of the record FIFO ahead of the gate that the
+send strobe drives. The compare therefore never sees ``pix_ready``, whose input delay leaves only
+the last gate in front of the beat register any time.
+
+Activation
+----------
+
+The sequencer's drain step waits while either pending bit is set. Once the walker is idle and the
+pipeline and output are empty, the step ends, and if THRESHOLD is pending its activation strobe
+loads the active threshold from THRESHOLD in that cycle while the pending bit clears. A write
+served in the same cycle sets the pending bit again, so it waits for the next activation.
+
+THRESHOLD, its pending bit and the active threshold have no clock gate of their own. They were
+first added to the routed block, where an enable mux in front of each flop needed only a leaf of
+the existing tree, while a new gate would have needed a new branch of it.
+
+Every path of the threshold is a single-cycle path on ``clk`` and is timed with no exception. The
+longest runs from THRESHOLD at the west end to the active register in the packer, about 3.8 mm.
+
+The threshold was first built in release 1.1, as a functional ECO on the routed block of release
+1.0 with its RTL kept as a patch. The release notes, section Release 1.1, describe that build,
+its added cells and its port record. The sources now hold the threshold like every other function
+of the block.
 
 
 Pipeline
@@ -978,156 +1015,6 @@ proved equal to the RTL by the equivalence checker.
 Both the sky130hd netlist and the delivered reference run the sustained workload at gate level,
 from all ones and from a random start, and match the expected records record for record (38,607
 records in 41,089 cycles), so their pixel streams are identical.
-
-
-Release 1.1: video threshold ECO
-================================
-
-Release 1.1 adds the video threshold of the Radar scan converter interface (section Video
-threshold) to the routed block of release 1.0 as a functional ECO. The released RTL, model,
-testbench and cases stay as they are. The change lives in ``eco/`` as patches, which ``make
-eco-source`` applies to a copy of the sources, and ``LEVEL=threshold`` builds, checks and signs off
-release 1.1 from that copy as the level ``rsc_threshold``.
-
-Where the change sits
----------------------
-
-THRESHOLD and its pending bit are registers of the register file, beside SCALE. THRESHOLD itself is
-the pending copy, since it always holds the value that the next activation takes. The sequencer's
-drain step waits while either pending bit is set, and its activation strobe loads the active
-threshold. The active threshold is registered in the output packer beside the two amplitude fields
-that it acts on, in front of ``pix_data[7:0]`` and ``pix_data[39:32]``. The lower field comes from
-the packer's pending record, the upper one from the head of the record FIFO ahead of the gate that
-the send strobe drives. The compare therefore never sees ``pix_ready``, whose input delay leaves
-only the last gate in front of the beat register any time.
-
-The new registers have no clock gate of their own. A new gate would need a new branch of the
-clock tree, while an enable mux in front of each flop needs only a leaf of the existing tree.
-
-Method
-------
-
-No tool computes a functional patch, so the patch is a table of kit cells in
-``flow/eco_threshold.tcl``. It finds its inputs by query: a register's output or its D net by the
-register's RTL name, and the head bits as the inputs that the eight upper amplitude gates do not
-share with each other. The ECO stage reads the routed database of release 1.0 and saves a database
-after each of these steps:
-
-1. Add the 122 gates and 17 registers of the patch and connect them. 28 start registers (the
-   three state bits of the sequencer, nine response bits and 16 beat bits) take their D input from
-   the patch, whose logic takes over the old D net.
-2. Swap each new register for its scan twin and stitch each unit's new registers, in a
-   nearest-neighbour walk, into the chain that is shortest at that moment, before its register of
-   the core clock nearest to them.
-3. Take the fillers out, lock every start cell, and legalize the new cells near their first places.
-   Each new cell starts at a register of its unit or at the middle of the start cells that it
-   connects. Each new register takes its reset from the nearest register of its unit, and its
-   clock from the nearest leaf of the free-running core clock whose driver has a strength of 8 or
-   more, at most three to a leaf. The register moves next to that driver, so that the leaf's slew
-   and delay barely change, and repair buffers the longer data nets instead.
-4. Route every net whose pins changed again, from the incremental global route, and repair
-   antennas on them.
-5. Repair on the extracted wires with every start cell and every unchanged net set dont_touch and
-   every start cell locked, so that repair adds buffers only on changed nets and sizes only new
-   cells. Route the changed nets again, up to three rounds.
-6. Put the fillers back, and let the flow's fill, report and stream stages write the DEF, GDS and
-   netlist.
-
-The stage fails if a start cell moved or was removed, if the router leaves a violation, or if a
-design rule miss, setup miss or hold miss is left after three rounds. The ECO's layout is checked
-against the routed database of release 1.0 by sign-off's frozen check, which keeps the ports, pins,
-pin order, outline and placement. No start cell is removed, because the patch only adds function
-and takes over D nets.
-
-Expected cells
---------------
-
-The patch adds these cells. The repair adds buffers on the long new nets between the register file
-at the west end (x about 50 um), the sequencer (x about 1,200 to 1,900 um) and the output packer (x
-about 3,820 um).
-
-=====================================================  =====  =========================================
-Function                                               Cells  Cells used
-=====================================================  =====  =========================================
-address decode, write strobe, read selects             9      ``nor4``, ``and3b``, ``and4b``, ``and2b``,
-                                                              ``and3``
-THRESHOLD, pending bit and their next-state logic      18     ``sdfrtp_1``, ``mux2``, ``a21o``
-read data and error of 0x024 and STATUS bit 4          9      ``a21o``, ``a221o``, ``and2b``
-drain wait and activation                              17     ``nor4``, ``nor3b``, ``nor2``, ``and3``,
-                                                              ``and4``, ``nand2``, ``and4bb``,
-                                                              ``and2b``, ``or2``
-active threshold                                       16     ``sdfrtp_1``, ``mux2``
-two 8-bit compares and zeroing                         70     ``and2b``, ``xnor2``, ``nand2b``,
-                                                              ``nand2`` to ``nand4``, ``and4``,
-                                                              ``a221oi``
-total of the patch                                     139
-=====================================================  =====  =========================================
-
-About 100 repair buffers are expected on top: eight 3.8 mm nets from THRESHOLD to the active
-register, the pending bit's nets to the sequencer and the packer, the activation strobe to the
-eight muxes of the packer, and the request data to the register file. The estimate was therefore
-about 300 added cells, the patch's 139 and these buffers with about a quarter in hand. The ECO
-level's sign-off configuration held ``cells_added`` to at most 400, and the 247 added cells of
-run 08 met both.
-
-Port record of release 1.1
---------------------------
-
-The IHP reference of release 1.1 is synthesized from the patched RTL with the same settings and
-buffered as release 1.0's. Its delivered netlist meets 80 MHz at slow as written (+3.276 ns), is
-proved equal to the patched RTL, and runs the patched workload, which writes THRESHOLD 0x20 before
-the first spoke, record for record like the sky130hd ECO netlist (38,607 records in 41,147 cycles).
-At fast 495 of its SRAM input pins miss hold, as in release 1.0 (finding R8). Areas include the
-nine macros. The figures come from run 08.
-
-==============================================  ======  ==============
-Netlist, release 1.1                            Cells   Area, um2
-==============================================  ======  ==============
-sky130hd, patched RTL synthesized               25,473  2,098,728.0
-sky130hd, ECO layout, without taps and fill     37,508  2,247,243
-IHP SG13G2, patched RTL synthesized             34,327  1,535,710.7
-IHP SG13G2, delivered reference                 34,614  1,537,810.0
-==============================================  ======  ==============
-
-The fresh synthesis of the patched RTL has 65 cells fewer than release 1.0's, because synthesis
-restructures the whole netlist. It serves as the reference of the ECO's proof only. The layout keeps
-release 1.0's cells and adds the patch and its buffers.
-
-The ECO stage of run 08 added 251 cells to the layout, of which sign-off counts 247 as added cells,
-leaving out the antenna diodes, and moved, removed or resized none of release 1.0's.
-
-=========================================  =====  ===============================================
-Added cells, run 08                        Cells  Kinds
-=========================================  =====  ===============================================
-patch gates                                122    as in the table above, 13 of them sized up by
-                                                  the repair
-patch registers                            17     ``sdfrtp_1``
-repair buffers on changed nets             108    ``buf_1`` to ``buf_12``, three ``clkbuf``
-antenna diodes on changed nets             4      ``diode_2``
-=========================================  =====  ===============================================
-
-349 nets were routed again by the stage, and sign-off counts 494 nets whose wires differ from
-release 1.0's, since the router also moves neighbouring wires. The new registers are in scan chains
-2 (nine, from the register file) and 3 (eight, from the output packer), which now hold 927 and 926
-flops against 918 and 919 in the others.
-
-Timing of the new paths
------------------------
-
-Every new path is a single-cycle path on ``clk`` and is timed with no exception. At ss a buffered
-route on met3 and met4 costs about 0.5 ns/mm, and a register's clock-to-output about 0.9 ns.
-
-* THRESHOLD to the active register: 3.8 mm of buffered route, about 1.9 ns, and the enable mux,
-  about 4 ns of the 11.7 ns that setup uncertainty and setup time leave.
-* Drain wait and activation: 27 registers of the walker and the packer and the sequencer's own
-  drained flag gather into one ready term, which reaches the sequencer's state bits through about
-  2 mm and the eight enable muxes of the packer through about 2.5 mm, some 5 ns in all.
-* Lower compare: from the packer's pending record, within 100 um of the beat registers, about
-  3 ns.
-* Upper compare: the FIFO head settles about 8 ns after the clock edge, so the compare has under
-  3 ns. A ripple of majority cells took about 5 ns and missed setup by 3.7 ns after repair. The
-  compare is therefore built from bitwise greater and equal terms in two groups of four, in NAND
-  form, whose three levels take about 2 ns.
 
 
 RTL freeze

@@ -7,8 +7,17 @@ Video threshold) to the routed release 1.0 block by a functional ECO. The outlin
 and every cell of release 1.0 stay where they are, and 247 cells are added. Every figure below comes
 from run 08: ``make signoff`` on a clean checkout of commit f9431af, which builds and signs
 off release 1.0 and then release 1.1, followed by ``signoff run signoff/rsc_threshold.toml
---release`` on the same build. The release 1.1 RTL is release 1.0's RTL, frozen at commit 90dfc5f,
-with ``eco/rtl.patch`` applied.
+--release`` on the same build. At that commit the release 1.1 RTL is release 1.0's RTL, frozen at
+commit 90dfc5f, with the patch ``eco/rtl.patch`` applied to a copy, and the ECO is its own sign-off
+level, ``rsc_threshold``. Release 1.1 is rebuilt by checking out commit f9431af and running ``make
+signoff`` with the build folder empty. A later commit folded the patches into the main sources,
+which hold the threshold from then on and no longer have the ECO level.
+
+.. image:: layout_threshold.png
+   :alt: layout of release 1.1 with the cells of the ECO highlighted
+
+The picture shows the ECO layout of run 08 with only the added cells highlighted, labelled where 20
+or more lie in a 500 um column.
 
 What changes for the chip
 =========================
@@ -19,6 +28,8 @@ Item                   Release 1.0                                  Release 1.1
 offset 0x024           ends with ``apb_pslverr``                    THRESHOLD, read and write, reset 0
 STATUS bit 4           reads 0                                      THRESHOLD pending
 record amplitude       as computed                                  0 where below the active threshold
+activation             only for a pending SCALE value               for a pending SCALE or THRESHOLD
+                                                                    value, or both
 ports, pins, outline   as in the LEF                                unchanged
 scan chains            918 and 919 flops                            918 to 927 flops, 17 new flops in chains
                                                                     2 and 3
@@ -45,8 +56,7 @@ Run                                        Verdict
 frozen table whose start is release 1.0's routed DEF, keeping ports, pins, pin order, outline and
 placement. Its goals are ``cells_moved`` at most 0 and ``cells_added`` at most 400. The plan's
 estimate was about 300 added cells, the patch's 139 and the repair's buffers with about a quarter in
-hand (Radar scan converter plan, section Release 1.1: video threshold ECO), and the 247 cells that
-run 08 added met both. The earlier text of this note, the plan and the README stated the sign-off
+hand (see Expected and added cells), and the 247 cells that run 08 added met both. The earlier text of this note, the plan and the README stated the sign-off
 bar as 300. That figure was the plan's estimate, and sign-off checked at most 400.
 
 The project's own checks on the ECO layout passed in the same run:
@@ -63,13 +73,105 @@ IHP reference of release 1.1                  34,614 cells as delivered, setup +
                                               proved equal to the patched RTL
 stream check                                  38,607 records in 41,147 cycles with THRESHOLD 0x20, equal
                                               on the ECO netlist and the IHP reference
-hand-off views, ``make handoff``              33 checks passed, 0 failed, with ``LEVEL=threshold``
+hand-off views, ``make handoff``              33 checks passed, 0 failed, on release 1.1's views
 ============================================  ==========================================================
 
 The hand-off views of release 1.1 are written to ``build/rsc_threshold/handoff/`` with the same
 checks as release 1.0's, and the IHP reference's to ``build/rsc_ihp_threshold/handoff/``. The
 abstract of both releases now carries one obstruction per routing layer, the die less an opening at
 each pin, in place of the rows' well shapes: 0.25 MB against 15.8 MB.
+
+ECO build
+=========
+
+No tool computes a functional patch, so the patch was a table of kit cells in the ECO stage
+script (``flow/eco_threshold.tcl`` at commit f9431af). It found its inputs by query: a register's
+output or its D net by the register's RTL name, and the head bits as the inputs that the eight
+upper amplitude gates do not share with each other. The stage read the routed database of release
+1.0 and saved a database after each of these steps:
+
+1. Add the 122 gates and 17 registers of the patch and connect them. 28 start registers (the
+   three state bits of the sequencer, nine response bits and 16 beat bits) take their D input from
+   the patch, whose logic takes over the old D net.
+2. Swap each new register for its scan twin and stitch each unit's new registers, in a
+   nearest-neighbour walk, into the chain that is shortest at that moment, before its register of
+   the core clock nearest to them.
+3. Take the fillers out, lock every start cell, and legalize the new cells near their first places.
+   Each new cell starts at a register of its unit or at the middle of the start cells that it
+   connects. Each new register takes its reset from the nearest register of its unit, and its
+   clock from the nearest leaf of the free-running core clock whose driver has a strength of 8 or
+   more, at most three to a leaf. The register moves next to that driver, so that the leaf's slew
+   and delay barely change, and repair buffers the longer data nets instead.
+4. Route every net whose pins changed again, from the incremental global route, and repair
+   antennas on them.
+5. Repair on the extracted wires with every start cell and every unchanged net set dont_touch and
+   every start cell locked, so that repair adds buffers only on changed nets and sizes only new
+   cells. Route the changed nets again, up to three rounds.
+6. Put the fillers back, and let the flow's fill, report and stream stages write the DEF, GDS and
+   netlist.
+
+The stage failed if a start cell moved or was removed, if the router left a violation, or if a
+design rule miss, setup miss or hold miss was left after three rounds. Sign-off's frozen check then
+held the ECO's layout to the routed database of release 1.0. No start cell was removed, because the
+patch only adds function and takes over D nets.
+
+Expected and added cells
+------------------------
+
+The patch adds these cells. The repair was expected to add buffers on the long new nets between the
+register file at the west end (x about 50 um), the sequencer (x about 1,200 to 1,900 um) and the
+output packer (x about 3,820 um).
+
+=====================================================  =====  =========================================
+Function                                               Cells  Cells used
+=====================================================  =====  =========================================
+address decode, write strobe, read selects             9      ``nor4``, ``and3b``, ``and4b``, ``and2b``,
+                                                              ``and3``
+THRESHOLD, pending bit and their next-state logic      18     ``sdfrtp_1``, ``mux2``, ``a21o``
+read data and error of 0x024 and STATUS bit 4          9      ``a21o``, ``a221o``, ``and2b``
+drain wait and activation                              17     ``nor4``, ``nor3b``, ``nor2``, ``and3``,
+                                                              ``and4``, ``nand2``, ``and4bb``,
+                                                              ``and2b``, ``or2``
+active threshold                                       16     ``sdfrtp_1``, ``mux2``
+two 8-bit compares and zeroing                         70     ``and2b``, ``xnor2``, ``nand2b``,
+                                                              ``nand2`` to ``nand4``, ``and4``,
+                                                              ``a221oi``
+total of the patch                                     139
+=====================================================  =====  =========================================
+
+About 100 repair buffers were expected on top: eight 3.8 mm nets from THRESHOLD to the active
+register, the pending bit's nets to the sequencer and the packer, the activation strobe to the
+eight muxes of the packer, and the request data to the register file. With about a quarter in hand
+that made the plan's estimate of about 300 added cells, against the sign-off goal of at most 400.
+
+The stage of run 08 added 251 cells and moved, removed or resized none of release 1.0's. Sign-off
+counts 247 of them as added cells, leaving out four antenna diodes. They are the patch's 122 gates
+(13 of them sized up by the repair) and 17 registers and 108 repair buffers. The run record of run
+08 lists them with the nets that were routed again and the scan chains that took the new registers.
+
+Port record of release 1.1
+--------------------------
+
+The IHP reference of release 1.1 was synthesized from the patched RTL with the same settings and
+buffered as release 1.0's. Its delivered netlist meets 80 MHz at slow as written (+3.276 ns), is
+proved equal to the patched RTL, and runs the patched workload, which writes THRESHOLD 0x20 before
+the first spoke, record for record like the sky130hd ECO netlist (38,607 records in 41,147 cycles).
+At fast 495 of its SRAM input pins miss hold, as in release 1.0 (Design review, finding R8). Areas
+include the nine macros. The other rows of the port record (Radar scan converter plan, section IHP
+reference and port record) hold for release 1.1 as well.
+
+==============================================  ======  ==============
+Netlist, release 1.1                            Cells   Area, um2
+==============================================  ======  ==============
+sky130hd, patched RTL synthesized               25,473  2,098,728.0
+sky130hd, ECO layout, without taps and fill     37,508  2,247,243
+IHP SG13G2, patched RTL synthesized             34,327  1,535,710.7
+IHP SG13G2, delivered reference                 34,614  1,537,810.0
+==============================================  ======  ==============
+
+The fresh synthesis of the patched RTL has 65 cells fewer than release 1.0's, because synthesis
+restructures the whole netlist. It served as the reference of the ECO's proof only. The layout kept
+release 1.0's cells and added the patch and its buffers.
 
 Known limitations
 =================

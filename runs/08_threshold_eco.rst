@@ -26,6 +26,39 @@ packer 3.8 mm east of it. Lines from the stage::
     eco: added cells by kind: 34 buf_2, 32 and2b_1, 29 buf_4, 26 buf_6, 17 sdfrtp_1, 16 xnor2_1, ...
     eco: 349 nets routed again, 251 cells added, 0 start cells removed
 
+The ECO build and the cells that the patch was expected to add are described in the release notes,
+section ECO build. The stage added these cells and moved, removed or resized none of release 1.0's.
+Sign-off counts 247 of them as added cells, leaving out the antenna diodes.
+
+=========================================  =====  ===============================================
+Added cells                                Cells  Kinds
+=========================================  =====  ===============================================
+patch gates                                122    as the patch lists them, 13 of them sized up by
+                                                  the repair
+patch registers                            17     ``sdfrtp_1``
+repair buffers on changed nets             108    ``buf_1`` to ``buf_12``, three ``clkbuf``
+antenna diodes on changed nets             4      ``diode_2``
+=========================================  =====  ===============================================
+
+349 nets were routed again by the stage, and sign-off counts 494 nets whose wires differ from
+release 1.0's, since the router also moves neighbouring wires. The new registers are in scan chains
+2 (nine, from the register file) and 3 (eight, from the output packer), which now hold 927 and 926
+flops against 918 and 919 in the others.
+
+Every new path is a single-cycle path on ``clk``, timed with no exception. Before the ECO the new
+paths were estimated at ss with about 0.5 ns/mm of buffered met3 and met4 route and 0.9 ns of
+clock-to-output:
+
+* THRESHOLD to the active register: 3.8 mm of buffered route, about 1.9 ns, and the enable mux,
+  about 4 ns of the 11.7 ns that setup uncertainty and setup time leave.
+* Drain wait and activation: 27 registers of the walker and the packer and the sequencer's own
+  drained flag gather into one ready term, which reaches the sequencer's state bits through about
+  2 mm and the eight enable muxes of the packer through about 2.5 mm, some 5 ns in all.
+* Lower compare: from the packer's pending record, within 100 um of the beat registers, about
+  3 ns.
+* Upper compare: the FIFO head settles about 8 ns after the clock edge, so the compare has under
+  3 ns, which decided its form (see What failed on the way).
+
 Before and after
 ----------------
 
