@@ -471,6 +471,12 @@ pipeline and output are empty, the step ends, and if THRESHOLD is pending its ac
 loads the active threshold from THRESHOLD in that cycle while the pending bit clears. A write
 served in the same cycle sets the pending bit again, so it waits for the next activation.
 
+Loading the active threshold at every drain, pending or not, would change no record. The core
+reset clears all three registers to 0 together, every write of THRESHOLD sets the pending bit, and
+the bit clears only in the cycle in which the active threshold takes THRESHOLD, so whenever the bit
+is 0 the active threshold already equals THRESHOLD. An APB reset reaches none of the three, and a
+value pending across it stays pending until its activation, so the equality holds there as well.
+
 THRESHOLD, its pending bit and the active threshold have no clock gate of their own. They were
 first added to the routed block, where an enable mux in front of each flop needed only a leaf of
 the existing tree, while a new gate would have needed a new branch of it.
