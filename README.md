@@ -6,36 +6,39 @@ spokes (1,024 a rotation, 1,024 range cells of 8 bits each), keeps the latest ei
 pipelined CORDIC maps each pixel back to range and azimuth, a peak engine takes the maximum of the
 samples inside the pixel, a bilinear interpolator fills the pixels that fall between samples, and
 a 512x32 hold bank keeps the running peak of the pixels near the origin that span more than eight
-spokes. The block runs at 80 MHz on sky130hd, with nine SRAM macros in one row of a 5.6:1 outline.
-The same RTL is synthesized for IHP SG13G2 as the reference.
+spokes. A programmable video threshold writes amplitudes below it as 0. The block runs at 80 MHz
+on sky130hd, with nine SRAM macros in one row of a 5.6:1 outline. The same RTL is synthesized for
+IHP SG13G2 as the reference.
 
 ![layout](doc/layout.png)
 
-## Release 1.1
+## Sources and releases
 
-Release 1.1 adds a video threshold (`THRESHOLD` at 0x024 and STATUS bit 4, see the interface's
-section Video threshold) to the routed release 1.0 block as a functional ECO. The released RTL,
-model, testbench and cases stay release 1.0's. The change is in [eco/](eco) as patches, which
-`make eco-source` applies to a copy of the sources, and `LEVEL=threshold` builds the level
-`rsc_threshold` from that copy and from release 1.0's routed database
-([flow/eco_threshold.tcl](flow/eco_threshold.tcl)).
+The sources at the head hold release 1.1's function in one tree. The video threshold (`THRESHOLD`
+at 0x024 and STATUS bit 4, see the interface's section Video threshold) is part of the RTL, the
+model, the testbench and the cases, and there is one sign-off level, `rsc`. Release 1.2, power
+recovery (a clock gate on each SRAM port, a shorter core clock tree and recovery of the flow's
+surplus repair), is in progress on these sources, and its figures do not exist yet. `make signoff`
+at the head builds a new layout of the folded sources, which is not signed off.
 
-Release 1.1 is signed off: `make signoff` on a clean checkout of commit f9431af (run 08 in
-[runs/index.rst](runs/index.rst)) rebuilt release 1.0 and gave **SIGNOFF PASS** for `rsc`, then
-built the ECO and gave **SIGNOFF PASS** for `rsc_threshold`, with the own checks and hand-off
-checks of both. `signoff run signoff/rsc_threshold.toml --release` on the same build gave
-**SIGNOFF PASS** as well (31 checks passed, control mutants 19 of 20 with mutant 107 left, as the
-`gate_watch_scope` row says). Commits after f9431af change documents, `signoff/pending` and the
-run records, and one (the ECO stage's closing count) gives the same release 1.1 DEF as run 08. The release note of both releases is [doc/release.rst](doc/release.rst).
+Releases 1.0 and 1.1 are rebuilt by checking out commit 6012e56 or f9431af and running
+`make signoff` with the build folder empty. Their figures and records stay in the tables below and
+in the release notes, [doc/release.rst](doc/release.rst).
 
-![layout of release 1.1, ECO cells highlighted](doc/layout_threshold.png)
+Release 1.1 added the threshold to the routed release 1.0 block as a functional ECO, with its
+changes kept as patches and its own sign-off level, `rsc_threshold`. It is signed off: `make
+signoff` on a clean checkout of commit f9431af (run 08 in [runs/index.rst](runs/index.rst))
+rebuilt release 1.0 and gave **SIGNOFF PASS** for `rsc`, then built the ECO and gave **SIGNOFF
+PASS** for `rsc_threshold`, with the own checks and hand-off checks of both. `signoff run
+signoff/rsc_threshold.toml --release` on the same build gave **SIGNOFF PASS** as well (31 checks
+passed, control mutants 19 of 20 with mutant 107 left, as the `gate_watch_scope` row says). The
+commits after f9431af up to a19bb82 change documents, `signoff/pending` and the run records, and
+one of them (the ECO stage's closing count) gives the same release 1.1 DEF as run 08.
 
-## Release 1.0
-
-Release 1.0 was signed off at commit 6012e56 (run 07, the release run): `make signoff` on a clean
-checkout gave **SIGNOFF PASS** for `rsc`, and `--release` on the same build passed as well. Run 08
-rebuilt it from a clean checkout with the same routed DEF (SHA-256 67916946...) and the same
-figures, and signed it off again.
+Release 1.0 was signed off at commit 6012e56 (run 07, the release run), with its RTL frozen at
+commit 90dfc5f: `make signoff` on a clean checkout gave **SIGNOFF PASS** for `rsc`, and
+`--release` on the same build passed as well. Run 08 rebuilt it from a clean checkout with the
+same routed DEF (SHA-256 67916946...) and the same figures, and signed it off again.
 
 ## Targets and results
 
@@ -75,7 +78,9 @@ pending. The hand-off views of each release are checked against its layout and s
 checks each), and the abstract now carries one obstruction per routing layer (0.25 MB, against
 15.8 MB with the rows' well shapes).
 
-Open, each a row of `signoff/pending`:
+Open: the head, with the threshold folded into the main sources and release 1.2 in progress, is
+not signed off, and no sign-off run of it is recorded. The rows of `signoff/pending` from release
+1.1 stay open as well:
 - `gate_watch_scope`: the testbench's clock-gate watch judges the idle windows between cases only.
   It stands in a second bench, which the `--release` count does not credit, so there mutant 107 (the
   hold's stage 5 gate always on) survives, and control mutants read 19 of 20.
@@ -103,10 +108,8 @@ sign-off, OpenROAD-flow-scripts with its sky130hd platform, the sky130A and IHP 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model checks, bench with mutants and coverage, release 1.1's patched copy with its lock, design and bench, layout through global placement with the floorplan and scan check, equivalence of the placed netlist, early sign-off of the block and the reference |
+| `make ci` | the test command: model checks, lock, design, bench with mutants and coverage, layout through global placement with the floorplan and scan check, equivalence of the placed netlist, early sign-off of the block and the reference |
 | `make final` | RTL to the routed DEF and GDS in `build/rsc/final/` |
-| `make final LEVEL=threshold` | release 1.1: the patched copy, its synthesis and the ECO on release 1.0's routed database, to `build/rsc_threshold/final/` |
-| `make eco-source`, `make eco-cases` | the patched copy of RTL, model, testbench and cases; the case patch written again from the patched model |
 | `make check-layout` | own checks on the final layout: skew, drop per rail in mV, utilization |
 | `make scan-check`, `make xcheck` | scan shift through every chain; four-state check of the control outputs |
 | `make reference-netlist`, `make reference-timing` | the delivered IHP reference, and its timing at slow and fast |
@@ -114,12 +117,12 @@ sign-off, OpenROAD-flow-scripts with its sky130hd platform, the sky130A and IHP 
 | `make bench-long` | the shared hold slot run and the throughput at 13 and 18 CORDIC iterations |
 | `make cell-origins`, `make unit-paths` | placed cells by origin; setup paths between units |
 | `make handoff`, `make handoff-reference` | hand-off views in `build/rsc/handoff/` with their checks; the reference's in `build/rsc_ihp/handoff/` |
-| `make signoff` | everything above from a clean checkout, then the sign-off runs of release 1.0 and the IHP reference, then release 1.1's ECO, own checks, sign-off, hand-off and IHP reference (`RECORD=--record` writes release 1.0's row of `runs/signoff.csv`) |
+| `make signoff` | everything above from a clean checkout, then the sign-off runs of the block and the IHP reference and the hand-off views (`RECORD=--record` writes the run's row of `runs/signoff.csv`) |
 | `make synth KIT=ihp_sg13g2` | the IHP reference netlist |
 
-Most targets take `LEVEL=threshold` for release 1.1, whose files go to `build/rsc_threshold/`.
-`build/` holds every generated file and is never committed. `doc/layout.png` and
-`doc/layout_threshold.png` are written by `make picture` and `make picture LEVEL=threshold`.
+`build/` holds every generated file and is never committed. `doc/layout.png` shows the routed
+block of release 1.0 and is written by `make picture` from the final layout. The picture of release
+1.1's ECO cells is in the release notes.
 
 ## Documents
 
