@@ -6,8 +6,9 @@ The radar scan converter ``rsc`` is delivered as a routed sky130hd block of 5,17
 5.58:1, with nine SRAM macros in one row along its length. Its long edges face the two neighbours,
 the spoke source to the north and the frame buffer to the south. The APB bus, scan and test pins
 are at the west end. The block uses met1 to met4 for signals and met4 and met5 for its power grid,
-so nothing of the chip may route over it. Its function, ports and registers are specified in the
-Radar scan converter plan and the Radar scan converter interface. Figures below name the layout
+so nothing of the chip may route over it. Its function, ports and registers, the video threshold
+(THRESHOLD at 0x024 and STATUS bit 4) among them, are specified in the Radar scan converter plan
+and the Radar scan converter interface. Figures below name the layout
 run that made them, as numbered in the run records.
 
 
@@ -72,21 +73,6 @@ SRAM inputs (Design review, finding R8): 491 SRAM input pins miss hold at fast b
 after synthesis, and 45 APB inputs by 0.026 ns, because their minimum input delay is 0. The tie
 cell of the reference's flops without reset drives about 7,200 reset pins, which an IHP layout
 splits as it does for the sky130hd block.
-
-
-Release 1.1
-===========
-
-Release 1.1 is the same block with the video threshold added by an ECO (Radar scan converter
-interface, section Video threshold). Its outline, pins, pin order, supply straps and the place of
-every release 1.0 cell are unchanged, so a chip floorplanned with release 1.0 takes it without
-change there. ``make handoff LEVEL=threshold`` writes its views to ``build/rsc_threshold/handoff/``
-from the ECO layout and its own sign-off run, with the same checks as release 1.0 (run 08: 33 checks passed, 0 failed).
-The software sees THRESHOLD at 0x024 and STATUS bit 4, where release 1.0 answers 0x024 with an
-error. The scan chains are 918 to 927 flops long (919, 918, 927 and 926 on chains 0 to 3). On the ECO
-layout the worst functional setup slack at ss is +0.656 ns and the worst hold slack at ff +0.111 ns
-(run 08, sign-off), the block draws 124.1 mW on the workload, and its drop is 8.10 mV. The IHP
-reference of release 1.1 is in ``build/rsc_ihp_threshold/handoff/``.
 
 
 Pins
@@ -217,8 +203,7 @@ Target                           Result
 ``make floorplan``               floorplan with the outline, macro row, pins and power grid
 ``make place``                   global placement with the scan chains stitched
 ``make check-floorplan``         floorplan and scan targets checked on the placed block
-``make final``                   routed DEF and GDS in ``build/rsc/final/`` (``LEVEL=threshold``:
-                                 release 1.1's ECO in ``build/rsc_threshold/final/``)
+``make final``                   routed DEF and GDS in ``build/rsc/final/``
 ``make check-layout``            own checks on the final layout: skew at every corner and mode, drop
                                  per rail in mV, utilization
 ``make handoff``                 hand-off views in ``build/rsc/handoff/``
@@ -235,9 +220,24 @@ Target                           Result
 ``make bench-long``              the shared hold slot run and the workload at 13 and 18 iterations
 ``make cell-origins``            routed cells by origin
 ``make signoff``                 the final layout, the own checks, the block's sign-off run, the
-                                 hand-off views with their checks and the reference's sign-off, then
-                                 the same for release 1.1 from the ECO stage
+                                 hand-off views with their checks and the reference's sign-off
 ``make ci``                      the checks of continuous integration: lock, model checks, bench,
                                  layout through global placement with the floorplan and scan check,
-                                 equivalence of the placed netlist, early sign-off of both levels
+                                 equivalence of the placed netlist, early sign-off of the block and
+                                 the reference
 ===============================  ========================================================================
+
+A released block is rebuilt by checking out its commit, 6012e56 for release 1.0 or f9431af for
+release 1.1, and running ``make signoff`` with the build folder empty.
+
+
+Release history
+===============
+
+Release 1.1 first added the video threshold to the routed block of release 1.0 by an ECO. It kept
+the outline, pins, pin order, supply straps and the place of every release 1.0 cell, so a chip
+floorplanned with release 1.0 took it without change there. The 247 cells that the ECO added, with
+scan chains of 918 to 927 flops, and the abstract written from the ECO layout belong to release
+1.1, whose figures and views are in the release notes and are rebuilt from commit f9431af. Release
+1.0 answers 0x024 with an error and reads STATUS bit 4 as 0. The sources now hold the threshold,
+and a new layout of them is not yet signed off.
