@@ -8,9 +8,12 @@ the findings of that review. Rows P1 to P8 were found afterwards by working furt
 the plan. Rows E1 to E5 are the findings of the review of release 1.1, the video threshold made as a
 functional change of the routed block, whose plan was read against the requirements, the released
 specification and the RTL. Each fix is now part of the Radar scan converter plan or the Radar scan
-converter interface. A serious fault gives wrong pictures in normal use or misses a target, a moderate one
-does so only in a corner case or has a known fix outside the RTL, and a minor one is an error in the
-plan's figures or drawings.
+converter interface. The second table, under Release 1.2 plan, holds the findings of the review of
+release 1.2, power recovery, whose plan was read against the requirements, the released RTL, the
+SRAM Liberty and sign-off's workload activity. Its ids P1 to P5 are its own and are cited with the
+table's heading. A serious fault gives wrong pictures in normal use or misses a target, a moderate
+one does so only in a corner case or has a known fix outside the RTL, and a minor one is an error in
+the plan's figures or drawings.
 
 A test marked planned has not yet landed. Bench runs are named as the testbench names them.
 
@@ -237,3 +240,63 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
        activation cycle from STATUS reads and checks that STATUS bit 4 stays set, and the slack
        check of sign-off level ``rsc_threshold``: +0.656 ns setup at ss and +0.111 ns hold at ff,
        with every new path single-cycle and no exception (run 08)
+
+
+Release 1.2 plan
+================
+
+Two findings were serious, and the plan of release 1.2 was fixed before any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The plan gated a spoke bank's port 0 as a write port, but port 0 also reads word w+1 during
+       walks. A far-zone pixel whose window starts at cell 703 (word 175, offset 3) needs word 176
+       from port 0 while no write is under way. With the gate shut, cells 704 to 706 come from a
+       stale or unknown ``dout0``, and the ramp_scales case fails.
+     - serious
+     - Each port's clock is gated by that port's own chip select, port 0 of a spoke bank by
+       ``write_enable | high_enable_0``.
+     - a sign-off fault that holds a spoke bank's port 0 clock gate off, caught by the bench in
+       the ramp_scales run (planned)
+   * - P2
+     - The first target of 105 mW did not follow from the gating rule then adopted. Running the
+       read ports whenever the window reads saves about 5.6 mW, to about 118.5 mW, because the
+       pipeline is busy in 96.6% of the workload. Gating every port by its own chip select saves
+       about 23.6 mW, and the per-bank enables already exist in the cycle before the SRAM edge.
+     - serious
+     - Gating by chip select is the baseline, and the target is 100 mW.
+     - the ``power_mw`` goal of at most 100 mW in the block's sign-off configuration, on the
+       workload (planned)
+   * - P3
+     - The baseline priced all 18 SRAM ports at 9.59 pJ per edge, but a 512x32 port costs
+       13.81 pJ. The SRAM clock part is 86.19 - 57 = 29.2 mW, and the parts did not add up to
+       124.0 mW.
+     - minor
+     - The baseline table gives 29.2 mW.
+     - the power by part in the run record of the release 1.2 layout (planned)
+   * - P4
+     - The plan expected a shorter tree to remove most of the 96 port delay cells. The port
+       budgets count from the mean clock arrival, so latency cancels at the port registers, and
+       port hold binds at ff, where a cut of 0.6 ns at ss changes the needed delay by about
+       0.02 ns.
+     - minor
+     - The claim and its credit are dropped.
+     - the cell-origin breakdown of the new layout, ``make cell-origins`` (planned)
+   * - P5
+     - Trunk buffers fixed before the tree mean a tree built from a list of clock nets, which does
+       not balance gated branches against free ones. Each SRAM clock pin would sit one gate delay,
+       about 0.3 ns at ss, behind the free registers on its tap, which costs skew, and hold at the
+       SRAM inputs at ff.
+     - minor
+     - Every gated net is listed, and gated and free branches are balanced by construction, with
+       each branch's delay per level in the plan.
+     - sign-off's clocks and slack checks, and the project's skew check over all registers and
+       macro clock pins (planned)
