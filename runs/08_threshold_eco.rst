@@ -4,7 +4,7 @@ Release 1.1: threshold ECO
 Run 08 is ``make signoff`` on a clean checkout of commit f9431af with an empty build folder and
 eight threads, followed by ``signoff run signoff/rsc_threshold.toml --release`` on the same build.
 It rebuilds release 1.0, then adds the video threshold to its routed database with the ECO stage
-(``flow/eco_threshold.tcl``) and signs off both levels.
+(``flow/eco_threshold.tcl`` at that commit) and signs off both levels.
 
 The ECO stage
 -------------
@@ -192,3 +192,12 @@ Not checked
 - Sign-off's ``rtl`` check of release 1.1 leaves 96 of 22,698 compare points to random cycles, as
   release 1.0's leaves 94. Its ``equiv`` check against the resynthesized patched RTL decided every
   point, so the synthesis was kept as it is (finding E4).
+
+After the release
+-----------------
+
+A later commit folded the threshold into the main sources. The patches, the ECO stage and the level
+``rsc_threshold`` with its sign-off configuration left the repository then, so this run is repeated
+by checking out commit f9431af and running ``make signoff`` with the build folder empty. The figures
+above remain release 1.1's, as do the rows of ``rsc_threshold`` in ``signoff.csv``, which this
+run's record check held its own figures to.

@@ -25,7 +25,9 @@ on a clean checkout; ``signoff.csv`` holds run 05's recorded figures, which run 
 held its own to. Run 06 compared two guided placements with the placer's order at global route and kept
 the placer's order; the row gives layout B, whose slack was kept (layout A overflowed by 7 tracks). Run 07 is the release run
 of release 1.0. Run 08 is the release run of release 1.1: it rebuilds release 1.0 with the same
-figures as run 07, and its row gives the ECO layout of level ``rsc_threshold``.
+figures as run 07, and its row gives the ECO layout of level ``rsc_threshold``, whose record check
+held it to the ``rsc_threshold`` rows of ``signoff.csv``. A later commit folded the threshold into
+the main sources and retired that level, so run 08 is repeated from commit f9431af.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
