@@ -185,8 +185,8 @@ Not checked
   each seen to fail once against the release 1.0 RTL and against deliberately wrong model
   expectations, outside the repository, and 18 hand-made threshold mutants were run the same way
   (17 caught; the one left loads the active threshold at every drain, which is equivalent, since
-  the pending copy equals the active value whenever nothing is pending). Those runs are not
-  repeatable from the repository.
+  the pending copy equals the active value whenever nothing is pending, as the Radar scan converter
+  plan, section Video threshold, explains). Those runs were not repeatable from the repository.
 - The stage's own estimate shows two slew misses on ``u_peak.samples`` in the unchanged start block,
   which the repair may not touch. Sign-off's electrical check passes them, as it did in release 1.0.
 - Sign-off's ``rtl`` check of release 1.1 leaves 96 of 22,698 compare points to random cycles, as
