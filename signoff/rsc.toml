@@ -98,3 +98,90 @@ reason = "held address, data and direction, stable while the synchronized reques
 scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_error"]
 reason = "read data and error flag, stable while the synchronized acknowledge is high"
+
+# video threshold faults
+
+[[fault]]
+name = "threshold_lower_compare_le"
+patch = "tests/faults/threshold_lower_compare_le.patch"
+fails = "bench:run/test=pass_burst,threshold_values,cases=cases"
+
+[[fault]]
+name = "threshold_upper_compare_le"
+patch = "tests/faults/threshold_upper_compare_le.patch"
+fails = "bench:run/test=pass_burst,threshold_values,cases=cases"
+
+[[fault]]
+name = "threshold_lower_lane_unmasked"
+patch = "tests/faults/threshold_lower_lane_unmasked.patch"
+fails = "bench:run/test=pass_burst,threshold_values,cases=cases"
+
+[[fault]]
+name = "threshold_upper_lane_unmasked"
+patch = "tests/faults/threshold_upper_lane_unmasked.patch"
+fails = "bench:run/test=pass_burst,threshold_values,cases=cases"
+
+[[fault]]
+name = "threshold_active_never_loaded"
+patch = "tests/faults/threshold_active_never_loaded.patch"
+fails = "bench:run/test=pass_burst,threshold_values,cases=cases"
+
+[[fault]]
+name = "threshold_active_bit7_dropped"
+patch = "tests/faults/threshold_active_bit7_dropped.patch"
+fails = "bench:run/test=pass_burst,threshold_values,cases=cases"
+
+[[fault]]
+name = "threshold_active_no_reset"
+patch = "tests/faults/threshold_active_no_reset.patch"
+fails = "bench:run/test=reset_core,threshold_reset_core,seed=3,cases=cases"
+
+[[fault]]
+name = "threshold_register_no_reset"
+patch = "tests/faults/threshold_register_no_reset.patch"
+fails = "bench:run/test=reset_both,case=reset_core,seed=5,cases=cases"
+
+[[fault]]
+name = "threshold_write_bit7_dropped"
+patch = "tests/faults/threshold_write_bit7_dropped.patch"
+fails = "bench:run/test=reset_both,case=reset_core,seed=5,cases=cases"
+
+[[fault]]
+name = "threshold_read_bit0_stuck_low"
+patch = "tests/faults/threshold_read_bit0_stuck_low.patch"
+fails = "bench:run/test=reset_both,case=reset_core,seed=5,cases=cases"
+
+[[fault]]
+name = "threshold_pending_no_reset"
+patch = "tests/faults/threshold_pending_no_reset.patch"
+fails = "bench:run/test=reset_both,case=reset_core,seed=5,cases=cases"
+
+[[fault]]
+name = "threshold_pending_never_set"
+patch = "tests/faults/threshold_pending_never_set.patch"
+fails = "bench:run/test=reset_both,case=reset_core,seed=5,cases=cases"
+
+[[fault]]
+name = "threshold_pending_never_clears"
+patch = "tests/faults/threshold_pending_never_clears.patch"
+fails = "bench:run/test=reset_both,case=reset_core,seed=5,cases=cases"
+
+[[fault]]
+name = "threshold_pending_lost_in_activation"
+patch = "tests/faults/threshold_pending_lost_in_activation.patch"
+fails = "bench:run/test=rim,threshold_cycle,cases=cases"
+
+[[fault]]
+name = "threshold_status_bit_stuck_low"
+patch = "tests/faults/threshold_status_bit_stuck_low.patch"
+fails = "bench:run/test=reset_both,case=reset_core,seed=5,cases=cases"
+
+[[fault]]
+name = "threshold_drain_ignores_pending"
+patch = "tests/faults/threshold_drain_ignores_pending.patch"
+fails = "bench:run/test=scale_change,threshold_change,cases=cases"
+
+[[fault]]
+name = "threshold_write_drops_lead_azimuth"
+patch = "tests/faults/threshold_write_drops_lead_azimuth.patch"
+fails = "bench:run/test=pass_burst,threshold_values,cases=cases"
