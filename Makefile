@@ -168,6 +168,14 @@ unit-paths: cts
 	  UNIT_DATABASE=4_cts.odb UNIT_SDC=4_cts.sdc > /dev/null
 	grep -E '^(unit|pair)' $(LOGS)/unit_paths.log
 
+# clock tree per level: cells, arrivals and fanout at each level below the port, and sinks by
+# kind and depth, at the slow corner on the database with the tree
+.PHONY: clock-levels
+clock-levels: cts
+	$(ORFS) $(ORFS_TAKEN) run RUN_SCRIPT=$(CURDIR)/scripts/clock_levels.tcl RUN_LOG_NAME_STEM=clock_levels \
+	  UNIT_DATABASE=4_cts.odb UNIT_SDC=4_cts.sdc CLOCK_PORT=clk > /dev/null
+	grep -E '^(level|sink|clock|slew|arrivals)' $(LOGS)/clock_levels.log
+
 # placed cells by origin: the synthesized netlist, the stage that added each other cell, and
 # where the hold and port buffer chains of the final database start and end
 ORIGIN_STAGES = 2_1_floorplan 3_3_place_gp 3_4_place_resized 4_cts 5_1_grt 5_2_route 5_4_eco 6_final

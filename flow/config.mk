@@ -61,6 +61,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_release.tcl
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # repair
@@ -72,9 +73,30 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
+export TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
 export TRUNK_HEIGHT = 0.5
+export ABOVE_TAP_SIZE = 12
+export TAP_SIZE = 12
+export TAP_SPAN = 400
+export TAP_FAR = 250
+export TAP_FAR_SIZE = 3
+export GATE_CELLS = sky130_fd_sc_hd__*dlclkp_*
+export GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export BRANCH_CELL = sky130_fd_sc_hd__clkbuf_4
+export BRANCH_SIZE = 6
+export BRANCH_SPAN = 150
+export LEAF_CELL = sky130_fd_sc_hd__clkbuf_4
+export LEAF_SIZE = 12
+export LEAF_SPAN = 80
+export BUFFER_CHOICES = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+export GATE_CHOICES = sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+export BALANCE_ROUNDS = 3
+export BALANCE_TOLERANCE = 0.06
+export BALANCE_OFFSET = 0
+export BALANCE_SLEW = 0.3
 export TREE_CELLS = sky130_fd_sc_hd__*buf_* sky130_fd_sc_hd__*inv_* sky130_fd_sc_hd__*dlclkp_*
-export TREE_MAX_SKEW = 0.2
 export APB_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
 export APB_DELAY_STEP = 0.6
 
