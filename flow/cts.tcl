@@ -320,8 +320,9 @@ global_connect
 # cells sized to even out arrivals
 # The sinks of each leaf, then of each branch cell, should arrive near a target a little after
 # the mean of their clock, which the late sinks far from the trunk set.
-# A cell whose sinks arrive too far from it takes, among the cells that may stand in its place,
-# the one that brings them nearest. Delay cells serve the early ones.
+# A cell whose sinks arrive too far from it, or too slowly, takes among the cells that may stand
+# in its place the one that brings them nearest within the slew limit. Delay cells serve the
+# early ones.
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -363,7 +364,11 @@ proc balance {cells all_sinks} {
     set changed 0
     dict for {name pins} $subtree {
       set error [expr {abs([mean_arrival $pins] - $target)}]
-      if {$error < $::env(BALANCE_TOLERANCE)} continue
+      set too_slow [expr {[worst_slew $pins] > $::env(BALANCE_SLEW)}]
+      if {$error < $::env(BALANCE_TOLERANCE) && !$too_slow} continue
+      if {$too_slow} {
+        set error 1e9
+      }
       set inst [$block findInst $name]
       set current [[$inst getMaster] getName]
       set best $current
