@@ -20,11 +20,12 @@ if not synthesized:
 PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap)_")
 DELAY = re.compile(r"__(dlygate|dlymetal|clkdlybuf|dlybuf)")
 ORIGINS = [
-    ("clock tree", re.compile(r"^(clkbuf_|clkload|clk_trunk|clone_\d+_clk_trunk|pclk_delay)")),
+    ("clock gate copies", re.compile(r".*\.gate_copy\d+$")),
+    ("clock tree", re.compile(r"^(clkbuf_|clkload|clk_trunk|clk_branch|clk_leaf|clone_\d+_clk_trunk|pclk_delay|pclk_tree|pclk_branch|pclk_leaf)")),
     ("hold buffers", re.compile(r"^hold\d")),
     ("port buffers", re.compile(r"^(input|output)\d")),
     ("timing repair", re.compile(r"^(rebuffer|remap|split|clone)")),
-    ("design-rule repair", re.compile(r"^(load_slew|max_cap|max_length|wire\d)")),
+    ("design-rule repair", re.compile(r"^(load_slew|max_cap|max_length|wire\d|fanout\d)")),
     ("scan enable tree", re.compile(r"^(scan_en|test_mode)_buffer")),
     ("scan lockup latches", re.compile(r"^scan_lockup")),
     ("antenna diodes and buffers", re.compile(r"^(ANTENNA|antload|antbuf)")),
