@@ -195,6 +195,12 @@ picture: final
 	RSC_DEF=$(FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_IMAGE=doc/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
+# outline, pins and pin order against an earlier release's routed DEF, built from its commit
+.PHONY: compare-pins
+compare-pins: final
+	@test -n "$(EARLIER_DEF)" || { echo "compare-pins: EARLIER_DEF names an earlier release's routed DEF"; exit 1; }
+	python3 scripts/compare_pins.py $(EARLIER_DEF) $(FINAL)/rsc.def
+
 # own checks on the final layout
 CHECKS = $(KIT_BUILD)/checks
 CHECK_DEF ?= $(FINAL)/rsc.def
