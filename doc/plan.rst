@@ -562,9 +562,44 @@ Clock gating
 ============
 
 Integrated clock gates, behind the ``rsc_clock_gate`` wrapper, cover the pixel pipeline by stage
-group, the writer, and each register word. A stage group's clock runs while a valid pixel is in the
-group or entering it. The pipeline is idle for most of a rotation, so most of the dynamic power saved
-is here. ``test_mode`` forces the gates on for scan. The sky130hd netlist holds 139 gates.
+group, the writer, each register word and each SRAM port. A stage group's clock runs while a valid
+pixel is in the group or entering it. ``test_mode`` forces every gate on for scan. The synthesized
+netlist holds 157 gates on either kit, 18 of them on the SRAM ports. The layout copies a gate for
+each cluster of its sinks (see Clock), and the copies share the gate's enable.
+
+SRAM ports
+----------
+
+Each SRAM port is clocked by its own gate, enabled by the same signal that drives its select pin,
+so the port sees an edge exactly in the cycles in which it is selected. An unselected port of the
+kit's model drives an unknown word after every edge, and a gated one keeps its last word. No
+result depends on either, since the read slice uses port 0's word only when it asked for it and
+masks the cells of an absent word.
+
+=================  ================================  ===============  ============  ===========
+Port               Enable (select)                   Selected         Energy/edge   Saved
+=================  ================================  ===============  ============  ===========
+spoke bank, 0      ``write_enable | high_enable_0``  13 to 25%        9.59 pJ       9.9 mW (8)
+spoke bank, 1      ``low_enable_0``                  16 to 32%        9.59 pJ       9.3 mW (8)
+hold bank, 0       ``writes``                        1.5%             13.81 pJ      2.2 mW
+hold bank, 1       ``access[2] && !read_hazard``     1.6%             13.81 pJ      2.2 mW
+=================  ================================  ===============  ============  ===========
+
+The selected share is that of the workload's 41,147 cycles, counted at each macro clock pin in the
+gate-level run of the layout. The energy per edge is the typical Liberty's, and the Liberty
+prices both edges of a cycle, so a port clocked in every cycle draws 1.53 mW (256x32) or 2.21 mW
+(512x32) at 80 MHz. The 18 ports drew 29.2 mW before gating and 5.6 mW after, which saves 23.6 mW
+(the macro part of sign-off's power figure falls from 86.2 to 62.6 mW, 57.0 of it the
+specification's fixed SRAM figures).
+
+Every enable is a register output, or a gate of register outputs in the hold unit, launched at the
+same ``clk`` edge. The gate's latch closes at the next rising edge at its clock pin, which the tree
+delivers about 0.4 ns before the registers' (the leaf buffer below the gate), so the enable path
+has 12.5 - 0.375 (uncertainty) - 0.4 - 0.3 (the gate's setup) = 11.4 ns at ss. The same signals
+already met setup at the macros' select pins, whose budget is shorter, and both land at the same
+edge, so gating costs no cycle. A gate held off loses the port's reads or writes and fails the
+bench (tests/faults/sram_*_gate_off.patch). A gate held on only clocks an unselected port, which
+the idle watch of the testbench's gate cells reports.
 
 
 Scan
@@ -734,19 +769,63 @@ Budgets.
 Clock
 -----
 
-``clk`` enters at the centre of the south edge. A trunk of fifteen ``sky130_fd_sc_hd__clkbuf_16``
-cells runs east and west along the middle of the south band, a root and levels of two, four and
-eight. Each buffer sits halfway between the two points that it drives, so the trunk is balanced by
-its shape, and the eight buffers of the last level are the taps, one below each channel. Every sink
-is connected to its nearest tap, the SRAM clock pins included (``clk1`` on the south edge of each
-macro, ``clk0`` on its north edge, or on its west side for the hold bank). The tree builder then
-balances all sinks below the taps, gated or not, as one clock with a skew bound of 0.2 ns, which
-leaves room for routing within the 0.7 ns budget.
+``clk`` enters at the centre of the south edge and reaches every register and macro clock pin
+through the same six cells. The tree is built by the flow's own script before the tree builder
+runs, and the builder keeps it as built.
 
-``pclk`` enters at the west end and feeds a small tree for the bridge. The shift mode times ``clk``
-and ``pclk`` as one source, so the ``pclk`` tree is delayed at its root with delay cells to the
-core clock's latency (4.21 against 4.18 ns, run 02), and the shift paths between the clocks meet
-hold. Skew over all core registers and macro clock pins must stay within 0.7 ns.
+=====  ===============================  ==========================================================
+Level  Cells                            Placement and load
+=====  ===============================  ==========================================================
+1      2 ``clkbuf_16`` roots            at the centre of the south band, one for each half
+2      2 ``clkinv_16``                  halfway to the outer taps of each half
+3      4 ``clkinv_16``, split to 9      halfway between two taps, at most 12 tap cells each
+4      8 taps, split to 75              ``clkbuf_16`` below each channel, at most 12 branch cells
+                                        each (3 for groups more than 250 um from the line)
+5      branch cells                     the design's clock gates (``sdlclkp``), copied for each
+                                        cluster of at most 6 leaves within 150 um, and buffers
+                                        over the free-running leaves
+6      leaf buffers                     at most 12 sinks within 80 um
+=====  ===============================  ==========================================================
+
+Levels 1 to 4 form the trunk, which runs east and west along the middle of the south band. Each of
+its cells sits halfway between the two points that it drives, so every tap is the same distance
+from the root and the trunk is balanced by its shape. Levels 2 and 3 are inverters, which keep the polarity at the taps
+and, in a trial at the tree, brought the taps 0.47 ns earlier than buffers did. The trunk cells are placed on their line and fixed before the tree builder runs, at most
+8 um off it. The taps and the level above them are split into several cells on the line, so that
+no cell drives more than 12 others. Below each tap every sink is clustered with its neighbours on
+the same gate, or with the free-running sinks: a leaf buffer drives at most 12 sinks, and a branch
+cell at most 6 leaves. The branch cell of a gated cluster is its clock gate, so the gated and the
+free branches pass the same number of cells of like delay, and each gate sits at the centre of its
+sinks. The SRAM clock pins hang below their port gates like any other sink.
+
+Loads still differ from cluster to cluster, so each leaf and each branch cell is then sized, or
+replaced by a delay cell (``clkdlybuf4s15_1``, ``clkdlybuf4s25_1``), where that brings its sinks'
+mean arrival within 0.06 ns of the clock's mean without a sink slew over 0.22 ns at ss. The list of
+every clock net of the tree, gated nets included, is written with the tree
+(``4_clock_nets.txt``). ``make clock-levels`` reports the tree level by level.
+
+======================  ======================  ==============  ==================================
+Level                   Arrival at its output,  Stage delay     Free and gated branches
+                        ss, mean (range)
+======================  ======================  ==============  ==================================
+port and roots          0.72                    0.57
+2                       1.30 (1.27 to 1.34)     0.59
+3                       1.71 (1.64 to 1.83)     0.40
+taps                    2.11 (1.99 to 2.32)     0.40
+branch cells            2.52 (2.30 to 2.82)     0.41            2.52 free, 2.53 gated
+leaf buffers (sinks)    2.95 (2.60 to 3.17)     0.42            2.93 free, 2.95 gated, 2.89 SRAM
+======================  ======================  ==============  ==================================
+
+The figures are the placement-based estimate of ``make clock-levels`` at the tree (runs 09 and 10).
+After routing, sign-off reads a mean ``clk`` arrival of 2.86 ns at ss on the layout of run 10, and
+the project's skew check reads 0.646 ns at ss over all registers and macro clock pins, the corner
+with the widest spread (see Skew). The latest sinks are registers in the channels and the north band, whose branch
+wires run up to 700 um from the trunk line.
+
+``pclk`` enters at the west end. Its root buffer sits beside the pin, with the same leaf and branch
+levels below it. The shift mode times ``clk`` and ``pclk`` as one source, so ``pclk`` is delayed at
+its root with delay cells to the core clock's mean latency, and the shift paths between the clocks
+meet hold.
 
 
 Budgets
@@ -847,10 +926,34 @@ typical-only SRAM power figures.
 Skew
 ----
 
-The clock tree spans 2.6 mm each way from the root. The trunk is balanced by its shape and the tree
-below the taps is built with a skew bound of 0.2 ns. On the layout of run 05 sign-off measures a
-skew of 0.305 ns over all core registers and the 18 macro clock pins, a clock latency of 4.31 ns at
-ss, and a clock slew of 104 ps at the typical corner.
+The clock tree spans 2.6 mm each way from the root. The trunk is balanced by its shape, every sink
+passes the same six cells, and the leaves and branch cells are sized towards the clock's mean
+arrival (see Clock). The spread is widest at ss, where the registers in the channels and the north
+band, up to 700 um from the trunk line, arrive last. On the layout of run 10 sign-off measures a
+skew of 0.626 ns, a mean ``clk`` arrival of 2.86 ns at ss and a clock slew of 137 ps at the typical
+corner, and the project's skew check reads 0.646 ns at ss, 0.340 ns at tt and 0.214 ns at ff over
+all registers and the 18 macro clock pins. The limit is 0.7 ns.
+
+Power
+-----
+
+The goal is at most 100 mW on the workload at tt, over the whole run, with the specification's
+fixed SRAM figures (6 mW a spoke bank, 9 mW the hold bank). The layout of release 1.0 drew
+124.0 mW (release 1.1, 124.1 mW), and the parts below follow sign-off's own breakdown.
+
+============================  =================  =================  ===========================
+Part                          Release 1.0        Run 10             Change
+============================  =================  =================  ===========================
+SRAMs, fixed figures          57.0 mW            57.0 mW
+SRAM clock pins               29.2 mW            5.6 mW             port gating
+clock tree                    14.8 mW            13.6 mW            six cells a sink, fewer cells
+registers and gates           14.2 mW            14.4 mW            299 gate copies added
+other logic                   8.8 mW             8.6 mW             about 2,500 fewer repair cells
+total                         124.0 mW           99.2 mW
+============================  =================  =================  ===========================
+
+The margin under the goal is 0.8 mW. The SRAM figures are the kit's typical Liberty and the
+specification's estimates, so the result is an estimate too.
 
 Throughput
 ----------
@@ -937,8 +1040,9 @@ Clocks, uncertainty, case analysis, port budgets and crossing bounds are the sam
      - none
      - the SRAM LEF lacks the gate area
    * - clock gate
-     - ``sky130_fd_sc_hd__sdlclkp_2``, 139
-     - ``sg13g2_slgcp_1``, 139
+     - ``sky130_fd_sc_hd__sdlclkp_2``, 157, 18 of them on the SRAM ports; the layout sizes them
+       and adds 299 copies, one for each cluster of a gate's sinks
+     - ``sg13g2_slgcp_1``, 157, 18 of them on the SRAM ports
      - each kit's integrated clock gate with test enable
    * - port driver
      - ``sky130_fd_sc_hd__buf_4``
@@ -958,7 +1062,8 @@ Clocks, uncertainty, case analysis, port budgets and crossing bounds are the sam
      - none, plain flops
      - scan is inserted by the layout flow, and the reference has no layout
    * - clock tree cells
-     - ``sky130_fd_sc_hd__clkbuf_16`` trunk, the tree builder's buffers and inverters, and
+     - ``sky130_fd_sc_hd__clkbuf_16`` roots and taps, ``sky130_fd_sc_hd__clkinv_16`` trunk
+       levels, ``clkbuf`` and ``clkdlybuf4s`` branch and leaf cells, and
        ``sky130_fd_sc_hd__clkdlybuf4s50_1`` on ``pclk``
      - none, ideal clocks
      - the tree is built at layout
@@ -969,58 +1074,62 @@ Clocks, uncertainty, case analysis, port budgets and crossing bounds are the sam
      - IHP synthesis leaves the buffering of reset and test-mode nets to layout, and the reference
        has no layout, so its delivered netlist is buffered after synthesis
 
-Both kits are synthesized with the same settings. Areas include the nine macros. The figures come
-from the release run (run 07, ``make signoff`` on a clean checkout of commit 6012e56).
+Both kits are synthesized with the same settings. Areas include the nine macros. The sky130hd
+layout figures come from run 10 and the synthesis figures from commit 973f156, which release 1.2's
+flow changes do not touch.
 
 ==========================================  ======  ==============
 Netlist                                     Cells   Area, um2
 ==========================================  ======  ==============
-sky130hd, synthesized                       25,538  2,098,109.9
-sky130hd, routed, without taps and fill     37,257  2,244,843
-IHP SG13G2, synthesized                     34,050  1,532,702.9
-IHP SG13G2, delivered reference             34,331  1,534,764.0
+sky130hd, synthesized                       25,554  2,100,028.0
+sky130hd, routed, without taps and fill     35,064  2,240,467
+IHP SG13G2, synthesized                     34,176  1,534,668.1
+IHP SG13G2, delivered reference             34,467  1,536,800.0
 ==========================================  ======  ==============
 
-IHP maps this RTL to 1.33 times the cells of sky130hd, against the 1.4 that the plan first assumed,
-while its memories take about half the area. The routed sky130hd cells come from these sources
-(``make cell-origins``, by the first stage whose database holds each cell):
+IHP maps this RTL to 1.33 times the cells of sky130hd, while its memories take about half the area.
+The routed sky130hd cells come from these sources (``make cell-origins``, by the first stage whose
+database holds each cell), on the layout of run 10 and, for comparison, release 1.0's:
 
-====================================  ======  =====  ===================================================
-Origin                                Cells   Share  Added at
-====================================  ======  =====  ===================================================
-synthesized logic                     24,969  67.0%  synthesis (569 of its cells removed or merged later)
-timing repair                          8,008  21.5%  7,410 in timing-driven global placement, 580 after
-                                                     the tree, 18 at the floorplan
-clock tree                             1,375   3.7%  tree build
-hold buffers                           1,205   3.2%  873 after the tree, 332 after global route
-design-rule repair                       931   2.5%  803 after placement, 124 after global route, 4 in
-                                                     the ECO
-scan enable and test-mode trees          355   1.0%  placement
-antenna diodes and buffers               183   0.5%  global and detailed route
-port buffers                             172   0.5%  placement (96 of them now delay cells)
-tie cells                                 58   0.2%  floorplan
-scan lockup latch                          1   0.0%  scan stitching
-====================================  ======  =====  ===================================================
+====================================  ======  =====  ===============================  ==========
+Origin                                Cells   Share  Added at                         1.0
+====================================  ======  =====  ===============================  ==========
+synthesized logic                     25,139  71.7%  synthesis                        24,969
+timing repair                          4,045  11.5%  4,014 after the tree, 31 at the  8,008
+                                                     floorplan
+design-rule repair                     2,537   7.2%  2,460 after placement, 77 after  931
+                                                     global route
+clock tree                             1,533   4.4%  tree build (269 delay cells)     1,375
+hold buffers                             718   2.0%  560 after the tree, 158 after    1,205
+                                                     global route
+scan enable and test-mode trees          354   1.0%  placement                        355
+clock gate copies                        299   0.9%  tree build                       \-
+port buffers                             224   0.6%  placement (99 delay cells)       172
+antenna diodes and buffers               159   0.5%  global and detailed route        183
+tie cells                                 55   0.2%  floorplan                        58
+scan lockup latch                          1   0.0%  scan stitching                   1
+total                                 35,064                                          37,257
+====================================  ======  =====  ===============================  ==========
 
-Hold buffers are a small share. Of the 1,205 hold buffer chains, 1,178 lie between registers, 12 end
-at SRAM pins and 2 start at input ports. The ports' own 96 delay cells hold the inputs, whose
-minimum delay is 0 against a clock latency of 4.31 ns at ss. A shorter tree would remove most of
-those 96 delay cells and little else. The largest share added by the flow is the timing-driven
-global placement's rebuffering of long nets, which the router keeps in the netlist.
+Release 1.0's timing-driven global placement kept 7,410 buffers on long nets, which the router kept
+in the netlist. Placement now keeps none of them (``GPL_KEEP_OVERFLOW = 0``): the repair after
+placement buffers the nets that break a slew or capacitance limit, and the repair after the tree
+those that miss setup, 6,582 cells in all against 8,939. Hold buffers are a small share. The ports'
+99 delay cells hold the inputs, whose minimum delay is 0. The port budgets count from the mean
+clock arrival, so a shorter tree does not remove them (Design review, Release 1.2 plan, P4).
 
-The reference's setup slack at slow is -0.987 ns on the synthesized netlist. Every failing path runs
-through the test-mode bypass mux of the core reset synchronizer, which drives 414 pins (410 of them
-resets) unbuffered with a slew of 13.6 ns. The delivered reference carries buffer trees on that net
-and on every other net over the library's limits, and its worst setup slack at slow is +3.288 ns as
-written, so it meets 80 MHz. At fast, 491 of the 500 timed SRAM input pins miss hold by up to
-0.263 ns (Design review, finding R8), and 45 APB inputs miss by 0.026 ns because their minimum input
+The reference's setup slack at slow is -1.552 ns on the synthesized netlist, whose reset and
+test-mode nets synthesis leaves unbuffered (435 nets over the slew limit). The delivered reference
+carries buffer trees on every net over the library's limits (1,728 buffers in all), and its worst setup slack at slow is +3.046 ns as
+written, so it meets 80 MHz. At fast, 477 of the 500 timed SRAM input pins miss hold by up to
+0.263 ns (Design review, finding R8), and 46 other endpoints miss by less, since the minimum input
 delay is 0. An IHP layout repairs both. One tie cell drives the reset pins of about 7,200 flops that
 have no reset, which an IHP layout splits, as the sky130hd flow does. The delivered reference is
-proved equal to the RTL by the equivalence checker.
+proved equal to the RTL by the equivalence checker, its 18 SRAM port gates included.
 
 Both the sky130hd netlist and the delivered reference run the sustained workload at gate level,
 from all ones and from a random start, and match the expected records record for record (38,607
-records in 41,089 cycles), so their pixel streams are identical.
+records in 41,147 cycles, with THRESHOLD written to 0x20), so their pixel streams are identical.
 
 
 RTL freeze
