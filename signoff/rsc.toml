@@ -185,3 +185,25 @@ fails = "bench:run/test=scale_change,threshold_change,cases=cases"
 name = "threshold_write_drops_lead_azimuth"
 patch = "tests/faults/threshold_write_drops_lead_azimuth.patch"
 fails = "bench:run/test=pass_burst,threshold_values,cases=cases"
+
+# sram port clock gates held off
+
+[[fault]]
+name = "sram_spoke_port0_gate_off"
+patch = "tests/faults/sram_spoke_port0_gate_off.patch"
+fails = "bench:run/test=ramp_scales,threshold_scale,cases=cases"
+
+[[fault]]
+name = "sram_spoke_port1_gate_off"
+patch = "tests/faults/sram_spoke_port1_gate_off.patch"
+fails = "bench:run/test=backpressure,seed=2,cases=cases"
+
+[[fault]]
+name = "sram_hold_port0_gate_off"
+patch = "tests/faults/sram_hold_port0_gate_off.patch"
+fails = "bench:run/test=backpressure,seed=2,cases=cases"
+
+[[fault]]
+name = "sram_hold_port1_gate_off"
+patch = "tests/faults/sram_hold_port1_gate_off.patch"
+fails = "bench:run/test=backpressure,seed=2,cases=cases"
