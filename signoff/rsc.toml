@@ -101,6 +101,11 @@ reason = "read data and error flag, stable while the synchronized acknowledge is
 
 # video threshold faults
 
+# power on the workload, whole run, with the specification's SRAM figures
+[[goal]]
+figure = "power_mw"
+max = 100
+
 [[fault]]
 name = "threshold_lower_compare_le"
 patch = "tests/faults/threshold_lower_compare_le.patch"
