@@ -99,12 +99,12 @@ scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_error"]
 reason = "read data and error flag, stable while the synchronized acknowledge is high"
 
-# video threshold faults
-
 # power on the workload, whole run, with the specification's SRAM figures
 [[goal]]
 figure = "power_mw"
 max = 100
+
+# video threshold faults
 
 [[fault]]
 name = "threshold_lower_compare_le"
