@@ -107,17 +107,25 @@ The block balances its ``pclk`` tree against the core tree for this, so the chip
 clocks to the block's pins with matched arrival in shift. Setup uncertainty is 375 ps and hold
 uncertainty 50 ps on both clocks. The core clock skew must stay within 0.7 ns.
 
-Clock arrivals at the core registers and the SRAM clock pins, from the release run (run 07), with
-the latest and earliest arrival at each corner. The tree is the same in both modes, and so are the
-figures. Sign-off's own clock check gives 0.305 ns of skew and 0.136 ns at the port registers.
+Clock arrivals at the core registers and the SRAM clock pins, from the layout of run 10, with the
+latest and earliest arrival at each corner. The tree is the same in both modes, and so are the
+figures. Sign-off's own clock check gives 0.626 ns of skew and 0.234 ns at the port registers, and
+a mean ``clk`` arrival of 2.86 ns at ss (4.13 ns in release 1.1).
 
 ===============  ===================  ===================  ==========
 Corner           Earliest arrival     Latest arrival       Skew
 ===============  ===================  ===================  ==========
-ss 1.60 V 100 C  4.117 ns             4.527 ns             0.410 ns
-tt 1.80 V 25 C   2.238 ns             2.455 ns             0.217 ns
-ff 1.95 V -40 C  1.483 ns             1.638 ns             0.155 ns
+ss 1.60 V 100 C  2.641 ns             3.287 ns             0.646 ns
+tt 1.80 V 25 C   1.446 ns             1.785 ns             0.340 ns
+ff 1.95 V -40 C  0.963 ns             1.180 ns             0.217 ns
 ===============  ===================  ===================  ==========
+
+Every SRAM port is clocked through its own clock gate inside the block, so the macro clock pins see
+an edge only in the cycles in which the port is selected, and ``test_mode`` holds every gate open.
+A chip-level tool that traces the clock to the macros finds a gate and a leaf buffer between the
+tree and each ``clk0`` and ``clk1`` pin. The pins arrive with the registers (2.76 to 2.95 ns at ss
+in the placement-based estimate), which the hold checks at the SRAM inputs take into account: at
+ff the worst of the 464 timed SRAM input pins has 0.163 ns of hold slack on the layout of run 10.
 
 Port budgets count from the mean clock arrival at the block's port registers. The chip's logic on
 the other side of each port has the external delay below, and the block has the rest of the period.
@@ -163,8 +171,8 @@ reset pins drive the flops directly.
 Scan
 ====
 
-The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 918 and 919 flops on
-the layout of run 07 (7,345 in all). Chain 0 holds the 88 ``pclk`` flops first, then one lockup
+The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 920 and 921 flops on
+the layout of run 10 (7,362 in all). Chain 0 holds the 88 ``pclk`` flops first, then one lockup
 latch, then ``clk`` flops, and the other chains hold ``clk`` flops only. The latch covers the one
 place where a chain changes clock, so the chip needs none at the block's boundary. For shift,
 ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 20 MHz from one source.
@@ -180,9 +188,9 @@ The supply pins are ``VDD`` and ``VSS`` at 1.8 V nominal. They are the ends of t
 its edge, 1.6 um wide and about 27 um apart for each net: met4 on the north and south edges and met5
 on the west and east edges, 444 points for VDD and 446 for VSS. The chip's grid must connect to them
 there. Sign-off takes its power sources at these feed points. At the sustained workload the block
-draws 124.0 mW at the typical corner (run 07), which includes 57 mW of SRAM power taken from the
-specification, so the figure is an estimate. It draws far less while idle, since the pixel pipeline
-is clock-gated.
+draws 99.2 mW at the typical corner (run 10; 124.1 mW in release 1.1), which includes 57 mW of SRAM
+power taken from the specification, so the figure is an estimate. It draws far less while idle,
+since the pixel pipeline and every SRAM port are clock-gated.
 
 The static IR drop limit is 3% per rail, 48 mV at the slow corner's 1.60 V. The block's own drop is
 measured from its feed points, and the chip's drop up to those pins adds to it. The block's share
