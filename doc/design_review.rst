@@ -245,7 +245,8 @@ A test marked planned has not yet landed. Bench runs are named as the testbench 
 Release 1.2 plan
 ================
 
-Two findings were serious, and the plan of release 1.2 was fixed before any work on it.
+Two findings were serious, and the plan of release 1.2 was fixed before any work on it. Each row
+names the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +265,12 @@ Two findings were serious, and the plan of release 1.2 was fixed before any work
      - serious
      - Each port's clock is gated by that port's own chip select, port 0 of a spoke bank by
        ``write_enable | high_enable_0``.
-     - a sign-off fault that holds a spoke bank's port 0 clock gate off, caught by the bench in
-       the ramp_scales run (planned)
+     - the sign-off fault ``sram_spoke_port0_gate_off``, caught by the bench in the ramp_scales run,
+       with one fault for each other port's gate held off (every whole run, from run 11). A gate
+       held on passes all twelve bench runs and is caught only by the idle watch of the
+       testbench's gate cells, which stands in a second bench of the same top. Sign-off names no
+       item of that bench that a fault could cite, so that case has no fault entry; it was run
+       once outside the repository, and the watch reported an edge while the block was idle
    * - P2
      - The first target of 105 mW did not follow from the gating rule then adopted. Running the
        read ports whenever the window reads saves about 5.6 mW, to about 118.5 mW, because the
@@ -274,14 +279,15 @@ Two findings were serious, and the plan of release 1.2 was fixed before any work
      - serious
      - Gating by chip select is the baseline, and the target is 100 mW.
      - the ``power_mw`` goal of at most 100 mW in the block's sign-off configuration, on the
-       workload (planned)
+       workload: 99.19 mW (run 11)
    * - P3
      - The baseline priced all 18 SRAM ports at 9.59 pJ per edge, but a 512x32 port costs
        13.81 pJ. The SRAM clock part is 86.19 - 57 = 29.2 mW, and the parts did not add up to
        124.0 mW.
      - minor
      - The baseline table gives 29.2 mW.
-     - the power by part in the run record of the release 1.2 layout (planned)
+     - the power by part in the records of runs 10 and 11, 62.56 mW for the SRAMs with 57.0 of it
+       fixed
    * - P4
      - The plan expected a shorter tree to remove most of the 96 port delay cells. The port
        budgets count from the mean clock arrival, so latency cancels at the port registers, and
@@ -289,7 +295,8 @@ Two findings were serious, and the plan of release 1.2 was fixed before any work
        0.02 ns.
      - minor
      - The claim and its credit are dropped.
-     - the cell-origin breakdown of the new layout, ``make cell-origins`` (planned)
+     - the cell-origin breakdown of the new layout, ``make cell-origins``: 224 port buffers, 99 of
+       them delay cells (run 11)
    * - P5
      - Trunk buffers fixed before the tree mean a tree built from a list of clock nets, which does
        not balance gated branches against free ones. Each SRAM clock pin would sit one gate delay,
@@ -299,4 +306,5 @@ Two findings were serious, and the plan of release 1.2 was fixed before any work
      - Every gated net is listed, and gated and free branches are balanced by construction, with
        each branch's delay per level in the plan.
      - sign-off's clocks and slack checks, and the project's skew check over all registers and
-       macro clock pins (planned)
+       macro clock pins: 0.646 ns at ss, SRAM clock pins 2.76 to 2.95 ns against the registers'
+       2.60 to 3.17 ns in the estimate, SRAM input hold at ff +0.163 ns (run 11)

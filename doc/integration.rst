@@ -194,8 +194,8 @@ since the pixel pipeline and every SRAM port are clock-gated.
 
 The static IR drop limit is 3% per rail, 48 mV at the slow corner's 1.60 V. The block's own drop is
 measured from its feed points, and the chip's drop up to those pins adds to it. The block's share
-is its drop at sign-off, 8.10 mV (0.45%) on the worse rail on the layout of run 07. The chip must
-keep its own drop to the feed points within the remaining 39.7 mV.
+is its drop at sign-off, 5.84 mV (0.32%) on the worse rail on the layout of run 11. The chip must
+keep its own drop to the feed points within the remaining 42.1 mV.
 
 
 Rebuilding

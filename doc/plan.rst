@@ -599,7 +599,8 @@ has 12.5 - 0.375 (uncertainty) - 0.4 - 0.3 (the gate's setup) = 11.4 ns at ss. T
 already met setup at the macros' select pins, whose budget is shorter, and both land at the same
 edge, so gating costs no cycle. A gate held off loses the port's reads or writes and fails the
 bench (tests/faults/sram_*_gate_off.patch). A gate held on only clocks an unselected port, which
-the idle watch of the testbench's gate cells reports.
+the idle watch of the testbench's gate cells reports in its second bench, and which no run of the
+main bench sees.
 
 
 Scan
@@ -840,7 +841,7 @@ Budgets
      - Result
    * - available per ``clk`` cycle
      - 12.5 - 0.375 = 12.125 ns
-     - worst setup slack +0.660 ns at ss (run 05)
+     - worst setup slack +0.856 ns at ss (run 11; +0.660 ns in run 05)
    * - return trip, register to register
      - about 3.5 ns for 2.3 mm, from B0 or B7 to the peak engine
      - 3.48 ns data path from B0 (run 04)
@@ -864,16 +865,16 @@ Budgets
      -
    * - hold
      - slack at least 0 at ff, with 50 ps uncertainty
-     - worst slack +0.114 ns (run 05)
+     - worst slack +0.098 ns (run 11; +0.114 ns in run 05)
    * - IR drop, each rail
      - 3%, grid sized for 48 mV
-     - 8.10 mV, 0.45% (run 05)
+     - 5.84 mV, 0.32% (run 11; 8.10 mV in run 05)
    * - skew
      - 0.7 ns over core registers and macro clock pins
-     - 0.305 ns (run 05)
+     - 0.626 ns (run 11; 0.305 ns in run 05)
    * - scan
      - eight chains within 10%
-     - 918 to 919 flops (run 05)
+     - 920 to 921 flops (run 11)
    * - throughput
      - ``pixel_rate`` at least 0.97, aim 0.98
      - 0.973 on the workload
@@ -897,10 +898,11 @@ The first and last register of each port sits beside its pins. The minimum input
 each input register needs data delay equal to its clock insertion delay to meet hold. Repair adds
 it at the pins, and these buffers are counted in the repair estimate.
 
-On the layout of run 05 sign-off finds a worst setup slack of +0.660 ns at ss in the functional
-mode and +21.1 ns in shift, and a worst hold slack of +0.114 ns at ff in both modes. The skew at
-the port registers is 0.136 ns. Run 03, before the placement followed the plan's bands, read
-+0.796 ns setup and +0.109 ns hold.
+On the layout of run 11 sign-off finds a worst setup slack of +0.856 ns at ss in the functional
+mode, between two CORDIC stages of the mapper, and +21.7 ns in shift, and a worst hold slack of
++0.098 ns at ff, in shift from the registers' read data to the bridge. The skew at the port registers is
+0.234 ns. Run 05, with release 1.0's tree, read +0.660 ns setup, +0.114 ns hold and 0.136 ns at the
+port registers.
 
 IR drop
 -------
@@ -908,7 +910,7 @@ IR drop
 The budget is 3% per rail. The slow corner's 1.60 V makes that 48 mV, and the grid is sized for it,
 so 3% also holds at the typical 1.80 V where sign-off computes the drop. The specification puts
 6 mW on each spoke bank and 9 mW on the hold bank, 57 mW in all. With the logic's power from the
-workload's activity the block draws 124.0 mW at the typical corner (run 05).
+workload's activity the block draws 99.2 mW at the typical corner (run 11; 124.0 mW in run 05).
 
 Each SRAM takes its current through the east and west sides of its supply ring, from the met5
 straps that cross it, about 15 of each net over a bank. Those straps run to the west and east die
@@ -918,9 +920,9 @@ of any point therefore spreads over many parallel straps. The worst point is the
 centre, farthest from the west and east edges.
 
 With the supplies fed at the strap ends on the block edge (444 VDD and 446 VSS points), sign-off
-computes 8.10 mV (0.45%) on the worse rail on the layout of run 05. The project's own drop check,
-with its own power analysis of the workload, gives 6.71 mV on VDD and 7.80 mV on VSS,
-both at the supply pins of the hold bank. Both are far inside the 48 mV, which leaves margin for the
+computes 5.84 mV (0.32%) on the worse rail on the layout of run 11 (8.10 mV in run 05, before the
+SRAM ports were gated). The project's own drop check, with its own power analysis of the workload,
+gives 6.75 mV on VDD and 7.83 mV on VSS, both at the supply pins of the hold bank. Both are far inside the 48 mV, which leaves margin for the
 typical-only SRAM power figures.
 
 Skew

@@ -1,4 +1,65 @@
 ===========
+Release 1.2
+===========
+
+Release 1.2 of ``rsc`` keeps release 1.1's function, outline, pins and pin order, and lowers the
+block's power on the workload from 124.1 to 99.2 mW. Each SRAM port's clock is gated by that
+port's own chip select, the core clock tree is rebuilt with six cells from the port to every
+register and macro clock pin, and placement no longer keeps its timing-driven buffers. Every figure
+below comes from run 11: ``make signoff RECORD=--record`` on a clean checkout of commit ebfb12b,
+followed by ``signoff run signoff/rsc.toml --release`` on the same build. Release 1.2 is rebuilt
+by checking out that commit and running ``make signoff`` with the build folder empty.
+
+What changes for the chip
+=========================
+
+======================  ==========================================  ==========================================
+Item                    Release 1.1                                 Release 1.2
+======================  ==========================================  ==========================================
+function, registers     as specified                                unchanged, the record stream of every
+                                                                    case equal
+ports, pins, outline    as in the LEF                               equal to release 1.1's DEF
+                                                                    (``make compare-pins``)
+SRAM clock pins         clocked in every cycle                      clocked only when the port is selected
+``clk`` arrival, ss     4.13 ns mean, 4.53 ns latest                2.86 ns mean, 3.29 ns latest
+clock skew              0.307 ns (sign-off)                         0.626 ns (sign-off), within 0.7 ns
+power, workload, tt     124.1 mW                                    99.2 mW
+scan chains             918 to 927 flops                            920 and 921 flops
+placed cells            37,508                                      35,064
+======================  ==========================================  ==========================================
+
+The shorter tree moves every clock arrival earlier, and the chip's timing of the ports follows
+from the hand-off constraints, which resolve the new arrivals. The hand-off views of release 1.2
+replace release 1.1's.
+
+Sign-off verdicts
+=================
+
+========================================  =============================================================
+Run                                       Verdict
+========================================  =============================================================
+``rsc``, whole run, ``--record``          SIGNOFF PASS, 30 checks passed (the power goal and the 21
+                                          faults among them); frozen, rebuilt, levels and record not
+                                          applicable
+``rsc``, ``--release``                    SIGNOFF PASS, 31 checks passed, record among them; frozen, rebuilt and levels not
+                                          applicable; control mutants 19 of 20 (bar 14), mutant 107 left
+``rsc_ihp``, reference checks             11 checks of the RTL, the bench and the netlist passed; a
+                                          netlist without a layout has no layout checks
+========================================  =============================================================
+
+The project's own checks passed in the same run: the scan shift through eight chains of 920 and
+921 flops, the four-state check, the skew (0.646 ns at ss, 0.340 ns at tt, 0.217 ns at ff), the
+drop (6.75 mV on VDD, 7.83 mV on VSS), the starting utilization (45.01%), the outline and pins
+against release 1.1's DEF, the long bench runs, the IHP reference's timing (+3.046 ns at slow),
+proof and stream check, and 33 of 33 hand-off checks on release 1.2's views. The figures are in
+the README and in the record of run 11.
+
+Open in release 1.2: the margins are thin where its own targets bind (power 0.81 mW under the goal,
+skew 0.054 ns under its limit at ss), and an SRAM port gate held on, which only the testbench's
+idle watch in its second bench catches, has no sign-off fault, since sign-off names no item of
+that bench. The pending rows of release 1.1 stay, and ``trunk_drift`` closes.
+
+===========
 Release 1.1
 ===========
 

@@ -18,16 +18,24 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 06   `06_unit_placement.rst`_     151d7d2  global route, B     -0.28     \-        \-         2         \-   \-           \-
 07   `07_release.rst`_            6012e56  SIGNOFF PASS        +0.660    0         +0.114     0         0    37,257       0.435
 08   `08_threshold_eco.rst`_      f9431af  SIGNOFF PASS, ECO   +0.656    0         +0.111     0         0    37,508       0.437
+09   `09_clock_tree.rst`_         973f156  clock tree trials   \-        \-        \-         \-        \-   35,064       \-
+10   `10_first_gated_layouts`     216c68d  GDS, four checks    +0.856    0         +0.098     0         0    35,064       0.430
+11   `11_release.rst`_            ebfb12b  SIGNOFF PASS        +0.856    0         +0.098     0         0    35,064       0.430
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
 Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
-on a clean checkout; ``signoff.csv`` holds run 05's recorded figures, which run 07's record check
-held its own to. Run 06 compared two guided placements with the placer's order at global route and kept
+on a clean checkout; run 07's record check held its figures to run 05's. Run 06 compared two guided placements with the placer's order at global route and kept
 the placer's order; the row gives layout B, whose slack was kept (layout A overflowed by 7 tracks). Run 07 is the release run
 of release 1.0. Run 08 is the release run of release 1.1: it rebuilds release 1.0 with the same
 figures as run 07, and its row gives the ECO layout of level ``rsc_threshold``, whose record check
 held it to the ``rsc_threshold`` rows of ``signoff.csv``. A later commit folded the threshold into
-the main sources and retired that level, so run 08 is repeated from commit f9431af.
+the main sources and retired that level, so run 08 is repeated from commit f9431af. Run 09
+compared clock trees at the tree stage on the gated RTL of commit 973f156 with the flow of the
+kept tree, and its cell count is that of the layout it led to. Run 10 routed the first two layouts
+of release 1.2 and ran sign-off's power, clocks, slack and electrical checks on them; its row gives
+the second, at commit 216c68d (the first, at 6820b82, failed the clock slew at tt). Run 11 is the
+release run of release 1.2, ``make signoff`` on a clean checkout, whose layout is run 10's to the
+bit; ``signoff.csv`` holds its recorded figures.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
@@ -37,3 +45,6 @@ the main sources and retired that level, so run 08 is repeated from commit f9431
 .. _06_unit_placement.rst: 06_unit_placement.rst
 .. _07_release.rst: 07_release.rst
 .. _08_threshold_eco.rst: 08_threshold_eco.rst
+.. _09_clock_tree.rst: 09_clock_tree.rst
+.. _10_first_gated_layouts: 10_first_gated_layouts.rst
+.. _11_release.rst: 11_release.rst
