@@ -94,7 +94,6 @@ export BUFFER_CHOICES = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky1
 export GATE_CHOICES = sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 export BALANCE_ROUNDS = 3
 export BALANCE_TOLERANCE = 0.06
-export BALANCE_OFFSET = 0
 export BALANCE_SLEW = 0.22
 export TREE_CELLS = sky130_fd_sc_hd__*buf_* sky130_fd_sc_hd__*inv_* sky130_fd_sc_hd__*dlclkp_*
 export APB_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1

@@ -1,14 +1,12 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_x [expr {[$core xMin] / double($units)}]
 set core_y [expr {[$core yMin] / double($units)}]
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [expr {[$site getHeight] / double($units)}]
-set site_width [expr {[$site getWidth] / double($units)}]
 
 # the flow sources this file inside a procedure, so the procedures below share these globally
-foreach name {block units core_x core_y row_height site_width} {
+foreach name {block units core_y row_height} {
   set ::$name [set $name]
 }
 
@@ -253,8 +251,8 @@ set above_taps 0
 # balanced trunk
 # Each level sits halfway between the two points that it drives, so every tap is the same
 # distance from the root and the trunk is balanced by its shape. The root is one buffer for each
-# half, and the two levels below it are inverters, which pass an edge in about half the time of
-# a buffer over these wires.
+# half, and the two levels below it are inverters, which brought the taps earlier than buffers
+# over these wires and keep the polarity there.
 set points $channels
 set levels [list $points]
 while {[llength $points] > 1} {
@@ -318,8 +316,7 @@ build_below $pclk_sinks [list [output_net $pclk_root]] [list $pclk_x] pclk
 global_connect
 
 # cells sized to even out arrivals
-# The sinks of each leaf, then of each branch cell, should arrive near a target a little after
-# the mean of their clock, which the late sinks far from the trunk set.
+# The sinks of each leaf, then of each branch cell, should arrive near the mean of their clock.
 # A cell whose sinks arrive too far from it, or too slowly, takes among the cells that may stand
 # in its place the one that brings them nearest within the slew limit. Delay cells serve the
 # early ones.
@@ -360,7 +357,7 @@ proc balance {cells all_sinks} {
     dict set subtree [$inst getName] [tree_sinks $inst]
   }
   for {set round 0} {$round < $::env(BALANCE_ROUNDS)} {incr round} {
-    set target [expr {[mean_arrival $all_sinks] + $::env(BALANCE_OFFSET)}]
+    set target [mean_arrival $all_sinks]
     set changed 0
     dict for {name pins} $subtree {
       set error [expr {abs([mean_arrival $pins] - $target)}]
@@ -418,7 +415,7 @@ foreach inst $trunk {
 }
 puts [format "cts: %d trunk and tap cells fixed, at most %.2f um off their line" [llength $trunk] $drift]
 
-# every clock net of the tree, by level
+# every clock net of the tree
 set listed {}
 foreach inst [$block getInsts] {
   set net [output_net $inst]

@@ -53,14 +53,14 @@ while {[llength $nets]} {
         lappend sinks [list macro $kind $depth [arrival [pin_name $iterm]] [pin_name $iterm] [slew [pin_name $iterm]]]
         continue
       }
-      if {[$master isSequential] && ![string match *dlclkp* $name]} {
+      if {[$master isSequential] && ![string match $::env(GATE_CELLS) $name]} {
         lappend sinks [list register $kind $depth [arrival [pin_name $iterm]] [pin_name $iterm] [slew [pin_name $iterm]]]
         continue
       }
       set output [output_of $inst]
       if {$output eq ""} continue
       set level [expr {$depth + 1}]
-      set cell_kind [expr {[string match *dlclkp* $name] ? "gated" : $kind}]
+      set cell_kind [expr {[string match $::env(GATE_CELLS) $name] ? "gated" : $kind}]
       set output_inverted [expr {$inverted ^ [string match *inv* $name]}]
       set fanout [llength [[$output getNet] getITerms]]
       lappend cells [list $level $cell_kind $name [arrival [pin_name $output] $output_inverted] $fanout]
