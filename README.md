@@ -23,8 +23,9 @@ timing-driven buffers. It is signed off: `make signoff` on a clean checkout of c
 21 faults, the project's own checks and the 33 hand-off checks passed, and `signoff run
 signoff/rsc.toml --release` on the same build gave **SIGNOFF PASS** as well (31 checks passed,
 control mutants 19 of 20 with mutant 107 left, as the `gate_watch_scope` row says). The commits
-after ebfb12b change documents and run records, and record run 11's figures in
-`runs/signoff.csv`.
+after ebfb12b change documents and run records, record run 11's figures in `runs/signoff.csv`,
+and tidy the clock tree script (32234df: unused variables, a setting left at 0, comments), which
+gives the same routed DEF as run 11 bit for bit.
 
 Releases 1.0 and 1.1 are rebuilt by checking out commit 6012e56 or f9431af (records to a19bb82)
 and running `make signoff` with the build folder empty. Release 1.1 added the threshold to the
