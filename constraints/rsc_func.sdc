@@ -1,7 +1,7 @@
 # core clock
 # The SRAM read data follows the falling edge of clk and is captured on the next rising edge.
 # This half-cycle path is timed as it stands, with no exception.
-create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name clk -period 10.0 [get_ports clk]
 set_clock_uncertainty -setup 0.375 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -66,16 +66,16 @@ set_output_delay {*}$apb -max 16.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
 # scan ports, a fifth of the period on each side
-set_input_delay {*}$core -max 2.5 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 2.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 2.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # resets
 # Both resets assert asynchronously and release through their own two-flop synchronizer, so the
 # release only has to reach the synchronizer within one period of its clock. Hold is not checked,
 # since the synchronizer absorbs any arrival.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
@@ -86,8 +86,8 @@ set_false_path -hold -from [get_ports presetn]
 # cycles of the receiving clock before they are read. Each crossing is bounded by one clk period,
 # so a word is settled before the request that goes with it leaves the synchronizer, and hold is
 # not checked across the clocks.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The layout flow keeps hold across the clocks, because in shift both clocks come from one
 # source, so the two trees are balanced against each other and the shift paths between them
 # are repaired.

@@ -35,8 +35,8 @@ lef = "$build/rsc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "scan_*"
@@ -99,10 +99,10 @@ scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_error"]
 reason = "read data and error flag, stable while the synchronized acknowledge is high"
 
-# power on the workload, whole run, with the specification's SRAM figures
+# power on the workload at 100 MHz, whole run, with the SRAM figures scaled from 80 MHz
 [[goal]]
 figure = "power_mw"
-max = 100
+max = 130
 
 # video threshold faults
 

@@ -14,7 +14,13 @@ IHP SG13G2 as the reference.
 
 ## Sources and releases
 
-Release 1.2, power recovery, is the head's release. It keeps release 1.1's function (the video
+The head is work toward release 1.3, a 100 MHz speed grade (`clk` at 10.0 ns at ss) with the
+function, cycle behaviour, outline and pins of release 1.2. Its constraints and limits already
+give the 10 ns clock and the SRAM figures scaled to 100 MHz (7.5 and 11.25 mW), and the power goal
+is 130 mW. The head is not yet signed off at 10 ns: release 1.2 below is the signed-off release,
+rebuilt from commit ebfb12b, and the targets table gives its figures.
+
+Release 1.2, power recovery, keeps release 1.1's function (the video
 threshold, `THRESHOLD` at 0x024 and STATUS bit 4, see the interface's section Video threshold),
 outline, pins and pin order, gates each SRAM port's clock by that port's chip select, builds the
 core clock tree with six cells from the port to every sink, and keeps none of placement's
