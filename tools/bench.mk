@@ -11,7 +11,7 @@ BENCH_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
   $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v)
 BENCH_MODEL_SOURCES = $(wildcard model/*.py model/rsc_model/*.py)
 
-.PHONY: bench-kit bench-long bench-hold-jumps bench-throughput mutant-proof
+.PHONY: bench-kit bench-long bench-hold-jumps bench-throughput bench-crossings mutant-proof
 
 bench-kit:
 	@test $(KIT) = sky130hd || { echo "the long bench runs use the sky130hd models"; exit 1; }
@@ -31,7 +31,7 @@ $(BENCH_DIR)/iterations_%/obj/bench: $(RTL) $(BENCH_TB) $(BENCH_MODELS) tools/be
 	  $(addprefix -v ,$(BENCH_MODELS)) $(RTL) $(BENCH_TB) $(BENCH_DIR)/iterations_$*/iterations.sv \
 	  > $(BENCH_DIR)/iterations_$*/build.log 2>&1 || { tail -20 $(BENCH_DIR)/iterations_$*/build.log; exit 1; }
 
-bench-long: bench-hold-jumps bench-throughput
+bench-long: bench-hold-jumps bench-throughput bench-crossings
 
 # shared hold slot at leading-azimuth jumps of 186 spokes and more, about 2.3 million records
 # compared with the model's, which takes about 40 s to write them
@@ -74,6 +74,28 @@ bench-throughput: bench-kit $(THROUGHPUT)/n$(THROUGHPUT_LOW).log $(THROUGHPUT)/n
 	    if (low < 0.97 || low - base > 0.001 || base - low > 0.001) { print "throughput: FAIL"; exit 1 } \
 	    print "throughput: PASS" }' $(THROUGHPUT)/n$(THROUGHPUT_LOW).log $(THROUGHPUT)/n$(BENCH_ITERATIONS).log
 
+# the bench runs at 12.5 ns
+# Sign-off runs the bench at the 10 ns clock, where pclk's 40.008 ns period steps only 8 ps through
+# the clk cycle each pclk cycle. Every run crosses between the clocks (APB set-up, status and
+# counter reads), so each also runs at 12.5 ns, where the step is 2.5 ns and a run meets every
+# phase of the crossing.
+CROSSINGS = $(BENCH_DIR)/crossings
+CROSSING_PERIOD = 12.5
+CROSSING_RUNS = $(shell python3 -c 'import json; print("\n".join(json.load(open("designs/rsc.json"))["bench"]["plusargs"]))' \
+  | tr ' ' '~')
+
+bench-crossings: bench-kit $(BENCH_DIR)/iterations_$(BENCH_ITERATIONS)/obj/bench
+	@test -n "$(CROSSING_RUNS)" || { echo "crossings: no bench runs in designs/rsc.json"; exit 1; }
+	@mkdir -p $(CROSSINGS)
+	@status=0; for run in $(CROSSING_RUNS); do \
+	  arguments="$$(echo $$run | tr '~' ' ') +period_ns=$(CROSSING_PERIOD)"; \
+	  log=$(CROSSINGS)/$$(echo $$run | tr '~+=,/' '_' | tr -s '_' | sed 's/^_//').log; \
+	  $(BENCH_DIR)/iterations_$(BENCH_ITERATIONS)/obj/bench $$arguments > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "clk $(CROSSING_PERIOD)00 ns" $$log \
+	    && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    echo "crossings: pass $$arguments"; else echo "crossings: FAIL $$arguments (see $$log)"; status=1; fi; \
+	done; exit $$status
+
 # proof of a sign-off mutant against the RTL
 # The mutants check writes the RTL flattened into one module, with every mutant behind one select.
 # Two copies get the select fixed: the reference with no mutant, and a copy with MUTANT on, which
@@ -103,3 +125,24 @@ mutant-proof: bench-kit $(SYNTH_VIEWS)
 	  > $(MUTANT_DIR)/job.yaml
 	cd $(MUTANT_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
 	tail -3 $(MUTANT_DIR)/eqcheck.log
+
+# record stream of every bench run against an earlier release's sky130hd netlist
+# Both netlists are built under the stream harness, which writes each accepted pix_ beat, and run
+# every bench run of the design from a random start, with the clock period appended as sign-off
+# does. NETLIST may name a copy of the head's netlist. It is never synthesized here.
+STREAM_RELEASE = $(KIT_BUILD)/stream_release
+STREAM_RELEASE_JOBS ?= 4
+STREAM_RELEASE_BUILD = $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --x-initial unique --x-assign unique --top-module rsc_stream_trace -o bench -j $(STREAM_RELEASE_JOBS) \
+  --Mdir {folder} -f {files}
+STREAM_RELEASE_RUN = {folder}/bench +verilator+rand+reset+2 +verilator+seed+1
+
+.PHONY: stream-release
+
+stream-release: bench-kit
+	@test -n "$(EARLIER_NETLIST)" || { echo "stream-release: EARLIER_NETLIST names an earlier release's netlist"; exit 1; }
+	@mkdir -p $(STREAM_RELEASE)
+	python3 scripts/stream_release.py --netlist $(NETLIST) --earlier-netlist $(EARLIER_NETLIST) \
+	  --folder $(STREAM_RELEASE) --jobs $(STREAM_RELEASE_JOBS) --build-command '$(STREAM_RELEASE_BUILD)' \
+	  --run-command '$(STREAM_RELEASE_RUN)' > $(STREAM_RELEASE)/result.txt 2>&1; \
+	  status=$$?; cat $(STREAM_RELEASE)/result.txt; exit $$status

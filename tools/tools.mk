@@ -121,7 +121,7 @@ activity: final
 	  -o bench -j $(THREADS) --Mdir $(ACTIVITY)/obj -f $(ACTIVITY)/files.f > $(ACTIVITY)/build.log 2>&1 \
 	  || { tail -20 $(ACTIVITY)/build.log; exit 1; }
 	rm -f $(ACTIVITY_SAIF)
-	$(ACTIVITY)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 +test=workload +cases=$(CASES) +saif=$(abspath $(ACTIVITY_SAIF)) \
+	$(ACTIVITY)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 +test=workload +cases=$(CASES) +period_ns=10 +saif=$(abspath $(ACTIVITY_SAIF)) \
 	  > $(ACTIVITY)/run.log 2>&1 || { tail -20 $(ACTIVITY)/run.log; exit 1; }
 	grep -q '^BENCH PASS' $(ACTIVITY)/run.log || { tail -20 $(ACTIVITY)/run.log; exit 1; }
 	test -s $(ACTIVITY_SAIF)
