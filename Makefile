@@ -168,6 +168,15 @@ unit-paths: cts
 	  UNIT_DATABASE=4_cts.odb UNIT_SDC=4_cts.sdc > /dev/null
 	grep -E '^(unit|pair)' $(LOGS)/unit_paths.log
 
+# failing setup endpoints by unit pair and cause, with the worst path of each class, on the
+# database with the tree before timing repair
+PATHS_DATABASE ?= 4_1_cts_tree.odb
+.PHONY: failing-paths
+failing-paths: cts
+	$(ORFS) $(ORFS_TAKEN) run RUN_SCRIPT=$(CURDIR)/scripts/failing_paths.tcl RUN_LOG_NAME_STEM=failing_paths \
+	  UNIT_DATABASE=$(PATHS_DATABASE) UNIT_SDC=4_cts.sdc > /dev/null
+	grep -E '^(failing|class)' $(LOGS)/failing_paths.log
+
 # clock tree per level: cells, arrivals and fanout at each level below the port, and sinks by
 # kind and depth, at the slow corner on the database with the tree
 .PHONY: clock-levels

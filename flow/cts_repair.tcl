@@ -60,6 +60,9 @@ while 1 {
 }
 puts [format "cts: pclk mean latency %.3f ns after %d delay cells, clk %.3f ns" $apb $delays $core]
 
+# tree before repair, for the failing-path classes
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
 repair_timing_helper
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
