@@ -47,17 +47,17 @@ proc fanout_of {pin_name} {
 }
 
 # a port start counts from the mean arrival, so it has no clock arrival of its own
-proc clock_arrival {pin} {
+proc clock_arrival {pin which} {
   if {$pin eq "" || [catch {get_property $pin is_port} port] || $port} {
     return ""
   }
-  get_property $pin arrival_max_rise
+  get_property $pin arrival_${which}_rise
 }
 
 # cause of one failing path
-# clock: a clock-gate enable or a capture clock that arrives 0.5 ns or more before the launch
-# clock; fanout: one driver of 16 loads or more takes a quarter of the data path; wire: nets take
-# a third of it; otherwise logic depth.
+# gate: the enable of a clock gate, whose clock pin lies ahead of the leaves; clock: the path would
+# meet with launch and capture clocks equal; fanout: drivers of 16 loads or more take a quarter of
+# the data path; wire: nets take a third of it; otherwise logic depth.
 proc cause_of {path_end stages} {
   set end [get_full_name [get_property $path_end endpoint]]
   set start_pin [get_property $path_end startpoint]
@@ -83,13 +83,16 @@ proc cause_of {path_end stages} {
     }
   }
   set skew 0.0
-  set launch [clock_arrival $start_pin]
-  set capture [clock_arrival [get_property $path_end endpoint_clock_pin]]
+  set launch [clock_arrival $start_pin max]
+  set capture [clock_arrival [get_property $path_end endpoint_clock_pin] max]
   if {$launch ne "" && $capture ne ""} {
     set skew [expr {$launch - $capture}]
   }
   set figures [list $data $wire $depth $widest $skew]
-  if {[regexp {/GATE$} $end] || $skew >= 0.5} {
+  if {[regexp {/GATE$} $end]} {
+    return [list gate {*}$figures]
+  }
+  if {[get_property $path_end slack] + $skew >= 0.0} {
     return [list clock {*}$figures]
   }
   if {$data > 0 && $fanout_delay >= 0.25 * $data} {
