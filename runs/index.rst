@@ -21,6 +21,7 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 09   `09_clock_tree.rst`_         973f156  clock tree trials   \-        \-        \-         \-        \-   35,064       \-
 10   `10_first_gated_layouts`     216c68d  GDS, four checks    +0.856    0         +0.098     0         0    35,064       0.430
 11   `11_release.rst`_            ebfb12b  SIGNOFF PASS        +0.856    0         +0.098     0         0    35,064       0.430
+12   `12_speed_measurement`_      a5afc10  GDS, timing checks  +0.201    0         +0.113     0         0    38,403       0.434
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
 Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
@@ -35,7 +36,9 @@ kept tree, and its cell count is that of the layout it led to. Run 10 routed the
 of release 1.2 and ran sign-off's power, clocks, slack and electrical checks on them; its row gives
 the second, at commit 216c68d (the first, at 6820b82, failed the clock slew at tt). Run 11 is the
 release run of release 1.2, ``make signoff`` on a clean checkout, whose layout is run 10's to the
-bit; ``signoff.csv`` holds its recorded figures.
+bit; ``signoff.csv`` holds its recorded figures. Run 12 laid out release 1.2 at the 10 ns clock of
+release 1.3, once from its 12.5 ns netlist to the tree and once synthesized at 10 ns to GDS with
+sign-off's timing checks; its row gives the second, whose slack is sign-off's at 10 ns.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
@@ -48,3 +51,4 @@ bit; ``signoff.csv`` holds its recorded figures.
 .. _09_clock_tree.rst: 09_clock_tree.rst
 .. _10_first_gated_layouts: 10_first_gated_layouts.rst
 .. _11_release.rst: 11_release.rst
+.. _12_speed_measurement: 12_speed_measurement.rst
