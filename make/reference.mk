@@ -32,6 +32,25 @@ reference-timing: reference-netlist
 	  || { tail -20 $(REFERENCE)/timing.log; exit 1; }
 	tail -6 $(REFERENCE)/timing.log
 
+# the delivered netlist timed at 10 ns, for information
+# The reference keeps its 80 MHz limits, and this run only reports how far it is from the 100 MHz
+# grade. The period and the bounds derived from it follow 10 ns, and the verdict is printed, not
+# enforced, but a run that ends without one fails.
+REFERENCE_10NS = $(REFERENCE)/timing_10ns
+
+.PHONY: reference-timing-10ns
+reference-timing-10ns: reference-netlist
+	@mkdir -p $(REFERENCE_10NS)
+	sed -e 's/-period 12.5 /-period 10.0 /' -e 's/set_max_delay 12.5 /set_max_delay 10.0 /' \
+	  -e 's/-max 2.5 /-max 2.0 /' constraints/rsc_ihp.sdc > $(REFERENCE)/rsc_ihp_10ns.sdc
+	@test $$(grep -cE -- '-period 10.0 |set_max_delay 10.0 |-max 2.0 ' $(REFERENCE)/rsc_ihp_10ns.sdc) -eq 6 \
+	  || { echo "reference-timing-10ns: the period, its three bounds and two scan budgets were not all found"; exit 1; }
+	-RSC_NETLIST=$(REFERENCE_NETLIST) RSC_SDC=$(REFERENCE)/rsc_ihp_10ns.sdc RSC_REPORTS=$(REFERENCE_10NS) \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/reference_timing.tcl > $(REFERENCE_10NS).log 2>&1
+	@grep -qE '^REFERENCE TIMING (PASS|FAIL)' $(REFERENCE_10NS).log \
+	  || { tail -20 $(REFERENCE_10NS).log; exit 1; }
+	@grep -E '^(setup_slow|hold_fast|hold_sram|REFERENCE TIMING)' $(REFERENCE_10NS).log
+
 # sign-off of the reference
 # Without a layout the reference takes the checks of the RTL, the bench and a netlist, and its
 # constraints through the early run. The layout, power, drop, DRC and LVS checks need a database
