@@ -83,7 +83,7 @@ export TAP_FAR_SIZE = 3
 export GATE_CELLS = sky130_fd_sc_hd__*dlclkp_*
 export GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export BRANCH_CELL = sky130_fd_sc_hd__clkbuf_4
-export BRANCH_SIZE = 6
+export BRANCH_SIZE = 4
 export BRANCH_SPAN = 150
 export LEAF_CELL = sky130_fd_sc_hd__clkbuf_4
 export LEAF_SIZE = 12
@@ -92,9 +92,12 @@ export BUFFER_CHOICES = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky1
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1 \
   sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 export GATE_CHOICES = sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+export DELAY_CHOICES = sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 \
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 export BALANCE_ROUNDS = 3
 export BALANCE_TOLERANCE = 0.06
-export BALANCE_SLEW = 0.22
+export BALANCE_SLEW = 0.20
+export TREE_SLEW = 0.4
 export TREE_CELLS = sky130_fd_sc_hd__*buf_* sky130_fd_sc_hd__*inv_* sky130_fd_sc_hd__*dlclkp_*
 export APB_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
 export APB_DELAY_STEP = 0.6

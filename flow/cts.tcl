@@ -318,8 +318,9 @@ global_connect
 # cells sized to even out arrivals
 # The sinks of each leaf, then of each branch cell, should arrive near the mean of their clock.
 # A cell whose sinks arrive too far from it, or too slowly, takes among the cells that may stand
-# in its place the one that brings them nearest within the slew limit. Delay cells serve the
-# early ones.
+# in its place the one that brings them nearest within the slew limits, at the sinks and at the
+# cell's own output. Delay cells serve the early ones. A slow edge inside the tree is kept out,
+# because its delay follows the routed wire far more than the estimate does.
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -350,6 +351,15 @@ proc worst_slew {pins} {
   tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] slew_max_rise}]
 }
 
+proc output_slew {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+    }
+  }
+  return 0.0
+}
+
 proc balance {cells all_sinks} {
   global block
   set subtree {}
@@ -373,7 +383,8 @@ proc balance {cells all_sinks} {
         if {$candidate eq $current} continue
         $inst swapMaster [[ord::get_db] findMaster $candidate]
         set candidate_error [expr {abs([mean_arrival $pins] - $target)}]
-        if {$candidate_error < $error - 0.01 && [worst_slew $pins] < $::env(BALANCE_SLEW)} {
+        if {$candidate_error < $error - 0.01 && [worst_slew $pins] < $::env(BALANCE_SLEW)
+            && [output_slew $inst] < $::env(TREE_SLEW)} {
           set best $candidate
           set error $candidate_error
         }
@@ -403,7 +414,49 @@ foreach {clock root_cells} [list clk [lrange $trunk 0 1] pclk [list $pclk_root]]
   }
   balance $leaves $all_sinks
   balance [dict values $branch_cells] $all_sinks
+  dict set ::branch_cells $clock [dict values $branch_cells]
+  dict set ::clock_sinks $clock $all_sinks
 }
+
+# early branches
+# A branch whose sinks stay early after sizing, most often a clock gate copy over one small leaf,
+# gets a delay cell at its clock input, because slower leaves would break the sink slew limit.
+# The delay cell that brings its sinks nearest the mean is kept.
+estimate_parasitics -placement
+set delays 0
+dict for {clock cells} $::branch_cells {
+  set target [mean_arrival [dict get $::clock_sinks $clock]]
+  foreach inst $cells {
+    set pins [tree_sinks $inst]
+    set error [expr {$target - [mean_arrival $pins]}]
+    if {$error < $::env(BALANCE_TOLERANCE)} continue
+    set input [clock_input $inst]
+    lassign [pin_point $input] x y
+    set delay [clock_cell [lindex $::env(DELAY_CHOICES) 0] ${clock}_branch_delay_[incr delays] $x $y [$input getNet]]
+    $input disconnect
+    $input connect [output_net $delay]
+    set best ""
+    foreach candidate $::env(DELAY_CHOICES) {
+      $delay swapMaster [[ord::get_db] findMaster $candidate]
+      set candidate_error [expr {abs($target - [mean_arrival $pins])}]
+      if {$candidate_error < abs($error) - 0.01} {
+        set best $candidate
+        set error $candidate_error
+      }
+    }
+    if {$best eq ""} {
+      $input disconnect
+      $input connect [[clock_input $delay] getNet]
+      set output [output_net $delay]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+      incr delays -1
+      continue
+    }
+    $delay swapMaster [[ord::get_db] findMaster $best]
+  }
+}
+puts "cts: $delays delay cells ahead of early branches"
 
 # trunk fixed on its line
 detailed_placement
