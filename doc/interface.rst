@@ -15,7 +15,7 @@ Ports
 =================  =====  =====  ==============  ====================================================
 Port               Dir    Width  Clock           Function
 =================  =====  =====  ==============  ====================================================
-``clk``            in     1                      core clock, 80 MHz
+``clk``            in     1                      core clock, 100 MHz
 ``rst_n``          in     1      asynchronous    core reset, active low
 ``spk_valid``      in     1      ``clk``         spoke beat valid
 ``spk_ready``      out    1      ``clk``         spoke beat ready
@@ -178,8 +178,8 @@ waits or is being passed or walked, or a pixel, record or beat is anywhere betwe
 ratio over a sustained run is the throughput figure.
 
 A write to SPOKE_ERRORS or SHORT_SPOKES clears it, whatever the data. The two 16-bit counts stop at
-0xFFFF and stay there until cleared. BUSY_CYCLES and PIXEL_COUNT wrap modulo 2^32, after about 54 s
-of busy time, so software takes differences modulo 2^32. An event in the cycle of a clear is
+0xFFFF and stay there until cleared. BUSY_CYCLES and PIXEL_COUNT wrap modulo 2^32, after 42.9 s of
+busy time at 100 MHz, so software takes differences modulo 2^32. An event in the cycle of a clear is
 counted after the clear, so the counter then reads 1, or 2 for PIXEL_COUNT after a beat with two
 records.
 
