@@ -10,7 +10,7 @@ range and azimuth with a pipelined CORDIC, reads all eight banks at once and wri
 pixel to the frame-buffer neighbour. A pixel that contains samples takes their maximum, and a pixel
 that lies between samples takes the bilinear average of the nearest four. Pixels close to the origin
 span more than eight spokes, so their running peak is kept in a 512x32 hold bank until their last
-spoke has passed. The block runs at 80 MHz and issues one pixel per clock while a wedge is walked.
+spoke has passed. The block runs at 100 MHz and issues one pixel per clock while a wedge is walked.
 
 The sky130hd block is the product. The same RTL is synthesized for IHP SG13G2 as the reference, with
 that kit's two-port memories and clock gates. Kit-specific code is confined to the memory and
@@ -23,7 +23,7 @@ Item                      Name
 ========================  ==========================================================
 top module (sky130hd)     ``rsc``
 IHP reference             ``rsc_ihp``, synthesis only
-clocks                    ``clk`` (core, 80 MHz), ``pclk`` (APB, 25 MHz)
+clocks                    ``clk`` (core, 100 MHz), ``pclk`` (APB, 25 MHz)
 resets                    ``rst_n`` (core), ``presetn`` (APB), both active low
 modes                     ``func``, ``shift``
 sizing parameter          ``CORDIC_ITERATIONS`` (N), default 18, accepted 13 to 18
@@ -525,7 +525,7 @@ Clocks, resets and modes
 =======  ===========  =========================  ======================================
 Mode     ``clk``      ``pclk``                   Held by case analysis
 =======  ===========  =========================  ======================================
-func     12.5 ns      40 ns, asynchronous        ``scan_en`` = 0, ``test_mode`` = 0
+func     10.0 ns      40 ns, asynchronous        ``scan_en`` = 0, ``test_mode`` = 0
 shift    50 ns        50 ns                      ``scan_en`` = 1, ``test_mode`` = 1
 =======  ===========  =========================  ======================================
 
@@ -541,7 +541,7 @@ that each reset must clear.
   a two-flop synchronizer. One cycle goes to an edge that arrives just after a ``pclk`` edge, two to
   the synchronizer, and one to the bridge, which ends a waiting access with an error and drops its
   request. The core is then still in reset when the request falls, so it never serves that access
-  afterwards. The core's own synchronizer needs 2 ``clk`` cycles (25 ns), which the 160 ns covers.
+  afterwards. The core's own synchronizer needs 2 ``clk`` cycles (20 ns), which the 160 ns covers.
 * ``presetn`` low for at least 2 ``pclk`` cycles and 3 ``clk`` cycles. The bridge drops its request
   at once, the core's request synchronizer needs two ``clk`` edges to see it fall, and one more for
   the acknowledge to fall. The bridge's acknowledge synchronizer is on ``presetn``, so it must stay in
@@ -587,20 +587,22 @@ hold bank, 1       ``access[2] && !read_hazard``     1.6%             13.81 pJ  
 
 The selected share is that of the workload's 41,147 cycles, counted at each macro clock pin in the
 gate-level run of the layout. The energy per edge is the typical Liberty's, and the Liberty
-prices both edges of a cycle, so a port clocked in every cycle draws 1.53 mW (256x32) or 2.21 mW
-(512x32) at 80 MHz. The 18 ports drew 29.2 mW before gating and 5.6 mW after, which saves 23.6 mW
-(the macro part of sign-off's power figure falls from 86.2 to 62.6 mW, 57.0 of it the
-specification's fixed SRAM figures).
+prices both edges of a cycle, so a port clocked in every cycle draws 1.92 mW (256x32) or 2.76 mW
+(512x32) at 100 MHz. The savings in the table were measured on release 1.2 at 80 MHz (run 10),
+where those figures are 1.53 and 2.21 mW. There the 18 ports drew 29.2 mW before gating and
+5.6 mW after, which saved 23.6 mW (the macro part of sign-off's power figure fell from 86.2 to
+62.6 mW, 57.0 of it the specification's fixed SRAM figures). The energy per cycle does not depend
+on the clock, so each saving is 1.25 times as large at 100 MHz.
 
 Every enable is a register output, or a gate of register outputs in the hold unit, launched at the
 same ``clk`` edge. The gate's latch closes at the next rising edge at its clock pin, which the tree
-delivers about 0.4 ns before the registers' (the leaf buffer below the gate), so the enable path
-has 12.5 - 0.375 (uncertainty) - 0.4 - 0.3 (the gate's setup) = 11.4 ns at ss. The same signals
-already met setup at the macros' select pins, whose budget is shorter, and both land at the same
-edge, so gating costs no cycle. A gate held off loses the port's reads or writes and fails the
-bench (tests/faults/sram_*_gate_off.patch). A gate held on only clocks an unselected port, which
-the idle watch of the testbench's gate cells reports in its second bench, and which no run of the
-main bench sees.
+delivers about 0.4 ns before the registers' (the leaf buffer below the gate), so the enable path has
+10 - 0.375 (uncertainty) - 0.4 - 0.3 (the gate's setup) = 8.9 ns at ss (11.4 ns at release 1.2's
+12.5 ns). The same signals already met setup at the macros' select pins, whose budget is shorter,
+and both land at the same edge, so gating costs no cycle. A gate held off loses the port's reads or
+writes and fails the bench (tests/faults/sram_*_gate_off.patch). A gate held on only clocks an
+unselected port, which the idle watch of the testbench's gate cells reports in its second bench, and
+which no run of the main bench sees.
 
 
 Scan
@@ -909,8 +911,10 @@ IR drop
 
 The budget is 3% per rail. The slow corner's 1.60 V makes that 48 mV, and the grid is sized for it,
 so 3% also holds at the typical 1.80 V where sign-off computes the drop. The specification puts
-6 mW on each spoke bank and 9 mW on the hold bank, 57 mW in all. With the logic's power from the
-workload's activity the block draws 99.2 mW at the typical corner (run 11; 124.0 mW in run 05).
+6 mW on each spoke bank and 9 mW on the hold bank, 57 mW in all, for the 80 MHz part. At 100 MHz
+the limits scale them with the frequency to 7.5 and 11.25 mW, 71.25 mW in all. Release 1.2 drew
+99.2 mW at the typical corner at 80 MHz, with the logic's power from the workload's activity (run
+11; 124.0 mW in run 05).
 
 Each SRAM takes its current through the east and west sides of its supply ring, from the met5
 straps that cross it, about 15 of each net over a bank. Those straps run to the west and east die
@@ -920,28 +924,38 @@ of any point therefore spreads over many parallel straps. The worst point is the
 centre, farthest from the west and east edges.
 
 With the supplies fed at the strap ends on the block edge (444 VDD and 446 VSS points), sign-off
-computes 5.84 mV (0.32%) on the worse rail on the layout of run 11 (8.10 mV in run 05, before the
-SRAM ports were gated). The project's own drop check, with its own power analysis of the workload,
-gives 6.75 mV on VDD and 7.83 mV on VSS, both at the supply pins of the hold bank. Both are far inside the 48 mV, which leaves margin for the
-typical-only SRAM power figures.
+computes 5.84 mV (0.32%) on the worse rail on the layout of run 11, release 1.2 at 80 MHz (8.10 mV
+in run 05, before the SRAM ports were gated). The project's own drop check, with its own power
+analysis of the workload, gives 6.75 mV on VDD and 7.83 mV on VSS, both at the supply pins of the
+hold bank. Both are far inside the 48 mV, so the grid also has room for the 25% higher current at
+100 MHz and for the typical-only SRAM power figures.
 
 Skew
 ----
 
 The clock tree spans 2.6 mm each way from the root. The trunk is balanced by its shape, every sink
-passes the same six cells, and the leaves and branch cells are sized towards the clock's mean
-arrival (see Clock). The spread is widest at ss, where the registers in the channels and the north
-band, up to 700 um from the trunk line, arrive last. On the layout of run 10 sign-off measures a
-skew of 0.626 ns, a mean ``clk`` arrival of 2.86 ns at ss and a clock slew of 137 ps at the typical
-corner, and the project's skew check reads 0.646 ns at ss, 0.340 ns at tt and 0.214 ns at ff over
-all registers and the 18 macro clock pins. The limit is 0.7 ns.
+passes the same six cells, or seven below a branch that stays early, and the leaves and branch
+cells are sized towards the clock's mean arrival (see Clock). The spread is widest at ss, where the
+registers in the channels and the north band, up to 700 um from the trunk line, arrive last. The
+limit is 0.7 ns.
+
+On release 1.2's layout (run 10) sign-off measures a skew of 0.626 ns, a mean ``clk`` arrival of
+2.86 ns at ss and a clock slew of 137 ps at the typical corner, and the project's skew check reads
+0.646 ns at ss, 0.340 ns at tt and 0.214 ns at ff over all registers and the 18 macro clock pins.
+On release 1.2's RTL synthesized at 10 ns, the tree with branches of four leaves and delay cells
+ahead of early branches reads 0.505 ns at sign-off and 0.550 ns on the project's check at ss, with
+a clock slew of 126 ps at tt (commit c80d0d0).
 
 Power
 -----
 
-The goal is at most 100 mW on the workload at tt, over the whole run, with the specification's
-fixed SRAM figures (6 mW a spoke bank, 9 mW the hold bank). The layout of release 1.0 drew
-124.0 mW (release 1.1, 124.1 mW), and the parts below follow sign-off's own breakdown.
+The goal is at most 130 mW on the workload at tt at 100 MHz, over the whole run, with the
+specification's SRAM figures scaled to 100 MHz (7.5 mW a spoke bank, 11.25 mW the hold bank). The
+workload's bench run takes the clock period as a plusarg, so its activity is at 100 MHz.
+
+Release 1.2 had a goal of 100 mW at 80 MHz with the unscaled figures (6 and 9 mW). The table gives
+its parts, which follow sign-off's own breakdown, against release 1.0's layout (124.0 mW, release
+1.1 124.1 mW).
 
 ============================  =================  =================  ===========================
 Part                          Release 1.0        Run 10             Change
@@ -954,15 +968,17 @@ other logic                   8.8 mW             8.6 mW             about 2,500 
 total                         124.0 mW           99.2 mW
 ============================  =================  =================  ===========================
 
-The margin under the goal is 0.8 mW. The SRAM figures are the kit's typical Liberty and the
-specification's estimates, so the result is an estimate too.
+Release 1.2 was 0.8 mW under its goal. Its energy per cycle gives 1.25 x 99.2 = 124 mW at
+100 MHz (71.25 mW of it the SRAMs' fixed figures), about 6 mW under the goal of release 1.3. The
+SRAM figures are the kit's typical Liberty and the specification's estimates, so every power
+result is an estimate too.
 
 Throughput
 ----------
 
-A rotation holds 3,294,288 pixels, 41.2 ms at one per clock. The writer overlaps the walk, so with
-spokes offered back to back and ``pix_ready`` high the cost of a spoke is its 3,217 pixels on
-average plus the overhead below, for consecutive azimuths.
+A rotation holds 3,294,288 pixels, 32.9 ms at one per clock at 100 MHz. The writer overlaps the
+walk, so with spokes offered back to back and ``pix_ready`` high the cost of a spoke is its 3,217
+pixels on average plus the overhead below, for consecutive azimuths.
 
 ======================================================  ===============
 Overhead per spoke                                      Cycles
@@ -974,12 +990,12 @@ total                                                   about 57
 ======================================================  ===============
 
 The rate is 3,217/(3,217 + overhead). It reaches 0.98 below 65.6 cycles and 0.97 below 99.5 cycles.
-The estimate gives 0.982 (about 41.9 ms a rotation). The rate does not depend on N, since the mapper
+The estimate gives 0.982 (about 33.5 ms a rotation). The rate does not depend on N, since the mapper
 only adds latency. The walker alone issues 0.985 records per busy cycle on 16 back-to-back spokes,
 and 0.984 in the worst case, around azimuth 0.
 
 The testbench measures ``pixel_rate`` on its sustained workload as PIXEL_COUNT over BUSY_CYCLES, and
-gets 0.973 against the sign-off goal of 0.97 (42.5 ms). BUSY_CYCLES counts from the counter clear,
+gets 0.973 against the sign-off goal of 0.97 (34.0 ms). BUSY_CYCLES counts from the counter clear,
 so the figure also carries the passes of the first four spokes, which have no walk, and the final
 drain. This is why it lies below the walker's rate.
 
@@ -988,12 +1004,17 @@ IHP reference and port record
 =============================
 
 The IHP reference is the same RTL with the IHP wrappers, synthesized at slow, 1.08 V, 125 C. Its
-post-synthesis setup timing must meet 80 MHz under the same clocks, uncertainty and port budgets,
-with hold reported. On a sustained workload of under 50,000 cycles its gate-level pixel stream must
-equal the sky130hd netlist's, record for record.
+post-synthesis setup timing must meet 80 MHz under the same uncertainty and port budgets, with hold
+reported. On a sustained workload of under 50,000 cycles its gate-level pixel stream must equal the
+sky130hd netlist's, record for record.
+
+The reference keeps its own limits at 80 MHz, while the sky130hd block runs at 100 MHz.
+``make reference-timing-10ns`` times the delivered reference with ``clk`` at 10 ns and the bounds
+that follow from it, and reports the result for information only. Release 1.2's reference reads
++0.546 ns of setup slack at slow there.
 
 The port record lists every memory, clock cell and constraint that differs between the kits.
-Clocks, uncertainty, case analysis, port budgets and crossing bounds are the same in both.
+Uncertainty, case analysis and port budgets are the same in both.
 
 .. list-table::
    :header-rows: 1
@@ -1003,6 +1024,11 @@ Clocks, uncertainty, case analysis, port budgets and crossing bounds are the sam
      - sky130hd
      - IHP SG13G2
      - Reason
+   * - core clock
+     - ``clk`` 10.0 ns, with the ``rst_n`` release and the crossings bounded by 10 ns and the scan
+       ports at 2.0 ns
+     - ``clk`` 12.5 ns, with those bounds at 12.5 ns and the scan ports at 2.5 ns
+     - the sky130hd block is the 100 MHz grade, and the reference keeps its 80 MHz limits
    * - spoke bank, 8
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``, 190,713 um2
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 96,267 um2
@@ -1076,9 +1102,12 @@ Clocks, uncertainty, case analysis, port budgets and crossing bounds are the sam
      - IHP synthesis leaves the buffering of reset and test-mode nets to layout, and the reference
        has no layout, so its delivered netlist is buffered after synthesis
 
-Both kits are synthesized with the same settings. Areas include the nine macros. The sky130hd
-layout figures come from run 10 and the synthesis figures from commit 973f156, which release 1.2's
-flow changes do not touch.
+Both kits are synthesized with the same settings, each to its own constraints, so the sky130hd
+netlist is sized for 10 ns and the reference for 12.5 ns. The figures below are release 1.2's.
+Areas include the nine macros. The sky130hd layout figures come from run 10 and the synthesis
+figures from commit 973f156, which release 1.2's flow changes do not touch. Synthesized at 10 ns,
+release 1.2's RTL gives 27,942 sky130hd cells and 298,259 um2 of standard cells, against 25,554
+and 289,789 um2 at 12.5 ns (run 12).
 
 ==========================================  ======  ==============
 Netlist                                     Cells   Area, um2
@@ -1120,14 +1149,15 @@ those that miss setup, 6,582 cells in all against 8,939. Hold buffers are a smal
 99 delay cells hold the inputs, whose minimum delay is 0. The port budgets count from the mean
 clock arrival, so a shorter tree does not remove them (Design review, Release 1.2 plan, P4).
 
-The reference's setup slack at slow is -1.552 ns on the synthesized netlist, whose reset and
-test-mode nets synthesis leaves unbuffered (435 nets over the slew limit). The delivered reference
-carries buffer trees on every net over the library's limits (1,728 buffers in all), and its worst setup slack at slow is +3.046 ns as
-written, so it meets 80 MHz. At fast, 477 of the 500 timed SRAM input pins miss hold by up to
-0.263 ns (Design review, finding R8), and 46 other endpoints miss by less, since the minimum input
-delay is 0. An IHP layout repairs both. One tie cell drives the reset pins of about 7,200 flops that
-have no reset, which an IHP layout splits, as the sky130hd flow does. The delivered reference is
-proved equal to the RTL by the equivalence checker, its 18 SRAM port gates included.
+On release 1.2's RTL the reference's setup slack at slow is -1.552 ns on the synthesized netlist,
+whose reset and test-mode nets synthesis leaves unbuffered (435 nets over the slew limit). The
+delivered reference carries buffer trees on every net over the library's limits (1,728 buffers in
+all), and its worst setup slack at slow is +3.046 ns as written, so it meets 80 MHz. At fast, 477 of
+the 500 timed SRAM input pins miss hold by up to 0.263 ns (Design review, finding R8), and 46 other
+endpoints miss by less, since the minimum input delay is 0. An IHP layout repairs both. One tie cell
+drives the reset pins of about 7,200 flops that have no reset, which an IHP layout splits, as the
+sky130hd flow does. The delivered reference is proved equal to the RTL by the equivalence checker,
+its 18 SRAM port gates included.
 
 Both the sky130hd netlist and the delivered reference run the sustained workload at gate level,
 from all ones and from a random start, and match the expected records record for record (38,607
