@@ -834,6 +834,12 @@ meet hold.
 Budgets
 =======
 
+The budgets below are those of the 10 ns clock at ss. Ports are timed from the mean clock arrival
+at the port registers, so clock insertion cancels and every figure runs from a register's clock
+pin. A result is given only where a layout at 10 ns has measured it. So far that is run 12, which
+laid out release 1.2's RTL synthesized at 10 ns. Release 1.2's figures at 12.5 ns are in the
+release notes, section Release 1.2.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 40 30
@@ -842,44 +848,49 @@ Budgets
      - Budget
      - Result
    * - available per ``clk`` cycle
-     - 12.5 - 0.375 = 12.125 ns
-     - worst setup slack +0.856 ns at ss (run 11; +0.660 ns in run 05)
+     - 10 - 0.375 = 9.625 ns
+     - worst setup slack +0.201 ns at ss, between two CORDIC stages (run 12)
    * - return trip, register to register
      - about 3.5 ns for 2.3 mm, from B0 or B7 to the peak engine
      - 3.48 ns data path from B0 (run 04)
    * - SRAM read to read register (sky130hd)
-     - falling edge 6.25 + data 0.53 + dout0 around the macro 0.7 + selector 0.8 = 8.3 ns
+     - falling edge 5.0 + data 0.53 + dout0 around the macro 0.7 + selector 0.8 = 7.0 ns, about
+       1.1 ns of slack expected (see Paths)
      -
    * - CORDIC stage, 22-bit add and select
-     - about 4 ns
-     -
+     - about 4 ns with a carry network sized for speed. Release 1.2's netlist, synthesized at
+       12.5 ns, takes 10.4 ns (run 12)
+     - +0.201 ns, eight ``fa_1`` cells at about 0.9 ns each (run 12)
    * - near-zone merge loop
      - compare, max, forward and lane select, about 3 ns
      -
-   * - ``spk_`` input path
-     - 12.125 - 5.0 = 7.1 ns from pin to first register
-     -
-   * - ``pix_`` output path
-     - 12.125 - 5.6 = 6.5 ns from clock pin to pin
-     -
+   * - ``spk_`` paths
+     - 9.625 - 5.0 = 4.6 ns from pin to first register, and from clock pin to pin
+     - +0.728 ns from ``spk_valid`` to a clock gate enable of the writer (run 12)
+   * - ``pix_`` paths
+     - 9.625 - 5.6 = 4.0 ns from pin to first register, and from clock pin to pin
+     - +0.426 ns from ``pix_ready`` to the output FIFO's count (run 12)
    * - ``apb_`` paths (``pclk``)
      - 40 - 0.375 - 16 = 23.6 ns
      -
+   * - SRAM port clock gate enables
+     - 10 - 0.375 - 0.4 - 0.3 = 8.9 ns (see Clock gating)
+     -
    * - hold
      - slack at least 0 at ff, with 50 ps uncertainty
-     - worst slack +0.098 ns (run 11; +0.114 ns in run 05)
+     - worst slack +0.113 ns (run 12)
    * - IR drop, each rail
-     - 3%, grid sized for 48 mV
-     - 5.84 mV, 0.32% (run 11; 8.10 mV in run 05)
+     - 3%, grid sized for 48 mV, with 7.5 mW on each 256x32 and 11.25 mW on the 512x32
+     -
    * - skew
      - 0.7 ns over core registers and macro clock pins
-     - 0.626 ns (run 11; 0.305 ns in run 05)
+     -
    * - scan
      - eight chains within 10%
-     - 920 to 921 flops (run 11)
+     -
    * - throughput
      - ``pixel_rate`` at least 0.97, aim 0.98
-     - 0.973 on the workload
+     -
 
 Slack through the SRAMs rests on their typical-only Liberty with a 10% derate, and the drop on the
 specification's SRAM power, so these results are estimates.
@@ -889,22 +900,32 @@ Paths
 
 The longest data paths are the 256-bit return from the read slices of B0 and B7 to the peak engine,
 about 2.3 mm in one full cycle, and the write bus over the same distance. A repeated met3 or met4 run
-of 2.3 mm with the launch and capture flops takes about 3.5 ns at ss, well inside the cycle. The
-sky130 SRAM read data follows the falling edge (0.34 to 0.48 ns in the typical-only Liberty, taken
-with a 10% derate to 0.53 ns) and is captured on the next rising edge. This half-cycle path still
-leaves about 3.8 ns. A CORDIC stage is one 22-bit add or subtract with its select, about 4 ns, so one
-iteration per stage leaves ample slack and keeps the mapper's cost linear in N (about 500 cells per
-iteration).
+of 2.3 mm with the launch and capture flops takes about 3.5 ns at ss, well inside the cycle.
+
+The sky130 SRAM read data follows the falling edge, 5.0 ns into the cycle (0.34 to 0.48 ns in the
+typical-only Liberty, taken with a 10% derate to 0.53 ns), and is captured on the next rising edge.
+The sum of its parts leaves about 2.6 ns of this half-cycle path. At 12.5 ns the sum left 3.8 ns,
+but run 04 measured +2.33 ns (bank B3), so the path is about 1.5 ns longer than the sum. Moving
+the clock to 10 ns takes 1.25 ns from a half-cycle path, which leaves about +1.1 ns.
+
+A CORDIC stage is one 22-bit add or subtract with its select. The plan gave it about 4 ns, which is
+what an adder takes when its carry network is sized for speed. Synthesis sizes each adder's carry
+network to the clock that it is given, so at 12.5 ns, where the stage had room, it built a chain of
+ten ``fa_2`` full-adder cells, and the stage took 10.4 ns from clock to data (run 12). Synthesized
+at 10 ns, the stage runs through eight ``fa_1`` cells at about 0.9 ns each with carry-skip gates
+between them and meets the clock by 0.201 ns. One iteration per stage keeps the mapper's cost linear
+in N (about 500 cells per iteration).
 
 The first and last register of each port sits beside its pins. The minimum input delay is 0, so
 each input register needs data delay equal to its clock insertion delay to meet hold. Repair adds
 it at the pins, and these buffers are counted in the repair estimate.
 
-On the layout of run 11 sign-off finds a worst setup slack of +0.856 ns at ss in the functional
-mode, between two CORDIC stages of the mapper, and +21.7 ns in shift, and a worst hold slack of
-+0.098 ns at ff, in shift from the registers' read data to the bridge. The skew at the port registers is
-0.234 ns. Run 05, with release 1.0's tree, read +0.660 ns setup, +0.114 ns hold and 0.136 ns at the
-port registers.
+On release 1.2's RTL synthesized at 10 ns and routed (run 12), sign-off finds a worst setup slack
+of +0.201 ns at ss in the functional mode, from ``g_cordic[7]`` to ``g_cordic[8]`` of the mapper,
+and a worst hold slack of +0.113 ns at ff. On release 1.2's own layout at 12.5 ns (run 11) it found
++0.856 ns setup at ss in the functional mode, also between two CORDIC stages, +21.7 ns in shift,
++0.098 ns hold at ff, in shift from the registers' read data to the bridge, and 0.234 ns of skew
+at the port registers.
 
 IR drop
 -------
