@@ -773,7 +773,8 @@ Clock
 -----
 
 ``clk`` enters at the centre of the south edge and reaches every register and macro clock pin
-through the same six cells. The tree is built by the flow's own script before the tree builder
+through the same six cells, with one delay cell more below a branch that stays early. The tree is
+built by the flow's own script before the tree builder
 runs, and the builder keeps it as built.
 
 =====  ===============================  ==========================================================
@@ -785,27 +786,50 @@ Level  Cells                            Placement and load
 4      8 taps, split to 75              ``clkbuf_16`` below each channel, at most 12 branch cells
                                         each (3 for groups more than 250 um from the line)
 5      branch cells                     the design's clock gates (``sdlclkp``), copied for each
-                                        cluster of at most 6 leaves within 150 um, and buffers
-                                        over the free-running leaves
+                                        cluster of at most 4 leaves within 150 um, and buffers
+                                        over the free-running leaves, with a delay cell ahead of
+                                        a branch that stays early
 6      leaf buffers                     at most 12 sinks within 80 um
 =====  ===============================  ==========================================================
 
 Levels 1 to 4 form the trunk, which runs east and west along the middle of the south band. Each of
-its cells sits halfway between the two points that it drives, so every tap is the same distance
-from the root and the trunk is balanced by its shape. Levels 2 and 3 are inverters, which keep the polarity at the taps
-and, in a trial at the tree, brought the taps 0.47 ns earlier than buffers did. The trunk cells are placed on their line and fixed before the tree builder runs, at most
-8 um off it. The taps and the level above them are split into several cells on the line, so that
-no cell drives more than 12 others. Below each tap every sink is clustered with its neighbours on
-the same gate, or with the free-running sinks: a leaf buffer drives at most 12 sinks, and a branch
-cell at most 6 leaves. The branch cell of a gated cluster is its clock gate, so the gated and the
-free branches pass the same number of cells of like delay, and each gate sits at the centre of its
-sinks. The SRAM clock pins hang below their port gates like any other sink.
+its cells sits halfway between the two points that it drives, so every tap is the same distance from
+the root and the trunk is balanced by its shape. Levels 2 and 3 are inverters, which keep the
+polarity at the taps and, in a trial at the tree, brought the taps 0.47 ns earlier than buffers did.
+The trunk cells are placed on their line and fixed before the tree builder runs, at most 8 um off
+it. The taps and the level above them are split into several cells on the line, so that no cell
+drives more than 12 others (the split counts in the table are those of release 1.2's layout). Below
+each tap every sink is clustered with its neighbours on the same gate, or with the free-running
+sinks: a leaf buffer drives at most 12 sinks, and a branch cell at most 4 leaves. The branch cell of
+a gated cluster is its clock gate, so the gated and the free branches pass the same number of cells
+of like delay, and each gate sits at the centre of its sinks. The SRAM clock pins hang below their
+port gates like any other sink.
 
 Loads still differ from cluster to cluster, so each leaf and each branch cell is then sized, or
-replaced by a delay cell (``clkdlybuf4s15_1``, ``clkdlybuf4s25_1``), where that brings its sinks'
-mean arrival within 0.06 ns of the clock's mean without a sink slew over 0.22 ns at ss. The list of
-every clock net of the tree, gated nets included, is written with the tree
+replaced by a delay cell (``clkdlybuf4s15_1``, ``clkdlybuf4s25_1``, ``clkdlybuf4s50_1``), where
+that brings its sinks' mean arrival within 0.06 ns of the clock's mean. Sizing takes no cell that
+would give a sink a slew over 0.20 ns at ss, or whose own output edge would pass 0.4 ns. A branch
+whose sinks still arrive early, most often a gate copy over one small leaf, then gets a delay cell
+at its clock input (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``, whichever brings its sinks nearest
+the mean). The list of every clock net of the tree, gated nets included, is written with the tree
 (``4_clock_nets.txt``). ``make clock-levels`` reports the tree level by level.
+
+These limits come from the first layouts at 10 ns. With release 1.2's tree, the netlist
+synthesized at 10 ns read 0.776 ns of skew at ss on the project's check (0.759 ns at sign-off),
+over the 0.7 ns limit, for three reasons:
+
+* Gate copies over five leaves, which sizing had made ``clkbuf_16``, were too slow to drive
+  them. Branches of at most four leaves keep the load of a gate copy within its reach.
+* An early gate copy over one small leaf could not be delayed by a slower leaf within the sink
+  slew limit. The delay cell at its clock input delays the whole branch instead, and 19 branches
+  take one.
+* Free branches slowed to ``clkbuf_1`` drove 0.6 ns edges, whose delay grew after routing far
+  more than the placement estimate showed. The 0.4 ns limit on a cell's own output keeps such
+  edges out of the tree.
+
+The sink slew limit went from 0.22 to 0.20 ns at the same time. On the same netlist the tree then
+read 0.550 ns of skew at ss (0.505 ns at sign-off), and the clock slew at tt fell from 147 to
+126 ps, against its limit of 150 ps.
 
 ======================  ======================  ==============  ==================================
 Level                   Arrival at its output,  Stage delay     Free and gated branches
@@ -819,10 +843,12 @@ branch cells            2.52 (2.30 to 2.82)     0.41            2.52 free, 2.53 
 leaf buffers (sinks)    2.95 (2.60 to 3.17)     0.42            2.93 free, 2.95 gated, 2.89 SRAM
 ======================  ======================  ==============  ==================================
 
-The figures are the placement-based estimate of ``make clock-levels`` at the tree (runs 09 and 10).
-After routing, sign-off reads a mean ``clk`` arrival of 2.86 ns at ss on the layout of run 10, and
-the project's skew check reads 0.646 ns at ss over all registers and macro clock pins, the corner
-with the widest spread (see Skew). The latest sinks are registers in the channels and the north band, whose branch
+The figures are release 1.2's, the placement-based estimate of ``make clock-levels`` at the tree
+(runs 09 and 10), with branches of up to six leaves, no delay cell ahead of a branch and a sink slew
+limit of 0.22 ns. They have not been measured again with the tree of release 1.3. After routing,
+sign-off read a mean ``clk`` arrival of 2.86 ns at ss on the layout of run 10, and the project's
+skew check 0.646 ns at ss over all registers and macro clock pins, the corner with the widest
+spread (see Skew). The latest sinks are registers in the channels and the north band, whose branch
 wires run up to 700 um from the trunk line.
 
 ``pclk`` enters at the west end. Its root buffer sits beside the pin, with the same leaf and branch
