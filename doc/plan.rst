@@ -446,7 +446,8 @@ at the output select for an issued pixel that makes no record. To sustain one pi
 ``pix_ready`` high, the credits must cover the whole loop from issue through the mapper, the window,
 the bank reads, the output select, the packer and the FIFO and back to the walker's credit count.
 The loop is about 34 cycles at 18 iterations, and only the mapper's N + 5 of them depend on N. The
-48 credits leave about 14 for stages that timing closure may add.
+48 credits leave about 14 to spare. The interface fixes the latency of a pass, so timing closure
+adds no stage to this loop (see 100 MHz grade).
 
 
 Video threshold
@@ -1045,6 +1046,77 @@ The testbench measures ``pixel_rate`` on its sustained workload as PIXEL_COUNT o
 gets 0.973 against the sign-off goal of 0.97 (34.0 ms). BUSY_CYCLES counts from the counter clear,
 so the figure also carries the passes of the first four spokes, which have no walk, and the final
 drain. This is why it lies below the walker's rate.
+
+
+100 MHz grade
+=============
+
+Release 1.3 is a faster grade of the block. ``clk`` runs at 10.0 ns at ss (100 MHz), and the
+function, cycle behaviour, outline, pins, pin order, modes and kits are those of release 1.2, which
+ran ``clk`` at 12.5 ns (80 MHz). Every other target stays. The port budgets stay 5.0, 5.6 and 16 ns,
+because they describe the neighbours' own delays and wires, and the specification's SRAM power
+figures are scaled with the frequency.
+
+Cycle behaviour
+---------------
+
+The interface gives the busy cycles of a lone pass exactly, with L = N + 36 cycles from a spoke's
+completion to its last pixel, and the window peak is due five cycles after the bank read address
+is registered (see Pipeline). The locked testbench checks both. No stage is therefore added between
+spoke completion and the ``pix_`` pins, nor inside a loop that must close in one cycle, such as the
+walker's row step or the hold bank's read-max-write. A stage may be added only off that path, for
+example between the output FIFO's counters and the APB registers. A different L would change the
+specification, the model and the locked testbench, and is not part of this grade.
+
+Measurement
+-----------
+
+Before any change to the RTL, run 12 laid out release 1.2 at 10 ns, once with its netlist
+synthesized at 12.5 ns and once with its RTL synthesized at 10 ns.
+
+=========================================  ======================  ================================
+Netlist                                    Failing before repair   Routed, sign-off at ss and ff
+=========================================  ======================  ================================
+release 1.2's, synthesized at 12.5 ns      774, worst -8.984 ns    not routed
+release 1.2's RTL, synthesized at 10 ns    242, worst -2.698 ns    setup +0.201 ns, hold +0.113 ns
+=========================================  ======================  ================================
+
+The netlist built for 12.5 ns failed every class of the budgets, by 0.8 to 9 ns, because synthesis
+sizes each adder's carry network to the clock that it is given. Its CORDIC stage took 10.4 ns (see
+Paths). Synthesized at 10 ns, the same RTL met every timing check of sign-off, but the classes that
+bind kept only 0.2 to 0.6 ns.
+
+========================  =======  ==========================================================
+Unit pair                 Slack    Worst path
+========================  =======  ==========================================================
+mapper to mapper          +0.201   CORDIC stage to stage, ``g_cordic[7]`` to ``g_cordic[8]``
+walker to walker          +0.277   row step loop, ``u_rows.a_rd`` to ``u_rows.a_r0``
+window to interpolator    +0.294   ``pixel_2`` to ``weight_0``
+interpolator              +0.300   ``weight_4`` to ``value``
+``pix_ready`` to output   +0.426   to the output FIFO's count
+mapper to window          +0.518   ``u_span.sideband_e`` to ``azimuth_offset_1``
+core reset to registers   +0.523   to the enable of the PIXEL_COUNT clock gate
+walker to mapper          +0.555   ``u_issue.pixel_x`` to ``u_entry.sum_q``
+========================  =======  ==========================================================
+
+Closure
+-------
+
+Timing at 10 ns is closed by these means, all of which keep the cycle behaviour:
+
+* Synthesis at the 10 ns clock, which sizes every adder written as an operator to the period.
+* The form of the logic where a class binds: a prefix adder written out as gates, a term computed
+  a cycle ahead, an enable taken off a loop, or logic moved between existing stages. Synthesis
+  keeps an adder written as gates in the form that it is written, and does not read it back into
+  an operator. Each change is bit-exact with the model.
+* Placement and repair as in release 1.2, with repair set from the failing paths.
+* The clock tree with the limits given under Clock. An early clock tap for the port registers is
+  not used, since the ports are timed from the mean clock arrival.
+
+The die is frozen, so a larger netlist raises the starting utilization, which must stay within
+45 +/- 0.5%. That allows at most 0.455 x 4,666,059 - 1,810,239 = 312,818 um2 of synthesized
+cells, about 23,000 um2 (8%) over release 1.2's 289,789 um2. Synthesis at 10 ns alone takes
+298,259 um2 (45.19%, run 12), which leaves about 14,500 um2 for the changes of form.
 
 
 IHP reference and port record
