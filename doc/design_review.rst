@@ -11,7 +11,9 @@ specification and the RTL. Each fix is now part of the Radar scan converter plan
 converter interface. The second table, under Release 1.2 plan, holds the findings of the review of
 release 1.2, power recovery, whose plan was read against the requirements, the released RTL, the
 SRAM Liberty and sign-off's workload activity. Its ids P1 to P5 are its own and are cited with the
-table's heading. A serious fault gives wrong pictures in normal use or misses a target, a moderate
+table's heading. The third table, under Release 1.3 plan, holds the findings of the review of
+release 1.3, the 100 MHz grade, whose plan was read against the requirements, the released
+specification, interface, constraints and RTL, and the run records. A serious fault gives wrong pictures in normal use or misses a target, a moderate
 one does so only in a corner case or has a known fix outside the RTL, and a minor one is an error in
 the plan's figures or drawings.
 
@@ -308,3 +310,105 @@ names the run that covers it.
      - sign-off's clocks and slack checks, and the project's skew check over all registers and
        macro clock pins: 0.646 ns at ss, SRAM clock pins 2.76 to 2.95 ns against the registers'
        2.60 to 3.17 ns in the estimate, SRAM input hold at ff +0.163 ns (run 11)
+
+
+Release 1.3 plan
+================
+
+Four findings were serious, and the plan of release 1.3 was fixed before any work on it. A row
+that names a check without a result covers a change that has not yet been measured at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The plan gave the ``pix_`` outputs 4.025 ns from the clock port with 2.9 ns of insertion
+       inside it, and asked for an early clock tap for the output registers. The ports are timed
+       from the mean clock arrival, so insertion cancels, and the output FIFO to the pins had
+       +3.45 ns at 12.5 ns (run 06), about +0.95 ns at 10 ns. An early tap could sit at most
+       0.27 ns before the mean, and it would clock the beat gate earlier, whose enable from
+       ``pix_ready`` has about 3.3 ns at 10 ns.
+     - serious
+     - Budgets run from the register's clock pin, and no early tap is used. ``pix_ready`` reaches
+       the beat gate through a registered ready that adds no latency.
+     - sign-off's sdc and clocks items at 10 ns, which time the port budgets and the skew at the
+       port registers, and the project's skew check (``make check-skew``). In run 12, with no
+       early tap, ``pix_ready`` to the output FIFO's count had +0.426 ns
+   * - S2
+     - The plan allowed a pipeline stage on the failing paths. The interface fixes the busy
+       cycles of a lone pass with L = N + 36, the model uses it, and four locked bench runs
+       (azimuth, late_spoke, near_zone, pass_burst) fail on any other value, so one stage added
+       on the pixel path fails them.
+     - serious
+     - The cycle behaviour is fixed. No stage is added between spoke completion and the ``pix_``
+       pins or inside a one-cycle loop, and stages are free only off that path. A change of L is
+       a change of the specification outside this release.
+     - the locked bench at 10 ns, sign-off's bench item with ``+period_ns=10`` on each of the
+       twelve runs, with the busy-cycle checks of the four runs. ``make stream-release``, which
+       requires the record stream of every bench run to equal that of release 1.2's netlist, in
+       order
+   * - S3
+     - The peak tree was missing from the path classes. It had +1.323 ns at global route (run
+       04), about -1.2 ns at 10 ns, and its two cycles are fixed by the five-cycle window rule.
+       The interpolator shares the window and had no recorded slack.
+     - serious
+     - The peak tree and the interpolator are classes of their own. The mask and each bank's
+       maximum of four may move into the read slice ahead of the return register.
+     - run 12 and ``make failing-paths`` by unit pair: peak to peak failed only by the clock on
+       release 1.2's 12.5 ns netlist (-0.984 ns before repair) and not at all once synthesized at
+       10 ns, where window to interpolator had +0.294 ns and the interpolator +0.300 ns at
+       sign-off. The window-rule runs of the bench at 10 ns
+   * - S4
+     - The walker was missing from the classes. Its row step (``a_q``, ``a_r`` through a 16-bit
+       subtract and three-operand adds) and the rim tracker into the ``a_update`` gate enable are
+       one-cycle loops at +0.269 ns at placement (run 06), about -2.2 ns at 10 ns, and a stage
+       inside a loop would halve the row rate.
+     - serious
+     - The walker is a class, closed within one cycle by faster adders, precomputed row step
+       terms and an enable taken off the loop.
+     - run 12 and ``make failing-paths``: the walker's gate enable failed by 8.984 ns before
+       repair on release 1.2's 12.5 ns netlist and by 1.092 ns on its RTL synthesized at 10 ns,
+       and the row step loop had +0.277 ns at sign-off. Sign-off's slack item at 10 ns and the
+       bench's busy-cycle checks
+   * - S5
+     - The frozen die and the start utilization check of 45 +/- 0.5% leave about 23,000 um2 for
+       faster adders. A Kogge-Stone form over the mapper's 738 adder bits adds about 43,000 um2,
+       a Brent-Kung form about 14,000 um2.
+     - minor
+     - The synthesized cells are held to 312,818 um2, about 23,000 um2 over release 1.2's
+       289,789 um2, and the floorplan is held to release 1.2's outline and pins.
+     - ``make check-utilization``, 45.19% on release 1.2's RTL synthesized at 10 ns (run 12), and
+       ``make compare-pins`` against release 1.2's routed DEF
+   * - S6
+     - The SRAM half-cycle read path had +2.33 ns at 12.5 ns (run 04, bank B3), not the 3.8 ns
+       that the plan's sum implied. At 10 ns it keeps about +1.1 ns.
+     - minor
+     - Figure corrected.
+     - sign-off's slack item at 10 ns
+   * - S7
+     - With ``clk`` at 10 ns the testbench's ``pclk`` of 40.008 ns steps 8 ps through the phase
+       of ``clk`` each ``pclk`` cycle instead of 2.5 ns, so a short run meets only one phase of the
+       crossings.
+     - minor
+     - Every bench run also runs at 12.5 ns.
+     - ``make bench-crossings``, part of ``make bench-long``: all twelve bench runs cross between
+       the clocks and pass at 12.5 ns on the RTL
+   * - S8
+     - 15 of the 21 fault patches edit ``rsc_output.sv`` or ``rsc_regs.sv``, which the change for
+       ``pix_ready`` touches. A patch that no longer applies fails the faults check.
+     - minor
+     - The patches are rebased with the RTL change.
+     - sign-off's faults check, each of the 21 faults failing its named bench run
+   * - S9
+     - Text tied to 80 MHz: the BUSY_CYCLES wrap (about 54 s, 42.9 s at 100 MHz), the busy time
+       per rotation (about 34 ms), the scan ports' fifth of the period.
+     - minor
+     - The documents follow the 10 ns clock: the wrap after 42.9 s, 32.9 ms a rotation at one
+       pixel a clock and 34.0 ms at a rate of 0.97, the scan ports at 2.0 ns.
+     - none, a reading
