@@ -13,9 +13,9 @@ release 1.2, power recovery, whose plan was read against the requirements, the r
 SRAM Liberty and sign-off's workload activity. Its ids P1 to P5 are its own and are cited with the
 table's heading. The third table, under Release 1.3 plan, holds the findings of the review of
 release 1.3, the 100 MHz grade, whose plan was read against the requirements, the released
-specification, interface, constraints and RTL, and the run records. A serious fault gives wrong pictures in normal use or misses a target, a moderate
-one does so only in a corner case or has a known fix outside the RTL, and a minor one is an error in
-the plan's figures or drawings.
+specification, interface, constraints and RTL, and the run records. A serious fault gives wrong
+pictures in normal use or misses a target, a moderate one does so only in a corner case or has a
+known fix outside the RTL, and a minor one is an error in the plan's figures or drawings.
 
 A test marked planned has not yet landed. Bench runs are named as the testbench names them.
 
