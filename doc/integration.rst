@@ -4,12 +4,14 @@ Integration notes
 
 The radar scan converter ``rsc`` is delivered as a routed sky130hd block of 5,171.78 x 927.52 um,
 5.58:1, with nine SRAM macros in one row along its length. Its long edges face the two neighbours,
-the spoke source to the north and the frame buffer to the south. The APB bus, scan and test pins
-are at the west end. The block uses met1 to met4 for signals and met4 and met5 for its power grid,
-so nothing of the chip may route over it. Its function, ports and registers, the video threshold
-(THRESHOLD at 0x024 and STATUS bit 4) among them, are specified in the Radar scan converter plan
-and the Radar scan converter interface. Figures below name the layout
-run that made them, as numbered in the run records.
+the spoke source to the north and the frame buffer to the south. The APB bus, scan and test pins are
+at the west end. The block uses met1 to met4 for signals and met4 and met5 for its power grid, so
+nothing of the chip may route over it. Its function, ports and registers, the video threshold
+(THRESHOLD at 0x024 and STATUS bit 4) among them, are specified in the Radar scan converter plan and
+the Radar scan converter interface. The block runs ``clk`` at 100 MHz. These notes describe release
+1.3, the 100 MHz grade, which keeps release 1.2's function, cycle behaviour, outline, pins and pin
+order and is not yet signed off (see Release history). Figures below name the layout run that made
+them, as numbered in the run records.
 
 
 Views
@@ -41,6 +43,10 @@ View                               Content                                      
                                                                                       setup and hold slack, port by port
 =================================  =================================================  ==========================================
 
+The hand-off constraints and timing models are written from the functional constraints with
+``clk`` at 10 ns. Those of release 1.2 carry ``clk`` at 12.5 ns and do not apply to the 100 MHz
+grade.
+
 The constraints in ``constraints/`` count the port budgets from the mean clock arrival at the port
 registers through a helper of the sign-off tool. The hand-off constraints resolve those arrivals on
 the routed layout for each corner and hold plain delays, so they read in any timer with the netlist
@@ -50,29 +56,30 @@ The timing models carry the block's own 5% on-chip variation on their clock-to-o
 chip must not derate the ``rsc`` cell again (cell derate 1.0 on it). The models leave out the
 exceptions below, which the chip must keep in its own constraints:
 
-- ``rst_n`` and ``presetn``: ``set_max_delay -ignore_clock_latency`` of 12.5 ns and 40 ns from the
+- ``rst_n`` and ``presetn``: ``set_max_delay -ignore_clock_latency`` of 10 ns and 40 ns from the
   port, and no hold check.
 - The crossings between ``clk`` and ``pclk`` inside the block: the two clocks stay asynchronous at
-  the block's pins, each direction bounded by ``set_max_delay -ignore_clock_latency`` 12.5 ns with
+  the block's pins, each direction bounded by ``set_max_delay -ignore_clock_latency`` 10 ns with
   no hold check.
 - ``scan_in[0]``: its first flops are ``pclk`` flops. It is budgeted against ``clk`` in the
   functional constraints and needs the ``clk`` to ``pclk`` bound above. In functional operation
   ``scan_en`` is 0 and the pin carries nothing.
 
 The hand-off SPEF comes from the project's own extraction with the kit's extraction rules. On the
-routed block it reads the worst functional setup slack at ss as 0.507 ns, against 0.660 ns from the
-sign-off extraction, so it is the more pessimistic of the two. Timing through the SRAMs rests on
-their typical-only Liberty with a 10% derate, and is marked as an estimate wherever it is reported.
+routed block of run 05 it read the worst functional setup slack at ss as 0.507 ns, against 0.660 ns
+from the sign-off extraction, so it is the more pessimistic of the two. Timing through the SRAMs
+rests on their typical-only Liberty with a 10% derate, and is marked as an estimate wherever it is
+reported.
 
 The IHP SG13G2 reference is handed off by ``make handoff-reference`` in ``build/rsc_ihp/handoff/``:
-the delivered netlist, its constraints, the setup report at slow, the hold reports at fast (every
-SRAM input pin listed), the design-rule report, its equivalence proof against the RTL and the
-stream-check result, with the checksums of each file. The port record is in the Radar scan
-converter plan, section IHP reference and port record. An IHP layout must add hold buffers at the
-SRAM inputs (Design review, finding R8): 491 SRAM input pins miss hold at fast by up to 0.263 ns
-after synthesis, and 45 APB inputs by 0.026 ns, because their minimum input delay is 0. The tie
-cell of the reference's flops without reset drives about 7,200 reset pins, which an IHP layout
-splits as it does for the sky130hd block.
+the delivered netlist, its constraints (``clk`` at 12.5 ns, since the reference keeps its 80 MHz
+limits), the setup report at slow, the hold reports at fast (every SRAM input pin listed), the
+design-rule report, its equivalence proof against the RTL and the stream-check result, with the
+checksums of each file. The port record is in the Radar scan converter plan, section IHP reference
+and port record. An IHP layout must add hold buffers at the SRAM inputs (Design review, finding R8):
+491 SRAM input pins miss hold at fast by up to 0.263 ns after synthesis, and 45 APB inputs by
+0.026 ns, because their minimum input delay is 0. The tie cell of the reference's flops without
+reset drives about 7,200 reset pins, which an IHP layout splits as it does for the sky130hd block.
 
 
 Pins
@@ -98,7 +105,7 @@ Clocks and budgets
 =========  ===============  =================  ================================================
 Clock      Functional       Shift              Entry
 =========  ===============  =================  ================================================
-``clk``    80 MHz           20 MHz             centre of the south edge
+``clk``    100 MHz          20 MHz             centre of the south edge
 ``pclk``   25 MHz, async    20 MHz             west end
 =========  ===============  =================  ================================================
 
@@ -107,10 +114,13 @@ The block balances its ``pclk`` tree against the core tree for this, so the chip
 clocks to the block's pins with matched arrival in shift. Setup uncertainty is 375 ps and hold
 uncertainty 50 ps on both clocks. The core clock skew must stay within 0.7 ns.
 
-Clock arrivals at the core registers and the SRAM clock pins, from the layout of run 10, with the
-latest and earliest arrival at each corner. The tree is the same in both modes, and so are the
-figures. Sign-off's own clock check gives 0.626 ns of skew and 0.234 ns at the port registers, and
-a mean ``clk`` arrival of 2.86 ns at ss (4.13 ns in release 1.1).
+The table gives the clock arrivals at the core registers and the SRAM clock pins of release 1.2
+(run 10), with the latest and earliest arrival at each corner. The tree is the same in both modes,
+and so are the figures. Sign-off's own clock check gives 0.626 ns of skew and 0.234 ns at the port
+registers, and a mean ``clk`` arrival of 2.86 ns at ss (4.13 ns in release 1.1). The tree of the
+100 MHz grade keeps the same structure with smaller branches and a delay cell ahead of each early
+branch. On release 1.2's RTL synthesized at 10 ns it reads 0.550 ns of skew at ss on the project's
+check and 0.505 ns at sign-off. The arrivals of the release 1.3 layout are not yet measured.
 
 ===============  ===================  ===================  ==========
 Corner           Earliest arrival     Latest arrival       Skew
@@ -122,13 +132,17 @@ ff 1.95 V -40 C  0.963 ns             1.180 ns             0.217 ns
 
 Every SRAM port is clocked through its own clock gate inside the block, so the macro clock pins see
 an edge only in the cycles in which the port is selected, and ``test_mode`` holds every gate open.
-A chip-level tool that traces the clock to the macros finds a gate and a leaf buffer between the
-tree and each ``clk0`` and ``clk1`` pin. The pins arrive with the registers (2.76 to 2.95 ns at ss
-in the placement-based estimate), which the hold checks at the SRAM inputs take into account: at
-ff the worst of the 464 timed SRAM input pins has 0.163 ns of hold slack on the layout of run 10.
+The 100 MHz grade gates them in the same way. A chip-level tool that traces the clock to the macros
+finds a gate and a leaf buffer between the tree and each ``clk0`` and ``clk1`` pin. The pins arrive
+with the registers (2.76 to 2.95 ns at ss in the placement-based estimate of release 1.2), which the
+hold checks at the SRAM inputs take into account: at ff the worst of the 464 timed SRAM input pins
+had 0.163 ns of hold slack on the layout of run 10.
 
 Port budgets count from the mean clock arrival at the block's port registers. The chip's logic on
 the other side of each port has the external delay below, and the block has the rest of the period.
+The external delays are those of release 1.2 in nanoseconds, so at 100 MHz the chip keeps its
+share and the block's share of each ``clk`` port path is 2.5 ns shorter. The scan ports take a
+fifth of the period in the functional mode.
 
 =================================  =========  =========  ==========  =====================================
 Ports                              Clock      Input      Output      Minimum, both directions
@@ -136,12 +150,12 @@ Ports                              Clock      Input      Output      Minimum, bo
 ``spk_*``                          ``clk``    5.0 ns     5.0 ns      0 ns
 ``pix_*``                          ``clk``    5.6 ns     5.6 ns      0 ns
 ``apb_*``                          ``pclk``   16 ns      16 ns       0 ns
-``scan_in``, ``scan_out`` (func)   ``clk``    2.5 ns     2.5 ns      0 ns
+``scan_in``, ``scan_out`` (func)   ``clk``    2.0 ns     2.0 ns      0 ns
 ``scan_in``, ``scan_out`` (shift)  shift      10 ns      10 ns       0 ns
 =================================  =========  =========  ==========  =====================================
 
 Each input is modelled as driven by ``sky130_fd_sc_hd__buf_4`` and each output as loaded with
-10 fF. The release of ``rst_n`` must reach the block within 12.5 ns, and that of ``presetn`` within
+10 fF. The release of ``rst_n`` must reach the block within 10 ns, and that of ``presetn`` within
 40 ns. Their assertion is asynchronous and needs no timing. No divided or forwarded clock crosses
 the boundary.
 
@@ -187,15 +201,19 @@ Power
 The supply pins are ``VDD`` and ``VSS`` at 1.8 V nominal. They are the ends of the block's straps on
 its edge, 1.6 um wide and about 27 um apart for each net: met4 on the north and south edges and met5
 on the west and east edges, 444 points for VDD and 446 for VSS. The chip's grid must connect to them
-there. Sign-off takes its power sources at these feed points. At the sustained workload the block
-draws 99.2 mW at the typical corner (run 10; 124.1 mW in release 1.1), which includes 57 mW of SRAM
-power taken from the specification, so the figure is an estimate. It draws far less while idle,
-since the pixel pipeline and every SRAM port are clock-gated.
+there. Sign-off takes its power sources at these feed points. At 100 MHz the goal on the
+sustained workload is at most 130 mW at the typical corner, with the specification's SRAM figures
+scaled to 7.5 mW for each 256x32 macro and 11.25 mW for the 512x32 (71.25 mW in all). Release 1.2
+drew 99.2 mW there at 80 MHz (run 10; 124.1 mW in release 1.1), and its energy per cycle gives
+about 124 mW at 100 MHz. Every figure includes SRAM power taken from the specification, so it is an
+estimate. The block draws far less while idle, since the pixel pipeline and every SRAM port are
+clock-gated.
 
 The static IR drop limit is 3% per rail, 48 mV at the slow corner's 1.60 V. The block's own drop is
 measured from its feed points, and the chip's drop up to those pins adds to it. The block's share
-is its drop at sign-off, 5.84 mV (0.32%) on the worse rail on the layout of run 11. The chip must
-keep its own drop to the feed points within the remaining 42.1 mV.
+is its drop at sign-off, 5.84 mV (0.32%) on the worse rail on release 1.2's layout at 80 MHz
+(run 11), which leaves the chip 42.1 mV to the feed points. The drop of the 100 MHz grade is not
+yet measured, and it grows with the block's current, which is about 25% higher at 100 MHz.
 
 
 Rebuilding
@@ -221,6 +239,7 @@ Target                           Result
 ``make xcheck``                  four-state simulation of the control outputs
 ``make reference-netlist``       the delivered IHP reference, buffered to the library's limits
 ``make reference-timing``        the reference's timing, setup at slow and hold at fast
+``make reference-timing-10ns``   the reference timed with ``clk`` at 10 ns, for information
 ``make reference-equivalence``   the delivered reference proved equal to the RTL
 ``make stream-check``            the workload on the sky130hd netlist and the delivered reference,
                                  pixel streams compared
@@ -235,8 +254,8 @@ Target                           Result
                                  the reference
 ===============================  ========================================================================
 
-A released block is rebuilt by checking out its commit, 6012e56 for release 1.0 or f9431af for
-release 1.1, and running ``make signoff`` with the build folder empty.
+A released block is rebuilt by checking out its commit, 6012e56 for release 1.0, f9431af for
+release 1.1 or ebfb12b for release 1.2, and running ``make signoff`` with the build folder empty.
 
 
 Release history
@@ -247,5 +266,10 @@ the outline, pins, pin order, supply straps and the place of every release 1.0 c
 floorplanned with release 1.0 took it without change there. The 247 cells that the ECO added, with
 scan chains of 918 to 927 flops, and the abstract written from the ECO layout belong to release
 1.1, whose figures and views are in the release notes and are rebuilt from commit f9431af. Release
-1.0 answers 0x024 with an error and reads STATUS bit 4 as 0. The sources now hold the threshold,
-and a new layout of them is not yet signed off.
+1.0 answers 0x024 with an error and reads STATUS bit 4 as 0. The sources now hold the threshold.
+
+Release 1.2 gated each SRAM port's clock and rebuilt the clock tree, with release 1.1's function,
+outline, pins and pin order, and ran ``clk`` at 80 MHz. Release 1.3 keeps all of these and runs
+``clk`` at 100 MHz, so a chip floorplanned with release 1.2 takes it without change to the
+floorplan, while its timing is redone at 100 MHz with the views of release 1.3. Release 1.3 is
+not yet signed off, and release 1.2 is the signed-off block until it is.
