@@ -12,6 +12,7 @@
     "rtl/rsc_mapper_span.sv",
     "rtl/rsc_output.sv",
     "rtl/rsc_peak.sv",
+    "rtl/rsc_prefix_adder.sv",
     "rtl/rsc_read_slice.sv",
     "rtl/rsc_regs.sv",
     "rtl/rsc_reset_sync.sv",
