@@ -12,9 +12,7 @@ module rsc_prefix_adder #(
 
   logic [WIDTH-1:0] propagate;
   logic [WIDTH-1:0] generate_bit;
-  // each level is kept, because synthesis would otherwise fold the tree back
-  // into a ripple of full adders wherever its estimate shows time to spare
-  (* keep *) logic [WIDTH-1:0] group_generate [0:LEVELS];
+  logic [WIDTH-1:0] group_generate  [0:LEVELS];
   logic [WIDTH-1:0] group_propagate [0:LEVELS];
   logic   [WIDTH:0] carry;
 
@@ -32,8 +30,13 @@ module rsc_prefix_adder #(
       localparam int LOWER = ((bit_index >> level) << level) - 1;
 
       if (((bit_index >> level) % 2) == 1) begin : g_node
-        assign group_generate[level+1][bit_index]  = group_generate[level][bit_index]
-                                                   | (group_propagate[level][bit_index] & group_generate[level][LOWER]);
+        // kept, because synthesis would otherwise fold the tree back into a
+        // ripple of full adders wherever its estimate shows time to spare
+        (* keep *) logic node_generate;
+
+        assign node_generate = group_generate[level][bit_index]
+                             | (group_propagate[level][bit_index] & group_generate[level][LOWER]);
+        assign group_generate[level+1][bit_index]  = node_generate;
         assign group_propagate[level+1][bit_index] = group_propagate[level][bit_index] & group_propagate[level][LOWER];
       end else begin : g_pass
         assign group_generate[level+1][bit_index]  = group_generate[level][bit_index];
