@@ -161,6 +161,14 @@ bounds four rows per cycle ahead of the issue point, so an empty row costs an is
 the walker catches up at the start of a piece. For consecutive azimuths this costs 6 cycles per wedge
 on average and 21 at most.
 
+The walker does not divide. It keeps the column bound of each boundary ray as the quotient and
+remainder of (Y'*S(phi) - C(phi)) over 2C(phi), and advances both by a step that is computed once
+for each piece. This row step is a loop that closes in one cycle. Its difference, its wrapped sum
+(formed carry-save ahead of one carry network) and the quotient are Brent-Kung prefix networks
+written in gates, and the quotient is formed both with and without its carry ahead of the borrow
+that picks one. The clock gate of the row stage takes a new job only while the stage is idle or
+advances, so its enable does not wait for the compares that end a job.
+
 
 Near zone and hold
 ==================
@@ -349,6 +357,12 @@ first = last = 500, cfl = 499, c0 = 499 and range mask 0010.
 The eight guard bits matter near the origin, where u and v are small. With four, the angle of the
 pixel at X = 37, Y = 41 came out 0.3 spoke off, enough to make it hold an azimuth that its square
 does not reach and that no pass visits near it.
+
+Each CORDIC stage makes its y update with one Sklansky prefix adder, the direction folded into its
+inputs as the shifted x or its complement with a carry in. x only grows, since the shifted y is
+subtracted only when it is negative, so a prefix adder covers the bits below the sign copies of the
+shifted y and the bits above them take the carry alone. The last stage's y, which nothing reads,
+stays a plain sum, so that synthesis removes it with the registers in front of it.
 
 
 Per-pixel results
@@ -885,9 +899,9 @@ release notes, section Release 1.2.
        1.1 ns of slack expected (see Paths)
      -
    * - CORDIC stage, 22-bit add and select
-     - about 4 ns with a carry network sized for speed. Release 1.2's netlist, synthesized at
-       12.5 ns, takes 10.4 ns (run 12)
-     - +0.201 ns, eight ``fa_1`` cells at about 0.9 ns each (run 12)
+     - about 4 ns with a carry network sized for speed, a Sklansky prefix adder in the RTL.
+       Release 1.2's netlist, synthesized at 12.5 ns, takes 10.4 ns (run 12)
+     - +0.201 ns on release 1.2's RTL, eight ``fa_1`` cells at about 0.9 ns each (run 12)
    * - near-zone merge loop
      - compare, max, forward and lane select, about 3 ns
      -
@@ -1106,12 +1120,21 @@ Timing at 10 ns is closed by these means, all of which keep the cycle behaviour:
 
 * Synthesis at the 10 ns clock, which sizes every adder written as an operator to the period.
 * The form of the logic where a class binds: a prefix adder written out as gates, a term computed
-  a cycle ahead, an enable taken off a loop, or logic moved between existing stages. Synthesis
-  keeps an adder written as gates in the form that it is written, and does not read it back into
-  an operator. Each change is bit-exact with the model.
+  a cycle ahead, an enable taken off a loop, or logic moved between existing stages. The nodes of
+  a prefix network written in gates are kept, because synthesis would otherwise fold it back into
+  a chain of full adders wherever its estimate shows time to spare. Each change is bit-exact with
+  the model.
 * Placement and repair as in release 1.2, with repair set from the failing paths.
 * The clock tree with the limits given under Clock. An early clock tap for the port registers is
   not used, since the ports are timed from the mean clock arrival.
+
+=====================================  ========================================================
+Class                                  Change of form in the RTL
+=====================================  ========================================================
+CORDIC stage to stage                  Sklansky prefix adders (see Mapper arithmetic)
+walker row step, row stage gate        Brent-Kung prefix networks, the gate's enable off the
+                                       loop (see Walk order)
+=====================================  ========================================================
 
 The die is frozen, so a larger netlist raises the starting utilization, which must stay within
 45 +/- 0.5%. That allows at most 0.455 x 4,666,059 - 1,810,239 = 312,818 um2 of synthesized
