@@ -162,7 +162,7 @@ the walker catches up at the start of a piece. For consecutive azimuths this cos
 on average and 21 at most.
 
 The walker does not divide. It keeps the column bound of each boundary ray as the quotient and
-remainder of (Y'*S(phi) - C(phi)) over 2C(phi), and advances both by a step that is computed once
+remainder of ``Y'*S(phi) - C(phi)`` over 2C(phi), and advances both by a step that is computed once
 for each piece. This row step is a loop that closes in one cycle. Its difference, its wrapped sum
 (formed carry-save ahead of one carry network) and the quotient are Brent-Kung prefix networks
 written in gates, and the quotient is formed both with and without its carry ahead of the borrow
