@@ -371,7 +371,9 @@ that names a check without a result covers a change that has not yet been measur
        inside a loop would halve the row rate.
      - serious
      - The walker is a class, closed within one cycle by faster adders, precomputed row step
-       terms and an enable taken off the loop.
+       terms and an enable taken off the loop. The row step's sums are Brent-Kung prefix networks
+       written in gates, and the row stage's clock gate takes a job only while the stage is idle
+       or advances, so its enable no longer waits for the compares that end a job.
      - run 12 and ``make failing-paths``: the walker's gate enable failed by 8.984 ns before
        repair on release 1.2's 12.5 ns netlist and by 1.092 ns on its RTL synthesized at 10 ns,
        and the row step loop had +0.277 ns at sign-off. Sign-off's slack item at 10 ns and the
