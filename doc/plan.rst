@@ -454,6 +454,13 @@ is sent with the upper half 0 once no other pixel is in the pipeline. The Radar 
 interface, section Pixel output, gives the beat rules. The video threshold acts on both records of
 a beat as the beat is formed (see Video threshold).
 
+The packer's next state does not wait for ``pix_ready``. The FIFO's count and read pointer and the
+packer's pending flag are registered for both outcomes of a beat, sent or held back, and in the
+next cycle a flag that records whether the beat was sent picks one of them. ``pix_ready`` therefore
+reaches only the beat's clock gate, ``pix_valid``, that flag, the credits and the PIXEL_COUNT event,
+each through one or two gates. Beats leave in the same cycles as they would with the state updated
+at once, and no latency is added.
+
 Issue is credit-based against a flop FIFO of 48 records, so nothing in the pipeline stalls. The
 walker issues a pixel only against a free credit. A credit returns when a record leaves the FIFO, or
 at the output select for an issued pixel that makes no record. To sustain one pixel per cycle with
@@ -532,6 +539,12 @@ Each spoke bank is read at word w on its read-only port 1 and at word w+1 on its
 which is free during walks. A byte selector beside the bank takes four consecutive cells from the
 two words, so the window is not cut by a word boundary. The interpolator's latency equals the peak
 tree's.
+
+The interpolator first selects the banks of spokes k-4 and k-3, with one AND-OR over the eight
+banks for each, and then the cells by the offset from the floor cell, so that the offset drives
+four byte multiplexers and not one per bank. The azimuth weight t is formed in the interpolator's
+second stage, from the azimuth offset dth that its first stage registers and the invD of the
+pixel's context, which keeps the product off the path from the window.
 
 
 Clocks, resets and modes
@@ -1134,6 +1147,10 @@ Class                                  Change of form in the RTL
 CORDIC stage to stage                  Sklansky prefix adders (see Mapper arithmetic)
 walker row step, row stage gate        Brent-Kung prefix networks, the gate's enable off the
                                        loop (see Walk order)
+window to interpolator, interpolator   azimuth weight a cycle later from registered terms, bank
+                                       select ahead of the cell offset (see Pipeline)
+``pix_ready`` to output                packer state registered for both outcomes of a beat (see
+                                       Output)
 =====================================  ========================================================
 
 The die is frozen, so a larger netlist raises the starting utilization, which must stay within
