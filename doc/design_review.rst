@@ -335,8 +335,9 @@ that names a check without a result covers a change that has not yet been measur
        0.27 ns before the mean, and it would clock the beat gate earlier, whose enable from
        ``pix_ready`` has about 3.3 ns at 10 ns.
      - serious
-     - Budgets run from the register's clock pin, and no early tap is used. ``pix_ready`` reaches
-       the beat gate through a registered ready that adds no latency.
+     - Budgets run from the register's clock pin, and no early tap is used. ``pix_ready`` is
+       taken off the packer's state, which is registered for both outcomes of a beat and picked in
+       the next cycle, so it passes one or two gates to the beat gate with no added latency.
      - sign-off's sdc and clocks items at 10 ns, which time the port budgets and the skew at the
        port registers, and the project's skew check (``make check-skew``). In run 12, with no
        early tap, ``pix_ready`` to the output FIFO's count had +0.426 ns
@@ -359,7 +360,10 @@ that names a check without a result covers a change that has not yet been measur
        The interpolator shares the window and had no recorded slack.
      - serious
      - The peak tree and the interpolator are classes of their own. The mask and each bank's
-       maximum of four may move into the read slice ahead of the return register.
+       maximum of four may move into the read slice ahead of the return register. Synthesized at
+       10 ns the peak tree did not fail, so it stays in the peak engine. The interpolator selects
+       its banks ahead of the cell offset and forms its azimuth weight a cycle after the window,
+       from registered terms.
      - run 12 and ``make failing-paths`` by unit pair: peak to peak failed only by the clock on
        release 1.2's 12.5 ns netlist (-0.984 ns before repair) and not at all once synthesized at
        10 ns, where window to interpolator had +0.294 ns and the interpolator +0.300 ns at
@@ -405,7 +409,8 @@ that names a check without a result covers a change that has not yet been measur
      - 15 of the 21 fault patches edit ``rsc_output.sv`` or ``rsc_regs.sv``, which the change for
        ``pix_ready`` touches. A patch that no longer applies fails the faults check.
      - minor
-     - The patches are rebased with the RTL change.
+     - The patches are rebased with the RTL change. The seven patches of the output unit apply to
+       the new packer without offset, and the patches of the register file are unchanged.
      - sign-off's faults check, each of the 21 faults failing its named bench run
    * - S9
      - Text tied to 80 MHz: the BUSY_CYCLES wrap (about 54 s, 42.9 s at 100 MHz), the busy time
