@@ -244,7 +244,10 @@ Target                           Result
 ``make stream-check``            the workload on the sky130hd netlist and the delivered reference,
                                  pixel streams compared
 ``make handoff-reference``       the reference's hand-off in ``build/rsc_ihp/handoff/``
-``make bench-long``              the shared hold slot run and the workload at 13 and 18 iterations
+``make bench-long``              the shared hold slot run, the workload at 13 and 18 iterations, and
+                                 every bench run with ``clk`` at 12.5 ns for the clock crossings
+``make stream-release``          the record stream of every bench run on the head's netlist and on
+                                 an earlier release's (``EARLIER_NETLIST``), compared in order
 ``make cell-origins``            routed cells by origin
 ``make signoff``                 the final layout, the own checks, the block's sign-off run, the
                                  hand-off views with their checks and the reference's sign-off
