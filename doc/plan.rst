@@ -1089,11 +1089,12 @@ Cycle behaviour
 
 The interface gives the busy cycles of a lone pass exactly, through the latency L = N + 36 cycles
 from a spoke's completion to the last pixel leaving the pipeline, and the window peak is due five
-cycles after the bank read address is registered (see Pipeline). The locked testbench checks both. No stage is therefore added between
-spoke completion and the ``pix_`` pins, nor inside a loop that must close in one cycle, such as the
-walker's row step or the hold bank's read-max-write. A stage may be added only off that path, for
-example between the output FIFO's counters and the APB registers. A different L would change the
-specification, the model and the locked testbench, and is not part of this grade.
+cycles after the bank read address is registered (see Pipeline). The locked testbench checks both.
+No stage is therefore added between spoke completion and the ``pix_`` pins, nor inside a loop that
+must close in one cycle, such as the walker's row step or the hold bank's read-max-write. A stage
+may be added only off that path, for example between the output FIFO's counters and the APB
+registers. A different L would change the specification, the model and the locked testbench, and is
+not part of this grade.
 
 Measurement
 -----------
