@@ -56,8 +56,9 @@ had room, so the narrowest network was built, and the plan's 4 ns is what a netw
 speed gives. The same holds for the walker's row step and the interpolator's sums. Synthesized at
 10 ns (run 12b), the design grows from 289,789 um2 to 298,259 um2 of standard cells (25,554 to
 27,942 cells, start utilization 45.19%), and the failing endpoints before repair fall from 774 to
-242. The worst of them, the spoke writer's SRAM port gate enable from ``spk_valid``, fails by
-2.698 ns only until the repair sizes its driver, whose slew stood at 7.8 ns.
+242. The worst of them, the enable of the clock gate of the spoke writer's bank record
+(``g_meta[7]``) from ``spk_valid``, fails by 2.698 ns only until the repair sizes its driver, whose
+slew stood at 7.8 ns.
 
 Run 12b to sign-off
 -------------------
@@ -77,7 +78,7 @@ pix_ready>output           +0.426  43         ``pix_ready`` to ``count[5]``
 mapper>window              +0.518  138        ``u_span.sideband_e[1]`` to ``azimuth_offset_1[17]``
 core_reset>regs            +0.523  6          to ``pixel_count_gate`` enable
 walker>mapper              +0.555  80         ``u_issue.pixel_x[11]`` to ``u_entry.sum_q[11]``
-spk_valid>writer           +0.728  231        to ``g_meta[2]`` SRAM port gate enable
+spk_valid>writer           +0.728  231        to the ``g_meta[2]`` clock gate enable
 =========================  ======  =========  ====================================================
 
 Endpoints are those that sign-off's report lists for the pair. The CORDIC stage at sign-off still

@@ -22,6 +22,7 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 10   `10_first_gated_layouts`     216c68d  GDS, four checks    +0.856    0         +0.098     0         0    35,064       0.430
 11   `11_release.rst`_            ebfb12b  SIGNOFF PASS        +0.856    0         +0.098     0         0    35,064       0.430
 12   `12_speed_measurement`_      a5afc10  GDS, timing checks  +0.201    0         +0.113     0         0    38,403       0.434
+13   `13_speed_rtl.rst`_          6064e61  GDS, timing checks  +0.387    0         +0.116     0         0    39,665       0.449
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
 Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
@@ -39,6 +40,8 @@ release run of release 1.2, ``make signoff`` on a clean checkout, whose layout i
 bit; ``signoff.csv`` holds its recorded figures. Run 12 laid out release 1.2 at the 10 ns clock of
 release 1.3, once from its 12.5 ns netlist to the tree and once synthesized at 10 ns to GDS with
 sign-off's timing checks; its row gives the second, whose slack is sign-off's at 10 ns.
+Run 13 laid out the RTL forms and clock tree of release 1.3 at the same period, with sign-off's
+timing checks.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
@@ -52,3 +55,4 @@ sign-off's timing checks; its row gives the second, whose slack is sign-off's at
 .. _10_first_gated_layouts: 10_first_gated_layouts.rst
 .. _11_release.rst: 11_release.rst
 .. _12_speed_measurement: 12_speed_measurement.rst
+.. _13_speed_rtl.rst: 13_speed_rtl.rst
