@@ -16,26 +16,26 @@ enable, clock, fanout, wire or logic depth), with the worst path of each class.
 Failing endpoints before repair
 -------------------------------
 
-=====================  ============  ===================  ==================
-class (from>to)        cause         12a endpoints, worst 12b endpoints, worst
-=====================  ============  ===================  ==================
-walker>walker          gate enable   28, -8.984           14, -1.092
-walker>walker          depth, clock  286, -4.958          124, -1.053
-walker>sequencer       gate, depth   5, -5.844            \-
-port>output            gate, depth   5, -5.293            8, -0.859
-port>writer            gate enable   19, -5.239           25, -2.698
-output>output          depth, clock  14, -3.823           \-
-window>interp          depth, clock  9, -2.882            9, -0.980
-interp>interp          depth, clock  32, -2.642           19, -0.344
-mapper>mapper          depth, clock  190, -2.638          5, -0.342
-mapper>window          depth, clock  17, -2.063           \-
-walker>mapper          depth, gate   24, -1.956           23, -1.220
-output>regs            depth, clock  6, -1.289            \-
-sequencer>sequencer    clock         39, -1.140           \-
-peak>peak              clock         18, -0.984           \-
-hold>hold              clock         21, -0.781           \-
-all                                  774, -8.984          242, -2.698
-=====================  ============  ===================  ==================
+=====================  ============  ====================  ====================
+class (from>to)        cause         12a endpoints, worst  12b endpoints, worst
+=====================  ============  ====================  ====================
+walker>walker          gate enable   28, -8.984            14, -1.092
+walker>walker          depth, clock  286, -4.958           124, -1.053
+walker>sequencer       gate, depth   5, -5.844             \-
+port>output            gate, depth   5, -5.293             8, -0.859
+port>writer            gate enable   19, -5.239            25, -2.698
+output>output          depth, clock  14, -3.823            \-
+window>interp          depth, clock  9, -2.882             9, -0.980
+interp>interp          depth, clock  32, -2.642            19, -0.344
+mapper>mapper          depth, clock  190, -2.638           5, -0.342
+mapper>window          depth, clock  17, -2.063            \-
+walker>mapper          depth, gate   24, -1.956            23, -1.220
+output>regs            depth, clock  6, -1.289             \-
+sequencer>sequencer    clock         39, -1.140            \-
+peak>peak              clock         18, -0.984            \-
+hold>hold              clock         21, -0.781            \-
+all                                  774, -8.984           242, -2.698
+=====================  ============  ====================  ====================
 
 In run 12a every class that the plan's budget table names fails, by 0.8 to 9 ns. Its CORDIC
 stage takes 10.4 ns from clock to data (``g_cordic[5]`` to ``[6]``), against the plan's estimate

@@ -41,7 +41,7 @@ Results
 -------
 
 =======================  =====================  =====================
-worst setup at ss        run 12b (a5afc10)  run 13 (6064e61)
+worst setup at ss        run 12b (a5afc10)      run 13 (6064e61)
 =======================  =====================  =====================
 mapper>mapper            +0.201                 +0.411
 walker>walker            +0.277                 +0.387
