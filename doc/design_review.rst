@@ -315,8 +315,8 @@ names the run that covers it.
 Release 1.3 plan
 ================
 
-Four findings were serious, and the plan of release 1.3 was fixed before any work on it. A row
-that names a check without a result covers a change that has not yet been measured at 10 ns.
+Four findings were serious, and the plan of release 1.3 was fixed before any work on it. The
+results are those of the release run of release 1.3 (run 14) unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +340,9 @@ that names a check without a result covers a change that has not yet been measur
        the next cycle, so it passes one or two gates to the beat gate with no added latency.
      - sign-off's sdc and clocks items at 10 ns, which time the port budgets and the skew at the
        port registers, and the project's skew check (``make check-skew``). In run 12, with no
-       early tap, ``pix_ready`` to the output FIFO's count had +0.426 ns
+       early tap, ``pix_ready`` to the output FIFO's count had +0.426 ns. In run 14 ``pix_ready``
+       to the beat gate has +0.568 ns, the port registers' skew is 0.435 ns, and the project's
+       skew check reads 0.669 ns at ss
    * - S2
      - The plan allowed a pipeline stage on the failing paths. The interface fixes the busy
        cycles of a lone pass with L = N + 36, the model uses it, and four locked bench runs
@@ -367,7 +369,8 @@ that names a check without a result covers a change that has not yet been measur
      - run 12 and ``make failing-paths`` by unit pair: peak to peak failed only by the clock on
        release 1.2's 12.5 ns netlist (-0.984 ns before repair) and not at all once synthesized at
        10 ns, where window to interpolator had +0.294 ns and the interpolator +0.300 ns at
-       sign-off. The window-rule runs of the bench at 10 ns
+       sign-off. In run 14 window to interpolator has no path, the interpolator +0.537 ns and the
+       peak engine +0.908 ns. The window-rule runs of the bench at 10 ns
    * - S4
      - The walker was missing from the classes. Its row step (``a_q``, ``a_r`` through a 16-bit
        subtract and three-operand adds) and the rim tracker into the ``a_update`` gate enable are
@@ -380,8 +383,9 @@ that names a check without a result covers a change that has not yet been measur
        or advances, so its enable no longer waits for the compares that end a job.
      - run 12 and ``make failing-paths``: the walker's gate enable failed by 8.984 ns before
        repair on release 1.2's 12.5 ns netlist and by 1.092 ns on its RTL synthesized at 10 ns,
-       and the row step loop had +0.277 ns at sign-off. Sign-off's slack item at 10 ns and the
-       bench's busy-cycle checks
+       and the row step loop had +0.277 ns at sign-off. In run 14 the gate enable no longer fails
+       before repair and the row step has +0.971 ns at sign-off. Sign-off's slack item at 10 ns
+       and the bench's busy-cycle checks
    * - S5
      - The frozen die and the start utilization check of 45 +/- 0.5% leave about 23,000 um2 for
        faster adders. A Kogge-Stone form over the mapper's 738 adder bits adds about 43,000 um2,
@@ -389,14 +393,15 @@ that names a check without a result covers a change that has not yet been measur
      - minor
      - The synthesized cells are held to 312,818 um2, about 23,000 um2 over release 1.2's
        289,789 um2, and the floorplan is held to release 1.2's outline and pins.
-     - ``make check-utilization``, 45.19% on release 1.2's RTL synthesized at 10 ns (run 12), and
-       ``make compare-pins`` against release 1.2's routed DEF
+     - ``make check-utilization``, 45.19% on release 1.2's RTL synthesized at 10 ns (run 12) and
+       45.27% with 302,041 um2 in run 14, and ``make compare-pins`` against release 1.2's routed
+       DEF, equal in run 14
    * - S6
      - The SRAM half-cycle read path had +2.33 ns at 12.5 ns (run 04, bank B3), not the 3.8 ns
        that the plan's sum implied. At 10 ns it keeps about +1.1 ns.
      - minor
      - Figure corrected.
-     - sign-off's slack item at 10 ns
+     - sign-off's slack item at 10 ns: +1.878 ns from ``dout0`` to the read register in run 14
    * - S7
      - With ``clk`` at 10 ns the testbench's ``pclk`` of 40.008 ns steps 8 ps through the phase
        of ``clk`` each ``pclk`` cycle instead of 2.5 ns, so a short run meets only one phase of the
@@ -411,7 +416,8 @@ that names a check without a result covers a change that has not yet been measur
      - minor
      - The patches are rebased with the RTL change. The seven patches of the output unit apply to
        the new packer without offset, and the patches of the register file are unchanged.
-     - sign-off's faults check, each of the 21 faults failing its named bench run
+     - sign-off's faults check, each of the 21 faults failing its named bench run (21 of 21 in
+       run 14)
    * - S9
      - Text tied to 80 MHz: the BUSY_CYCLES wrap (about 54 s, 42.9 s at 100 MHz), the busy time
        per rotation (about 34 ms), the scan ports' fifth of the period.

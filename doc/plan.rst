@@ -873,7 +873,9 @@ leaf buffers (sinks)    2.95 (2.60 to 3.17)     0.42            2.93 free, 2.95 
 
 The figures are release 1.2's, the placement-based estimate of ``make clock-levels`` at the tree
 (runs 09 and 10), with branches of up to six leaves, no delay cell ahead of a branch and a sink slew
-limit of 0.22 ns. They have not been measured again with the tree of release 1.3. After routing,
+limit of 0.22 ns. With the tree of release 1.3 (run 14) the estimate reads 2.11 ns at the taps,
+2.47 ns free and 2.55 ns gated at the branch cells, and 2.89 ns free and 2.92 ns gated at the
+sinks (2.70 to 3.24), and 143 registers and 6 SRAM clock pins sit seven cells below the port. After routing,
 sign-off read a mean ``clk`` arrival of 2.86 ns at ss on the layout of run 10, and the project's
 skew check 0.646 ns at ss over all registers and macro clock pins, the corner with the widest
 spread (see Skew). The latest sinks are registers in the channels and the north band, whose branch
@@ -890,9 +892,9 @@ Budgets
 
 The budgets below are those of the 10 ns clock at ss. Ports are timed from the mean clock arrival
 at the port registers, so clock insertion cancels and every figure runs from a register's clock
-pin. A result is given only where a layout at 10 ns has measured it. So far that is run 12, which
-laid out release 1.2's RTL synthesized at 10 ns. Release 1.2's figures at 12.5 ns are in the
-release notes, section Release 1.2.
+pin. The results are those of release 1.3's release run (run 14) unless another run is named.
+Run 12 laid out release 1.2's RTL synthesized at 10 ns, before the changes of release 1.3.
+Release 1.2's figures at 12.5 ns are in the release notes, section Release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -903,48 +905,51 @@ release notes, section Release 1.2.
      - Result
    * - available per ``clk`` cycle
      - 10 - 0.375 = 9.625 ns
-     - worst setup slack +0.201 ns at ss, between two CORDIC stages (run 12)
+     - worst setup slack +0.387 ns at ss, in the walker's ray step (+0.201 ns in run 12, between
+       two CORDIC stages)
    * - return trip, register to register
      - about 3.5 ns for 2.3 mm, from B0 or B7 to the peak engine
      - 3.48 ns data path from B0 (run 04)
    * - SRAM read to read register (sky130hd)
      - falling edge 5.0 + data 0.53 + dout0 around the macro 0.7 + selector 0.8 = 7.0 ns, about
        1.1 ns of slack expected (see Paths)
-     -
+     - +1.878 ns from ``dout0`` of B3 to its read register
    * - CORDIC stage, 22-bit add and select
      - about 4 ns with a carry network sized for speed, a Sklansky prefix adder in the RTL.
        Release 1.2's netlist, synthesized at 12.5 ns, takes 10.4 ns (run 12)
-     - +0.201 ns on release 1.2's RTL, eight ``fa_1`` cells at about 0.9 ns each (run 12)
+     - +0.936 ns with the prefix adder; +0.201 ns on release 1.2's RTL, eight ``fa_1`` cells at
+       about 0.9 ns each (run 12)
    * - near-zone merge loop
      - compare, max, forward and lane select, about 3 ns
-     -
+     - +0.878 ns within the hold unit
    * - ``spk_`` paths
      - 9.625 - 5.0 = 4.6 ns from pin to first register, and from clock pin to pin
-     - +0.728 ns from ``spk_valid`` to a clock gate enable of the writer (run 12)
+     - +0.424 ns from ``spk_valid`` to a clock gate enable of the writer (+0.728 ns in run 12)
    * - ``pix_`` paths
      - 9.625 - 5.6 = 4.0 ns from pin to first register, and from clock pin to pin
-     - +0.426 ns from ``pix_ready`` to the output FIFO's count (run 12)
+     - +0.568 ns from ``pix_ready`` to the beat gate enable, +1.415 ns to the ``pix_data`` pins
+       (+0.426 ns from ``pix_ready`` to the output FIFO's count in run 12)
    * - ``apb_`` paths (``pclk``)
      - 40 - 0.375 - 16 = 23.6 ns
-     -
+     - +20.2 ns from ``apb_psel``
    * - SRAM port clock gate enables
      - 10 - 0.375 - 0.4 - 0.3 = 8.9 ns (see Clock gating)
-     -
+     - +3.53 ns (spoke bank port 0), +3.65 ns (hold bank)
    * - hold
      - slack at least 0 at ff, with 50 ps uncertainty
-     - worst slack +0.113 ns (run 12)
+     - worst slack +0.116 ns, SRAM inputs +0.164 ns (+0.113 ns in run 12)
    * - IR drop, each rail
      - 3%, grid sized for 48 mV, with 7.5 mW on each 256x32 and 11.25 mW on the 512x32
-     -
+     - 7.32 mV sign-off; the project's check 8.49 mV on VDD, 9.84 mV on VSS
    * - skew
      - 0.7 ns over core registers and macro clock pins
-     -
+     - 0.668 ns sign-off; the project's check 0.669 ns at ss, 0.392 ns at tt, 0.248 ns at ff
    * - scan
      - eight chains within 10%
-     -
+     - 922 and 923 flops
    * - throughput
      - ``pixel_rate`` at least 0.97, aim 0.98
-     -
+     - 0.973 on the workload
 
 Slack through the SRAMs rests on their typical-only Liberty with a 10% derate, and the drop on the
 specification's SRAM power, so these results are estimates.
@@ -976,7 +981,9 @@ it at the pins, and these buffers are counted in the repair estimate.
 
 On release 1.2's RTL synthesized at 10 ns and routed (run 12), sign-off finds a worst setup slack
 of +0.201 ns at ss in the functional mode, from ``g_cordic[7]`` to ``g_cordic[8]`` of the mapper,
-and a worst hold slack of +0.113 ns at ff. On release 1.2's own layout at 12.5 ns (run 11) it found
+and a worst hold slack of +0.113 ns at ff. On release 1.3's layout (run 14) it finds +0.387 ns at
+ss, in the walker's ray step (``u_setup.step`` to ``prepared_r1``), with the CORDIC stage at
++0.936 ns, +21.88 ns in shift and +0.116 ns of hold at ff. On release 1.2's own layout at 12.5 ns (run 11) it found
 +0.856 ns setup at ss in the functional mode, also between two CORDIC stages, +21.7 ns in shift,
 +0.098 ns hold at ff, in shift from the registers' read data to the bridge, and 0.234 ns of skew
 at the port registers.
@@ -1019,7 +1026,9 @@ On release 1.2's layout (run 10) sign-off measures a skew of 0.626 ns, a mean ``
 0.646 ns at ss, 0.340 ns at tt and 0.214 ns at ff over all registers and the 18 macro clock pins.
 On release 1.2's RTL synthesized at 10 ns, the tree with branches of four leaves and delay cells
 ahead of early branches reads 0.505 ns at sign-off and 0.550 ns on the project's check at ss, with
-a clock slew of 126 ps at tt (commit c80d0d0).
+a clock slew of 126 ps at tt (commit c80d0d0). On release 1.3's layout (run 14) sign-off measures
+0.668 ns, a mean ``clk`` arrival of 2.89 ns at ss and a clock slew of 131 ps at tt, and the project's
+check reads 0.669 ns at ss, 0.392 ns at tt and 0.248 ns at ff, 0.031 ns under the limit at ss.
 
 Power
 -----
@@ -1107,12 +1116,16 @@ Netlist                                    Failing before repair   Routed, sign-
 =========================================  ======================  ================================
 release 1.2's, synthesized at 12.5 ns      774, worst -8.984 ns    not routed
 release 1.2's RTL, synthesized at 10 ns    242, worst -2.698 ns    setup +0.201 ns, hold +0.113 ns
+release 1.3 (runs 13 and 14)               278, worst -6.907 ns    setup +0.387 ns, hold +0.116 ns
 =========================================  ======================  ================================
 
 The netlist built for 12.5 ns failed every class of the budgets, by 0.8 to 9 ns, because synthesis
 sizes each adder's carry network to the clock that it is given. Its CORDIC stage took 10.4 ns (see
 Paths). Synthesized at 10 ns, the same RTL met every timing check of sign-off, but the classes that
-bind kept only 0.2 to 0.6 ns.
+bind kept only 0.2 to 0.6 ns. Before repair, release 1.3's worst endpoints are clock gate enables
+whose drivers synthesis left unsized for layout (``pix_ready`` to the beat gate copies, -6.907 ns
+through a ``nor2_1`` with a 9.0 ns edge over seven gate copies), which the repair after the
+tree sizes.
 
 ========================  =======  ==========================================================
 Unit pair                 Slack    Worst path
@@ -1157,7 +1170,8 @@ window to interpolator, interpolator   azimuth weight a cycle later from registe
 The die is frozen, so a larger netlist raises the starting utilization, which must stay within
 45 +/- 0.5%. That allows at most 0.455 x 4,666,059 - 1,810,239 = 312,818 um2 of synthesized
 cells, about 23,000 um2 (8%) over release 1.2's 289,789 um2. Synthesis at 10 ns alone takes
-298,259 um2 (45.19%, run 12), which leaves about 14,500 um2 for the changes of form.
+298,259 um2 (45.19%, run 12), which leaves about 14,500 um2 for the changes of form. Release 1.3
+synthesizes to 302,041 um2 (45.27%, run 14).
 
 
 IHP reference and port record
@@ -1171,7 +1185,8 @@ sky130hd netlist's, record for record.
 The reference keeps its own limits at 80 MHz, while the sky130hd block runs at 100 MHz.
 ``make reference-timing-10ns`` times the delivered reference with ``clk`` at 10 ns and the bounds
 that follow from it, and reports the result for information only. Release 1.2's reference reads
-+0.546 ns of setup slack at slow there.
++0.546 ns of setup slack at slow there, and release 1.3's +0.750 ns (the delivered netlist of run 14,
+SHA-256 3781af68..., which meets 80 MHz with +3.250 ns).
 
 The port record lists every memory, clock cell and constraint that differs between the kits.
 Uncertainty, case analysis and port budgets are the same in both.
@@ -1263,8 +1278,8 @@ Uncertainty, case analysis and port budgets are the same in both.
        has no layout, so its delivered netlist is buffered after synthesis
 
 Both kits are synthesized with the same settings, each to its own constraints, so the sky130hd
-netlist is sized for 10 ns and the reference for 12.5 ns. The figures below are release 1.2's.
-Areas include the nine macros. The sky130hd layout figures come from run 10 and the synthesis
+netlist is sized for 10 ns and the reference for 12.5 ns. The figures below are release 1.2's and,
+where marked, release 1.3's (run 14). Areas include the nine macros. The sky130hd layout figures come from run 10 and the synthesis
 figures from commit 973f156, which release 1.2's flow changes do not touch. Synthesized at 10 ns,
 release 1.2's RTL gives 27,942 sky130hd cells and 298,259 um2 of standard cells, against 25,554
 and 289,789 um2 at 12.5 ns (run 12).
@@ -1276,6 +1291,10 @@ sky130hd, synthesized                       25,554  2,100,028.0
 sky130hd, routed, without taps and fill     35,064  2,240,467
 IHP SG13G2, synthesized                     34,176  1,534,668.1
 IHP SG13G2, delivered reference             34,467  1,536,800.0
+sky130hd, synthesized, release 1.3          28,173  2,112,279.8
+sky130hd, routed, release 1.3               39,665  2,259,730
+IHP SG13G2, synthesized, release 1.3        34,880  1,544,070.6
+IHP SG13G2, delivered, release 1.3          35,172  1,546,226.1
 ==========================================  ======  ==============
 
 IHP maps this RTL to 1.33 times the cells of sky130hd, while its memories take about half the area.
