@@ -1,4 +1,65 @@
 ===========
+Release 1.3
+===========
+
+Release 1.3 of ``rsc`` is a 100 MHz speed grade of release 1.2: ``clk`` runs at 10.0 ns at ss
+1.60 V 100 C with release 1.2's function, cycle behaviour, outline, pins and pin order. Every
+figure below comes from run 14: ``make signoff RECORD=--record`` on a clean checkout of commit
+6064e61, followed by ``signoff run signoff/rsc.toml --release`` on the same build. Release 1.3 is
+rebuilt by checking out that commit and running ``make signoff`` with the build folder empty.
+
+What changes for the chip
+=========================
+
+======================  ==========================================  ==========================================
+Item                    Release 1.2                                 Release 1.3
+======================  ==========================================  ==========================================
+``clk``                 80 MHz (12.5 ns)                            100 MHz (10.0 ns)
+function, registers     as specified                                unchanged at the ports; the record stream
+                                                                    of every bench run equal to release 1.2's
+                                                                    netlist (``make stream-release``)
+cycle behaviour         L = N + 36, five-cycle window rule          unchanged
+ports, pins, outline    equal to release 1.1's DEF                  equal to release 1.2's DEF
+port budgets            5.0, 5.6 and 16 ns from the mean arrival    unchanged, in nanoseconds
+reset and crossings     bounded by 12.5 ns                          bounded by 10.0 ns
+``clk`` arrival, ss     2.86 ns mean, 3.29 ns latest                2.89 ns mean, 3.42 ns latest
+clock skew              0.626 ns (sign-off)                         0.668 ns (sign-off), within 0.7 ns
+power, workload, tt     99.2 mW at 80 MHz                           125.7 mW at 100 MHz
+scan chains             920 and 921 flops                           922 and 923 flops
+placed cells            35,064                                      39,665
+======================  ==========================================  ==========================================
+
+The hand-off views of release 1.3 replace release 1.2's; their constraints give ``clk`` at 10 ns.
+The IHP reference keeps its 80 MHz constraints and limits.
+
+Sign-off verdicts
+=================
+
+========================================  =============================================================
+Run                                       Verdict
+========================================  =============================================================
+``rsc``, whole run, ``--record``          SIGNOFF PASS, 30 checks passed (the power goal of 130 mW and
+                                          the 21 faults among them); frozen, rebuilt, levels and record
+                                          not applicable
+``rsc``, ``--release``                    SIGNOFF PASS, 31 checks passed, record among them; frozen, rebuilt and levels not
+                                          applicable; control mutants 19 of 20 (bar 14), mutant 107 left
+``rsc_ihp``, reference checks             11 checks of the RTL, the bench and the netlist passed; a
+                                          netlist without a layout has no layout checks
+========================================  =============================================================
+
+The project's own checks passed in the same run: the scan shift through eight chains of 922 and
+923 flops, the four-state check, the skew (0.669 ns at ss, 0.392 ns at tt, 0.248 ns at ff), the
+drop (8.49 mV on VDD, 9.84 mV on VSS with the SRAMs at 7.5 and 11.25 mW), the starting utilization
+(45.27%), the outline and pins against release 1.2's DEF, the long bench runs with every bench run
+at 12.5 ns, the IHP reference's timing (+3.250 ns at slow at 80 MHz), proof and stream check, and
+33 of 33 hand-off checks on release 1.3's views. The stream comparison with release 1.2's netlist
+ran on the release's own synthesized netlist (SHA-256 55368f3a..., the same file in runs 13 and 14). The figures are in the README and in the record of run 14.
+
+Open in release 1.3: the margins are thin where its targets bind (skew 0.031 ns under its limit at
+ss, power 4.3 mW under its goal), the interpolator's moved register and the packer's added ones
+rest on simulation rather than a proof, and the pending rows of release 1.2 stay.
+
+===========
 Release 1.2
 ===========
 
