@@ -54,6 +54,7 @@ space = $(subst ,, )
 
 .PHONY: all synth views layout-kit floorplan place check-floorplan equivalence equivalence-placed clean
 .PHONY: cts grt route eco final picture check-skew check-ir check-utilization check-layout
+.PHONY: spare-report spare-report-bad
 
 all: check-floorplan
 
@@ -247,8 +248,34 @@ check-utilization:
 	  || { grep -E '^utilization|rror' $(CHECKS)/utilization.log; exit 1; }
 	@grep -E '^utilization' $(CHECKS)/utilization.log
 
+# spare clusters, their tie map and reach, and the metal revision
+# The reach is the plan's own figure, not the flow's setting, so a change of the flow cannot
+# relax it.
+METAL_REVISION ?= 0x01
+SPARE_REPORT = RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_CHAINS=$(SCAN_CHAINS) \
+  RSC_SPARE_REACH=350 RSC_REVISION=$(METAL_REVISION) $(LAYOUT_SCRIPT) scripts/spare_report.tcl
+
+spare-report:
+	@mkdir -p $(CHECKS)
+	RSC_DEF=$(CHECK_DEF) $(SPARE_REPORT) > $(CHECKS)/spares.log 2>&1 \
+	  || { grep -E '^spares |^fail |rror' $(CHECKS)/spares.log | head -40; exit 1; }
+	@grep -E '^spares ' $(CHECKS)/spares.log
+
+# The report must fail on a copy of the layout with one spare pin moved off the tie map.
+SPARE_BAD_PIN = spare_10_flop_0 RESET_B
+SPARE_BAD_NETS = spare_10_high spare_10_low
+
+spare-report-bad:
+	@mkdir -p $(CHECKS)/bad
+	python3 scripts/def_move_pin.py $(CHECK_DEF) $(CHECKS)/bad/rsc.def $(SPARE_BAD_PIN) $(SPARE_BAD_NETS)
+	@if RSC_DEF=$(CHECKS)/bad/rsc.def $(SPARE_REPORT) > $(CHECKS)/bad/spares.log 2>&1; then \
+	  echo "spare-report-bad: the report passed with $(SPARE_BAD_PIN) moved"; exit 1; fi
+	@grep -E '^spares ' $(CHECKS)/bad/spares.log
+	@grep -E '^fail map: $(SPARE_BAD_PIN) ' $(CHECKS)/bad/spares.log \
+	  || { echo "spare-report-bad: the report failed without naming $(SPARE_BAD_PIN)"; exit 1; }
+
 check-layout: activity
-	$(MAKE) --no-print-directory check-skew check-ir check-utilization
+	$(MAKE) --no-print-directory check-skew check-ir check-utilization spare-report
 
 check-floorplan: place
 	RSC_DB=$(PLACED) RSC_NETLIST=$(NETLIST) RSC_SCAN=$(SCAN) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl

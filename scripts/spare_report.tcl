@@ -1,0 +1,592 @@
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach lef $::env(RSC_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RSC_DEF)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set reach $::env(RSC_SPARE_REACH)
+set revision [expr {$::env(RSC_REVISION)}]
+set buffer_cells {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$}
+set inverter_cells {^sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$}
+set flop_cells {^sky130_fd_sc_hd__[a-z]*df[a-z]*_\d+$}
+set failures [dict create]
+
+proc fail {section message} {
+  dict incr ::failures $section
+  puts "fail $section: $message"
+}
+
+proc verdict {section} {
+  if {[dict exists $::failures $section]} {
+    return "FAIL ([dict get $::failures $section])"
+  }
+  return pass
+}
+
+proc terminal_name {terminal} {
+  lassign $terminal kind term
+  if {$kind eq "port"} {
+    return "port [$term getName]"
+  }
+  return "[[$term getInst] getName] [[$term getMTerm] getName]"
+}
+
+proc drivers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend found [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend found [list port $bterm]
+    }
+  }
+  return $found
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port $bterm]
+    }
+  }
+  return $found
+}
+
+proc net_name {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [[$iterm getNet] getName]
+}
+
+# Walks from a pin back to its source through buffers, and through inverters where they are
+# allowed, and returns the source with the number of inverters passed.
+proc trace_back {inst pin allow_inverters} {
+  set inverters 0
+  set net [[$inst findITerm $pin] getNet]
+  for {set step 0} {$step < 200} {incr step} {
+    if {$net eq "NULL"} {
+      return [list "unconnected" $inverters]
+    }
+    set found [drivers $net]
+    if {[llength $found] != 1} {
+      return [list "[llength $found] drivers on [$net getName]" $inverters]
+    }
+    lassign [lindex $found 0] kind term
+    if {$kind eq "port"} {
+      return [list [terminal_name [lindex $found 0]] $inverters]
+    }
+    set cell [$term getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp $::inverter_cells $master] && $allow_inverters} {
+      incr inverters
+    } elseif {![regexp $::buffer_cells $master]} {
+      return [list [terminal_name [lindex $found 0]] $inverters]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return [list "no source within 200 cells" $inverters]
+}
+
+# the pins and ports that an output reaches through buffers and inverters, each marked where it
+# gets the inverted value
+proc trace_forward {inst pin} {
+  set sinks {}
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set nets [list [list $net 0]]
+  for {set step 0} {[llength $nets] && $step < 200} {incr step} {
+    set nets [lassign $nets entry]
+    lassign $entry net inverters
+    foreach load [loads $net] {
+      lassign $load kind term
+      set master [expr {$kind eq "pin" ? [[[$term getInst] getMaster] getName] : ""}]
+      if {[regexp $::buffer_cells $master]} {
+        set output X
+        set passed $inverters
+      } elseif {[regexp $::inverter_cells $master]} {
+        set output Y
+        set passed [expr {$inverters + 1}]
+      } else {
+        lappend sinks "[terminal_name $load][expr {$inverters % 2 ? " inverted" : ""}]"
+        continue
+      }
+      set next [[$term getInst] findITerm $output]
+      if {[$next getNet] eq "NULL"} {
+        lappend sinks "[[$term getInst] getName] $output unconnected"
+      } else {
+        lappend nets [list [$next getNet] $passed]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc check_net {section inst pin expected} {
+  incr ::checked
+  set actual [net_name $inst $pin]
+  if {$actual ne $expected} {
+    set actual [expr {$actual eq "" ? "unconnected" : "on $actual"}]
+    fail $section "[$inst getName] $pin $actual, expected on $expected"
+  }
+}
+
+proc check_unloaded {section inst pin} {
+  incr ::checked
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+  if {[llength $others] || [llength [$net getBTerms]]} {
+    fail $section "[$inst getName] $pin is connected to [$net getName], expected unconnected"
+  }
+}
+
+# scan chains
+set chain_file $::env(RSC_CHAINS)
+set chains {}
+set positions [dict create]
+if {[file readable $chain_file]} {
+  set channel [open $chain_file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^chain (\d+) \d+ (\S+) (\S+)$} $line -> index scan_in scan_out]} {
+      dict set chains $index [dict create in $scan_in out $scan_out elements {}]
+    } elseif {[regexp {^(flop|lockup) (\S+) (\S+)$} $line -> kind name domain]} {
+      set elements [dict get $chains $index elements]
+      dict set positions $name [list $index [llength $elements]]
+      lappend elements [list $kind $name $domain]
+      dict set chains $index elements $elements
+    } elseif {$line ne ""} {
+      fail flops "$chain_file: cannot read \"$line\""
+    }
+  }
+  close $channel
+}
+if {![dict size $positions]} {
+  fail flops "no scan chain read from $chain_file"
+}
+
+# the pin that a chain element takes its scan data on, and gives it on
+proc scan_input {element} {
+  lassign $element kind name
+  return "$name [expr {$kind eq "flop" ? "SCD" : "D"}]"
+}
+
+proc scan_neighbours {name} {
+  lassign [dict get $::positions $name] index position
+  set chain [dict get $::chains $index]
+  set elements [dict get $chain elements]
+  if {$position == 0} {
+    set previous "port [dict get $chain in]"
+  } else {
+    set previous "[lindex $elements $position-1 1] Q"
+  }
+  if {$position == [llength $elements] - 1} {
+    set next "port [dict get $chain out]"
+  } else {
+    set next [scan_input [lindex $elements $position+1]]
+  }
+  return [list $previous $next]
+}
+
+# clusters
+set roles {
+  flop_0 {sdfrtp_\d+} flop_1 {sdfrtp_\d+} nand_0 {nand2_\d+} nand_1 {nand2_\d+}
+  nor_0 {nor2_\d+} nor_1 {nor2_\d+} inv_0 {inv_\d+} inv_1 {inv_\d+}
+  and {and2_\d+} or {or2_\d+} xor {xor2_\d+} mux {mux2_\d+} aoi {a21oi_\d+} oai {o21ai_\d+}
+  buffer buf_4 delay dlygate4sd3_1 diode diode_2 tie conb_1 gate {sdlclkp_\d+}
+}
+set logic_roles {nand_0 nand_1 nor_0 nor_1 inv_0 inv_1 and or xor mux aoi oai buffer delay}
+
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {[regexp {^(spare_\d\d)_(.+)$} $name -> cluster role]} {
+    dict set clusters $cluster $role $inst
+  } else {
+    fail clusters "$name is not named spare_NN_ROLE"
+  }
+}
+
+set places {}
+set cell_count 0
+set clock_of [dict create]
+foreach cluster [lsort [dict keys $clusters]] {
+  set cells [dict get $clusters $cluster]
+  foreach role [dict keys $cells] {
+    set inst [dict get $cells $role]
+    if {![dict exists $roles $role]} {
+      fail clusters "[$inst getName] is not a role of a cluster"
+    } elseif {![regexp "^sky130_fd_sc_hd__(?:[dict get $roles $role])\$" [[$inst getMaster] getName]]} {
+      fail clusters "[$inst getName] is a [[$inst getMaster] getName]"
+    }
+  }
+  foreach role [dict keys $roles] {
+    if {![dict exists $cells $role]} {
+      fail clusters "${cluster}_$role is missing"
+    }
+  }
+  incr cell_count [dict size $cells]
+
+  # The tree builder moves the gate to its flops, so the place is taken from the other cells.
+  set box {}
+  dict for {role inst} $cells {
+    if {$role eq "gate"} continue
+    if {![$inst isPlaced]} {
+      fail clusters "[$inst getName] is not placed"
+      continue
+    }
+    set bbox [$inst getBBox]
+    if {![llength $box]} {
+      set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, [$bbox xMin])}] [expr {min($y1, [$bbox yMin])}] \
+        [expr {max($x2, [$bbox xMax])}] [expr {max($y2, [$bbox yMax])}]]
+    }
+  }
+  if {![llength $box]} {
+    fail clusters "$cluster has no placed cell to give its place"
+    continue
+  }
+  lassign $box x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2.0 / $units}]
+  set y [expr {($y1 + $y2) / 2.0 / $units}]
+  lappend places [list $cluster $x $y]
+
+  set clock unknown
+  if {[dict exists $cells gate]} {
+    lassign [trace_back [dict get $cells gate] CLK 1] source inverters
+    if {[regexp {^port (clk|pclk)$} $source -> port] && $inverters % 2 == 0} {
+      set clock $port
+    }
+  }
+  dict set clock_of $cluster $clock
+  puts [format "cluster %s at %.2f %.2f um on %s, %d cells" $cluster $x $y $clock [dict size $cells]]
+}
+if {![llength $places]} {
+  fail clusters "no spare cluster in $::env(RSC_DEF)"
+}
+puts [format "spares clusters: %d clusters, %d cells: %s" [llength $places] $cell_count [verdict clusters]]
+
+# tie map
+set checked 0
+foreach cluster [lsort [dict keys $clusters]] {
+  set cells [dict get $clusters $cluster]
+  set low ${cluster}_low
+  set high ${cluster}_high
+
+  # tie outputs, which nothing outside the cluster may load
+  foreach {net output} [list $low LO $high HI] {
+    incr checked
+    set net_object [$block findNet $net]
+    if {$net_object eq "NULL"} {
+      fail map "$net is missing"
+      continue
+    }
+    set sources [lmap terminal [drivers $net_object] {terminal_name $terminal}]
+    if {$sources ne [list "${cluster}_tie $output"]} {
+      fail map "$net is driven by [expr {[llength $sources] ? [join $sources {, }] : "nothing"}], expected ${cluster}_tie $output"
+    }
+    foreach iterm [$net_object getITerms] {
+      if {![string match ${cluster}_* [[$iterm getInst] getName]]} {
+        fail map "$net reaches [[$iterm getInst] getName] [[$iterm getMTerm] getName] outside the cluster"
+      }
+    }
+    foreach bterm [$net_object getBTerms] {
+      fail map "$net reaches port [$bterm getName]"
+    }
+  }
+
+  # logic spares, buffer and delay
+  foreach role $logic_roles {
+    if {![dict exists $cells $role]} continue
+    set inst [dict get $cells $role]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        check_net map $inst $pin $low
+      } elseif {[$iterm isOutputSignal]} {
+        check_unloaded map $inst $pin
+      }
+    }
+  }
+  if {[dict exists $cells diode]} {
+    check_unloaded map [dict get $cells diode] DIODE
+  }
+
+  # clock gate
+  if {[dict exists $cells gate]} {
+    set gate [dict get $cells gate]
+    check_net map $gate GATE $low
+    incr checked
+    lassign [trace_back $gate SCE 1] source inverters
+    if {$source ne "port test_mode" || $inverters % 2} {
+      fail map "${cluster}_gate SCE comes from $source through $inverters inverters, expected port test_mode through buffers"
+    }
+    incr checked
+    lassign [trace_back $gate CLK 1] source inverters
+    if {![regexp {^port (clk|pclk)$} $source] || $inverters % 2} {
+      fail map "${cluster}_gate CLK comes from $source through $inverters inverters, expected port clk or pclk through clock buffers"
+    }
+  }
+
+  # flops
+  foreach role {flop_0 flop_1} {
+    if {![dict exists $cells $role]} continue
+    set flop [dict get $cells $role]
+    set name [$flop getName]
+    check_net map $flop D $low
+    check_net map $flop RESET_B $high
+    incr checked
+    lassign [trace_back $flop SCE 1] source inverters
+    if {$source ne "port scan_en" || $inverters % 2} {
+      fail map "$name SCE comes from $source through $inverters inverters, expected port scan_en through buffers"
+    }
+    incr checked
+    lassign [trace_back $flop CLK 0] source
+    if {$source ne "${cluster}_gate GCLK"} {
+      fail map "$name CLK comes from $source, expected ${cluster}_gate GCLK through clock buffers"
+    }
+
+    # scan data in and out as the chain list has them
+    incr checked 2
+    if {![dict exists $positions $name]} {
+      fail map "$name is in no scan chain"
+      continue
+    }
+    lassign [scan_neighbours $name] previous next
+    lassign [trace_back $flop SCD 1] source inverters
+    if {$source ne $previous || $inverters % 2} {
+      fail map "$name SCD comes from $source through $inverters inverters, expected $previous"
+    }
+    set sinks [trace_forward $flop Q]
+    if {$sinks ne [list $next]} {
+      fail map "$name Q reaches [expr {[llength $sinks] ? [join $sinks {, }] : "nothing"}], expected $next"
+    }
+    lassign [dict get $positions $name] index position
+    set domain [lindex [dict get $chains $index elements] $position 2]
+    if {$domain ne [dict get $clock_of $cluster]} {
+      fail map "$name is listed on $domain in chain $index and clocked from [dict get $clock_of $cluster]"
+    }
+  }
+}
+if {!$checked} {
+  fail map "no pin checked"
+}
+puts [format "spares map: %d connections checked in %d clusters: %s" $checked [dict size $clusters] [verdict map]]
+
+# reach
+# Every other standard cell counts, antenna diodes and clock cells included.
+set nearest [dict create]
+set distances {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  if {[regexp {^sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap)} $master_name]} continue
+  if {![$inst isPlaced]} {
+    fail reach "[$inst getName] is not placed"
+    continue
+  }
+  if {![llength $places]} continue
+  set bbox [$inst getBBox]
+  set x [expr {([$bbox xMin] + [$bbox xMax]) / 2.0 / $units}]
+  set y [expr {([$bbox yMin] + [$bbox yMax]) / 2.0 / $units}]
+  set best {}
+  foreach place $places {
+    lassign $place cluster cluster_x cluster_y
+    set distance [expr {abs($x - $cluster_x) + abs($y - $cluster_y)}]
+    if {![llength $best] || $distance < [lindex $best 1]} {
+      set best [list $cluster $distance]
+    }
+  }
+  dict set nearest [$inst getName] [lindex $best 0]
+  lappend distances [list [lindex $best 1] [$inst getName] [lindex $best 0]]
+}
+if {![llength $distances]} {
+  fail reach "no standard cell measured"
+  puts "spares reach: [verdict reach]"
+} else {
+  set distances [lsort -real -index 0 $distances]
+  set count [llength $distances]
+  lassign [lindex $distances end] largest farthest cluster
+  set percentile [lindex $distances [expr {int(ceil(0.95 * $count)) - 1}] 0]
+  set over 0
+  foreach entry $distances {
+    if {[lindex $entry 0] > $reach} {
+      incr over
+      if {$over <= 20} {
+        fail reach [format "%s is %.1f um from %s" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]]
+      } else {
+        dict incr failures reach
+      }
+    }
+  }
+  puts [format "spares reach: largest %.1f um (%s to %s), 95th percentile %.1f um, %d of %d cells over %g um: %s" \
+    $largest $farthest $cluster $percentile $over $count $reach [verdict reach]]
+}
+
+# units
+# A unit is the first part of its registers' instance names, and one of fewer than 20 flops is
+# only listed.
+set flop_counts [dict create]
+set unit_clusters [dict create]
+set unit_cells [dict create]
+dict for {name cluster} $nearest {
+  if {![regexp {^([^.]+)\.} $name -> unit]} continue
+  dict incr unit_cells $unit
+  dict set unit_clusters $unit $cluster 1
+  if {[regexp $flop_cells [[[$block findInst $name] getMaster] getName]]} {
+    dict incr flop_counts $unit
+  }
+}
+set judged 0
+set fewest {}
+foreach unit [lsort [dict keys $flop_counts]] {
+  set flops [dict get $flop_counts $unit]
+  set count [dict size [dict get $unit_clusters $unit]]
+  set label [string map {\\ ""} $unit]
+  if {$flops < 20} {
+    puts "unit $label: $flops flops, [dict get $unit_cells $unit] cells, $count clusters, not judged"
+    continue
+  }
+  incr judged
+  puts "unit $label: $flops flops, [dict get $unit_cells $unit] cells, $count clusters"
+  if {$count < 2} {
+    fail units "$label has its cells nearest to $count cluster"
+  }
+  if {![llength $fewest] || $count < [lindex $fewest 1]} {
+    set fewest [list $label $count]
+  }
+}
+if {!$judged} {
+  fail units "no unit of 20 or more flops"
+  puts "spares units: [verdict units]"
+} else {
+  puts [format "spares units: %d units of 20 or more flops, fewest clusters %d (%s): %s" \
+    $judged [lindex $fewest 1] [lindex $fewest 0] [verdict units]]
+}
+
+# spare flops by chain and clock
+set by_chain [dict create]
+set by_clock [dict create clk 0 pclk 0]
+set flop_total 0
+foreach cluster [lsort [dict keys $clusters]] {
+  foreach role {flop_0 flop_1} {
+    if {![dict exists $clusters $cluster $role]} continue
+    incr flop_total
+    dict incr by_clock [dict get $clock_of $cluster]
+    set name ${cluster}_$role
+    if {[dict exists $positions $name]} {
+      dict incr by_chain [lindex [dict get $positions $name] 0]
+    } else {
+      fail flops "$name is in no scan chain"
+    }
+  }
+}
+dict for {name position} $positions {
+  if {[string match spare_* $name] && ![dict exists $clusters [string range $name 0 7] [string range $name 9 end]]} {
+    fail flops "chain [lindex $position 0] lists $name, which the layout does not hold"
+  }
+}
+if {!$flop_total} {
+  fail flops "no spare flop"
+}
+set chain_counts [lmap index [lsort -integer [dict keys $chains]] {
+  format %s:%d $index [expr {[dict exists $by_chain $index] ? [dict get $by_chain $index] : 0}]
+}]
+set clock_counts [lmap {clock count} $by_clock {format "%s %d" $clock $count}]
+puts [format "spares flops: %d spare flops, by chain %s, by clock %s: %s" \
+  $flop_total [join $chain_counts " "] [join $clock_counts ", "] [verdict flops]]
+
+# metal revision
+set bits [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_regs\.u_revision\.g_bit\\?\[(\d+)\\?\]\.u_bit\.} [$inst getName] -> bit]} {
+    dict lappend bits $bit $inst
+  }
+}
+set value 0
+foreach bit [lsort -integer [dict keys $bits]] {
+  if {$bit > 7} {
+    fail revision "[[lindex [dict get $bits $bit] 0] getName] is bit $bit of an 8-bit revision"
+  }
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+  if {![dict exists $bits $bit]} {
+    fail revision "bit $bit has no tie cell"
+    continue
+  }
+  set cells [dict get $bits $bit]
+  if {[llength $cells] != 1} {
+    fail revision "bit $bit has [llength $cells] cells: [join [lmap inst $cells {$inst getName}] {, }]"
+    continue
+  }
+  set tie [lindex $cells 0]
+  set name [$tie getName]
+  if {[[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+    fail revision "$name is a [[$tie getMaster] getName], expected sky130_fd_sc_hd__conb_1"
+    continue
+  }
+  set driven {}
+  foreach output {HI LO} {
+    set net [[$tie findITerm $output] getNet]
+    if {$net ne "NULL" && [llength [loads $net]]} {
+      lappend driven $output $net
+    }
+  }
+  if {[llength $driven] != 2} {
+    fail revision "$name drives [expr {[llength $driven] / 2}] nets, expected one"
+    continue
+  }
+  lassign $driven output net
+  set net_loads [loads $net]
+  if {[llength $net_loads] != 1} {
+    fail revision "$name $output drives [llength $net_loads] loads on [$net getName], expected one"
+    continue
+  }
+  set load [terminal_name [lindex $net_loads 0]]
+  lassign [lindex $net_loads 0] kind term
+  if {$kind eq "port"} {
+    fail revision "$name $output drives $load, expected a logic gate"
+    continue
+  }
+  set load_master [[[$term getInst] getMaster] getName]
+  if {[regexp $buffer_cells $load_master] || [regexp $flop_cells $load_master]
+      || [regexp {^sky130_fd_sc_hd__(conb|dl)} $load_master] || [[[$term getInst] getMaster] isBlock]} {
+    fail revision "$name $output drives $load, a $load_master, expected a logic gate"
+    continue
+  }
+  set level [expr {$output eq "HI"}]
+  set value [expr {$value | ($level << $bit)}]
+  puts "revision bit $bit: $name $output to $load ($load_master), $level"
+}
+if {$value != $revision} {
+  fail revision [format "value 0x%02x, expected 0x%02x" $value $revision]
+}
+puts [format "spares revision: 0x%02x from %d tie cells, expected 0x%02x: %s" $value [dict size $bits] $revision [verdict revision]]
+
+set total [tcl::mathop::+ 0 {*}[dict values $failures]]
+puts "spares total: [expr {$total ? "FAIL, $total differences in [join [dict keys $failures] {, }]" : "pass"}]"
+exit [expr {$total > 0}]
