@@ -286,6 +286,13 @@ foreach cluster [lsort [dict keys $clusters]] {
 if {![llength $places]} {
   fail clusters "no spare cluster in $::env(RSC_DEF)"
 }
+# Clusters are numbered from 00 up, so a gap is a cluster lost.
+set numbers [lmap cluster [lsort [dict keys $clusters]] {scan [string range $cluster 6 end] %d}]
+for {set number 0} {[llength $numbers] && $number < [lindex $numbers end]} {incr number} {
+  if {$number ni $numbers} {
+    fail clusters [format "spare_%02d is missing from clusters numbered up to spare_%02d" $number [lindex $numbers end]]
+  }
+}
 puts [format "spares clusters: %d clusters, %d cells: %s" [llength $places] $cell_count [verdict clusters]]
 
 # tie map
@@ -528,6 +535,7 @@ foreach inst [$block getInsts] {
   }
 }
 set value 0
+set bits_read 0
 foreach bit [lsort -integer [dict keys $bits]] {
   if {$bit > 7} {
     fail revision "[[lindex [dict get $bits $bit] 0] getName] is bit $bit of an 8-bit revision"
@@ -580,13 +588,19 @@ for {set bit 0} {$bit < 8} {incr bit} {
   }
   set level [expr {$output eq "HI"}]
   set value [expr {$value | ($level << $bit)}]
+  incr bits_read
   puts "revision bit $bit: $name $output to $load ($load_master), $level"
 }
-if {$value != $revision} {
-  fail revision [format "value 0x%02x, expected 0x%02x" $value $revision]
+if {$bits_read < 8} {
+  puts [format "spares revision: %d of 8 bits read, expected 0x%02x: %s" $bits_read $revision [verdict revision]]
+} else {
+  if {$value != $revision} {
+    fail revision [format "value 0x%02x, expected 0x%02x" $value $revision]
+  }
+  puts [format "spares revision: 0x%02x from 8 tie cells, expected 0x%02x: %s" $value $revision [verdict revision]]
 }
-puts [format "spares revision: 0x%02x from %d tie cells, expected 0x%02x: %s" $value [dict size $bits] $revision [verdict revision]]
 
 set total [tcl::mathop::+ 0 {*}[dict values $failures]]
-puts "spares total: [expr {$total ? "FAIL, $total differences in [join [dict keys $failures] {, }]" : "pass"}]"
+set noun [expr {$total == 1 ? "difference" : "differences"}]
+puts "spares total: [expr {$total ? "FAIL, $total $noun in [join [dict keys $failures] {, }]" : "pass"}]"
 exit [expr {$total > 0}]
