@@ -73,11 +73,16 @@ proc net_name {inst pin} {
   return [[$iterm getNet] getName]
 }
 
-# Walks from a pin back to its source through buffers, and through inverters where they are
-# allowed, and returns the source with the number of inverters passed.
+# source of a pin through buffers, and inverters where allowed, with the inverters counted
+# Timing repair rebuffers scan_en, test_mode and the scan data with inverter pairs, so those
+# paths are judged by the parity of their inverters.
 proc trace_back {inst pin allow_inverters} {
   set inverters 0
-  set net [[$inst findITerm $pin] getNet]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return [list "no pin $pin" 0]
+  }
+  set net [$iterm getNet]
   for {set step 0} {$step < 200} {incr step} {
     if {$net eq "NULL"} {
       return [list "unconnected" $inverters]
@@ -106,11 +111,11 @@ proc trace_back {inst pin allow_inverters} {
 # gets the inverted value
 proc trace_forward {inst pin} {
   set sinks {}
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     return {}
   }
-  set nets [list [list $net 0]]
+  set nets [list [list [$iterm getNet] 0]]
   for {set step 0} {[llength $nets] && $step < 200} {incr step} {
     set nets [lassign $nets entry]
     lassign $entry net inverters
@@ -135,6 +140,9 @@ proc trace_forward {inst pin} {
       }
     }
   }
+  if {[llength $nets]} {
+    lappend sinks "a tree of over 200 nets"
+  }
   return $sinks
 }
 
@@ -150,6 +158,10 @@ proc check_net {section inst pin expected} {
 proc check_unloaded {section inst pin} {
   incr ::checked
   set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail $section "[$inst getName] has no pin $pin"
+    return
+  }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     return
@@ -184,7 +196,7 @@ if {![dict size $positions]} {
   fail flops "no scan chain read from $chain_file"
 }
 
-# the pin that a chain element takes its scan data on, and gives it on
+# the scan data pins on either side of a chain element
 proc scan_input {element} {
   lassign $element kind name
   return "$name [expr {$kind eq "flop" ? "SCD" : "D"}]"
