@@ -15,6 +15,7 @@
     "rtl/rsc_prefix_adder.sv",
     "rtl/rsc_read_slice.sv",
     "rtl/rsc_regs.sv",
+    "rtl/rsc_revision.sv",
     "rtl/rsc_reset_sync.sv",
     "rtl/rsc_sequencer.sv",
     "rtl/rsc_spoke_writer.sv",
