@@ -18,7 +18,7 @@ switch $kit {
       read_lef -library $views/$macro.lef
     }
     set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
-    set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
+    set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
     set clock_gates sky130_fd_sc_hd__sdlclkp_*
   }
   ihp_sg13g2 {
@@ -34,7 +34,7 @@ switch $kit {
     foreach macro $macros {
       read_lef -library $memories/lef/$macro.lef
     }
-    set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+    set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
     # the library bars the clock gate that the wrapper instantiates
     unset_dont_use sg13g2_slgcp_1
     set clock_gates sg13g2_slgcp_*
@@ -51,6 +51,10 @@ set_thread_count $threads
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+# Each metal revision bit stays a tie cell of its own, read by a gate of the register read path,
+# so that a metal-only change can move it to the tie's other output. The flat netlist names these
+# cells by their kept module's path.
+set_keep_hierarchy -in_place rsc_revision_bit
 read_rtl -top rsc {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -60,7 +64,7 @@ set_dont_touch [get_cells -hierarchical *.gate -filter "ref_name =~ $clock_gates
 # build
 file mkdir $folder
 synthesize -stages $folder/stages
-write_netlist $folder/rsc.v
+write_netlist -flat -paths $folder/rsc.v
 report_cell_usage -flat
 report_design_area
 report_checks -path_count 5
