@@ -65,6 +65,7 @@ include tools/reference.mk
 include tools/bench.mk
 include make/reference.mk
 include make/handoff.mk
+include make/metal.mk
 
 synth: $(NETLIST)
 
