@@ -77,7 +77,8 @@ $(SYNTH_VIEWS) &: $(STAMPS)/views
 
 # The flow's synthesis step only copies the netlist and the constraints, and it would copy them
 # again on every call, so it runs here when they change, and the flow takes its copies as they are.
-$(RESULTS)/1_synth.odb: $(NETLIST) $(SYNTH_VIEWS)
+inputs_1_synth = flow/revision.tcl
+$(RESULTS)/1_synth.odb: $(NETLIST) $(SYNTH_VIEWS) $(STAMPS)/1_synth
 	$(ORFS) do-yosys do-1_synth
 
 # layout stages and the hooks that each one runs

@@ -25,6 +25,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
+# netlist hooks
+export POST_SYNTH_TCL = $(FLOW_DIR)/revision.tcl
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
