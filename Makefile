@@ -86,7 +86,7 @@ inputs_2_1_floorplan = flow/config.mk flow/outline.tcl flow/pins.tcl flow/routin
 inputs_2_2_floorplan_macro = flow/macros.tcl
 inputs_2_3_floorplan_tapcell = flow/tapcell.tcl
 inputs_2_4_floorplan_pdn = flow/pdn.tcl
-inputs_3_1_place_gp_skip_io = flow/regions.tcl flow/scan_stitch.tcl
+inputs_3_1_place_gp_skip_io = flow/regions.tcl flow/scan_stitch.tcl flow/spares.tcl
 inputs_3_3_place_gp = flow/place.tcl flow/regions_release.tcl
 inputs_4_1_cts = flow/cts.tcl flow/cts_repair.tcl
 inputs_5_1_grt = flow/global_route.tcl flow/antennas.tcl
@@ -227,7 +227,7 @@ check-skew:
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in $(CORNERS); do \
 	  $(CHECK_VIEWS) RSC_CORNER=$${corner%:*} RSC_RULES=$(call RC_RULES,$${corner#*:}) RSC_SKEW_LIMIT=0.7 \
-	    RSC_MACRO_CLOCK_PINS="clk0 clk1" RSC_MODES="$(MODES)" \
+	    RSC_MACRO_CLOCK_PINS="clk0 clk1" RSC_SPARE_FLOPS='spare_*_flop_*/CLK' RSC_MODES="$(MODES)" \
 	    $(LAYOUT_SCRIPT) scripts/check_skew.tcl > $(CHECKS)/skew_$${corner%:*}.log 2>&1 || status=1; \
 	  grep -E '^skew|rror' $(CHECKS)/skew_$${corner%:*}.log; \
 	done; exit $$status

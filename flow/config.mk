@@ -53,6 +53,10 @@ export PIN_ROW_BAND = 20
 # scan
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# spare cells, created after the first placement and before the chains are stitched
+export SPARES_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_REACH = 350
 export FLOW_TEST_PINS_FREE = 1
 
 # placement

@@ -184,6 +184,12 @@ if {$unplaced > [llength $scan_flops] / 2} {
   global_placement -density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.6}]
 }
 
+# spare cells join the chains below
+if {[info exists ::env(SPARES_TCL)]} {
+  source $::env(SPARES_TCL)
+  set scan_flops [lmap inst [$block getInsts] {expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]}}]
+}
+
 # flops by clock domain
 # A record is {instance x y domain}. Flops behind clock gates count with the root clock.
 set domains {}
@@ -308,15 +314,21 @@ for {set k 0} {$k < $chain_count} {incr k} {
   [$buffer findITerm X] connect $net
 
   set previous {}
+  set launch {}
   set lines {}
   foreach record $chain {
     lassign $record inst x y domain
     if {$previous ne "" && [lindex $previous 3] ne $domain} {
-      set launch [lindex $previous 0]
+      # A spare flop's gate never opens in functional mode, and a latch on its clock would make
+      # the tree copy that gate, so the latch takes the clock of the last working flop.
+      if {$launch eq "" || [lindex $launch 3] ne [lindex $previous 3]} {
+        set launch $previous
+      }
+      set launch_flop [lindex $launch 0]
       set name "scan_lockup_$lockups"
       set latch [new_cell $lockup_cell $name [lrange $previous 1 2]]
       [$latch findITerm D] connect $net
-      [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+      [$latch findITerm GATE_N] connect [[$launch_flop findITerm CLK] getNet]
       set net [odb::dbNet_create $block "${name}_q"]
       [$latch findITerm Q] connect $net
       lappend lines "lockup $name [lindex $previous 3]"
@@ -326,6 +338,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set net [[$inst findITerm Q] getNet]
     lappend lines "flop [$inst getName] $domain"
     set previous $record
+    if {![string match spare_* [$inst getName]]} {
+      set launch $record
+    }
   }
 
   # the scan output replaces the tie of the netlist

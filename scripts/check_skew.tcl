@@ -33,10 +33,17 @@ foreach {mode sdc} $::env(RSC_MODES) {
 
   # late and early arrivals of the rising edge
   foreach kind {max min} {
+    # A spare flop's clock gate is shut by its tie in functional mode, so it has no arrival
+    # there. It is timed in shift mode, where test_mode opens the gate.
     set arrivals {}
+    set stopped 0
     foreach pin $sinks {
       set arrival [get_property $pin arrival_${kind}_rise]
       if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        if {$mode ne "shift" && [string match $::env(RSC_SPARE_FLOPS) [get_full_name $pin]]} {
+          incr stopped
+          continue
+        }
         error "check_skew: $mode: [get_full_name $pin] has no $kind arrival"
       }
       lappend arrivals [list $arrival [get_full_name $pin]]
@@ -49,8 +56,8 @@ foreach {mode sdc} $::env(RSC_MODES) {
     if {$skew > $limit} {
       set failed 1
     }
-    puts [format "skew %s %s %s: %.3f ns (limit %.3f) over %d sinks, %d macro clock pins: earliest %.3f %s, latest %.3f %s: %s" \
-      $corner $mode $kind $skew $limit [llength $sinks] [llength $macro_pins] $earliest $first $latest $last $verdict]
+    puts [format "skew %s %s %s: %.3f ns (limit %.3f) over %d sinks, %d macro clock pins, %d spare flops stopped: earliest %.3f %s, latest %.3f %s: %s" \
+      $corner $mode $kind $skew $limit [llength $arrivals] [llength $macro_pins] $stopped $earliest $first $latest $last $verdict]
   }
 }
 exit $failed
