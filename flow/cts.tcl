@@ -134,6 +134,10 @@ proc build_below {sinks taps positions prefix} {
     foreach point $points {
       dict lappend by_tap [nearest [lindex $point 0] $positions] $point
     }
+    # a gated group that fits one leaf stays whole, at the tap nearest its centre
+    if {$gate ne "" && [llength [clusters $points $::env(LEAF_SIZE) $::env(LEAF_SPAN)]] == 1} {
+      set by_tap [dict create [nearest [lindex [centre $points] 0] $positions] $points]
+    }
     set copy 0
     dict for {tap members} $by_tap {
       set leaves {}
@@ -176,8 +180,10 @@ proc build_below {sinks taps positions prefix} {
 }
 
 # taps split into cells on their line, each over a group of branch cells
-# Groups far from the line are kept small, since their wires are long.
-proc split_taps {branches taps line} {
+# Groups far from the line are kept small, since their wires are long, and their cell stands in
+# the channel nearest the group, halfway up to it, so that the tap and the cell each drive half
+# of the way round the macros.
+proc split_taps {branches taps line channels} {
   set cells {}
   dict for {tap members} $branches {
     set tap_inst [[[lindex $taps $tap] getFirstOutput] getInst]
@@ -194,20 +200,28 @@ proc split_taps {branches taps line} {
     if {[llength $near]} {
       set groups [clusters $near $::env(TAP_SIZE) $::env(TAP_SPAN)]
     }
+    set near_count [llength $groups]
     if {[llength $far]} {
       lappend groups {*}[clusters $far $::env(TAP_FAR_SIZE) $::env(TAP_SPAN)]
     }
-    set first 1
+    set index 0
     foreach group $groups {
-      if {$first} {
+      lassign [centre $group] x y
+      if {$index >= $near_count} {
+        set x [lindex $channels [nearest $x $channels]]
+        set y [expr {($line + $y) / 2.0}]
+      } else {
+        set y $line
+      }
+      if {$index == 0} {
         set net [lindex $taps $tap]
-        set first 0
       } else {
         set cell [clock_cell [[$tap_inst getMaster] getName] [$tap_inst getName]_split[llength $cells] \
-          [lindex [centre $group] 0] $line [[$tap_inst findITerm A] getNet]]
+          $x $y [[$tap_inst findITerm A] getNet]]
         lappend cells $cell
         set net [output_net $cell]
       }
+      incr index
       foreach branch $group {
         set iterm [clock_input [lindex $branch 2]]
         $iterm disconnect
@@ -283,7 +297,7 @@ puts "cts: trunk at y [format %.1f $trunk_y], taps at [join [lmap x $channels {f
 
 # clk below the taps
 set branches [build_below $clk_sinks $taps $channels clk]
-set splits [split_taps $branches $taps $trunk_y]
+set splits [split_taps $branches $taps $trunk_y $channels]
 lappend trunk {*}$splits
 
 # the level above the taps split alike, so that no inverter there drives many more tap cells
