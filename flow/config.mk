@@ -72,7 +72,9 @@ export GPL_KEEP_OVERFLOW = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # repair
+# Routed slack came out about 0.15 ns under the global route's estimate, so repair aims higher.
 export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.25
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
