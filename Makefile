@@ -207,6 +207,17 @@ picture: final
 	RSC_DEF=$(FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_IMAGE=doc/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
+# the same picture with the spare clusters highlighted, unlabelled
+.PHONY: picture-spares
+picture-spares: final
+	@mkdir -p $(CHECKS)
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $(FINAL)/rsc.def | grep -oE '^ *- spare_[0-9]+_[a-z_0-9]+ ' \
+	  | awk '{print $$2}' > $(CHECKS)/spare_cells.txt
+	@test -s $(CHECKS)/spare_cells.txt || { echo "picture-spares: no spare cell in $(FINAL)/rsc.def"; exit 1; }
+	RSC_DEF=$(FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_IMAGE=doc/layout_spares.png \
+	  RSC_MARK=$(CHECKS)/spare_cells.txt RSC_MARK_LABEL= \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
 # outline, pins and pin order against an earlier release's routed DEF, built from its commit
 .PHONY: compare-pins
 compare-pins: final

@@ -46,8 +46,8 @@ foreach {name patterns prefix} $units {
   lappend labels $name [median $xs] [median $ys]
 }
 
-# cells that an ECO added, listed in RSC_MARK, with a label at the middle of each group of 20 or
-# more in a 500 um column
+# cells listed in RSC_MARK (an ECO's cells, the spare clusters), with a label (RSC_MARK_LABEL, none
+# if empty) at the middle of each group of 20 or more in a 500 um column
 set marked {}
 if {[info exists ::env(RSC_MARK)]} {
   set stream [open $::env(RSC_MARK)]
@@ -62,8 +62,9 @@ if {[info exists ::env(RSC_MARK)]} {
     dict lappend groups [expr {int($x / 500)}] [list $x $y]
   }
   dict for {column places} $groups {
-    if {[llength $places] >= 20} {
-      lappend labels "ECO" [median [lmap place $places {lindex $place 0}]] [expr {[median [lmap place $places {lindex $place 1}]] + 60}]
+    set label [expr {[info exists ::env(RSC_MARK_LABEL)] ? $::env(RSC_MARK_LABEL) : "ECO"}]
+    if {[llength $places] >= 20 && $label ne ""} {
+      lappend labels $label [median [lmap place $places {lindex $place 0}]] [expr {[median [lmap place $places {lindex $place 1}]] + 60}]
     }
   }
 }
