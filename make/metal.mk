@@ -54,3 +54,50 @@ metal-cases:
 # synthesis of the patched RTL, which the change's netlist is proved against
 metal-synth: metal-source
 	$(MAKE) --no-print-directory synth KIT_BUILD=$(METAL_BUILD) RTL="$(METAL_RTL)"
+
+# the change on a copy of the routed base
+# The base's routed database, before the fill, is copied into the trial's own layout folder. The
+# change reconnects spares there and routes the changed nets with the base held, and the flow's
+# own fill, report and stream stages follow it, as on the base. A new routed database drops the
+# flow's later results.
+METAL_RESULTS = $(METAL_BUILD)/layout/results/sky130hd/rsc/base
+METAL_LOGS = $(METAL_BUILD)/layout/logs/sky130hd/rsc/base
+METAL_FINAL = $(METAL_BUILD)/final
+METAL_ORFS = $(ORFS) RSC_BUILD=$(METAL_BUILD)
+
+$(METAL_RESULTS)/5_5_metal_start.odb: $(RESULTS)/5_route.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/5_route.sdc $(METAL_RESULTS)/5_5_metal_start.sdc
+	cp $< $@
+
+$(METAL_STAMPS)/eco: FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/metal_eco.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_RESULTS)/5_route.odb: $(METAL_RESULTS)/5_5_metal_start.odb $(METAL_STAMPS)/eco
+	rm -f $@
+	$(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=5_6_metal_eco > /dev/null \
+	  || { grep -E 'rror|^metal' $(METAL_LOGS)/5_6_metal_eco.log | tail -20; exit 1; }
+	grep '^metal:' $(METAL_LOGS)/5_6_metal_eco.log
+	rm -f $(METAL_RESULTS)/6_* $(METAL_LOGS)/6_*
+
+$(METAL_FINAL)/rsc.def $(METAL_FINAL)/rsc.gds &: $(METAL_RESULTS)/5_route.odb $(STREAM_TECH) flow/stream_finish.py
+	$(METAL_ORFS) KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH)) do-finish do-gds
+	@mkdir -p $(METAL_FINAL)
+	cp $(METAL_RESULTS)/6_final.def $(METAL_FINAL)/rsc.def
+	python3 flow/stream_finish.py $(METAL_RESULTS)/6_final.gds $(METAL_FINAL)/rsc.gds --top rsc
+
+# the whole trial from the base's final layout: the patched sources and their synthesis, the
+# change, the flow's final stages and the gate-level runs of the patched testbench
+metal-eco:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory metal-synth
+	$(MAKE) --no-print-directory $(METAL_FINAL)/rsc.def
+	$(MAKE) --no-print-directory metal-bench
+
+# sign-off of the trial's level in its own folder; METAL_CHECKS narrows it to some checks
+METAL_CHECKS ?=
+metal-signoff:
+	signoff run signoff/rsc_metal.toml -D build=$(abspath $(BUILD)) --out $(METAL_BUILD)/signoff -j $(THREADS) \
+	  $(if $(METAL_CHECKS),--only $(METAL_CHECKS))
