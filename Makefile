@@ -63,6 +63,7 @@ include tools/scan.mk
 include tools/xcheck.mk
 include tools/reference.mk
 include tools/bench.mk
+include tools/metal.mk
 include make/reference.mk
 include make/handoff.mk
 include make/metal.mk

@@ -1,0 +1,41 @@
+# gate-level runs of the metal-only trial's patched testbench
+# The trial's routed netlist runs in two states from a random start, as the workload activity
+# does, with the kit's cell models and quiet copies of the SRAM models. Each run reads ID after
+# every reset, and output_stall sets, clears and reads the stall flag. METAL_BENCH_NETLIST may
+# name another netlist, such as the base's, which must fail.
+METAL_BENCH = $(METAL_BUILD)/bench
+METAL_BENCH_NETLIST ?= $(METAL_RESULTS)/6_final.v
+METAL_BENCH_RUNS = late_spoke,output_stall reset_both~+case=reset_core~+seed=5
+METAL_BENCH_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(foreach sram,$(SRAMS),$(METAL_BENCH)/$(sram).v) \
+  $(abspath $(METAL_BENCH_NETLIST)) \
+  $(addprefix $(METAL_SOURCE)/,tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv)
+
+.PHONY: metal-bench
+
+metal-bench: metal-source
+	@test -f $(METAL_BENCH_NETLIST) || { echo "metal-bench: $(METAL_BENCH_NETLIST) is missing"; exit 1; }
+	rm -rf $(METAL_BENCH)
+	@mkdir -p $(METAL_BENCH)
+	for sram in $(SRAMS); do \
+	  sed -E 's/parameter[[:space:]]+VERBOSE[[:space:]]*=[[:space:]]*1/parameter VERBOSE = 0/' \
+	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$$sram.v > $(METAL_BENCH)/$$sram.v; \
+	  grep -q 'VERBOSE = 0' $(METAL_BENCH)/$$sram.v || { echo "$$sram: no VERBOSE parameter"; exit 1; }; \
+	done
+	printf '%s\n' $(METAL_BENCH_FILES) > $(METAL_BENCH)/files.f
+	$(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique --top-module rsc_tb -o bench -j $(THREADS) \
+	  --Mdir $(METAL_BENCH)/obj -f $(METAL_BENCH)/files.f > $(METAL_BENCH)/build.log 2>&1 \
+	  || { tail -20 $(METAL_BENCH)/build.log; exit 1; }
+	@status=0; for run in $(METAL_BENCH_RUNS); do \
+	  arguments="+test=$$(echo $$run | tr '~' ' ') +cases=$(METAL_SOURCE)/tests/cases +period_ns=10"; \
+	  log=$(METAL_BENCH)/$$(echo $$run | tr '~+=,' '____').log; \
+	  $(METAL_BENCH)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 $$arguments > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	    echo "metal-bench: pass $$arguments"; \
+	  else \
+	    echo "metal-bench: FAIL $$arguments"; grep -m 3 -E '[Ee]rror|FAIL' $$log; status=1; \
+	  fi; \
+	done; exit $$status
