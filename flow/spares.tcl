@@ -192,7 +192,11 @@ foreach point [lsort -real -index 0 $points] {
   $gate setOrient [row_orient [expr {$base + 3 * $row_height}]]
   $gate setPlacementStatus PLACED
   [$gate findITerm CLK] connect [dict get $clocks $clock]
-  [$gate findITerm GATE] connect [dict get $nets low]
+  # The gate's enable follows test_mode as its test enable does, so it is shut in functional
+  # mode and open in test. Tied low instead, it would look shut in shift as well to a timer that
+  # propagates the enable's constant and passes over the test pin, which leaves the spare flops'
+  # shift paths untimed.
+  [$gate findITerm GATE] connect $test_mode
   [$gate findITerm SCE] connect $test_mode
   [$gate findITerm GCLK] connect [dict get $nets clock]
   incr created

@@ -122,6 +122,10 @@ proc trace_forward {inst pin} {
     foreach load [loads $net] {
       lassign $load kind term
       set master [expr {$kind eq "pin" ? [[[$term getInst] getMaster] getName] : ""}]
+      # a diode that antenna repair put on the net is no load
+      if {[string match sky130_fd_sc_hd__diode_* $master] && ![string match spare_* [[$term getInst] getName]]} {
+        continue
+      }
       if {[regexp $::buffer_cells $master]} {
         set output X
         set passed $inverters
@@ -356,13 +360,13 @@ foreach cluster [lsort [dict keys $clusters]] {
   # clock gate
   if {[dict exists $cells gate]} {
     set gate [dict get $cells gate]
-    check_net map $gate GATE $low
-    incr checked
-    lassign [trace_back $gate SCE 1] source inverters
-    if {$source ne "port test_mode" || $inverters % 2} {
-      fail map "${cluster}_gate SCE comes from $source through $inverters inverters, expected port test_mode through buffers"
+    foreach pin {GATE SCE} {
+      lassign [trace_back $gate $pin 1] source inverters
+      if {$source ne "port test_mode" || $inverters % 2} {
+        fail map "${cluster}_gate $pin comes from $source through $inverters inverters, expected port test_mode through buffers"
+      }
+      incr checked
     }
-    incr checked
     lassign [trace_back $gate CLK 1] source inverters
     if {![regexp {^port (clk|pclk)$} $source] || $inverters % 2} {
       fail map "${cluster}_gate CLK comes from $source through $inverters inverters, expected port clk or pclk through clock buffers"
