@@ -32,9 +32,14 @@ ORIGINS = [
 ]
 
 
+SPARES = re.compile(r"^spare_\d+_")
+
+
 def origin(name, master):
     if name in synthesized:
         return "synthesized logic"
+    if SPARES.match(name):
+        return "spare cells"
     if master.endswith("__conb_1"):
         return "tie cells"
     for label, pattern in ORIGINS:
