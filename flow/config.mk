@@ -97,9 +97,12 @@ export BRANCH_SPAN = 150
 export LEAF_CELL = sky130_fd_sc_hd__clkbuf_4
 export LEAF_SIZE = 12
 export LEAF_SPAN = 80
+# The slowest delay cell is left out of sizing. Chosen as the leaf over a lone sink behind a
+# delay-cell branch, it came out 0.14 ns later than any other sink after routing and set the skew
+# alone.
 export BUFFER_CHOICES = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1 \
-  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1
 export GATE_CHOICES = sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 export DELAY_CHOICES = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 \
   sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
