@@ -24,6 +24,7 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 12   `12_speed_measurement`_      a5afc10  GDS, timing checks  +0.201    0         +0.113     0         0    38,403       0.434
 13   `13_speed_rtl.rst`_          6064e61  GDS, timing checks  +0.387    0         +0.116     0         0    39,665       0.449
 14   `14_release.rst`_            6064e61  SIGNOFF PASS        +0.387    0         +0.116     0         0    39,665       0.449
+15   `15_spare_base.rst`_         904380d  GDS, part sign-off  +0.431    0         +0.116     0         0    40,776       0.455
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
 Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
@@ -43,7 +44,10 @@ release 1.3, once from its 12.5 ns netlist to the tree and once synthesized at 1
 sign-off's timing checks; its row gives the second, whose slack is sign-off's at 10 ns.
 Run 13 laid out the RTL forms and clock tree of release 1.3 at the same period, with sign-off's
 timing checks. Run 14 is the release run of release 1.3, ``make signoff`` on a clean checkout,
-whose layout is run 13's to the bit; ``signoff.csv`` holds its recorded figures.
+whose layout is run 13's to the bit; ``signoff.csv`` holds its recorded figures. Run 15 laid out
+four bases of release 1.4 with spare clusters and a reworked clock tree, each to GDS with part of
+sign-off; its row gives the last, layout C, while the first overflowed by three tracks and failed
+the overflow check.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
@@ -59,3 +63,4 @@ whose layout is run 13's to the bit; ``signoff.csv`` holds its recorded figures.
 .. _12_speed_measurement: 12_speed_measurement.rst
 .. _13_speed_rtl.rst: 13_speed_rtl.rst
 .. _14_release.rst: 14_release.rst
+.. _15_spare_base.rst: 15_spare_base.rst
