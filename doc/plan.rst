@@ -1174,6 +1174,271 @@ cells, about 23,000 um2 (8%) over release 1.2's 289,789 um2. Synthesis at 10 ns 
 synthesizes to 302,041 um2 (45.27%, run 14).
 
 
+Base for metal-only changes
+===========================
+
+Release 1.4 is release 1.3 laid out again as a base for changes made in metal alone. Its
+function, RTL behaviour, clock, outline, pins, pin order, modes and targets are those of release
+1.3. The layout adds 36 clusters of spare cells, and the low byte of ID becomes a metal revision
+that a change of metal can set. A later fix then needs new masks only for met1 to met4, their
+vias and the contacts up to met1, and every other mask of release 1.4 stays in use. Release 1.5
+is planned as the first such change.
+
+What a change may touch
+-----------------------
+
+A metal-only change may alter the signal wires and vias on met1 to met4, the contacts from li1
+up to met1, and the fill of met1 to met4, which is removed where the change routes and put back
+afterwards. Everything else is the base and stays exactly as released:
+
+* every cell in its place and orientation, spares, fillers, taps, decaps and antenna diodes
+  included
+* the macros, the pins and the outline
+* the met1 rails, the grid's met4 straps, met5 with its fill, and the grid's vias
+
+A change therefore adds, removes and resizes no cell. It reconnects spare cells and tie outputs,
+buffers or delays a net only with spare buffers, spare delay cells or a longer route, and meets
+the antenna rule with a spare diode or a jump to a higher signal layer. Signals stop at met4,
+since met5 carries only the grid, so a long met4 run takes a diode.
+
+Spare clusters
+--------------
+
+A cluster is a fixed mix of 19 cells, packed in three rows around its point, with its own clock
+gate beside them.
+
+=====================================  =====================================  =====
+Role                                   Cell (``sky130_fd_sc_hd__``)           Count
+=====================================  =====================================  =====
+scan flop with reset                   ``sdfrtp_1``                           2
+NAND2                                  ``nand2_2``                            2
+NOR2                                   ``nor2_2``                             2
+inverter                               ``inv_2``                              2
+AND2, OR2, XOR2                        ``and2_1``, ``or2_1``, ``xor2_1``      1 each
+MUX2                                   ``mux2_1``                             1
+AOI21, OAI21                           ``a21oi_1``, ``o21ai_1``               1 each
+buffer                                 ``buf_4``                              1
+hold delay cell                        ``dlygate4sd3_1``                      1
+antenna diode                          ``diode_2``                            1
+tie cell with both outputs             ``conb_1``                             1
+clock gate of the cluster's flops      ``sdlclkp_1``                          1
+=====================================  =====================================  =====
+
+The 36 clusters hold 684 cells, 72 of them flops, which is 1.7% of the 40,776 placed cells of the
+release candidate (run 15, layout C). The cell-origin report lists them as an origin of their own.
+Spares are created after the first global placement and before the scan chains are stitched
+(Design review, Release 1.4 plan, M5). Every spare cell but the clock gate is fixed in place
+before detailed placement and the tree, and the tree builder moves each gate to its flops. All
+spares but the flops and the gates are kept from repair and removal. The flops carry no such
+mark, because it stops the tree builder at a sink.
+
+Tie map
+-------
+
+In the base every spare input is tied, so that no spare cell switches or floats, while the spare
+flops still shift with their chains.
+
+============================================  ==================================================
+Pin                                           Connection in the base
+============================================  ==================================================
+inputs of the gates, buffer and delay cell,   the cluster tie's low output (``spare_NN_low``)
+MUX2 select included
+flop D                                        the cluster tie's low output
+flop RESET_B                                  the cluster tie's high output (``spare_NN_high``),
+                                              so the flop is never held in reset
+flop SCD and Q                                the scan chain
+flop SCE                                      ``scan_en``
+flop CLK                                      the cluster's gate (``spare_NN_clock``)
+gate CLK                                      ``clk``, or ``pclk`` in ``spare_00`` and ``spare_01``
+gate GATE and SCE                             ``test_mode``
+antenna diode                                 unconnected
+outputs of the gates, buffer and delay cell   unconnected
+============================================  ==================================================
+
+The build differs from the first plan in two places (Design review, Release 1.4 plan, M1):
+
+* Each cluster has its own clock gate, where the plan had one for each group of clusters. A
+  change then touches only its own cluster, and each gate costs one branch of the tree.
+* The gate's GATE follows ``test_mode``, as its SCE does, instead of the tie's low output. The
+  gate's clock is CLK and (GATE or SCE), which is CLK and ``test_mode`` in either form, so the
+  gate is shut in the functional mode and open in test. With GATE tied low, sign-off's timer
+  propagated the constant and passed over SCE, so it saw the spare flops' clock stopped in shift
+  as well, and 21 scan endpoints behind spare flops were unconstrained in both modes (run 15,
+  layout B).
+
+``make spare-report``, part of ``make check-layout``, reads the final layout and lists each
+cluster's place, contents and clock, the reach, the clusters nearest each unit, the spare flops
+by chain and clock and the revision's tie cells. It fails on a missing cluster or cell, on any
+pin wired otherwise than this table says, and on a cell out of reach. ``make spare-report-bad``
+moves RESET_B of ``spare_10_flop_0`` onto the low output in a copy of the layout and passes only
+if the report fails on that pin.
+
+Placement of the clusters
+-------------------------
+
+One row of clusters runs along the middle of the north band and one along the middle of the
+south band, and one cluster stands in each of the eight channels and at each end of the macro
+row, at the row's middle height. Every standard cell must lie within 350 um (Manhattan) of a
+cluster. A cluster in the middle of a band of depth d reaches the whole band for half its pitch p
+on either side when d/2 + p/2 <= 350 um, so the pitch along a band is at most 700 um - d, with d
+taken where the band is deepest.
+
+===========  ===========  ==============  ========  ==========
+Region       Depth d      Pitch at most   Clusters  Pitch
+===========  ===========  ==============  ========  ==========
+south band   385.9 um     314.1 um        17        303.0 um
+north band   122.3 um     577.7 um        9         572.4 um
+channels     \-           \-              8         \-
+ends         \-           \-              2         \-
+===========  ===========  ==============  ========  ==========
+
+The band rows start half a pitch from the core's west edge and use the whole core width of
+5,151.54 um. The APB bridge lies at the west end and in the south band beside it, so the clusters
+west of the middle of bank B0 and below the macro row's top, ``spare_00`` at the west end and
+``spare_01`` in the south band, clock their flops from ``pclk`` (Design review, Release 1.4 plan,
+M4). A third, in the north band, once took ``pclk`` as well, and stretched the ``pclk`` root's net
+along the north band until four of its branches missed the slew limit (run 15).
+
+On the release candidate (run 15, layout C) the spare report gives these figures:
+
+===============================================  ===============================================
+Figure                                           Result
+===============================================  ===============================================
+clusters, cells                                  36, 684
+connections of the tie map checked               2,088, none different
+largest distance to the nearest cluster          342.4 um, a mapper register to ``spare_22``
+95th percentile                                  276.2 um
+cells over 350 um                                0 of 40,092
+clusters nearest the cells of a unit             at least 3 in each of the 19 units of 20 or
+                                                 more flops (fewest in ``g_slice[0]``)
+spare flops by chain                             16 in chain 0, 24 in chain 4, 32 in chain 7
+spare flops by clock                             68 on ``clk``, 4 on ``pclk``
+metal revision                                   0x01 from 8 tie cells
+===============================================  ===============================================
+
+Spare flops in the chains and on the tree
+-----------------------------------------
+
+The spare flops are stitched by location like every other flop, so they fall into the chains
+that pass their clusters. On layout C the chains hold 931 and 932 flops. The four ``pclk`` spare
+flops lie in chain 0 among its 92 ``pclk`` flops, ahead of the lockup latch. A lockup latch takes
+the clock of the last working flop before it and never a spare flop's. A spare gate never opens
+in the functional mode, and a latch on its clock would make the tree copy the gate.
+
+Each spare gate is a gated group that fits in one leaf, so the tree keeps it whole at the tap
+nearest its cluster and balances its branch with the others. In the functional mode the spare
+gates are shut, and the project's skew check leaves out the spare flops behind them, 68 on
+layout C. In shift they are timed, and the skew figures of both modes cover every other sink.
+
+A change that uses a spare flop connects its D, moves its RESET_B from the tie to the reset net
+of its clock domain after that domain's synchronizer, and moves its gate's GATE from ``test_mode``
+to the enable that it needs, or to the tie's high output for a flop clocked in every cycle. The
+tree's cells stay as they are.
+
+Metal revision
+--------------
+
+ID (0x000) reads 0x52534301. Its low byte is the metal revision, 0x01 in release 1.4, and every
+metal-only release sets a new one. ``rsc_revision`` states the value as ``METAL_REVISION`` in
+RTL that both kits share. Each bit is a module of its own that synthesis keeps in place, so the
+netlist holds one ``conb_1`` tie cell per bit (``u_regs.u_revision.g_bit[I].u_bit``), and its
+output enters a gate of the register read path as a real input. In release 1.4 bit 0 takes the
+tie's high output and bits 1 to 7 its low output. A change flips one bit by moving one gate
+input from one output of its tie to the other.
+
+The floorplan's tie repair puts a new tie cell beside every tied pin and removes the old one,
+which would lose these eight cells and their names. A hook after synthesis keeps them from it and
+stops the flow unless it finds exactly eight. The IHP reference reads the same value, and both
+netlists are proved equal to the RTL.
+
+Clock tree
+----------
+
+The spare gates add 36 gated groups to the tree, nine of them in the north band, where release
+1.3's latest registers already were. On release 1.3's tree the first base read 0.801 ns of skew
+at ss (run 15, layout A). The tap's split cell over the north band's branches stood on the trunk
+line in the south band and drove its wire round the hold bank (0.521 ns, with a 0.413 ns edge),
+and the writer's gate behind it took 0.650 ns on that edge. The writer and the walker's row stage
+arrived at up to 3.66 ns. Four changes of the tree followed.
+
+=======================================================  ==========================================
+Change                                                   Effect at ss
+=======================================================  ==========================================
+the split cell over a far group stands in the nearest    the writer's and the row gate's branches
+channel, halfway up to the group, so that the tap and    from 3.66 to 3.44 ns
+that cell each drive half of the way round the macros
+a gated group that fits one leaf stays whole at the tap  no spare gate is copied, and gate copies
+nearest its centre                                       fall from 354 to 320
+``clkbuf_1`` and ``clkbuf_2`` may stand ahead of an      91 such steps, 160 free branch cells
+early branch, a finer step than the delay cells          against 73 in release 1.3
+``clkdlybuf4s50_1`` is left out of the sizing of         a lone register behind it had set the
+leaves and branch cells, and stays a choice ahead of     skew alone at 0.691 ns, 0.14 ns after any
+a branch                                                 other sink (run 15, layout B')
+=======================================================  ==========================================
+
+The structure under Clock holds otherwise. On the release candidate the tree's estimate reads
+2.14 ns at the taps and 2.98 ns at the sinks on average (2.77 to 3.30 ns), and 858 registers and
+5 SRAM clock pins sit seven cells below the port. Repair aims at 0.25 ns of setup slack, because
+routed slack comes out about 0.15 ns under the global route's estimate.
+
+Margins
+-------
+
+The base leaves room for a later change, which adds wires and loads to the nets that it touches.
+
+=========================================  ======================  ===========================
+Margin                                     Aim                     Release candidate (run 15)
+=========================================  ======================  ===========================
+skew at ss, project's check                at most 0.650 ns        0.564 ns, 136 ps under 0.7
+setup slack, func mode at ss               at least +0.387 ns      +0.431 ns
+power on the workload at tt                at most 130 mW          125.59 mW, spares included
+=========================================  ======================  ===========================
+
+Release 1.3 left 31 ps of skew, with its latest sinks in the north band. The plan put the spare
+gates' clock pins and branches at about 1 mW. The clock tree of layout C draws 17.73 mW against
+release 1.3's 17.67 mW.
+
+Metal-only trial
+----------------
+
+A trial change shows that the base can be changed in metal alone and signed off. It runs on a
+copy of the routed base by the functional ECO method of release 1.1, and is not released. The
+project's sources stay as they are. The trial's changes live in ``eco/metal/`` as patches,
+which ``make metal-source`` applies to a copy of the RTL, the model, the testbench and the
+cases: ``METAL_REVISION`` 0x02, a sticky output stall flag in STATUS bit 5 (set in a cycle in
+which ``pix_valid`` is high and ``pix_ready`` low, cleared by the core reset), the testbench's ID
+of 0x52534302 with a check of the flag at the end of every run, and one new case,
+``output_stall``. ``make metal-synth`` synthesizes the patched RTL, which the changed layout is
+proved equal to.
+
+``make metal-eco`` is the flow stage that release 1.5 will use. It copies the base's routed
+database from before the fill into the trial's own build folder and makes the change there:
+
+* The stall flag takes a ``clk`` spare flop of the cluster nearest ``pix_valid``, reset from the
+  core reset after its synchronizer, with its gate opened.
+* Its next state comes from an OAI21 and two inverters, with the spare delay cell on
+  ``pix_ready`` for hold at the port.
+* Spare buffers of the clusters on the way repeat the flag every 450 um at most across the block.
+* A NAND2, a NOR2 and an OR2 beside the read register of STATUS bit 5 merge the flag into the
+  read value. The select of the STATUS read is found in the base by its logic function, not by a
+  net's name.
+* Revision bits 0 and 1 move to their ties' other outputs, which gives 0x02.
+
+Only the changed nets are routed, on met1 to met4, while every other net is held as it stands. An
+antenna is cured by a jump to a higher layer first and by the nearest free spare diode after.
+The stage then checks that no cell was added, removed, moved or resized, that every net is
+routed and that no held net changed, and the flow's fill, report and stream stages follow as on
+the base. ``make metal-bench`` runs the patched testbench at gate level on the trial's routed
+netlist. It reads ID after every reset and sets, clears and reads the flag, so it fails on the
+base's netlist. ``make metal-signoff`` runs sign-off on level
+``rsc_metal``, whose limits equal the block's: the frozen check against the routed base (ports,
+pins, pin order, outline and the base layers, with met5 and via4 held), equivalence to the
+patched RTL, routing, antenna, DRC, LVS and timing in both modes.
+
+The trial's time, cells reconnected, nets routed again, fill redone and slack before and after
+will be given here from its run.
+
+
 IHP reference and port record
 =============================
 
