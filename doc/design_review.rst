@@ -13,9 +13,12 @@ release 1.2, power recovery, whose plan was read against the requirements, the r
 SRAM Liberty and sign-off's workload activity. Its ids P1 to P5 are its own and are cited with the
 table's heading. The third table, under Release 1.3 plan, holds the findings of the review of
 release 1.3, the 100 MHz grade, whose plan was read against the requirements, the released
-specification, interface, constraints and RTL, and the run records. A serious fault gives wrong
-pictures in normal use or misses a target, a moderate one does so only in a corner case or has a
-known fix outside the RTL, and a minor one is an error in the plan's figures or drawings.
+specification, interface, constraints and RTL, and the run records. The fourth, under Release 1.4
+plan, holds those of release 1.4, the base for metal-only changes, whose plan was read against
+the requirements, the released specification and interface, the flow's configuration, the
+testbench and the run records. A serious fault gives wrong pictures in normal use or misses a
+target, a moderate one does so only in a corner case or has a known fix outside the RTL, and a
+minor one is an error in the plan's figures or drawings.
 
 A test marked planned has not yet landed. Bench runs are named as the testbench names them.
 
@@ -425,3 +428,113 @@ results are those of the release run of release 1.3 (run 14) unless another run 
      - The documents follow the 10 ns clock: the wrap after 42.9 s, 32.9 ms a rotation at one
        pixel a clock and 34.0 ms at a rate of 0.97, the scan ports at 2.0 ns.
      - none, a reading
+
+
+Release 1.4 plan
+================
+
+Four findings were serious, and the plan of release 1.4 was fixed before any work on it. The
+results are those of the release candidate (run 15, layout C) unless another run is named. The
+metal-only trial is run 16, which has not yet run where its figures are missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The plan tied every spare input to the tie cell's low output. A spare ``sdfrtp`` with
+       RESET_B low is held in reset, so each chain shifts out zeros past it and the shift check
+       fails on all eight chains, and a spare clock gate with SCE low never opens in shift. A
+       correct base would also have failed the planned spare report, which flagged every
+       connected spare input.
+     - serious
+     - A tie map pin by pin: gate inputs and D on the low output, RESET_B on the high output,
+       SCD, SCE and Q in the chain, CLK from the cluster's gate, the gate's SCE on
+       ``test_mode``. As built, the gate's GATE follows ``test_mode`` too, since sign-off's timer
+       took GATE's tie constant, passed over SCE and left 21 scan endpoints behind spare flops
+       unconstrained in both modes (run 15, layout B). Each cluster has its own gate. The spare
+       report checks exactly this map.
+     - ``make spare-report``: 2,088 connections of the map checked in 36 clusters, none
+       different. ``make spare-report-bad`` moves RESET_B of ``spare_10_flop_0`` to the low
+       output and the report fails on that pin alone. Sign-off's constrained check, 19 of 19
+       items. The project's scan check through every chain in the release run
+   * - M2
+     - The trial sets ID to 0x52534302, but the locked bench checks 0x52534301 in the register
+       run, after every reset and in the ``presetn`` runs, so the bench and the gate-level runs
+       fail on nearly every run. The rtl and equiv checks would compare against the unpatched
+       RTL and the base netlist, and a trial function that no case exercises leaves mutants and
+       lines uncovered.
+     - serious
+     - The trial follows release 1.1's ECO method. Patches in ``eco/metal/`` change copies of the
+       RTL, the model, the bench's ID and its cases (one new case, ``output_stall``), the netlist
+       for equivalence is synthesized from the patched RTL, and the frozen start is the routed
+       base. The project's sources stay unpatched.
+     - ``make metal-bench``: both gate-level runs of the patched bench pass on the trial's routed
+       netlist, reading ID 0x52534302 after every reset and setting, clearing and reading the
+       stall flag, and both fail on the base's netlist. The trial's sign-off of level
+       ``rsc_metal`` (run 16)
+   * - M3
+     - The flow fills met1 to met5, and the plan held everything but the signal wires. New wires
+       on met1 to met4 land on fill squares, with spacing errors and shorts where a square
+       touches two nets, while filling everything again would break the held base.
+     - serious
+     - Fill on met1 to met4 is redone after the change, and met5 with its fill, the met1 rails,
+       the grid's straps and vias are held. The stage changes the base's routed database from
+       before the fill and then runs the flow's fill stage, and the frozen check names the held
+       layers (met5 and via4).
+     - the trial's frozen check with its held layers, its DRC and its LVS (run 16)
+   * - M4
+     - Every spare flop hung on the core clock and reset. A fix in the APB bridge that needs a
+       ``pclk`` register has no flop, and moving a spare onto ``pclk`` by metal adds an
+       unbalanced sink and a change of clock inside a ``clk`` chain section with no lockup latch.
+     - serious
+     - The two clusters west of the middle of B0 and below the macro row's top, ``spare_00`` and
+       ``spare_01``, clock their flops from ``pclk`` behind a gate on the ``pclk`` tree. Their four
+       flops lie in chain 0's ``pclk`` section ahead of the lockup latch, and a change resets them
+       from the APB reset synchronizer. A third ``pclk`` cluster in the north band made four
+       ``pclk`` branch inputs miss the slew limit (0.75 to 0.78 ns) and was moved to ``clk``.
+     - the spare report's flops by clock, 68 on ``clk`` and 4 on ``pclk``. Chain 0 holds 92
+       ``pclk`` flops ahead of ``scan_lockup_0``. Sign-off's clocks check, 16 of 16 items. The
+       scan check in the release run
+   * - M5
+     - Chains are stitched after global placement, so spares created later would lie outside
+       them, and a spare flop kept from every change stops the tree builder.
+     - minor
+     - Spares are created after the first global placement and before stitching, and the
+       flops are not kept from change.
+     - the spare report's flops by chain: 16 in chain 0, 24 in chain 4 and 32 in chain 7, in
+       chains of 931 and 932 flops
+   * - M6
+     - A reach of 250 um over the real bands (north 120 um, south about 390 um, the channels)
+       needs over 60 clusters, about 41,000 placed cells.
+     - minor
+     - A row of clusters along the middle of each band, one in each channel and at each end, a
+       reach of 350 um, 36 clusters and 684 cells, listed as their own origin.
+     - the spare report: largest distance 342.4 um, 95th percentile 276.2 um, no cell of 40,092
+       over 350 um, at least 3 clusters for each unit of 20 or more flops. The cell-origin report
+       of the release run
+   * - M7
+     - Unused spares were said to cost no clock power, but the spare gates' clock pins and
+       branches still switch, about 1 mW. The aim of 50 ps of skew margin had no step behind it,
+       and release 1.3's latest sinks are in the north band, where spare branches go too.
+     - minor
+     - About 1 mW is stated, inside the 4.3 mW left under 130 mW. Spare branches are fed from the
+       tap nearest their cluster and balanced as the others. The far groups of the north band
+       are driven from a cell in the nearest channel, and the slowest delay cell is left out of
+       sizing.
+     - sign-off's power goal: 125.59 mW, clock tree 17.73 mW against 17.67 mW in release 1.3.
+       The project's skew check at ss: 0.564 ns, 136 ps under the limit (0.801 ns on release
+       1.3's tree, run 15, layout A)
+   * - M8
+     - Signals stop at met4 and met5 carries only the grid, so a jump to a higher layer cannot
+       cure a long met4 run, and a cluster's diode and delay cell are the only cell cures for
+       antenna and hold.
+     - minor
+     - The plan names the diode, a jump up to met4 at most and a longer route as the cures. The
+       trial's stage bridges first and takes the nearest free spare diode after.
+     - the trial's antenna and hold checks (run 16)
