@@ -151,6 +151,10 @@ Offset      Name            Access           Reset         Content
 0x024       THRESHOLD       RW               0             bits 7:0 video threshold
 ==========  ==============  ===============  ============  ================================================
 
+ID bits 31:8 hold 0x525343 ("RSC" in ASCII). Bits 7:0 hold the metal revision, 0x01 in release
+1.4, so ID reads 0x52534301. A release made by a change of metal alone gives a new metal
+revision, and bits 31:8 stay.
+
 CTRL.enable lets the writer take headers. It has no other effect, so completed spokes are still
 passed and walked while it is 0.
 
