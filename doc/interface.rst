@@ -137,7 +137,7 @@ decoded. Bits not listed read 0 and are ignored on write.
 ==========  ==============  ===============  ============  ================================================
 Offset      Name            Access           Reset         Content
 ==========  ==============  ===============  ============  ================================================
-0x000       ID              RO               0x52534301    identification
+0x000       ID              RO               0x52534301    identification, metal revision in bits 7:0
 0x004       CTRL            RW               0             bit 0 enable
 0x008       SCALE           RW               256           bits 9:0 range scale x 256, 64 to 640
 0x00C       STATUS          RO               0             status fields, listed below
