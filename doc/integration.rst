@@ -9,9 +9,10 @@ at the west end. The block uses met1 to met4 for signals and met4 and met5 for i
 nothing of the chip may route over it. Its function, ports and registers, the video threshold
 (THRESHOLD at 0x024 and STATUS bit 4) among them, are specified in the Radar scan converter plan and
 the Radar scan converter interface. The block runs ``clk`` at 100 MHz. These notes describe release
-1.3, the 100 MHz grade, which keeps release 1.2's function, cycle behaviour, outline, pins and pin
-order and is not yet signed off (see Release history). Figures below name the layout run that made
-them, as numbered in the run records.
+1.4, a base for changes in metal alone, which keeps release 1.3's function, clock, cycle behaviour,
+outline, pins and pin order and adds spare cells and a metal revision (see Metal-only changes).
+Release 1.4 is not yet signed off (see Release history). Figures below name the layout run that
+made them, as numbered in the run records.
 
 
 Views
@@ -216,6 +217,82 @@ is its drop at sign-off, 5.84 mV (0.32%) on the worse rail on release 1.2's layo
 yet measured, and it grows with the block's current, which is about 25% higher at 100 MHz.
 
 
+Metal-only changes
+==================
+
+From release 1.4 on, the block is a base for changes made in metal alone. Such a change alters
+only the signal wires and vias on met1 to met4, the contacts from li1 up to met1 and the metal
+fill of met1 to met4. Every cell, the macros, the pins, the outline, the power grid and met5 with
+its fill stay those of the base, so a chip built with the base needs new masks only for met1 to
+met4, their vias and the contacts to met1, and none below. The abstract keeps its outline, pins
+and obstructions, and the chip's floorplan and routing around the block stay as they are. The
+netlist, parasitics, timing models and GDS of the changed block are new, and the chip's timing is
+redone with them.
+
+Metal revision
+--------------
+
+ID (0x000) bits 7:0 hold the metal revision, 0x01 in release 1.4, and ID reads 0x52534301. Each
+metal-only release sets a new revision, so software tells the masks apart by reading ID. Each bit
+comes from a tie cell of its own in the register file, and a change moves one input of the read
+path from one output of that tie to the other.
+
+Spare cells
+-----------
+
+The block holds 36 spare clusters, ``spare_00`` at the west end to ``spare_35`` at the east end.
+Each holds 19 cells:
+
+=========================================================  ======================================
+Cells (``sky130_fd_sc_hd__``)                              Use
+=========================================================  ======================================
+2 ``sdfrtp_1``                                             scan flops with reset
+2 ``nand2_2``, 2 ``nor2_2``, 2 ``inv_2``, ``and2_1``,      logic
+``or2_1``, ``xor2_1``, ``mux2_1``, ``a21oi_1``,
+``o21ai_1``
+``buf_4``, ``dlygate4sd3_1``                               repeater, hold delay
+``diode_2``                                                antenna repair
+``conb_1``                                                 ties: every unused input is on its low
+                                                           output, RESET_B on its high output
+``sdlclkp_1``                                              clock gate of the cluster's two flops
+=========================================================  ======================================
+
+=============================  ===========  ================================================
+Place                          Clusters     Clock of the spare flops
+=============================  ===========  ================================================
+south band, middle height      17           ``clk``, ``pclk`` for ``spare_01`` beside the bridge
+north band, middle height      9            ``clk``
+channels between the macros    8            ``clk``
+ends of the macro row          2            ``pclk`` at the west end, ``clk`` at the east end
+=============================  ===========  ================================================
+
+Every standard cell lies within 350 um (Manhattan) of a cluster. The spare flops are in the scan
+chains like any flop and shift in test, and the ``pclk`` flops lie in chain 0's ``pclk`` section
+ahead of its lockup latch. In the functional mode each spare gate is shut, so the spare flops hold
+still and draw no clock power beyond their gate's.
+
+A change that uses a spare flop makes three connections:
+
+* D to the new logic.
+* RESET_B from the cluster tie's high output to the reset net of its clock domain after that
+  domain's synchronizer, the core reset for ``clk`` and the APB reset for ``pclk``, so that the
+  flop leaves reset with the logic around it.
+* The gate's GATE from ``test_mode`` to the enable that the function needs, or to the tie's high
+  output for a flop clocked in every cycle.
+
+Its SCD, SCE and Q stay in the chain, so the chains and their lengths do not change, and the
+tree's cells stay as they are. A spare logic cell, buffer or delay cell is used by moving its inputs
+from the tie to the signals that it needs.
+
+Cost of a change
+----------------
+
+A metal-only change costs the masks named above and a new sign-off of the changed block, on its
+own level ``rsc_metal`` with the block's limits and a frozen check against the base. The trial
+change, described in the Radar scan converter plan, section Metal-only trial, shows the work that
+one takes. Its figures on the release layout are not yet measured.
+
+
 Rebuilding
 ==========
 
@@ -249,6 +326,10 @@ Target                           Result
 ``make stream-release``          the record stream of every bench run on the head's netlist and on
                                  an earlier release's (``EARLIER_NETLIST``), compared in order
 ``make cell-origins``            routed cells by origin
+``make spare-report``            the spare clusters, their tie map, reach, flops per chain and clock,
+                                 and the metal revision's tie cells on the final layout
+``make metal-eco``               the metal-only trial on a copy of the routed block, with its
+                                 gate-level runs (``make metal-signoff`` signs it off)
 ``make signoff``                 the final layout, the own checks, the block's sign-off run, the
                                  hand-off views with their checks and the reference's sign-off
 ``make ci``                      the checks of continuous integration: lock, model checks, bench,
@@ -258,7 +339,8 @@ Target                           Result
 ===============================  ========================================================================
 
 A released block is rebuilt by checking out its commit, 6012e56 for release 1.0, f9431af for
-release 1.1 or ebfb12b for release 1.2, and running ``make signoff`` with the build folder empty.
+release 1.1, ebfb12b for release 1.2 or 6064e61 for release 1.3, and running ``make signoff`` with
+the build folder empty.
 
 
 Release history
@@ -274,5 +356,11 @@ scan chains of 918 to 927 flops, and the abstract written from the ECO layout be
 Release 1.2 gated each SRAM port's clock and rebuilt the clock tree, with release 1.1's function,
 outline, pins and pin order, and ran ``clk`` at 80 MHz. Release 1.3 keeps all of these and runs
 ``clk`` at 100 MHz, so a chip floorplanned with release 1.2 takes it without change to the
-floorplan, while its timing is redone at 100 MHz with the views of release 1.3. Release 1.3 is
-not yet signed off, and release 1.2 is the signed-off block until it is.
+floorplan, while its timing is redone at 100 MHz with the views of release 1.3. Release 1.3 was
+signed off at commit 6064e61 (run 14).
+
+Release 1.4 keeps release 1.3's function, clock, outline, pins and pin order and is laid out
+again with 36 spare clusters, and ID's low byte becomes the metal revision, 0x01, so ID reads as
+before. A chip floorplanned with release 1.3 takes it without change to the floorplan, and its
+timing is redone with the views of release 1.4. Release 1.4 is not yet signed off, and release
+1.3 is the signed-off block until it is.
