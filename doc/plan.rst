@@ -1204,8 +1204,8 @@ since met5 carries only the grid, so a long met4 run takes a diode.
 Spare clusters
 --------------
 
-A cluster is a fixed mix of 19 cells, packed in three rows around its point, with its own clock
-gate beside them.
+A cluster is a fixed mix of 19 cells. Eighteen are packed in three rows around the cluster's
+point, and its clock gate stands beside them.
 
 =====================================  =====================================  =====
 Role                                   Cell (``sky130_fd_sc_hd__``)           Count
@@ -1241,8 +1241,8 @@ flops still shift with their chains.
 ============================================  ==================================================
 Pin                                           Connection in the base
 ============================================  ==================================================
-inputs of the gates, buffer and delay cell,   the cluster tie's low output (``spare_NN_low``)
-MUX2 select included
+inputs of the logic cells, buffer and delay   the cluster tie's low output (``spare_NN_low``)
+cell, MUX2 select included
 flop D                                        the cluster tie's low output
 flop RESET_B                                  the cluster tie's high output (``spare_NN_high``),
                                               so the flop is never held in reset
@@ -1252,7 +1252,8 @@ flop CLK                                      the cluster's gate (``spare_NN_clo
 gate CLK                                      ``clk``, or ``pclk`` in ``spare_00`` and ``spare_01``
 gate GATE and SCE                             ``test_mode``
 antenna diode                                 unconnected
-outputs of the gates, buffer and delay cell   unconnected
+outputs of the logic cells, buffer and delay  unconnected
+cell
 ============================================  ==================================================
 
 The build differs from the first plan in two places (Design review, Release 1.4 plan, M1):
