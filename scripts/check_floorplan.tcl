@@ -217,6 +217,7 @@ check keepouts/blockages [expr {[llength $channels] > 0 && $uncovered == 0}] \
   "[expr {[llength $channels] - $uncovered}] of [llength $channels] channels under a soft blockage"
 set fills {}
 set strangers {}
+set spares 0
 foreach channel $channels {
   lassign $channel x1 y1 x2 y2
   if {$x2 <= $x1 || $y2 <= $y1} {
@@ -232,6 +233,11 @@ foreach channel $channels {
     if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
     set area [expr {$area + [um [$box dx]] * [um [$box dy]]}]
     set name [[$inst getMaster] getName]
+    # each channel holds a spare cluster by plan
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      continue
+    }
     if {![llength [lmap kind $channel_kinds {expr {[string match $kind $name] ? 1 : [continue]}}]] &&
         ![touches_macro $inst]} {
       lappend strangers "[$inst getName] ($name)"
@@ -241,7 +247,7 @@ foreach channel $channels {
 }
 set measured [lsearch -all -inline -not $fills none]
 check keepouts/cells [expr {[llength $strangers] == 0 && "none" ni $fills && [tcl::mathfunc::max 0 {*}$measured] <= $channel_fill_max}] \
-  "channel fill $fills (at most $channel_fill_max), [llength $strangers] cells of other logic [lrange $strangers 0 4]"
+  "channel fill $fills (at most $channel_fill_max), $spares spare cells, [llength $strangers] cells of other logic [lrange $strangers 0 4]"
 
 # pins
 set misplaced {}
