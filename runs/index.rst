@@ -25,6 +25,7 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 13   `13_speed_rtl.rst`_          6064e61  GDS, timing checks  +0.387    0         +0.116     0         0    39,665       0.449
 14   `14_release.rst`_            6064e61  SIGNOFF PASS        +0.387    0         +0.116     0         0    39,665       0.449
 15   `15_spare_base.rst`_         904380d  GDS, part sign-off  +0.431    0         +0.116     0         0    40,776       0.455
+17   `17_release.rst`_            904380d  SIGNOFF PASS        +0.431    0         +0.116     0         0    40,776       0.455
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
 Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
@@ -47,7 +48,8 @@ timing checks. Run 14 is the release run of release 1.3, ``make signoff`` on a c
 whose layout is run 13's to the bit; ``signoff.csv`` holds its recorded figures. Run 15 laid out
 four bases of release 1.4 with spare clusters and a reworked clock tree, each to GDS with part of
 sign-off; its row gives the last, layout C, while the first overflowed by three tracks and failed
-the overflow check.
+the overflow check. Run 17 is the release run of release 1.4, ``make signoff`` on a clean checkout,
+whose layout is layout C of run 15 to the bit.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
@@ -64,3 +66,4 @@ the overflow check.
 .. _13_speed_rtl.rst: 13_speed_rtl.rst
 .. _14_release.rst: 14_release.rst
 .. _15_spare_base.rst: 15_spare_base.rst
+.. _17_release.rst: 17_release.rst
