@@ -1224,8 +1224,8 @@ tie cell with both outputs             ``conb_1``                             1
 clock gate of the cluster's flops      ``sdlclkp_1``                          1
 =====================================  =====================================  =====
 
-The 36 clusters hold 684 cells, 72 of them flops, which is 1.7% of the 40,776 placed cells of the
-release candidate (run 15, layout C). The cell-origin report lists them as an origin of their own.
+The 36 clusters hold 684 cells, 72 of them flops, which is 1.7% of the 40,776 placed cells of
+release 1.4 (run 17). The cell-origin report lists them as an origin of their own.
 Spares are created after the first global placement and before the scan chains are stitched
 (Design review, Release 1.4 plan, M5). Every spare cell but the clock gate is fixed in place
 before detailed placement and the tree, and the tree builder moves each gate to its flops. All
@@ -1300,7 +1300,8 @@ west of the middle of bank B0 and below the macro row's top, ``spare_00`` at the
 M4). A third, in the north band, once took ``pclk`` as well, and stretched the ``pclk`` root's net
 along the north band until four of its branches missed the slew limit (run 15).
 
-On the release candidate (run 15, layout C) the spare report gives these figures:
+On the layout of release 1.4 (run 17, which rebuilt layout C of run 15 to the bit) the spare
+report gives these figures:
 
 ===============================================  ===============================================
 Figure                                           Result
@@ -1321,15 +1322,16 @@ Spare flops in the chains and on the tree
 -----------------------------------------
 
 The spare flops are stitched by location like every other flop, so they fall into the chains
-that pass their clusters. On layout C the chains hold 931 and 932 flops. The four ``pclk`` spare
-flops lie in chain 0 among its 92 ``pclk`` flops, ahead of the lockup latch. A lockup latch takes
+that pass their clusters. In release 1.4 the chains hold 931 and 932 flops. The four ``pclk``
+spare flops lie in chain 0 among its 92 ``pclk`` flops, ahead of the lockup latch. A lockup latch takes
 the clock of the last working flop before it and never a spare flop's. A spare gate never opens
 in the functional mode, and a latch on its clock would make the tree copy the gate.
 
 Each spare gate is a gated group that fits in one leaf, so the tree keeps it whole at the tap
 nearest its cluster and balances its branch with the others. In the functional mode the spare
-gates are shut, and the project's skew check leaves out the spare flops behind them, 68 on
-layout C. In shift they are timed, and the skew figures of both modes cover every other sink.
+gates are shut, and the project's skew check leaves out the spare flops behind them, 68 on the
+release layout. In shift they are timed, and the skew figures of both modes cover every other
+sink.
 
 A change that uses a spare flop connects its D, moves its RESET_B from the tie to the reset net
 of its clock domain after that domain's synchronizer, and moves its gate's GATE from ``test_mode``
@@ -1377,7 +1379,7 @@ leaves and branch cells, and stays a choice ahead of     skew alone at 0.691 ns,
 a branch                                                 other sink (run 15, layout B')
 =======================================================  ==========================================
 
-The structure under Clock holds otherwise. On the release candidate the tree's estimate reads
+The structure under Clock holds otherwise. On the release layout the tree's estimate reads
 2.14 ns at the taps and 2.98 ns at the sinks on average (2.77 to 3.30 ns), and 858 registers and
 5 SRAM clock pins sit seven cells below the port. Repair aims at 0.25 ns of setup slack, because
 routed slack comes out about 0.15 ns under the global route's estimate.
@@ -1388,7 +1390,7 @@ Margins
 The base leaves room for a later change, which adds wires and loads to the nets that it touches.
 
 =========================================  ======================  ===========================
-Margin                                     Aim                     Release candidate (run 15)
+Margin                                     Aim                     Release 1.4 (run 17)
 =========================================  ======================  ===========================
 skew at ss, project's check                at most 0.650 ns        0.564 ns, 136 ps under 0.7
 setup slack, func mode at ss               at least +0.387 ns      +0.431 ns
@@ -1396,7 +1398,7 @@ power on the workload at tt                at most 130 mW          125.59 mW, sp
 =========================================  ======================  ===========================
 
 Release 1.3 left 31 ps of skew, with its latest sinks in the north band. The plan put the spare
-gates' clock pins and branches at about 1 mW. The clock tree of layout C draws 17.73 mW against
+gates' clock pins and branches at about 1 mW. The clock tree of release 1.4 draws 17.73 mW against
 release 1.3's 17.67 mW.
 
 Metal-only trial
