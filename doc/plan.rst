@@ -1323,9 +1323,9 @@ Spare flops in the chains and on the tree
 
 The spare flops are stitched by location like every other flop, so they fall into the chains
 that pass their clusters. In release 1.4 the chains hold 931 and 932 flops. The four ``pclk``
-spare flops lie in chain 0 among its 92 ``pclk`` flops, ahead of the lockup latch. A lockup latch takes
-the clock of the last working flop before it and never a spare flop's. A spare gate never opens
-in the functional mode, and a latch on its clock would make the tree copy the gate.
+spare flops lie in chain 0 among its 92 ``pclk`` flops, ahead of the lockup latch. A lockup latch
+takes the clock of the last working flop before it and never a spare flop's. A spare gate never
+opens in the functional mode, and a latch on its clock would make the tree copy the gate.
 
 Each spare gate is a gated group that fits in one leaf, so the tree keeps it whole at the tap
 nearest its cluster and balances its branch with the others. In the functional mode the spare
