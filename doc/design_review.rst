@@ -434,8 +434,8 @@ Release 1.4 plan
 ================
 
 Four findings were serious, and the plan of release 1.4 was fixed before any work on it. The
-results are those of the release candidate (run 15, layout C) unless another run is named. The
-metal-only trial is run 16, which has not yet run where its figures are missing.
+results are those of the release run of release 1.4 (run 17), whose layout is layout C of run 15,
+unless another run is named. The metal-only trial is run 16.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +462,8 @@ metal-only trial is run 16, which has not yet run where its figures are missing.
      - ``make spare-report``: 2,088 connections of the map checked in 36 clusters, none
        different. ``make spare-report-bad`` moves RESET_B of ``spare_10_flop_0`` to the low
        output and the report fails on that pin alone. Sign-off's constrained check, 19 of 19
-       items. The project's scan check through every chain in the release run
+       items. The project's scan check: eight chains of 931 and 932 flops, 72 spare flops among
+       them, every bit shifted out
    * - M2
      - The trial sets ID to 0x52534302, but the locked bench checks 0x52534301 in the register
        run, after every reset and in the ``presetn`` runs, so the bench and the gate-level runs
@@ -499,8 +500,8 @@ metal-only trial is run 16, which has not yet run where its figures are missing.
        from the APB reset synchronizer. A third ``pclk`` cluster in the north band made four
        ``pclk`` branch inputs miss the slew limit (0.75 to 0.78 ns) and was moved to ``clk``.
      - the spare report's flops by clock, 68 on ``clk`` and 4 on ``pclk``. Chain 0 holds 92
-       ``pclk`` flops ahead of ``scan_lockup_0``. Sign-off's clocks check, 16 of 16 items. The
-       scan check in the release run
+       ``pclk`` flops ahead of ``scan_lockup_0``, and the scan check shifts it through. Sign-off's
+       clocks check, 16 of 16 items
    * - M5
      - Chains are stitched after global placement, so spares created later would lie outside
        them, and a spare flop kept from every change stops the tree builder.
@@ -516,8 +517,8 @@ metal-only trial is run 16, which has not yet run where its figures are missing.
      - A row of clusters along the middle of each band, one in each channel and at each end, a
        reach of 350 um, 36 clusters and 684 cells, listed as their own origin.
      - the spare report: largest distance 342.4 um, 95th percentile 276.2 um, no cell of 40,092
-       over 350 um, at least 3 clusters for each unit of 20 or more flops. The cell-origin report
-       of the release run
+       over 350 um, at least 3 clusters for each unit of 20 or more flops. ``make cell-origins``:
+       684 spare cells, 1.7% of 40,776 placed cells
    * - M7
      - Unused spares were said to cost no clock power, but the spare gates' clock pins and
        branches still switch, about 1 mW. The aim of 50 ps of skew margin had no step behind it,
