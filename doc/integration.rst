@@ -115,20 +115,19 @@ The block balances its ``pclk`` tree against the core tree for this, so the chip
 clocks to the block's pins with matched arrival in shift. Setup uncertainty is 375 ps and hold
 uncertainty 50 ps on both clocks. The core clock skew must stay within 0.7 ns.
 
-The table gives the clock arrivals at the core registers and the SRAM clock pins of release 1.2
-(run 10), with the latest and earliest arrival at each corner. The tree is the same in both modes,
-and so are the figures. Sign-off's own clock check gives 0.626 ns of skew and 0.234 ns at the port
-registers, and a mean ``clk`` arrival of 2.86 ns at ss (4.13 ns in release 1.1). The tree of the
-100 MHz grade keeps the same structure with smaller branches and a delay cell ahead of each early
-branch. On release 1.2's RTL synthesized at 10 ns it reads 0.550 ns of skew at ss on the project's
-check and 0.505 ns at sign-off. The arrivals of the release 1.3 layout are not yet measured.
+The table gives the clock arrivals at the core registers and the SRAM clock pins of release 1.4
+(run 17), with the latest and earliest arrival at each corner. The tree is the same in both modes,
+and so are the figures. The 68 spare flops on ``clk`` are counted in shift, while in the
+functional mode their gates are shut and they have no arrival. Sign-off's own clock check gives
+0.580 ns of skew and 0.219 ns at the port registers, and a mean ``clk`` arrival of 2.95 ns at ss
+(2.89 ns in release 1.3, 2.86 ns in release 1.2).
 
 ===============  ===================  ===================  ==========
 Corner           Earliest arrival     Latest arrival       Skew
 ===============  ===================  ===================  ==========
-ss 1.60 V 100 C  2.641 ns             3.287 ns             0.646 ns
-tt 1.80 V 25 C   1.446 ns             1.785 ns             0.340 ns
-ff 1.95 V -40 C  0.963 ns             1.180 ns             0.217 ns
+ss 1.60 V 100 C  2.847 ns             3.411 ns             0.564 ns
+tt 1.80 V 25 C   1.538 ns             1.863 ns             0.325 ns
+ff 1.95 V -40 C  1.019 ns             1.225 ns             0.205 ns
 ===============  ===================  ===================  ==========
 
 Every SRAM port is clocked through its own clock gate inside the block, so the macro clock pins see
@@ -186,9 +185,10 @@ reset pins drive the flops directly.
 Scan
 ====
 
-The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 920 and 921 flops on
-the layout of run 10 (7,362 in all). Chain 0 holds the 88 ``pclk`` flops first, then one lockup
-latch, then ``clk`` flops, and the other chains hold ``clk`` flops only. The latch covers the one
+The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 931 and 932 flops in
+release 1.4 (7,455 in all, 72 of them spare flops). Chain 0 holds the 92 ``pclk`` flops first,
+four of them spares, then one lockup latch, then ``clk`` flops, and the other chains hold ``clk``
+flops only. The latch covers the one
 place where a chain changes clock, so the chip needs none at the block's boundary. For shift,
 ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 20 MHz from one source.
 ``test_mode`` also forces the clock gates on. ``scan_en`` and ``test_mode`` each drive one buffer at
@@ -202,19 +202,18 @@ Power
 The supply pins are ``VDD`` and ``VSS`` at 1.8 V nominal. They are the ends of the block's straps on
 its edge, 1.6 um wide and about 27 um apart for each net: met4 on the north and south edges and met5
 on the west and east edges, 444 points for VDD and 446 for VSS. The chip's grid must connect to them
-there. Sign-off takes its power sources at these feed points. At 100 MHz the goal on the
-sustained workload is at most 130 mW at the typical corner, with the specification's SRAM figures
-scaled to 7.5 mW for each 256x32 macro and 11.25 mW for the 512x32 (71.25 mW in all). Release 1.2
-drew 99.2 mW there at 80 MHz (run 10; 124.1 mW in release 1.1), and its energy per cycle gives
-about 124 mW at 100 MHz. Every figure includes SRAM power taken from the specification, so it is an
+there. Sign-off takes its power sources at these feed points. At 100 MHz the goal on the sustained
+workload is at most 130 mW at the typical corner, with the specification's SRAM figures scaled to
+7.5 mW for each 256x32 macro and 11.25 mW for the 512x32 (71.25 mW in all). Release 1.4 draws 125.59
+mW there (run 17) and release 1.3 125.69 mW, where release 1.2 drew 99.2 mW at 80 MHz (run 10; 124.1
+mW in release 1.1). Every figure includes SRAM power taken from the specification, so it is an
 estimate. The block draws far less while idle, since the pixel pipeline and every SRAM port are
 clock-gated.
 
 The static IR drop limit is 3% per rail, 48 mV at the slow corner's 1.60 V. The block's own drop is
 measured from its feed points, and the chip's drop up to those pins adds to it. The block's share
-is its drop at sign-off, 5.84 mV (0.32%) on the worse rail on release 1.2's layout at 80 MHz
-(run 11), which leaves the chip 42.1 mV to the feed points. The drop of the 100 MHz grade is not
-yet measured, and it grows with the block's current, which is about 25% higher at 100 MHz.
+is its drop at sign-off, 7.40 mV (0.41%) on the worse rail in release 1.4 (run 17), which leaves
+the chip 40.6 mV to the feed points.
 
 
 Metal-only changes
