@@ -3,19 +3,19 @@ rsc,bench_cycles,41256
 rsc,bench_pixel_rate,0.973
 rsc,bench_traffic_end_ns,407325
 rsc,bench_traffic_start_ns,1797.6
-rsc,cell_area_um2,449491
+rsc,cell_area_um2,454835
 rsc,core_area_um2,4.66606e+06
 rsc,die_area_um2,4.79693e+06
-rsc,excepted_endpoints,2432
+rsc,excepted_endpoints,2426
 rsc,exceptions,18
-rsc,hold_slack_ns,0.115852
+rsc,hold_slack_ns,0.115961
 rsc,max_delays_ns,100
 rsc,period_ns,10
-rsc,power_mw,125.691
-rsc,setup_slack_ns,0.387319
-rsc,synth_cells,28164
-rsc,timed_endpoints,34446
-rsc,wire_length_um,3.10627e+06
+rsc,power_mw,125.586
+rsc,setup_slack_ns,0.430619
+rsc,synth_cells,28021
+rsc,timed_endpoints,34440
+rsc,wire_length_um,2.94016e+06
 rsc_threshold,bench_cycles,41147
 rsc_threshold,bench_pixel_rate,0.973
 rsc_threshold,bench_traffic_end_ns,508706
