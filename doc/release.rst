@@ -1,4 +1,70 @@
 ===========
+Release 1.4
+===========
+
+Release 1.4 of ``rsc`` is release 1.3 laid out anew as a base for metal-only changes. It keeps
+release 1.3's function, cycle behaviour, 10 ns clock, outline, pins, pin order and modes, and adds
+spare cell clusters and a metal revision in ``ID``. Every figure below comes from run 17:
+``make signoff RECORD=--record`` on a clean checkout of commit 904380d, followed by
+``signoff run signoff/rsc.toml --release`` on the same build. Release 1.4 is rebuilt by checking
+out that commit and running ``make signoff`` with the build folder empty.
+
+What changes for the chip
+=========================
+
+======================  ==========================================  ==========================================
+Item                    Release 1.3                                 Release 1.4
+======================  ==========================================  ==========================================
+function, registers     as specified                                unchanged; ``ID`` bits 7:0 are the metal
+                                                                    revision, 0x01, so ``ID`` still reads
+                                                                    0x52534301; the record stream of every
+                                                                    bench run equal to release 1.3's netlist
+ports, pins, outline    equal to release 1.2's DEF                  equal to release 1.3's DEF
+spare cells             none                                        36 clusters, 684 cells, every standard
+                                                                    cell within 350 um of one (342.4 um
+                                                                    farthest)
+scan chains             922 and 923 flops                           931 and 932 flops, 72 spare flops among
+                                                                    them (68 on ``clk``, 4 on ``pclk``)
+clock skew, ss          0.668 ns (sign-off)                         0.580 ns (sign-off), 0.564 ns own
+setup, ss               +0.387 ns                                   +0.431 ns
+power, workload, tt     125.7 mW                                    125.6 mW, spares included
+placed cells            39,665                                      40,776
+======================  ==========================================  ==========================================
+
+A metal-only change of this base may change signal wires and vias on met1 to met4, the contacts
+to met1 and the met1 to met4 fill where its wires run. It adds, removes, resizes and moves no cell.
+The hand-off views of release 1.4 replace release 1.3's. The IHP reference keeps its 80 MHz
+constraints and limits and reads the same revision.
+
+Sign-off verdicts
+=================
+
+========================================  =============================================================
+Run                                       Verdict
+========================================  =============================================================
+``make signoff``, block ``rsc``           SIGNOFF PASS, 30 checks; frozen, rebuilt, levels, record not
+                                          applicable; power goal 125.59 mW against 130; 21 faults
+own checks                                skew, drop, utilization, spare report, cell origins, scan
+                                          shift through all eight chains, four-state check, long bench
+                                          runs: passed
+hand-off views                            33 of 33 checks passed
+IHP reference                             11 and 4 checks passed (partial by design)
+``signoff run signoff/rsc.toml``          SIGNOFF PASS, 31 checks; control mutants 19 of 20, mutant
+``--release``                             107 left as ``gate_watch_scope`` says
+========================================  =============================================================
+
+Metal-only trial
+================
+
+A trial change on a copy of the release layout (run 16, not released) set the revision to 0x02
+and added a sticky output-stall flag as STATUS bit 5, from a spare flop on the core clock and reset
+and spare gates, inverters, buffers and a delay cell. It reconnected 18 cells and routed 31 nets
+again on met1 to met4, with no cell added, removed, resized or moved and met5, its fill, the rails,
+straps and grid vias held. Level ``rsc_metal`` passed frozen, equivalence to the resynthesized
+patched RTL, routing, antenna, DRC, LVS and timing in both modes; setup went from +0.431 to
++0.430 ns and hold stayed at +0.116 ns. The patched testbench passes on the trial's routed netlist.
+
+===========
 Release 1.3
 ===========
 
