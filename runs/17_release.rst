@@ -6,7 +6,8 @@ empty build folder, followed by ``signoff run signoff/rsc.toml --release`` on th
 rebuilt layout C of run 15 exactly (routed DEF SHA-256 6f02bebf..., GDS 74f8f8fe...,
 synthesized netlist 24e504eb...), ran the project's own checks with the spare report among them,
 then the block's sign-off with the power goal of 130 mW and the 21 faults, the hand-off views and
-their checks, and the IHP reference's sign-off. The make run took 74 minutes on eight threads.
+their checks, and the IHP reference's sign-off. The make run took 74 minutes on eight threads and
+the ``--release`` run 40 minutes.
 
 Sign-off verdicts:
 
@@ -15,7 +16,9 @@ Run                                       Verdict
 ========================================  =============================================================
 ``rsc``, whole run, ``--record``          SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and
                                           record not applicable
-``rsc``, ``--release``                    not yet run
+``rsc``, ``--release``                    SIGNOFF PASS, 31 checks passed, record among them; frozen,
+                                          rebuilt and levels not applicable; control mutants 19 of 20
+                                          (bar 14), mutant 107 left
 ``rsc_ihp``, reference checks and early   SIGNOFF PARTIAL by design: 11 checks of the RTL, bench and
                                           netlist passed, and 4 of the early run; the layout checks
                                           need a layout, which the reference has not
