@@ -25,6 +25,7 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 13   `13_speed_rtl.rst`_          6064e61  GDS, timing checks  +0.387    0         +0.116     0         0    39,665       0.449
 14   `14_release.rst`_            6064e61  SIGNOFF PASS        +0.387    0         +0.116     0         0    39,665       0.449
 15   `15_spare_base.rst`_         904380d  GDS, part sign-off  +0.431    0         +0.116     0         0    40,776       0.455
+16   `16_metal_trial.rst`_        15b1c26  metal-only ECO      +0.430    0         +0.116     \-        0    40,776       0.455
 17   `17_release.rst`_            904380d  SIGNOFF PASS        +0.431    0         +0.116     0         0    40,776       0.455
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
@@ -48,7 +49,9 @@ timing checks. Run 14 is the release run of release 1.3, ``make signoff`` on a c
 whose layout is run 13's to the bit; ``signoff.csv`` holds its recorded figures. Run 15 laid out
 four bases of release 1.4 with spare clusters and a reworked clock tree, each to GDS with part of
 sign-off; its row gives the last, layout C, while the first overflowed by three tracks and failed
-the overflow check. Run 17 is the release run of release 1.4, ``make signoff`` on a clean checkout,
+the overflow check. Run 16 made the metal-only trial change on a copy of run 17's routed layout,
+with part of sign-off on level ``rsc_metal``; its row gives the changed layout, whose cells are
+the base's. Run 17 is the release run of release 1.4, ``make signoff`` on a clean checkout,
 whose layout is layout C of run 15 to the bit.
 
 .. _01_first_placement.rst: 01_first_placement.rst
@@ -66,4 +69,5 @@ whose layout is layout C of run 15 to the bit.
 .. _13_speed_rtl.rst: 13_speed_rtl.rst
 .. _14_release.rst: 14_release.rst
 .. _15_spare_base.rst: 15_spare_base.rst
+.. _16_metal_trial.rst: 16_metal_trial.rst
 .. _17_release.rst: 17_release.rst
