@@ -1438,8 +1438,24 @@ base's netlist. ``make metal-signoff`` runs sign-off on level
 pins, pin order, outline and the base layers, with met5 and via4 held), equivalence to the
 patched RTL, routing, antenna, DRC, LVS and timing in both modes.
 
-The trial's time, cells reconnected, nets routed again, fill redone and slack before and after
-will be given here from its run.
+On the release layout (run 16) the change reconnected 18 cells: the flop, gate, logic and first
+repeater of ``spare_13``, five more repeaters, three gates of ``spare_01``, the read gates of the
+two revision bits that change and STATUS bit 5's read register. It routed 31 nets again, their
+wire from 2,137 to 5,029 um, and used no spare diode. Fill came out of met2 to met4 where the new wires run and went back after them, 798
+shapes fewer in all, and met5's 76,160 fill shapes stayed. Sign-off of ``rsc_metal`` passed its 16
+checks with no cell added, removed, resized or moved.
+
+================================  ===============  ===============
+Figure                            Base (run 17)    Trial (run 16)
+================================  ===============  ===============
+setup slack, func mode at ss      +0.431 ns        +0.430 ns
+hold slack at ff                  +0.116 ns        +0.116 ns
+clock skew, sign-off              0.580 ns         0.578 ns
+wire                              2.940 m          2.943 m
+================================  ===============  ===============
+
+The stage took 2 minutes on four threads from the routed base, 6 s of it for the change itself,
+and sign-off of ``rsc_metal`` 30 minutes on six threads, nearly all of it in DRC.
 
 
 IHP reference and port record
