@@ -1440,10 +1440,10 @@ patched RTL, routing, antenna, DRC, LVS and timing in both modes.
 
 On the release layout (run 16) the change reconnected 18 cells: the flop, gate, logic and first
 repeater of ``spare_13``, five more repeaters, three gates of ``spare_01``, the read gates of the
-two revision bits that change and STATUS bit 5's read register. It routed 31 nets again, their
-wire from 2,137 to 5,029 um, and used no spare diode. Fill came out of met2 to met4 where the new wires run and went back after them, 798
-shapes fewer in all, and met5's 76,160 fill shapes stayed. Sign-off of ``rsc_metal`` passed its 16
-checks with no cell added, removed, resized or moved.
+two revision bits that change and STATUS bit 5's read register. It routed 31 nets again, their wire
+from 2,137 to 5,029 um, and used no spare diode. Fill came out of met2 to met4 where the new wires
+run and went back after them, 798 shapes fewer in all, and met5's 76,160 fill shapes stayed.
+Sign-off of ``rsc_metal`` passed its 16 checks with no cell added, removed, resized or moved.
 
 ================================  ===============  ===============
 Figure                            Base (run 17)    Trial (run 16)
