@@ -288,8 +288,24 @@ Cost of a change
 
 A metal-only change costs the masks named above and a new sign-off of the changed block, on its
 own level ``rsc_metal`` with the block's limits and a frozen check against the base. The trial
-change, described in the Radar scan converter plan, section Metal-only trial, shows the work that
-one takes. Its figures on the release layout are not yet measured.
+change, described in the Radar scan converter plan, section Metal-only trial, gives an example
+on release 1.4's layout (run 16).
+
+=====================================  ===========================================================
+Figure                                 Trial change
+=====================================  ===========================================================
+function                               revision 0x02 and a sticky output stall flag in STATUS bit 5
+cells reconnected                      18, of them 15 spares in seven clusters
+nets routed again                      31, with 2,892 um more wire
+fill                                   2,916 shapes removed and 2,118 added on met2 to met4, met5
+                                       unchanged
+cells added, removed, resized, moved   0
+setup slack at ss, hold slack at ff    +0.430 ns and +0.116 ns, against +0.431 ns and +0.116 ns
+time                                   2 minutes for the change, 30 minutes for its sign-off
+=====================================  ===========================================================
+
+The frozen check found the ports, pins, outline, met5 and the grid's vias to it unchanged, so a
+chip keeps its floorplan and takes the changed block's netlist, parasitics, timing models and GDS.
 
 
 Rebuilding
