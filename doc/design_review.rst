@@ -435,7 +435,7 @@ Release 1.4 plan
 
 Four findings were serious, and the plan of release 1.4 was fixed before any work on it. The
 results are those of the release run of release 1.4 (run 17), whose layout is layout C of run 15,
-unless another run is named. The metal-only trial is run 16.
+unless another run is named. The metal-only trial on that layout is run 16.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +478,9 @@ unless another run is named. The metal-only trial is run 16.
      - ``make metal-bench``: both gate-level runs of the patched bench pass on the trial's routed
        netlist, reading ID 0x52534302 after every reset and setting, clearing and reading the
        stall flag, and both fail on the base's netlist. The trial's sign-off of level
-       ``rsc_metal`` (run 16)
+       ``rsc_metal`` (run 16): frozen, equiv against the patched RTL's synthesis, bench with ID
+       0x52534302 and the ``output_stall`` case, routing, antenna, DRC, LVS and timing, 16 checks
+       passed
    * - M3
      - The flow fills met1 to met5, and the plan held everything but the signal wires. New wires
        on met1 to met4 land on fill squares, with spacing errors and shorts where a square
@@ -488,7 +490,9 @@ unless another run is named. The metal-only trial is run 16.
        the grid's straps and vias are held. The stage changes the base's routed database from
        before the fill and then runs the flow's fill stage, and the frozen check names the held
        layers (met5 and via4).
-     - the trial's frozen check with its held layers, its DRC and its LVS (run 16)
+     - the trial's frozen check with met5 and via4 held, 7 of 7 items with no change, its DRC and
+       its LVS, all passed (run 16). 2,916 fill shapes removed and 2,118 added on met2 to met4,
+       met5's 76,160 unchanged
    * - M4
      - Every spare flop hung on the core clock and reset. A fix in the APB bridge that needs a
        ``pclk`` register has no flop, and moving a spare onto ``pclk`` by metal adds an
@@ -538,4 +542,6 @@ unless another run is named. The metal-only trial is run 16.
      - minor
      - The plan names the diode, a jump up to met4 at most and a longer route as the cures. The
        trial's stage bridges first and takes the nearest free spare diode after.
-     - the trial's antenna and hold checks (run 16)
+     - the trial's antenna check and hold slack (run 16): no antenna left after the route, no
+       spare diode used, hold +0.116 ns at ff as on the base. The delay cell on ``pix_ready``
+       kept the port's hold
