@@ -11,7 +11,7 @@ nothing of the chip may route over it. Its function, ports and registers, the vi
 the Radar scan converter interface. The block runs ``clk`` at 100 MHz. These notes describe release
 1.4, a base for changes in metal alone, which keeps release 1.3's function, clock, cycle behaviour,
 outline, pins and pin order and adds spare cells and a metal revision (see Metal-only changes).
-Release 1.4 is not yet signed off (see Release history). Figures below name the layout run that
+Release 1.4 is signed off (run 17, see Release history). Figures below name the layout run that
 made them, as numbered in the run records.
 
 
@@ -78,8 +78,8 @@ limits), the setup report at slow, the hold reports at fast (every SRAM input pi
 design-rule report, its equivalence proof against the RTL and the stream-check result, with the
 checksums of each file. The port record is in the Radar scan converter plan, section IHP reference
 and port record. An IHP layout must add hold buffers at the SRAM inputs (Design review, finding R8):
-491 SRAM input pins miss hold at fast by up to 0.263 ns after synthesis, and 45 APB inputs by
-0.026 ns, because their minimum input delay is 0. The tie cell of the reference's flops without
+483 SRAM input pins miss hold at fast by up to 0.263 ns after synthesis in release 1.4, and 46
+other endpoints, APB inputs among them, whose minimum input delay is 0. The tie cell of the reference's flops without
 reset drives about 7,200 reset pins, which an IHP layout splits as it does for the sky130hd block.
 
 
@@ -354,8 +354,8 @@ Target                           Result
 ===============================  ========================================================================
 
 A released block is rebuilt by checking out its commit, 6012e56 for release 1.0, f9431af for
-release 1.1, ebfb12b for release 1.2 or 6064e61 for release 1.3, and running ``make signoff`` with
-the build folder empty.
+release 1.1, ebfb12b for release 1.2, 6064e61 for release 1.3 or 904380d for release 1.4, and
+running ``make signoff`` with the build folder empty.
 
 
 Release history
@@ -377,5 +377,5 @@ signed off at commit 6064e61 (run 14).
 Release 1.4 keeps release 1.3's function, clock, outline, pins and pin order and is laid out
 again with 36 spare clusters, and ID's low byte becomes the metal revision, 0x01, so ID reads as
 before. A chip floorplanned with release 1.3 takes it without change to the floorplan, and its
-timing is redone with the views of release 1.4. Release 1.4 is not yet signed off, and release
-1.3 is the signed-off block until it is.
+timing is redone with the views of release 1.4. Release 1.4 was signed off at commit 904380d
+(run 17).
