@@ -79,8 +79,9 @@ design-rule report, its equivalence proof against the RTL and the stream-check r
 checksums of each file. The port record is in the Radar scan converter plan, section IHP reference
 and port record. An IHP layout must add hold buffers at the SRAM inputs (Design review, finding R8):
 483 SRAM input pins miss hold at fast by up to 0.263 ns after synthesis in release 1.4, and 46
-other endpoints, APB inputs among them, whose minimum input delay is 0. The tie cell of the reference's flops without
-reset drives about 7,200 reset pins, which an IHP layout splits as it does for the sky130hd block.
+other endpoints miss by less, since the minimum input delay is 0. The tie cell of the reference's
+flops without reset drives about 7,200 reset pins, which an IHP layout splits as it does for the
+sky130hd block.
 
 
 Pins
