@@ -6,7 +6,8 @@ byte, 36 spare clusters and a clock tree that takes the spares as sinks. Four la
 to GDS with ``make final THREADS=8``, all from the same synthesized netlist (SHA-256
 24e504eb..., 28,030 cells, 302,403 um2 of standard cells). Each was measured with the project's
 skew check, its spare report and some of sign-off's checks (``signoff run signoff/rsc.toml
---only ...``). Layout C is the release candidate.
+--only ...``). Layout C is the release candidate, and the release run (run 17) rebuilt it to the
+bit.
 
 ======  ================  ================================================================
 Layout  Commit            Change from the layout before
