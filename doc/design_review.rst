@@ -453,7 +453,7 @@ unless another run is named. The metal-only trial on that layout is run 16.
        correct base would also have failed the planned spare report, which flagged every
        connected spare input.
      - serious
-     - A tie map pin by pin: gate inputs and D on the low output, RESET_B on the high output,
+     - A tie map pin by pin: logic inputs and D on the low output, RESET_B on the high output,
        SCD, SCE and Q in the chain, CLK from the cluster's gate, the gate's SCE on
        ``test_mode``. As built, the gate's GATE follows ``test_mode`` too, since sign-off's timer
        took GATE's tie constant, passed over SCE and left 21 scan endpoints behind spare flops
