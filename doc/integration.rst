@@ -136,8 +136,9 @@ an edge only in the cycles in which the port is selected, and ``test_mode`` hold
 The 100 MHz grade gates them in the same way. A chip-level tool that traces the clock to the macros
 finds a gate and a leaf buffer between the tree and each ``clk0`` and ``clk1`` pin. The pins arrive
 with the registers (2.76 to 2.95 ns at ss in the placement-based estimate of release 1.2), which the
-hold checks at the SRAM inputs take into account: at ff the worst of the 464 timed SRAM input pins
-had 0.163 ns of hold slack on the layout of run 10.
+hold checks at the SRAM inputs take into account: at ff the worst SRAM input pin had 0.163 ns of
+hold slack on the layout of run 10, and 0.17 ns on release 1.4's (run 17, ``addr1[0]`` of B2,
+timed with the functional constraints on the parasitics of the project's skew check).
 
 Port budgets count from the mean clock arrival at the block's port registers. The chip's logic on
 the other side of each port has the external delay below, and the block has the rest of the period.

@@ -834,12 +834,13 @@ of like delay, and each gate sits at the centre of its sinks. The SRAM clock pin
 port gates like any other sink.
 
 Loads still differ from cluster to cluster, so each leaf and each branch cell is then sized, or
-replaced by a delay cell (``clkdlybuf4s15_1``, ``clkdlybuf4s25_1``, ``clkdlybuf4s50_1``), where
+replaced by a delay cell (``clkdlybuf4s15_1``, ``clkdlybuf4s25_1``, and up to release 1.3
+``clkdlybuf4s50_1``), where
 that brings its sinks' mean arrival within 0.06 ns of the clock's mean. Sizing takes no cell that
 would give a sink a slew over 0.20 ns at ss, or whose own output edge would pass 0.4 ns. A branch
 whose sinks still arrive early, most often a gate copy over one small leaf, then gets a delay cell
-at its clock input (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``, whichever brings its sinks nearest
-the mean). The list of every clock net of the tree, gated nets included, is written with the tree
+at its clock input (``clkbuf_1``, ``clkbuf_2`` from release 1.4, or ``clkdlybuf4s15_1`` to
+``clkdlybuf4s50_1``, whichever brings its sinks nearest the mean). The list of every clock net of the tree, gated nets included, is written with the tree
 (``4_clock_nets.txt``). ``make clock-levels`` reports the tree level by level.
 
 These limits come from the first layouts at 10 ns. With release 1.2's tree, the netlist
