@@ -35,34 +35,29 @@ proc terminal_name {terminal} {
   return "[[$term getInst] getName] [[$term getMTerm] getName]"
 }
 
-proc drivers {net} {
+# the pins and ports that drive a net (output) or that it drives (input)
+proc terminals {net direction} {
   set found {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm is${direction}Signal]} {
       lappend found [list pin $iterm]
     }
   }
+  set port_type [expr {$direction eq "Output" ? "INPUT" : "OUTPUT"}]
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
+    if {[$bterm getIoType] eq $port_type} {
       lappend found [list port $bterm]
     }
   }
   return $found
 }
 
+proc drivers {net} {
+  terminals $net Output
+}
+
 proc loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend found [list pin $iterm]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend found [list port $bterm]
-    }
-  }
-  return $found
+  terminals $net Input
 }
 
 proc net_name {inst pin} {
