@@ -9,21 +9,16 @@ METAL_BENCH_RUNS = late_spoke,output_stall reset_both~+case=reset_core~+seed=5
 METAL_BENCH_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-  $(foreach sram,$(SRAMS),$(METAL_BENCH)/$(sram).v) \
+  $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v) \
   $(abspath $(METAL_BENCH_NETLIST)) \
   $(addprefix $(METAL_SOURCE)/,tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv)
 
 .PHONY: metal-bench
 
-metal-bench: metal-source
+metal-bench: metal-source $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v)
 	@test -f $(METAL_BENCH_NETLIST) || { echo "metal-bench: $(METAL_BENCH_NETLIST) is missing"; exit 1; }
 	rm -rf $(METAL_BENCH)
 	@mkdir -p $(METAL_BENCH)
-	for sram in $(SRAMS); do \
-	  sed -E 's/parameter[[:space:]]+VERBOSE[[:space:]]*=[[:space:]]*1/parameter VERBOSE = 0/' \
-	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$$sram.v > $(METAL_BENCH)/$$sram.v; \
-	  grep -q 'VERBOSE = 0' $(METAL_BENCH)/$$sram.v || { echo "$$sram: no VERBOSE parameter"; exit 1; }; \
-	done
 	printf '%s\n' $(METAL_BENCH_FILES) > $(METAL_BENCH)/files.f
 	$(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --x-initial unique --x-assign unique --top-module rsc_tb -o bench -j $(THREADS) \
