@@ -1,74 +1,85 @@
 diff -ruN -x __pycache__ a/rtl/rsc.sv b/rtl/rsc.sv
 --- a/rtl/rsc.sv
 +++ b/rtl/rsc.sv
-@@ -100,6 +100,7 @@
+@@ -99,6 +99,7 @@
+   logic [9:0] lead_azimuth;
    logic       drop_event;
    logic       short_event;
++  logic       header_refused;
    logic [1:0] records_accepted;
-+  logic       output_stalled;
  
    rsc_regs u_regs (
-     .clk                  (clk),
-@@ -122,6 +123,7 @@
-     .status_pipeline      (pipeline_busy),
-     .status_scale_pending (scale_pending),
-     .status_lead_valid    (lead_valid),
-+    .status_stalled       (output_stalled),
+@@ -125,6 +126,7 @@
      .status_lead_azimuth  (lead_azimuth),
      .spoke_error          (drop_event),
      .short_spoke          (short_event),
-@@ -403,6 +405,7 @@
-     .pix_ready        (pix_ready),
-     .pix_data         (pix_data),
-     .pipeline_busy    (pipeline_busy),
-+    .output_stalled   (output_stalled),
-     .records_accepted (records_accepted)
++    .header_refused       (header_refused),
+     .records_accepted     (records_accepted)
    );
  
-diff -ruN -x __pycache__ a/rtl/rsc_output.sv b/rtl/rsc_output.sv
---- a/rtl/rsc_output.sv
-+++ b/rtl/rsc_output.sv
-@@ -27,6 +27,7 @@
-   input  logic                  pix_ready,
-   output logic           [63:0] pix_data,
-   output logic                  pipeline_busy,
-+  output logic                  output_stalled,
-   output logic            [1:0] records_accepted
- );
- 
-@@ -343,4 +344,13 @@
- 
-   assign pipeline_busy = (in_flight != '0) || (count != '0) || pending_valid || pix_valid;
- 
-+  // a beat offered and refused since the last core reset
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      output_stalled <= 1'b0;
-+    end else begin
-+      output_stalled <= output_stalled | (pix_valid & ~pix_ready);
-+    end
-+  end
-+
- endmodule
+@@ -158,6 +160,7 @@
+     .release_bank       (release_bank),
+     .drop_event         (drop_event),
+     .short_event        (short_event),
++    .header_refused     (header_refused),
+     .spoke_done         (spoke_done),
+     .spoke_done_azimuth (),
+     .spoke_done_bank    ()
 diff -ruN -x __pycache__ a/rtl/rsc_regs.sv b/rtl/rsc_regs.sv
 --- a/rtl/rsc_regs.sv
 +++ b/rtl/rsc_regs.sv
-@@ -19,6 +19,7 @@
-   input  logic        status_pipeline,
-   input  logic        status_scale_pending,
-   input  logic        status_lead_valid,
-+  input  logic        status_stalled,
+@@ -22,6 +22,7 @@
    input  logic [9:0]  status_lead_azimuth,
    input  logic        spoke_error,
    input  logic        short_spoke,
-@@ -118,6 +119,7 @@
++  input  logic        header_refused,
+   input  logic [1:0]  records_accepted
+ );
+ 
+@@ -54,6 +55,7 @@
+   logic        spoke_errors_clear;
+   logic        short_spokes_clear;
+   logic        counter_clear;
++  logic        header_held;
+   logic        busy;
+   logic [15:0] spoke_errors;
+   logic [15:0] short_spokes;
+@@ -118,6 +120,7 @@
          read_value[2] = status_scale_pending;
          read_value[3] = status_lead_valid;
          read_value[4] = threshold_pending;
-+        read_value[5] = status_stalled;
++        read_value[5] = header_held;
          read_value[25:16] = status_lead_azimuth;
          write_error = 1'b1;
        end
+@@ -150,9 +153,9 @@
+   assign ctrl_load          = write & (request_address == ADDRESS_CTRL);
+   assign scale_load         = write & (request_address == ADDRESS_SCALE) & scale_in_range;
+   assign threshold_load     = write & (request_address == ADDRESS_THRESHOLD);
+-  assign spoke_errors_clear = write & (request_address == ADDRESS_SPOKE_ERRORS);
+-  assign short_spokes_clear = write & (request_address == ADDRESS_SHORT_SPOKES);
+   assign counter_clear      = write & (request_address == ADDRESS_COUNTER_CLEAR);
++  assign spoke_errors_clear = write & (request_address == ADDRESS_SPOKE_ERRORS) | counter_clear;
++  assign short_spokes_clear = write & (request_address == ADDRESS_SHORT_SPOKES) | counter_clear;
+ 
+   // response word, not on the core reset so that an answer in flight survives it
+   rsc_clock_gate response_gate (
+@@ -263,6 +266,15 @@
+     end
+   end
+ 
++  // header held flag, sticky until a counter clear; a refusal in the cycle of a clear is kept
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      header_held <= 1'b0;
++    end else begin
++      header_held <= header_refused | (header_held & ~counter_clear);
++    end
++  end
++
+   // throughput counters; a cycle is busy while STATUS shows a walk or a filled pipeline
+   assign busy = status_walking | status_pipeline;
+ 
 diff -ruN -x __pycache__ a/rtl/rsc_revision.sv b/rtl/rsc_revision.sv
 --- a/rtl/rsc_revision.sv
 +++ b/rtl/rsc_revision.sv
@@ -81,3 +92,31 @@ diff -ruN -x __pycache__ a/rtl/rsc_revision.sv b/rtl/rsc_revision.sv
  
    // Each bit is a module of its own that synthesis keeps, so that it leaves as a tie cell of its
    // own feeding a gate of the read path. A metal-only change then moves one connection between
+diff -ruN -x __pycache__ a/rtl/rsc_spoke_writer.sv b/rtl/rsc_spoke_writer.sv
+--- a/rtl/rsc_spoke_writer.sv
++++ b/rtl/rsc_spoke_writer.sv
+@@ -22,6 +22,7 @@
+ 
+   output logic            drop_event,
+   output logic            short_event,
++  output logic            header_refused,
+   output logic            spoke_done,
+   output logic [9:0]      spoke_done_azimuth,
+   output logic [2:0]      spoke_done_bank
+@@ -224,6 +225,16 @@
+     end
+   end
+ 
++  // A header offered between spokes while enabled is refused when its bank is still being
++  // walked, so the converter has fallen behind the radar. One waiting for CTRL.enable is not.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      header_refused <= 1'b0;
++    end else begin
++      header_refused <= spk_valid & spk_header & ~writing & enable & busy[bank];
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (finish_2) begin
+       spoke_done_azimuth <= bank_azimuth[finish_bank_2];
