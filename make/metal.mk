@@ -101,3 +101,38 @@ METAL_CHECKS ?=
 metal-signoff:
 	signoff run signoff/rsc_metal.toml -D build=$(abspath $(BUILD)) --out $(METAL_BUILD)/signoff -j $(THREADS) \
 	  $(if $(METAL_CHECKS),--only $(METAL_CHECKS))
+
+# IHP reference of the patched RTL
+# The reference's own rules run again in a folder of their own, with the RTL list pointed at the
+# patched copy and the IHP wrappers. The stream is compared under the patched testbench and cases
+# with the metal level's routed netlist, which METAL_STREAM_NETLIST may replace by another
+# sky130hd netlist (the patched synthesis, say, before the change is routed).
+METAL_IHP_BUILD = $(abspath $(BUILD))/rsc_metal_ihp
+METAL_IHP_RTL = $(addprefix $(METAL_SOURCE)/,$(filter-out rtl/kit/%,$(RTL)) $(sort $(wildcard rtl/kit/ihp_sg13g2/*.sv)))
+METAL_STREAM_NETLIST ?= $(METAL_RESULTS)/6_final.v
+METAL_REFERENCE = $(MAKE) --no-print-directory IHP_BUILD=$(METAL_IHP_BUILD) KIT_BUILD=$(METAL_IHP_BUILD) \
+  RTL="$(METAL_IHP_RTL)" REFERENCE_PROVED=$(METAL_IHP_BUILD)/reference/rsc.v \
+  STREAM_SKY130=$(abspath $(METAL_STREAM_NETLIST)) STREAM_OPTIONS="--threshold --source $(METAL_SOURCE)"
+
+# the patched synthesis is made here when it is the netlist compared, the routed one never
+METAL_STREAM_SYNTH = $(if $(filter $(METAL_BUILD)/synth/rsc.v,$(abspath $(METAL_STREAM_NETLIST))),metal-synth)
+
+.PHONY: metal-reference metal-reference-netlist metal-reference-timing metal-reference-equivalence
+.PHONY: metal-reference-stream metal-reference-handoff
+
+metal-reference-netlist: metal-source
+	$(METAL_REFERENCE) reference-netlist
+
+metal-reference-timing: metal-source
+	$(METAL_REFERENCE) reference-timing
+
+metal-reference-equivalence: metal-source
+	$(METAL_REFERENCE) reference-equivalence
+
+metal-reference-stream: metal-source $(METAL_STREAM_SYNTH)
+	$(METAL_REFERENCE) stream-check
+
+metal-reference-handoff: metal-source $(METAL_STREAM_SYNTH)
+	$(METAL_REFERENCE) handoff-reference
+
+metal-reference: metal-reference-handoff
