@@ -5,8 +5,10 @@ Radar scan converter interface
 The block takes radar spokes on its north edge and sends pixel records to the frame buffer on its
 south edge, both as valid/ready streams on the core clock ``clk``. An APB3 slave on its own clock
 ``pclk`` at the west end reaches a register file that lives in the core clock domain. This document
-specifies what is seen at the ports and registers. The Radar scan converter plan gives the
-arithmetic behind the records and the order in which they are issued.
+specifies what is seen at the ports and registers of release 1.5. The Radar scan converter plan
+gives the arithmetic behind the records and the order in which they are issued. Release 1.4 differs
+only in ID, in STATUS bit 5 and in what a COUNTER_CLEAR write clears (see Registers, section
+Release 1.4).
 
 
 Ports
@@ -137,7 +139,7 @@ decoded. Bits not listed read 0 and are ignored on write.
 ==========  ==============  ===============  ============  ================================================
 Offset      Name            Access           Reset         Content
 ==========  ==============  ===============  ============  ================================================
-0x000       ID              RO               0x52534301    identification, metal revision in bits 7:0
+0x000       ID              RO               0x52534302    identification, metal revision in bits 7:0
 0x004       CTRL            RW               0             bit 0 enable
 0x008       SCALE           RW               256           bits 9:0 range scale x 256, 64 to 640
 0x00C       STATUS          RO               0             status fields, listed below
@@ -147,13 +149,15 @@ Offset      Name            Access           Reset         Content
                             clears
 0x018       BUSY_CYCLES     RO               0             busy cycles, 32 bits, wrapping
 0x01C       PIXEL_COUNT     RO               0             records accepted at ``pix_``, 32 bits, wrapping
-0x020       COUNTER_CLEAR   WO               none          a write clears BUSY_CYCLES and PIXEL_COUNT
+0x020       COUNTER_CLEAR   WO               none          a write clears BUSY_CYCLES, PIXEL_COUNT,
+                                                           SPOKE_ERRORS, SHORT_SPOKES and
+                                                           STATUS.header_held
 0x024       THRESHOLD       RW               0             bits 7:0 video threshold
 ==========  ==============  ===============  ============  ================================================
 
-ID bits 31:8 hold 0x525343 ("RSC" in ASCII). Bits 7:0 hold the metal revision, 0x01 in release
-1.4, so ID reads 0x52534301. A release made by a change of metal alone gives a new metal
-revision, and bits 31:8 stay.
+ID bits 31:8 hold 0x525343 ("RSC" in ASCII). Bits 7:0 hold the metal revision, 0x02 in release
+1.5, so ID reads 0x52534302. Release 1.4 reads 0x52534301. A release made by a change of metal
+alone gives a new metal revision, and bits 31:8 stay.
 
 CTRL.enable lets the writer take headers. It has no other effect, so completed spokes are still
 passed and walked while it is 0.
@@ -173,6 +177,8 @@ Bits    Field                Meaning
 2       scale_pending        a SCALE value has been written and is not yet active
 3       lead_valid           the leading azimuth is valid
 4       threshold_pending    a THRESHOLD value has been written and is not yet active
+5       header_held          sticky, a header has been refused while CTRL.enable was 1 because
+                             its bank was still being walked (see Header held)
 25:16   lead_azimuth         the leading azimuth, meaningful only while lead_valid is 1
 ======  ===================  =================================================================
 
@@ -181,11 +187,19 @@ waits or is being passed or walked, or a pixel, record or beat is anywhere betwe
 ``pix_``. PIXEL_COUNT adds the valid records of each beat accepted at ``pix_``, one or two. Their
 ratio over a sustained run is the throughput figure.
 
-A write to SPOKE_ERRORS or SHORT_SPOKES clears it, whatever the data. The two 16-bit counts stop at
-0xFFFF and stay there until cleared. BUSY_CYCLES and PIXEL_COUNT wrap modulo 2^32, after 42.9 s of
-busy time at 100 MHz, so software takes differences modulo 2^32. An event in the cycle of a clear is
-counted after the clear, so the counter then reads 1, or 2 for PIXEL_COUNT after a beat with two
-records.
+A write to COUNTER_CLEAR, whatever the data, clears BUSY_CYCLES, PIXEL_COUNT, SPOKE_ERRORS,
+SHORT_SPOKES and STATUS.header_held in one core cycle, so that one write starts a common interval
+for every statistic. A write to SPOKE_ERRORS or SHORT_SPOKES, whatever the data, clears that count
+alone. The two 16-bit counts stop at 0xFFFF and stay there until cleared. BUSY_CYCLES and
+PIXEL_COUNT wrap modulo 2^32, after 42.9 s of busy time at 100 MHz, so software takes differences
+modulo 2^32.
+
+A clear acts in the core cycle in which its write is served (see APB bridge). The writer registers
+each stray beat and each short spoke at the ``clk`` edge at which it is seen at ``spk_``, and the
+event falls in the core cycle that follows that edge. For a stray beat this is the edge that
+transfers it, and for a short spoke the first edge at which the header that ends it is offered. An
+event in the cycle of a clear is counted after the clear, so the counter then reads 1, or 2 for
+PIXEL_COUNT after a beat with two records.
 
 Busy cycles of a lone pass
 --------------------------
@@ -218,6 +232,33 @@ BUSY_CYCLES then rises by the length of the union of the passes' busy intervals.
 at the clock edge that takes its last beat, or, for a spoke shorter than 128 beats, at the first
 edge at which the next header is offered.
 
+Header held
+-----------
+
+STATUS.header_held shows that the converter has fallen behind the radar. The writer refuses a
+header at a ``clk`` edge at which all of these hold:
+
+* a header is offered (``spk_valid`` and ``spk_header`` high) while no spoke is open
+* CTRL.enable is 1
+* the bank of the new spoke is busy, because the walk that still reads its old spoke has not
+  released it (see Spoke input)
+
+The refusal is registered at that edge, as a stray beat or a short spoke is, so its event falls in
+the core cycle that follows the edge, and the flag is 1 from the end of that cycle. It then stays 1
+until a COUNTER_CLEAR write or a core reset clears it. A header offered in mid-spoke ends the open
+spoke at its first edge and is judged as above from the next edge on.
+
+A header that waits only for CTRL.enable never sets the flag, nor does a header whose bank is free
+when it is offered with CTRL.enable at 1, which is taken in its second cycle. Note that
+``spk_ready`` is registered and rises only for a beat already seen waiting, so it is low in the
+first cycle of every header, and the flag does not follow from ``spk_ready`` at the port.
+
+A refusal whose event falls in the cycle of a COUNTER_CLEAR write leaves the flag at 1, as a
+counted event in the cycle of a clear is counted after it. Writes to SPOKE_ERRORS and
+SHORT_SPOKES leave the flag as it is, and STATUS cannot be written (see Error responses). A core
+reset clears the flag, and an APB reset alone leaves it as it is. After a core reset CTRL.enable is
+0, so a header offered through the reset waits without setting the flag.
+
 Error responses
 ---------------
 
@@ -231,6 +272,29 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
 ``apb_prdata`` is 0 on writes and on responses with ``apb_pslverr``. A read of
 COUNTER_CLEAR returns 0 without error. An access to THRESHOLD ends with an error only while the
 bridge sees the core in reset.
+
+Release 1.4
+-----------
+
+Release 1.5 is release 1.4 changed in metal alone, and a part in the field may be either. The two
+differ in these three items of the register file and in nothing else that the ports show.
+
+==========================  ==========================================  ==========================
+Item                        Release 1.5                                 Release 1.4
+==========================  ==========================================  ==========================
+ID                          0x52534302                                  0x52534301
+COUNTER_CLEAR write         clears BUSY_CYCLES, PIXEL_COUNT,            clears BUSY_CYCLES and
+                            SPOKE_ERRORS, SHORT_SPOKES and              PIXEL_COUNT
+                            STATUS.header_held
+STATUS bit 5                header_held                                 reads 0
+==========================  ==========================================  ==========================
+
+Software tells the releases apart by ID bits 7:0, which read 0x02 in release 1.5 and 0x01 in
+release 1.4. In release 1.4 SPOKE_ERRORS and SHORT_SPOKES are cleared only by a write to their own
+offset and by the core reset, so a common interval for all four statistics takes three writes,
+which are served in different core cycles. The streams, the records and their order, the cycle
+behaviour at ``spk_`` and ``pix_``, the other registers, the error responses and the resets are
+the same in both releases.
 
 
 Video threshold
@@ -336,26 +400,43 @@ Resets
 Each reset asserts asynchronously and releases through a two-flop synchronizer in its own clock.
 ``test_mode`` bypasses both synchronizers, so in test mode the reset pins act directly.
 
-==============  ===============================================  ===============================================
-Part            ``rst_n`` alone                                  ``presetn`` alone
-==============  ===============================================  ===============================================
-spoke input     ``spk_ready`` low. A spoke in progress is lost,  no effect
-                and the source starts again with a header
-pixel output    ``pix_valid`` low at once. Records not yet       no effect
-                accepted are lost
-core state      pipeline and FIFO emptied, all banks empty,      no effect
-                spoke numbering from 0, leading azimuth and
-                wedge end invalid, pending scale dropped,
-                pending and active thresholds cleared
-registers       reset values of the register table               no effect
-APB             each access ends with ``apb_pslverr`` and has    bridge idle and ``apb_pready`` low. An access
-                no effect (see Concurrent events for an access   in progress is abandoned. If the core has seen
-                already waiting)                                 its request, it serves it once with the held
-                                                                 address and data
-==============  ===============================================  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
 
-With both resets together the block behaves as after ``rst_n`` alone, and the bridge is also idle.
-The two may be released in either order.
+   * - Part
+     - ``rst_n`` alone
+     - ``presetn`` alone
+     - Both together
+   * - spoke input
+     - ``spk_ready`` low. A spoke in progress is lost, and the source starts again with a header
+     - no effect
+     - as ``rst_n`` alone
+   * - pixel output
+     - ``pix_valid`` low at once. Records not yet accepted are lost
+     - no effect
+     - as ``rst_n`` alone
+   * - core state
+     - pipeline and FIFO emptied, all banks empty, spoke numbering from 0, leading azimuth and
+       wedge end invalid, pending scale dropped, pending and active thresholds cleared
+     - no effect
+     - as ``rst_n`` alone
+   * - registers
+     - reset values of the register table
+     - no effect
+     - as ``rst_n`` alone
+   * - STATUS.header_held
+     - 0
+     - unchanged
+     - 0
+   * - APB
+     - each access ends with ``apb_pslverr`` and has no effect (see Concurrent events for an
+       access already waiting)
+     - bridge idle and ``apb_pready`` low. An access in progress is abandoned. If the core has
+       seen its request, it serves it once with the held address and data
+     - as ``rst_n`` alone, and the bridge is also idle
+
+The two resets may be released in either order.
 
 The hold bank is not cleared. The first pass after a core reset only starts pixels, so no byte
 stored before the reset is merged.
@@ -464,7 +545,15 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - CTRL.enable changed in the cycle a header is taken
      - The header is taken or waits. The order is free.
    * - Counter event in the cycle of its clear
-     - The clear applies first and the event is counted after it.
+     - The clear applies first and the event is counted after it. This holds for a COUNTER_CLEAR
+       write as for a write to the count's own offset.
+   * - Refused header in the cycle of a COUNTER_CLEAR write
+     - The clear applies first and the refusal sets STATUS.header_held after it, so the flag reads
+       1 (see Registers, section Header held).
+   * - CTRL.enable set while a header waits for its bank
+     - STATUS.header_held is set if an edge sees CTRL.enable at 1 while the bank is still busy,
+       and stays as it was if the bank is released first. Where the release and the CTRL write
+       fall in one core cycle, the outcome is free.
    * - Counter saturation
      - SPOKE_ERRORS and SHORT_SPOKES stop at 0xFFFF until a write clears them. BUSY_CYCLES and
        PIXEL_COUNT wrap to 0 after 0xFFFFFFFF.
