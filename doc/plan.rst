@@ -1183,7 +1183,7 @@ function, RTL behaviour, clock, outline, pins, pin order, modes and targets are 
 1.3. The layout adds 36 clusters of spare cells, and the low byte of ID becomes a metal revision
 that a change of metal can set. A later fix then needs new masks only for met1 to met4, their
 vias and the contacts up to met1, and every other mask of release 1.4 stays in use. Release 1.5
-is planned as the first such change.
+is the first such change (see Metal revision 0x02).
 
 What a change may touch
 -----------------------
@@ -1407,15 +1407,15 @@ Metal-only trial
 
 A trial change shows that the base can be changed in metal alone and signed off. It runs on a
 copy of the routed base by the functional ECO method of release 1.1, and is not released. The
-project's sources stay as they are. The trial's changes live in ``eco/metal/`` as patches,
-which ``make metal-source`` applies to a copy of the RTL, the model, the testbench and the
-cases: ``METAL_REVISION`` 0x02, a sticky output stall flag in STATUS bit 5 (set in a cycle in
+project's sources stay as they are. The trial's changes are patches in ``eco/metal/`` at commit
+ff9cd04, which ``make metal-source`` applies to a copy of the RTL, the model, the testbench and
+the cases: ``METAL_REVISION`` 0x02, a sticky output stall flag in STATUS bit 5 (set in a cycle in
 which ``pix_valid`` is high and ``pix_ready`` low, cleared by the core reset), the testbench's ID
 of 0x52534302 with a check of the flag at the end of every run, and one new case,
 ``output_stall``. ``make metal-synth`` synthesizes the patched RTL, which the changed layout is
 proved equal to.
 
-``make metal-eco`` is the flow stage that release 1.5 will use. It copies the base's routed
+``make metal-eco`` is the flow stage that release 1.5 uses. It copies the base's routed
 database from before the fill into the trial's own build folder and makes the change there:
 
 * The stall flag takes a ``clk`` spare flop of the cluster nearest ``pix_valid``, reset from the
@@ -1457,6 +1457,172 @@ wire                              2.940 m          2.943 m
 
 The stage took 2 minutes on four threads from the routed base, 6 s of it for the change itself,
 and sign-off of ``rsc_metal`` 30 minutes on six threads, nearly all of it in DRC.
+
+
+Metal revision 0x02
+===================
+
+Release 1.5 is release 1.4 changed in metal alone, the first such change on the base. Release 1.4
+is signed off at commit 904380d (run 17). A change of this kind is what chip integration asks for
+once the base layers are committed to masks, so every cell in its place and orientation, the pins,
+the outline and every layer that the change does not route on stay exactly as released. Only
+signal wires, their vias and their fill change. The block ``rsc`` stays as released in 1.4, and
+release 1.5 is signed off as its level ``rsc_metal``.
+
+Function
+--------
+
+The display software asks for two changes, both in the register file's view of the spoke input. A
+COUNTER_CLEAR write also clears SPOKE_ERRORS and SHORT_SPOKES, so that one write starts a common
+interval for every statistic. STATUS bit 5, header_held, is a sticky flag that is set when the
+writer refuses a header because the header's bank is still being walked while CTRL.enable is 1,
+which shows that the converter has fallen behind the radar. A COUNTER_CLEAR write and the core
+reset clear it. ID reads 0x52534302. The Radar scan converter interface, section Registers, gives
+the exact rules and the values of release 1.4, since a part in the field may be either.
+
+The flag follows the writer's own refusal, not the port. ``spk_ready`` is a register raised only
+for a beat already seen waiting, so it is low in the first cycle of every header, and a flag set on
+``spk_ready`` low at the port would be set by every spoke (Design review, Release 1.5 plan, N1).
+A header shown through a core reset waits for CTRL.enable, which the reset leaves at 0, so only
+refusals with CTRL.enable at 1 set the flag and STATUS still reads 0 after a core reset (N2). The
+refusal passes through one register, as the writer's stray-beat and short-spoke events do, so the
+flag and the counts meet a clear in the same cycle (N4).
+
+Nothing on the pixel path, in the writer's handshake, in throughput or in the cycle behaviour at
+``spk_`` and ``pix_`` changes, so the record stream of every bench run equals release 1.4's.
+
+Sources
+-------
+
+Release 1.5 is made by the method of release 1.1 and of the trial. The project's RTL, model,
+testbench and cases stay as released in 1.4, the testbench and cases as locked, and the change is
+a set of patches in ``eco/metal/`` that ``make metal-source`` applies to copies. These patches take
+the place of the trial's, and the trial (run 16) is rebuilt from commit ff9cd04, the last that
+holds its patches. ``make metal-cases`` writes the patch of the cases from the patched model, and
+``make metal-synth`` synthesizes the patched RTL, which the changed layout is proved equal to.
+
+In the patched RTL the writer registers ``header_refused`` from a header offered outside an open
+spoke with CTRL.enable at 1 and its bank busy. The register file holds ``header_held``, whose next
+state is ``header_refused | (header_held & ~counter_clear)``, and reads it as STATUS bit 5. The
+clears of SPOKE_ERRORS and SHORT_SPOKES take ``counter_clear`` as a further term, and
+``METAL_REVISION`` is 0x02.
+
+Change on the routed base
+-------------------------
+
+``make metal-eco`` makes the change on a copy of release 1.4's routed database from before the
+fill, with the trial's stage. It reconnects spare cells and tie outputs, routes only the changed
+nets while every other net is held, and checks that no cell was added, removed, resized or moved.
+
+* The COUNTER_CLEAR decode is ORed into the clear of SPOKE_ERRORS and of SHORT_SPOKES, both into
+  the enable of each count's clock gate and into its next state, with spare gates of the west-end
+  clusters beside the register file. The change takes the decoded clear nets where the base
+  netlist holds them. Where synthesis folded a clear into its counter, the change rebuilds the net
+  from spare gates, and its run record says so.
+* Spare gates form the refusal from the writer's own nets (a header offered, no spoke open,
+  CTRL.enable, the bank's busy bit), and a ``clk`` spare flop beside the writer registers it.
+* One net carries the registered refusal west to a ``clk`` spare flop beside the register file,
+  which holds the flag. Spare gates there form its next state and merge it into the read value of
+  STATUS bit 5, so the clear and the read stay local to the register file. ``spare_00`` and
+  ``spare_01`` clock their flops from ``pclk``, so the flag takes the nearest cluster on ``clk``.
+* Both flops take the core reset net after its synchronizer on RESET_B, and the GATE of each of
+  their clusters' clock gates moves from ``test_mode`` to the tie's high output. A GATE on the
+  tie's low output would read as a stopped clock in sign-off's timer.
+* Revision bit 0 moves to its tie's low output and bit 1 to its tie's high output, which gives
+  0x02.
+
+Opening a cluster's gate also clocks that cluster's other spare flop in every cycle. The spare
+report names such flops, so that no later change plans them as gated registers (N6).
+
+The refusal's net runs from the writer in the north band through a channel cluster into the south
+band and west along it. Each repeated hop is sized from the antenna limit of its layer for the
+receiving pin and from the slew limit, not from a fixed distance. The long runs lie on met2, whose
+thin metal allows a longer hop within the antenna ratio, and the met3 runs are kept within their
+limit. With met4 held, the trial's repeat of 450 um at most would stop the net at its first hop,
+since the north band's clusters stand 572 um apart, and one met3 hop of that length into a
+``buf_4`` input breaks the antenna ratio with no free layer above to jump to (N3). An antenna is
+cured by a jump up to met3 first and by the nearest free spare diode after.
+
+A base net that loses a pin keeps its other wires, and only the branch to the lost pin is cut, so
+that no wire of the base on a held layer is ripped up (N5). This covers the ``test_mode`` leaf at
+each opened gate, the clear nets of the counts, the D net of the read bit and the revision bits.
+
+Masks
+-----
+
+A metal-only change is priced by the masks that it cuts again, so release 1.5 routes on as few
+layers as timing and the antenna rule allow. Its signal routes lie on met1 to met3, with met4, via3
+and met4's fill held as well as met5, via4 and met5's fill. Fill is removed and redone only on the
+layers that the change routes on. If met4 must carry part of the change, the run record names the
+net and the reason, and via3 and met4 join the changed masks.
+
+=======================================  =======================================================
+Target                                   Release 1.5
+=======================================  =======================================================
+cells added, removed, resized and moved  0 of each
+layers of the change's routes            met1 to met3
+held layers                              met4, via3, met5, via4, the fill of met4 and met5, and
+                                         every layer below mcon
+changed masks                            mcon, met1, via, met2, via2 and met3 at most
+=======================================  =======================================================
+
+The project's changed-mask list compares release 1.5's GDS with release 1.4's layer by layer and
+gives each layer that differs with its name, its GDS layer and datatype, and the shapes added and
+removed. It fails on a changed layer outside the set above, on a layer that it cannot name and on
+a file that it cannot read, and a copy of release 1.5's GDS with one shape added on a base layer
+must make it fail. The Integration notes carry the list as the masks to order.
+
+Sign-off
+--------
+
+Level ``rsc_metal``, whose locked limits equal the block's, is signed off in full on the release
+layout, not only in the checks that a change of metal touches. Its run covers lock, design, the
+bench with the patched testbench and cases, gate-level simulation, coverage and mutants of the
+patched RTL at the block's bars, equivalence to the resynthesized patched RTL, crossings,
+structure, timing in both modes at every corner, placement, routing, antennas, the grid, power on
+the workload within 130 mW, IR drop, DRC and LVS. Its frozen check runs against release 1.4's
+routed DEF and keeps the ports, pins, pin order, outline and base layers, with met4, via3, met5
+and via4 named as held. Its goals hold the cells added, removed, resized and moved at 0, and the
+release bars follow with ``--release`` after a run with ``--record``.
+
+``make signoff`` rebuilds the block ``rsc`` to the bit of release 1.4, whose DEF and GDS must equal
+those of run 17, and signs it off as before. It then builds the metal level and runs its sign-off.
+The project's own checks run on release 1.5's layout as on the base:
+
+* skew and IR drop per rail
+* the scan shift through all eight chains, with the used spare flops in their chains
+* the four-state check, with STATUS bit 5 and the flag known after reset
+* the spare report, which lists the spares that the change uses as used, checks the rest against
+  the tie map, gives the reach over the unused spares and names the flops clocked in every cycle
+* the record stream of the twelve bench runs, equal to that of release 1.4's netlist
+* the changed-mask list
+
+The IHP reference of release 1.5 is synthesized from the patched RTL (``make metal-reference``),
+so that the shipping part and the second source keep one function. It must meet 80 MHz at slow, be
+proved equal to the patched RTL and give a pixel stream equal to that of release 1.5's sky130hd
+netlist.
+
+Tests
+-----
+
+The patched testbench reads ID 0x52534302 after every reset, and every locked check of release
+1.4's bench still holds. The locked run threshold_change shows a header through a core reset and
+still finds STATUS at 0 after it. New cases, written from the interface, cover the flag and the
+clear:
+
+* a header held while its bank is busy with CTRL.enable at 1 sets the flag, which reads 1 until a
+  COUNTER_CLEAR write clears it
+* a refusal whose event falls in the cycle of the clear leaves the flag at 1
+* a COUNTER_CLEAR write clears SPOKE_ERRORS and SHORT_SPOKES, and an event in its cycle is counted
+  after it
+* a header held while CTRL.enable is 0, and a paced run in which every header is taken in its
+  second cycle with CTRL.enable at 1 and its bank free, both end with the flag at 0
+* the core reset alone, the APB reset alone and both together, with the flag set and in
+  mid-traffic, each followed by an access in the first cycle after the reset ends
+
+The patched testbench passes at gate level on release 1.5's routed netlist and fails on release
+1.4's. Each new behaviour is caught by a mutant of the patched RTL or a fault entry of level
+``rsc_metal`` that fails a named run, the refusal term among them (N1).
 
 
 IHP reference and port record
