@@ -16,7 +16,10 @@ release 1.3, the 100 MHz grade, whose plan was read against the requirements, th
 specification, interface, constraints and RTL, and the run records. The fourth, under Release 1.4
 plan, holds those of release 1.4, the base for metal-only changes, whose plan was read against
 the requirements, the released specification and interface, the flow's configuration, the
-testbench and the run records. A serious fault gives wrong pictures in normal use or misses a
+testbench and the run records. The fifth, under Release 1.5 plan, holds those of release 1.5,
+metal revision 0x02 of release 1.4, whose plan was read against the requirements, the release 1.4
+base as built (the writer, the register file, the trial's stage and its record) and the kit's
+antenna rules. A serious fault gives wrong pictures in normal use or misses a
 target, a moderate one does so only in a corner case or has a known fix outside the RTL, and a
 minor one is an error in the plan's figures or drawings.
 
@@ -545,3 +548,80 @@ unless another run is named. The metal-only trial on that layout is run 16.
      - the trial's antenna check and hold slack (run 16): no antenna left after the route, no
        spare diode used, hold +0.116 ns at ff as on the base. The delay cell on ``pix_ready``
        kept the port's hold
+
+
+Release 1.5 plan
+================
+
+Three findings were serious, and the plan of release 1.5 was fixed before any work on it. No run
+has measured them yet, so each row names the check or run that is to cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - N1
+     - The plan set the flag on a header offered with ``spk_ready`` at 0. ``spk_ready`` is a
+       register raised only for a beat already seen waiting, so it is 0 in the first cycle of
+       every header, and every spoke set the flag. A bench that computed the flag by the same
+       port rule agreed, so the planned cases with a held header passed, and the ``spk_ready``
+       term was so nearly redundant that its mutant survived.
+     - serious
+     - The flag is set by the writer's refusal, formed from the writer's own nets: a header
+       offered outside an open spoke with CTRL.enable at 1 and its bank busy.
+     - a paced bench run in which every header is taken in its second cycle, which must end with
+       the flag at 0, and a mutant or fault of level ``rsc_metal`` on the refusal term that fails
+       it. Planned, not yet run
+   * - N2
+     - A header shown through a core reset in the locked run threshold_change waits for
+       CTRL.enable, which the reset leaves at 0. A flag that also took a header held with
+       CTRL.enable at 0 read 1 before software could read STATUS, and the locked check of STATUS
+       after the core reset failed.
+     - serious
+     - Only refusals with CTRL.enable at 1 set the flag, which is the case of a converter behind
+       the radar, so STATUS still reads 0 after a core reset.
+     - the patched bench's threshold_change run with its check of the reset values, and a header
+       held with CTRL.enable at 0 that must end with the flag at 0. Planned, not yet run
+   * - N3
+     - With met4 held, the north band's clusters stand 572 um apart and the trial's stage repeats
+       a net every 450 um at most, so it stopped at the first hop. One met3 hop of 572 um from a
+       ``buf_4`` into a ``buf_4`` input exceeds the antenna ratio (about 3,700 against 2,956),
+       and a jump to a higher layer would need the held met4.
+     - serious
+     - One registered net crosses the block. The refusal is registered beside the writer,
+       carried through a channel cluster into the south band on met2 with its met3 runs within
+       the antenna limit, and held in a flop beside the register file, where the clear and the
+       read merge are local. Each hop is sized from its layer's antenna limit for the receiving
+       pin and from the slew limit. Where met4 must be used, the run record names the net and
+       the reason.
+     - the routing and antenna checks of level ``rsc_metal`` on the release layout, and the
+       changed-mask list against release 1.4's GDS. Not yet run
+   * - N4
+     - The counts take events registered one cycle after the transfer at the port, but the flag
+       was set at the port edge itself. A refusal and a stray beat at the edge before a clear
+       then left SPOKE_ERRORS at 1 and the flag at 0.
+     - minor
+     - The refusal is registered once, so the flag follows the counts' event cycle, and the
+       interface states that cycle for both.
+     - a bench case that places a refusal's event in the cycle of a COUNTER_CLEAR write, with the
+       flag at 1 after it. Planned, not yet run
+   * - N5
+     - The stage ripped up the whole wire of a base net that loses a pin (the ``test_mode`` leaf
+       at an opened gate, the clear nets of the counts, the D net of the read bit, the revision
+       bits), so a met4 segment of the base could vanish while the new wires lay on met3 alone.
+     - minor
+     - Only the branch to the lost pin is cut, and the rest of the base net stays.
+     - the frozen check of level ``rsc_metal`` with met4 and via3 held, and the changed-mask
+       list. Not yet run
+   * - N6
+     - A cluster's clock gate serves both of its flops, so opening it for the used flop leaves
+       the other clocked in every cycle, and the tie-map check still passes that flop.
+     - minor
+     - The spare report lists such flops as clocked in every cycle, so that no later change plans
+       them as gated registers.
+     - the spare report on the release 1.5 layout. Not yet run
