@@ -136,3 +136,32 @@ metal-reference-handoff: metal-source $(METAL_STREAM_SYNTH)
 	$(METAL_REFERENCE) handoff-reference
 
 metal-reference: metal-reference-handoff
+
+# changed masks of the metal-only change against the base's stream
+# Neither stream is built here, so the list fails until both exist. The table goes to the
+# change's folder for the hand-off notes.
+MASK_SET = eco/metal/masks.txt
+MASK_KIT_LAYERS = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+MASK_BASE_GDS ?= $(FINAL)/rsc.gds
+MASK_CHANGE_GDS ?= $(METAL_FINAL)/rsc.gds
+MASK_LIST = $(METAL_BUILD)/masks
+MASK_COMPARE = python3 scripts/mask_list.py --set $(MASK_SET) --layers $(MASK_KIT_LAYERS) --top rsc
+
+.PHONY: mask-list mask-list-bad
+
+mask-list:
+	$(MASK_COMPARE) $(MASK_BASE_GDS) $(MASK_CHANGE_GDS) --table $(MASK_LIST)/mask_list.rst
+
+# a copy of the base with one poly box added, which the list must refuse by the layer's name
+MASK_BAD_BOX = 100000, 100000, 101000, 101000
+
+mask-list-bad:
+	@mkdir -p $(MASK_LIST)/bad
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.cell("rsc").shapes(layout.layer(66, 20)).insert(db.Box($(MASK_BAD_BOX))); layout.write(sys.argv[2])' \
+	  $(MASK_BASE_GDS) $(MASK_LIST)/bad/rsc.gds
+	@if $(MASK_COMPARE) $(MASK_BASE_GDS) $(MASK_LIST)/bad/rsc.gds > $(MASK_LIST)/bad/mask_list.log 2>&1; then \
+	  echo "mask-list-bad: the list passed with a poly box added"; exit 1; fi
+	@grep -E '^(poly\.drawing |mask_list: FAIL)' $(MASK_LIST)/bad/mask_list.log
+	@grep -qE '^mask_list: FAIL .*poly\.drawing \(66/20\) is outside the stated set' $(MASK_LIST)/bad/mask_list.log \
+	  || { echo "mask-list-bad: the list failed without naming poly.drawing"; exit 1; }
