@@ -116,26 +116,74 @@ proc spare {cluster role} {
   cell spare_${cluster}_$role
 }
 
-# the nearest cluster to a register that none of the chosen ones is, optionally on one clock
-proc nearest_cluster {anchor {clock ""}} {
-  set place [centre [register $anchor]]
+proc cluster_of {inst} {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> number]} {
+    error "metal: [$inst getName] is not a spare cell"
+  }
+  return $number
+}
+
+# a free spare of one of the roles in the nearest cluster to a place, optionally on one clock,
+# taken for a row of the change
+# A flop's clock gate opens for good, so its GATE pin leaves the test_mode net. Where that net
+# runs on a held layer the cluster is passed over: held during the route, the net keeps its
+# other wire but loses the gate's area, and its SCE branch then breaks the antenna rule.
+set touched [dict create]
+proc take {place roles row {clock ""}} {
   set best ""
   dict for {number properties} $::clusters {
-    if {$number in $::chosen} continue
     if {$clock ne "" && [dict get $properties clock] ne $clock} continue
-    set reach [distance $place [dict get $properties place]]
-    if {$best eq "" || $reach < $best_reach} {
-      set best $number
-      set best_reach $reach
+    if {$clock ne "" && [on_held_layers [pin_net [spare $number gate] GATE]]} continue
+    foreach role $roles {
+      set inst [spare $number $role]
+      if {[dict exists $::touched [$inst getName]]} continue
+      set reach [distance $place [dict get $properties place]]
+      if {$best eq "" || $reach < $best_reach} {
+        set best $inst
+        set best_reach $reach
+      }
+      break
     }
   }
   if {$best eq ""} {
-    error "metal: no free cluster near $anchor"
+    error "metal: no free spare for $row"
   }
-  lappend ::chosen $best
-  puts [format "metal: cluster %s for %s, %.0f um away, on %s" $best $anchor [expr {$best_reach * $::to_um}] \
-    [dict get $::clusters $best clock]]
+  dict set ::touched [$best getName] $row
   return $best
+}
+
+proc cut_layer {via} {
+  dict get {li1 mcon met1 via met2 via2 met3 via3 met4 via4} [[$via getBottomLayer] getName]
+}
+
+# shapes of a net's wire on each layer, vias by their cut layer
+set shape_itr [odb::dbWireShapeItr]
+set wire_shape [odb::dbShape]
+proc layer_counts {net} {
+  set counts [dict create]
+  if {[$net getWire] eq "NULL"} {
+    return $counts
+  }
+  $::shape_itr begin [$net getWire]
+  while {[$::shape_itr next $::wire_shape]} {
+    if {[$::wire_shape isVia]} {
+      dict incr counts [cut_layer [$::wire_shape getTechVia]]
+    } else {
+      dict incr counts [[$::wire_shape getTechLayer] getName]
+    }
+  }
+  return $counts
+}
+set held_layers {met4 via3 met5 via4}
+
+proc on_held_layers {net} {
+  set counts [layer_counts $net]
+  foreach layer $::held_layers {
+    if {[dict exists $counts $layer]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # nets that carry a net's value through buffers, delay cells and inverters, without ports, each
@@ -155,7 +203,7 @@ proc copies {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {__(buf|dlygate)[a-z0-9]*_[0-9]+$} $master]} {
+      if {[regexp {__(buf|clkbuf|dlygate)[a-z0-9]*_[0-9]+$} $master]} {
         set output [[$inst findITerm X] getNet]
         set flip 0
       } elseif {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
@@ -177,7 +225,12 @@ proc copies {net} {
 proc nearest_copy {net inst {polarity ""}} {
   set place [centre $inst]
   set best ""
-  foreach {copy inverted} [copies $net] {
+  set found [copies $net]
+  set free [lmap {copy inverted} $found {expr {[on_held_layers $copy] ? [continue] : [list $copy $inverted]}}]
+  if {[llength $free]} {
+    set found [concat {*}$free]
+  }
+  foreach {copy inverted} $found {
     if {$polarity ne "" && $inverted != $polarity} continue
     foreach iterm [$copy getITerms] {
       set reach [distance $place [centre [$iterm getInst]]]
@@ -191,26 +244,6 @@ proc nearest_copy {net inst {polarity ""}} {
     error "metal: no copy of [$net getName] to tap"
   }
   return $best
-}
-
-# The value itself, from the nearest copy: an inverted one goes through a free inverter of the
-# cluster, and with none free the nearest true copy is taken.
-proc true_copy {net inst cluster} {
-  lassign [nearest_copy $net $inst] copy inverted
-  if {!$inverted} {
-    return $copy
-  }
-  foreach role {inv_0 inv_1} {
-    set inverter [spare $cluster $role]
-    if {[dict exists $::touched [$inverter getName]]} continue
-    set row [string map {\\ {} [ _ ] {}} [$net getName]]_$cluster
-    dict set ::touched [$inverter getName] $row
-    set output [odb::dbNet_create $::block metal_$row]
-    connect [$inverter findITerm Y] $output
-    lappend ::plan $inverter A $copy
-    return $output
-  }
-  lindex [nearest_copy $net $inst 0] 0
 }
 
 # logic cones of the base
@@ -332,7 +365,10 @@ proc status_select {} {
               }
               if {$match} {
                 puts "metal: STATUS select [$net getName] beside $anchor, [expr {$polarity ? "true" : "false"}] on a read of 0x00C"
-                return [list $net $polarity]
+                if {![on_held_layers $net]} {
+                  return [list $net $polarity]
+                }
+                lappend held_selects $net $polarity
               }
             }
           }
@@ -340,77 +376,413 @@ proc status_select {} {
       }
     }
   }
+  if {[info exists held_selects]} {
+    return [lrange $held_selects 0 1]
+  }
   error "metal: no STATUS read select found in the base"
 }
 
-set chosen {}
-set read_cluster [nearest_cluster u_regs.response_data\[5\]]
-set flag_cluster [nearest_cluster u_output.pix_valid clk]
-lassign [status_select] select_net select_polarity
+# nets of the base by function
+# A net is taken for what its cone computes from the registers named, tried on a set of leaf
+# values; the equivalence check of the result proves the choice.
+proc cone_value {values} {
+  foreach {leaf name} $::cone_leaves {
+    set value($leaf) [dict get $values $name]
+  }
+  foreach {net function inputs} $::cone_nodes {
+    array unset in
+    foreach {pin input} $inputs {
+      set in($pin) $value($input)
+    }
+    set value($net) [expr $function]
+  }
+  return $value([lindex $::cone_nodes end-2])
+}
 
-# the change
-# Each row is a spare cell: its cluster, its role and its inputs, pin by pin. Its output drives a
-# new net named after the row. Inputs name a row, a net of the base by name (n:NAME), a register's
-# output (q:NAME), the net at a register's D pin (d:NAME), the reset at a register's RESET_B pin
-# (r:NAME), a port behind its input buffer (p:NAME) or the cluster tie's outputs (high, low).
-# Where the base holds buffered copies of a net, the copy nearest the spare is taken.
-set change [list \
-  stalled_ready_late   $flag_cluster    delay   {A p:pix_ready} \
-  stalled_valid_low    $flag_cluster    inv_0   {A q:u_output.pix_valid} \
-  stalled_flag_low     $flag_cluster    inv_1   {A stalled_flag} \
-  stalled_next         $flag_cluster    oai     {A1 stalled_valid_low A2 stalled_ready_late B1 stalled_flag_low} \
-  stalled_far_0        $flag_cluster    buffer  {A stalled_flag} \
-]
-
-# The flag crosses the block from the output unit to the register file. Spare buffers of the
-# clusters on the way repeat it every 450 um at most, so that its slew stays within the limit.
-set reach_limit [expr {450.0 / $to_um}]
-set here [dict get $clusters $flag_cluster place]
-set there [dict get $clusters $read_cluster place]
-set repeats 0
-while {[distance $here $there] > $reach_limit} {
-  set best ""
-  dict for {number properties} $clusters {
-    if {$number in $chosen} continue
-    set place [dict get $properties place]
-    if {[distance $here $place] > $reach_limit || [distance $place $there] >= [distance $here $there]} continue
-    if {$best eq "" || [distance $place $there] < [distance $best_place $there]} {
-      set best $number
-      set best_place $place
+proc fanin {net depth} {
+  set found [list $net]
+  set driver [$net getFirstOutput]
+  if {$depth == 0 || $driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+    return $found
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found {*}[fanin [$iterm getNet] [expr {$depth - 1}]]
     }
   }
-  if {$best eq ""} {
-    error "metal: no spare buffer on the way to cluster $read_cluster"
-  }
-  lappend chosen $best
-  lappend change stalled_far_[expr {$repeats + 1}] $best buffer [list A stalled_far_$repeats]
-  incr repeats
-  set here $best_place
-  puts "metal: cluster $best repeats the flag"
+  return [lsort -unique $found]
 }
+
+# the nets near some pins that give a function of the leaves on the vectors, each with its
+# polarity (1 where true), and of them the root, whose driver reads none of the others
+proc find_function {label nets leaves vectors} {
+  set candidates {}
+  foreach net $nets {
+    lappend candidates {*}[fanin $net 8]
+  }
+  set found [dict create]
+  foreach net [lsort -unique $candidates] {
+    if {![cone $net $leaves] || ![llength $::cone_nodes]} continue
+    if {[llength [lsort -unique [dict values $::cone_leaves]]] != [llength $leaves]} continue
+    foreach polarity {1 0} {
+      set match 1
+      foreach {values wanted} $vectors {
+        if {[cone_value $values] != ($polarity ? $wanted : !$wanted)} {
+          set match 0
+          break
+        }
+      }
+      if {$match} {
+        dict set found $net $polarity
+      }
+    }
+  }
+  set roots {}
+  dict for {net polarity} $found {
+    set reads 0
+    foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $found [$iterm getNet]]} {
+        set reads 1
+      }
+    }
+    if {!$reads} {
+      lappend roots $net $polarity
+    }
+  }
+  if {[llength $roots] != 2} {
+    error "metal: [expr {[llength $roots] / 2}] root nets give $label"
+  }
+  lassign $roots net polarity
+  puts "metal: $label is [expr {$polarity ? "" : "the complement of "}][$net getName], driven by\
+    [[[$net getFirstOutput] getInst] getName], with [expr {[dict size $found] - 1}] copies"
+  return $roots
+}
+
+proc leaf_values {names setting} {
+  set values [dict create]
+  set bit 0
+  foreach name $names {
+    dict set values $name [expr {($setting >> $bit) & 1}]
+    incr bit
+  }
+  return $values
+}
+
+# decoded writes: write & address == X, with serve = synchronized request & ~acknowledge
+set decode_leaves [concat $address_registers u_bridge.request_write u_regs.request_sync.second_stage u_regs.acknowledge]
+proc write_vectors {address} {
+  expr {srand(7)}
+  set settings [list [expr {$address | (0b011 << 12)}]]
+  for {set bit 0} {$bit < 15} {incr bit} {
+    lappend settings [expr {($address | (0b011 << 12)) ^ (1 << $bit)}]
+  }
+  for {set count 0} {$count < 400} {incr count} {
+    lappend settings [expr {int(rand() * 32768)}]
+    lappend settings [expr {(int(rand() * 8) << 12) | $address}]
+  }
+  set vectors {}
+  foreach setting $settings {
+    set wanted [expr {($setting & 0xfff) == $address && (($setting >> 12) & 7) == 0b011}]
+    lappend vectors [leaf_values $::decode_leaves $setting] $wanted
+  }
+  return $vectors
+}
+
+proc d_nets {prefix count} {
+  set nets {}
+  for {set bit 0} {$bit < $count} {incr bit} {
+    lappend nets [pin_net [register "$prefix\[$bit\]"] D]
+  }
+  return $nets
+}
+
+set functions [dict create]
+dict set functions counter_clear [find_function counter_clear \
+  [concat [pin_net [cell u_regs.busy_cycles_gate.gate] GATE] [d_nets u_regs.busy_cycles 4]] \
+  $decode_leaves [write_vectors 0x020]]
+dict set functions spoke_errors_clear [find_function spoke_errors_clear \
+  [concat [pin_net [cell u_regs.spoke_errors_gate.gate] GATE] [d_nets u_regs.spoke_errors 16]] \
+  $decode_leaves [write_vectors 0x010]]
+dict set functions short_spokes_clear [find_function short_spokes_clear \
+  [concat [pin_net [cell u_regs.short_spokes_gate.gate] GATE] [d_nets u_regs.short_spokes 16]] \
+  $decode_leaves [write_vectors 0x014]]
+
+# the writer's header_ok: enable & ~busy[bank], tried on every setting of its twelve leaves
+set writer_leaves [list u_regs.enable]
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend writer_leaves "u_writer.busy\[$bit\]"
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+  lappend writer_leaves "u_writer.bank\[$bit\]"
+}
+set vectors {}
+for {set setting 0} {$setting < 4096} {incr setting} {
+  set busy [expr {($setting >> (1 + (($setting >> 9) & 7))) & 1}]
+  lappend vectors [leaf_values $writer_leaves $setting] [expr {($setting & 1) && !$busy}]
+}
+dict set functions header_ok [find_function header_ok [list [pin_net [register u_writer.spk_ready] D]] \
+  $writer_leaves $vectors]
+step_done "search"
+
+# antenna and wire limits of a hop
+# A hop's wire may carry the side area that the layer's ratio allows for the gates it reaches,
+# with the ratio taken at the driver's diffusion area. The layers' figures come from the
+# technology LEF and the pins' from the cell LEF.
+proc read_lef_figures {file} {
+  set stream [open $file]
+  set layer ""
+  set macro ""
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER { if {$macro eq ""} { set layer [lindex $words 1] } }
+      MACRO { set macro [lindex $words 1] }
+      PIN { set pin [lindex $words 1] }
+      THICKNESS { dict set ::lef $layer thickness [lindex $words 1] }
+      RESISTANCE { if {[lindex $words 1] eq "RPERSQ"} { dict set ::lef $layer rpersq [lindex $words 2] } }
+      CAPACITANCE { if {[lindex $words 1] eq "CPERSQDIST"} { dict set ::lef $layer cpersq [lindex $words 2] } }
+      EDGECAPACITANCE { dict set ::lef $layer edge [lindex $words 1] }
+      WIDTH { if {$macro eq "" && [lindex $words 2] eq ";"} { dict set ::lef $layer width [lindex $words 1] } }
+      ANTENNADIFFSIDEAREARATIO {
+        dict set ::lef $layer ratio [regexp -all -inline {[0-9.]+} [lrange $words 2 end]]
+      }
+      ANTENNAGATEAREA { dict set ::lef $macro/$pin gate [lindex $words 1] }
+      ANTENNADIFFAREA { dict set ::lef $macro/$pin diff [lindex $words 1] }
+    }
+  }
+  close $stream
+}
+set lef [dict create]
+read_lef_figures $::env(TECH_LEF)
+read_lef_figures $::env(SC_LEF)
+
+proc lef_figure {key name} {
+  if {![dict exists $::lef $key $name]} {
+    error "metal: the LEF gives no $name for $key"
+  }
+  dict get $::lef $key $name
+}
+
+proc ratio_at {layer diff} {
+  set points [lef_figure $layer ratio]
+  set ratio [lindex $points 1]
+  foreach {x y} $points {
+    if {$diff >= $x} {
+      set low_x $x
+      set low_y $y
+      set ratio $y
+    } else {
+      set ratio [expr {$low_y + ($y - $low_y) * ($diff - $low_x) / ($x - $low_x)}]
+      break
+    }
+  }
+  return $ratio
+}
+
+set antenna_margin 0.85
+set slew_limit 0.75
+set slew_margin 1.0
+proc hop_limits {driver receivers} {
+  set diff [lef_figure $driver diff]
+  set gate 0.0
+  set load 0.0
+  foreach receiver $receivers {
+    set gate [expr {$gate + [lef_figure $receiver gate]}]
+    set load [expr {$load + [get_property [lindex [get_lib_pins */$receiver] 0] capacitance]}]
+  }
+  set limits {}
+  foreach layer {met2 met3} {
+    lappend limits [expr {$::antenna_margin * [ratio_at $layer $diff] * $gate / (2.0 * [lef_figure $layer thickness])}]
+  }
+  # a transition of about twice the driver's resistance times its load on met3
+  set width [lef_figure met3 width]
+  set farads [expr {[lef_figure met3 cpersq] * $width + 2 * [lef_figure met3 edge]}]
+  set ohms [expr {[lef_figure met3 rpersq] / $width / 1000.0}]
+  set drive [get_property [lindex [get_lib_pins */$driver] 0] drive_resistance]
+  set length 0
+  while {$length < 5000 && 2.0 * $drive * ($farads * ($length + 10) + $load)
+      + $ohms * $farads * ($length + 10) * ($length + 10) < $::slew_margin * $::slew_limit} {
+    incr length 10
+  }
+  lappend limits $length
+  return $limits
+}
+
+# a route's horizontal and vertical wire between two places, its vertical run in a gap between
+# the macros that lie across its way
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc runs {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set low [expr {min($y0, $y1)}]
+  set high [expr {max($y0, $y1)}]
+  set blocked {}
+  foreach box $::macros {
+    lassign $box left bottom right top
+    if {$top > $low && $bottom < $high} {
+      lappend blocked $left $right
+    }
+  }
+  set edges [list $x0 $x1]
+  foreach {left right} $blocked {
+    lappend edges [expr {$left - 2000}] [expr {$right + 2000}]
+  }
+  set horizontal ""
+  foreach x $edges {
+    set free 1
+    foreach {left right} $blocked {
+      if {$x > $left && $x < $right} {
+        set free 0
+      }
+    }
+    if {!$free} continue
+    set run [expr {$x >= min($x0, $x1) && $x <= max($x0, $x1) ? abs($x0 - $x1) : abs($x0 - $x) + abs($x - $x1)}]
+    if {$horizontal eq "" || $run < $horizontal} {
+      set horizontal $run
+    }
+  }
+  list [expr {$horizontal * $::to_um}] [expr {($high - $low) * $::to_um}]
+}
+
+proc hop_fits {from to driver receivers} {
+  lassign [runs $from $to] horizontal vertical
+  lassign [hop_limits $driver $receivers] vertical_limit horizontal_limit slew_length
+  expr {$horizontal <= $horizontal_limit && $vertical <= $vertical_limit && $horizontal + $vertical <= $slew_length}
+}
+
+proc master_pin {inst pin} {
+  string cat [[$inst getMaster] getName] / $pin
+}
+
+# Repeats a value from a driver to receivers in one place through spare buffers, each hop sized
+# by hop_fits, and gives the row that the receivers read.
+proc carry {source driver_inst driver_pin place receivers} {
+  set base $source
+  set here [centre $driver_inst]
+  set driver [master_pin $driver_inst $driver_pin]
+  set count 0
+  while {![hop_fits $here $place $driver $receivers]} {
+    set best ""
+    dict for {number properties} $::clusters {
+      set buffer [spare $number buffer]
+      if {[dict exists $::touched [$buffer getName]]} continue
+      set there [dict get $properties place]
+      if {[distance $there $place] >= [distance $here $place]} continue
+      if {![hop_fits $here $there $driver [list [master_pin $buffer A]]]} continue
+      if {$best eq "" || [distance $there $place] < [distance $best_place $place]} {
+        set best $buffer
+        set best_place $there
+      }
+    }
+    # a weak driver first drives the nearest buffer that it reaches
+    if {$best eq "" && ![string match *__buf_4/X $driver]} {
+      dict for {number properties} $::clusters {
+        set buffer [spare $number buffer]
+        if {[dict exists $::touched [$buffer getName]]} continue
+        set there [dict get $properties place]
+        if {![hop_fits $here $there $driver [list [master_pin $buffer A]]]} continue
+        if {$best eq "" || [distance $there $here] < [distance $best_place $here]} {
+          set best $buffer
+          set best_place $there
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "metal: no spare buffer takes $source further from [format {(%.0f, %.0f)} {*}[lmap v $here {expr {$v * $::to_um}}]]"
+    }
+    lassign [runs $here $best_place] horizontal vertical
+    set row ${base}_hop_$count
+    dict set ::touched [$best getName] $row
+    lappend ::change $row $best [list A $source] {}
+    puts [format "metal: %s repeats %s, %.0f um across and %.0f um up or down" [$best getName] $source $horizontal $vertical]
+    set source $row
+    set here $best_place
+    set driver [master_pin $best X]
+    incr count
+  }
+  lassign [runs $here $place] horizontal vertical
+  puts [format "metal: the last hop of %s runs %.0f um across and %.0f um up or down" $source $horizontal $vertical]
+  return $source
+}
+
+# the change
+# Each row is a spare cell and its inputs, pin by pin. Its output drives a new net named after the
+# row, or the base net named by a fourth item. Inputs name a row, a net of the base by name
+# (n:NAME), a function found above or its complement (f:NAME, f~NAME), a register's output
+# (q:NAME), the net at a register's D pin (d:NAME), the reset at a register's RESET_B pin
+# (r:NAME), a port behind its input buffer (p:NAME) or the cluster tie's outputs (high, low).
+# Where the base holds copies of a value, the copy nearest the spare is taken.
+set change {}
+set writer_place [centre [register u_writer.writing]]
+set read_place [centre [register u_regs.response_data\[5\]]]
+
+# the refusal, registered beside the writer: a header offered outside an open spoke while
+# enabled with its bank busy
+set refused_flop [take $writer_place {flop_0 flop_1} refused clk]
+set refused_place [centre $refused_flop]
+lappend change \
+  offered_low   [take $refused_place {nand_0 nand_1} offered_low]   {A p:spk_valid B p:spk_header} {} \
+  behind_low    [take $refused_place {nand_0 nand_1} behind_low]    {A f~header_ok B q:u_regs.enable} {} \
+  refused_low   [take $refused_place or refused_low]                {A offered_low B behind_low} {} \
+  refused_next  [take $refused_place {nor_0 nor_1} refused_next]    {A refused_low B q:u_writer.writing} {}
 
 # STATUS bit 5 reads the flag on a read of STATUS: the select, ANDed with the flag and with the
-# access being a read, is ORed into the bit's read value.
-if {$select_polarity} {
-  lappend change \
-    stalled_select_low   $read_cluster    nand_0  [list A n:[$select_net getName] B stalled_far_$repeats] \
-    stalled_selected     $read_cluster    nor_0   {A stalled_select_low B q:u_bridge.request_write}
-} else {
-  lappend change \
-    stalled_select_read  $read_cluster    nor_0   [list A n:[$select_net getName] B q:u_bridge.request_write] \
-    stalled_selected     $read_cluster    and     [list A stalled_select_read B stalled_far_$repeats]
+# access being a read, is ORed into the bit's read value, as ~((~(select & flag) | write) & ~read)
+lassign [status_select] select_net select_polarity
+if {!$select_polarity} {
+  error "metal: the STATUS select [$select_net getName] is false on a read, and the change takes a true one"
 }
+set read_cell [take $read_place {nand_0 nand_1} held_select_low]
+set read_place [centre $read_cell]
+set old_read_cell [take $read_place {inv_0 inv_1} old_read_low]
+set merge_cell [take $read_place oai held_read]
+
+# The counter clear joins each error count's clear at the root of its copies, so that the count's
+# clock gate enable and next state both follow. The root's driver moves to a new net, and the
+# spare gate drives the root in its place, through a spare buffer where the root has many loads.
+set moved_drivers {}
+foreach count {spoke_errors short_spokes} {
+  lassign [dict get $functions ${count}_clear] root polarity
+  set driver [$root getFirstOutput]
+  set place [centre [$driver getInst]]
+  set loads [expr {[llength [$root getITerms]] - 1}]
+  set gate [take $place [expr {$polarity ? "or" : "and"}] ${count}_clear]
+  set inputs [list A ${count}_clear_base B [expr {$polarity ? "f:counter_clear" : "f~counter_clear"}]]
+  if {$loads > 4} {
+    lappend change ${count}_clear_joined $gate $inputs {}
+    lappend change ${count}_clear_buffered [take [centre $gate] buffer ${count}_clear_buffered] \
+      [list A ${count}_clear_joined] [$root getName]
+  } else {
+    lappend change ${count}_clear_joined $gate $inputs [$root getName]
+  }
+  lappend moved_drivers $driver ${count}_clear_base
+}
+
+# the flag beside the register file: the registered refusal, or the flag held but for a counter
+# clear
+set held_flop [take $read_place {flop_0 flop_1} held clk]
+set held_place [centre $held_flop]
+set held_gate [take $held_place aoi held_next_low]
+set held_inverter [take $held_place {inv_0 inv_1} held_next]
+set refused_far [carry refused $refused_flop Q $held_place [list [master_pin $held_gate B1]]]
+set held_far [carry held $held_flop Q $read_place [list [master_pin $read_cell B]]]
 lappend change \
-  stalled_read         $read_cluster    or      {A stalled_selected B d:u_regs.response_data[5]}
+  held_next_low  $held_gate     [list A1 held A2 f~counter_clear B1 $refused_far] {} \
+  held_next      $held_inverter {A held_next_low} {} \
+  held_select_low $read_cell    [list A n:[$select_net getName] B $held_far] {} \
+  old_read_low   $old_read_cell {A d:u_regs.response_data[5]} {} \
+  held_read      $merge_cell    {A1 held_select_low A2 q:u_bridge.request_write B1 old_read_low} {}
 
-# the flag register: a spare flop of the core clock, its data from the row above, its reset the
-# core reset after the synchronizer, and its clock gate opened for good
-set flag_flop [spare $flag_cluster flop_0]
-set flag_gate [spare $flag_cluster gate]
-set flag_net [pin_net $flag_flop Q]
-
-# registers whose D pin moves to a row
-set rewired {u_regs.response_data[5] stalled_read}
+# the flops' connections, and the registers whose D pin moves to a row
+set flops [list $refused_flop refused_next u_writer.writing $held_flop held_next u_regs.acknowledge]
+set rewired {u_regs.response_data[5] held_read}
 
 # metal revision of the change, one tie cell a bit
 set revision 0x02
@@ -434,38 +806,64 @@ proc connect {iterm net} {
   $net setDoNotTouch [lindex $marks 1]
 }
 
-# the cells as the rows name them, and their output nets
-set touched [dict create]
-set outputs [dict create stalled_flag $flag_net]
-foreach {row cluster role inputs} $change {
-  set inst [spare $cluster $role]
-  if {[dict exists $touched [$inst getName]]} {
-    error "metal: [$inst getName] is taken twice"
-  }
-  dict set touched [$inst getName] $row
+# output nets: the flops' own Q nets, the moved drivers' new nets and one per row
+set outputs [dict create refused [pin_net $refused_flop Q] held [pin_net $held_flop Q]]
+foreach {driver row} $moved_drivers {
+  dict set outputs $row [odb::dbNet_create $block metal_$row]
+}
+foreach {row inst inputs target} $change {
   set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   if {[$output getNet] ne "NULL"} {
     error "metal: [$inst getName] already drives [[$output getNet] getName]"
   }
-  set net [odb::dbNet_create $block metal_$row]
-  connect $output $net
+  if {$target eq ""} {
+    set net [odb::dbNet_create $block metal_$row]
+    connect $output $net
+  } else {
+    set net [$block findNet $target]
+  }
   dict set outputs $row $net
 }
 
-proc source_net {source inst cluster} {
+# the value of a net or its complement, from the nearest copy of that polarity, or else through
+# a free inverter of the reading cell's cluster
+proc copy_of {net inst inverted} {
+  if {![catch {nearest_copy $net $inst $inverted} found]} {
+    return [lindex $found 0]
+  }
+  lassign [nearest_copy $net $inst [expr {!$inverted}]] copy
+  set cluster [cluster_of $inst]
+  foreach role {inv_0 inv_1} {
+    set inverter [spare $cluster $role]
+    if {[dict exists $::touched [$inverter getName]]} continue
+    set row [string map {\\ {} [ _ ] {}} [$copy getName]]_inverted_$cluster
+    dict set ::touched [$inverter getName] $row
+    set output [odb::dbNet_create $::block metal_$row]
+    connect [$inverter findITerm Y] $output
+    lappend ::plan $inverter A $copy
+    return $output
+  }
+  error "metal: no free inverter in cluster $cluster for [$net getName]"
+}
+
+proc source_net {source inst} {
   switch -regexp -matchvar match -- $source {
-    {^q:(.*)$} { return [true_copy [pin_net [register [lindex $match 1]] Q] $inst $cluster] }
-    {^n:(.*)$} { return [true_copy [$::block findNet [lindex $match 1]] $inst $cluster] }
+    {^f([:~])(.*)$} {
+      lassign [dict get $::functions [lindex $match 2]] net polarity
+      return [copy_of $net $inst [expr {[lindex $match 1] eq "~" ? $polarity : !$polarity}]]
+    }
+    {^q:(.*)$} { return [copy_of [pin_net [register [lindex $match 1]] Q] $inst 0] }
+    {^n:(.*)$} { return [copy_of [$::block findNet [lindex $match 1]] $inst 0] }
     {^d:(.*)$} { return [pin_net [register [lindex $match 1]] D] }
-    {^r:(.*)$} { return [true_copy [pin_net [register [lindex $match 1]] RESET_B] $inst $cluster] }
+    {^r:(.*)$} { return [copy_of [pin_net [register [lindex $match 1]] RESET_B] $inst 0] }
     {^p:(.*)$} {
       set port [$::block findBTerm [lindex $match 1]]
       if {$port eq "NULL"} {
         error "metal: no port [lindex $match 1]"
       }
-      return [true_copy [$port getNet] $inst $cluster]
+      return [copy_of [$port getNet] $inst 0]
     }
-    {^(high|low)$} { return [pin_net [spare $cluster tie] [expr {$source eq "high" ? "HI" : "LO"}]] }
+    {^(high|low)$} { return [pin_net [spare [cluster_of $inst] tie] [expr {$source eq "high" ? "HI" : "LO"}]] }
     default {
       if {![dict exists $::outputs $source]} {
         error "metal: no row $source"
@@ -483,25 +881,263 @@ proc reconnect {inst pin net} {
   connect $iterm $net
 }
 
-# Every net is found before any pin moves, so that d: names the D net of the base.
+# Every net is found before any pin moves, so that d: names the D net of the base. Each used
+# flop takes its data, the core reset after the synchronizer and its gate opened for good.
 set plan {}
-foreach {row cluster role inputs} $change {
-  set inst [spare $cluster $role]
+foreach {row inst inputs target} $change {
   foreach {pin source} $inputs {
-    lappend plan $inst $pin [source_net $source $inst $cluster]
+    lappend plan $inst $pin [source_net $source $inst]
   }
 }
-lappend plan $flag_flop RESET_B [source_net r:u_output.pix_valid $flag_flop $flag_cluster]
-lappend plan $flag_flop D [dict get $outputs stalled_next]
-lappend plan $flag_gate GATE [source_net high $flag_gate $flag_cluster]
-dict set touched [$flag_flop getName] stalled_flag
-dict set touched [$flag_gate getName] stalled_gate
+foreach {flop row anchor} $flops {
+  set gate [spare [cluster_of $flop] gate]
+  lappend plan $flop RESET_B [source_net r:$anchor $flop]
+  lappend plan $flop D [dict get $outputs $row]
+  lappend plan $gate GATE [source_net high $gate]
+  dict set touched [$gate getName] [dict get $touched [$flop getName]]_gate
+}
 foreach {register row} $rewired {
   lappend plan [register $register] D [dict get $outputs $row]
   dict set touched [[register $register] getName] $row
 }
+foreach {driver row} $moved_drivers {
+  connect $driver [dict get $outputs $row]
+  dict set touched [[$driver getInst] getName] $row
+}
+foreach {row inst inputs target} $change {
+  if {$target ne ""} {
+    connect [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] \
+      [dict get $outputs $row]
+  }
+}
 foreach {inst pin net} $plan {
   reconnect $inst $pin $net
+  puts "metal: [$inst getName]/$pin on [$net getName]"
+}
+foreach name [lsort [dict keys $touched]] {
+  puts "metal: $name [dict get $touched $name]"
+}
+
+# branches of a base net that lead only to pins it lost
+# The router writes each wire path as one element: a segment between two points, a via at a
+# point or a patch at a point. Elements whose shapes touch form a graph. Segments and vias that
+# touch a single other element and no pin of the net are cut, one at a time, a patch goes with
+# the last element it touches, and the rest is written back element by element, so its shapes
+# stay as they were.
+proc wire_elements {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set elements {}
+  set layer ""
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH} {
+      set layer [$decoder getLayer]
+      set type [$decoder getWireType]
+      set last ""
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+      if {$last ne ""} {
+        lappend elements [list segment $layer $type $last $point]
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      lappend elements [list via $layer $type $last $via]
+      set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lappend elements [list patch $layer $type $last [$decoder getRect]]
+    } else {
+      error "metal: [$net getName] has a wire element ($op) that the cut does not handle"
+    }
+  }
+  return $elements
+}
+
+# an element's shapes as {layer xMin yMin xMax yMax}
+proc element_shapes {element} {
+  lassign $element kind layer type first second
+  lassign $first x0 y0
+  switch $kind {
+    segment {
+      lassign $second x1 y1
+      set half [expr {[$layer getWidth] / 2}]
+      return [list [list [$layer getName] [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+        [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]]
+    }
+    via {
+      set shapes {}
+      foreach box [$second getBoxes] {
+        set box_layer [$box getTechLayer]
+        if {$box_layer eq "NULL" || [$box_layer getType] ne "ROUTING"} continue
+        lappend shapes [list [$box_layer getName] [expr {$x0 + [$box xMin]}] [expr {$y0 + [$box yMin]}] \
+          [expr {$x0 + [$box xMax]}] [expr {$y0 + [$box yMax]}]]
+      }
+      return $shapes
+    }
+    patch {
+      lassign $second left bottom right top
+      return [list [list [$layer getName] [expr {$x0 + $left}] [expr {$y0 + $bottom}] [expr {$x0 + $right}] [expr {$y0 + $top}]]]
+    }
+  }
+}
+
+proc touching {first second} {
+  foreach a $first {
+    lassign $a layer x0 y0 x1 y1
+    foreach b $second {
+      lassign $b other u0 v0 u1 v1
+      if {$layer eq $other && $x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc cut_lost_branches {net} {
+  set elements [wire_elements $net]
+  set count [llength $elements]
+  set shapes [lmap element $elements {element_shapes $element}]
+
+  # neighbours, and the pins of the net that each element meets
+  for {set index 0} {$index < $count} {incr index} {
+    set neighbours($index) {}
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    for {set other [expr {$index + 1}]} {$other < $count} {incr other} {
+      if {[touching [lindex $shapes $index] [lindex $shapes $other]]} {
+        lappend neighbours($index) $other
+        lappend neighbours($other) $index
+      }
+    }
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [lmap shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    }]
+  }
+  foreach bterm [$net getBTerms] {
+    set pin_shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pin_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins $pin_shapes
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set meets($index) {}
+    set number 0
+    foreach pin $pins {
+      if {[touching [lindex $shapes $index] $pin]} {
+        lappend meets($index) $number
+      }
+      incr number
+    }
+    set kept($index) 1
+  }
+
+  # pins connected to the first pin's wire, before and after the cut
+  proc reached {count} {
+    upvar neighbours neighbours meets meets kept kept
+    set start ""
+    for {set index 0} {$index < $count} {incr index} {
+      if {$kept($index) && [llength $meets($index)]} {
+        set start $index
+        break
+      }
+    }
+    set found [dict create]
+    if {$start eq ""} {
+      return $found
+    }
+    set seen [dict create $start 1]
+    set queue [list $start]
+    while {[llength $queue]} {
+      set queue [lassign $queue index]
+      foreach pin $meets($index) {
+        dict set found $pin 1
+      }
+      foreach other $neighbours($index) {
+        if {$kept($other) && ![dict exists $seen $other]} {
+          dict set seen $other 1
+          lappend queue $other
+        }
+      }
+    }
+    return $found
+  }
+  set before [reached $count]
+
+  set cut 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    for {set index 0} {$index < $count} {incr index} {
+      if {!$kept($index) || [lindex $elements $index 0] eq "patch" || [llength $meets($index)]} continue
+      set live 0
+      foreach other $neighbours($index) {
+        if {$kept($other) && [lindex $elements $other 0] ne "patch"} {
+          incr live
+        }
+      }
+      if {$live <= 1} {
+        set kept($index) 0
+        incr cut
+        set changed 1
+      }
+    }
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    if {[lindex $elements $index 0] ne "patch" || [llength $meets($index)]} continue
+    set live 0
+    foreach other $neighbours($index) {
+      if {$kept($other) && [lindex $elements $other 0] ne "patch"} {
+        incr live
+      }
+    }
+    if {!$live} {
+      set kept($index) 0
+      incr cut
+    }
+  }
+  if {!$cut} {
+    return {0 {}}
+  }
+  set after [reached $count]
+  if {[dict size $before] != [dict size $after]} {
+    error "metal: cutting [$net getName] leaves [expr {[dict size $before] - [dict size $after]}] of its pins apart from its wire"
+  }
+
+  # the cut pieces by layer, and the wire again without them
+  set cut_layers [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    if {!$kept($index)} {
+      lassign [lindex $elements $index] kind layer type first second
+      dict incr cut_layers [expr {$kind eq "via" ? [cut_layer $second] : [$layer getName]}]
+    }
+  }
+  set encoder [odb::dbWireEncoder]
+  odb::dbWire_destroy [$net getWire]
+  $encoder begin [odb::dbWire_create $net]
+  for {set index 0} {$index < $count} {incr index} {
+    if {!$kept($index)} continue
+    lassign [lindex $elements $index] kind layer type first second
+    $encoder newPath $layer $type
+    $encoder addPoint {*}$first
+    switch $kind {
+      segment { $encoder addPoint {*}$second }
+      via { $encoder addTechVia $second }
+      patch { $encoder addRect {*}$second }
+    }
+  }
+  $encoder end
+  list $cut $cut_layers
 }
 
 # revision bits that the new value flips move to their tie's other output
@@ -531,9 +1167,15 @@ if {$revision_ties != 8} {
 
 # changed nets
 # A net that only gains pins keeps its wires, and the router adds the branches to the new pins.
-# A net that loses a pin loses its wires, so that no stub is left at the pin it no longer has.
+# A net that loses a pin loses only the branch that led to it. One that only loses pins and runs
+# on a held layer is held during the route with the rest of its wire, which the router would
+# otherwise route again on met1 to met3.
 set changed [dict create]
+set held_before [dict create]
+set cut_only [dict create]
 set extended 0
+set cut_nets 0
+set cut_layers [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -548,15 +1190,39 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {[$net getWire] ne "NULL"} {
-    if {$lost} {
-      odb::dbWire_destroy [$net getWire]
-    } else {
-      incr extended
+  set gained [expr {![dict exists $start_pins $name]}]
+  if {!$gained} {
+    foreach pin $pins {
+      if {$pin ni [dict get $start_pins $name]} {
+        set gained 1
+      }
     }
   }
+  dict set held_before $name [layer_counts $net]
+  if {!$gained && [on_held_layers $net]} {
+    dict set cut_only $name 1
+    puts "metal: $name runs on a held layer and only loses [lmap pin [dict get $start_pins $name] {expr {$pin in $pins ? [continue] : $pin}}]"
+  }
+  if {[$net getWire] eq "NULL"} continue
+  if {$lost} {
+    lassign [cut_lost_branches $net] cut layers
+    if {$cut} {
+      incr cut_nets
+      dict for {layer count} $layers {
+        dict incr cut_layers $layer $count
+      }
+    }
+  } else {
+    incr extended
+  }
 }
-puts "metal: [dict size $touched] cells reconnected, [dict size $changed] nets changed, $extended of them extended"
+puts "metal: [dict size $changed] nets changed, $extended of them only extended, $cut_nets cut back ([dict size $cut_only] of them losing pins alone on held layers, held during the route): $cut_layers"
+foreach layer $held_layers {
+  if {[dict exists $cut_layers $layer]} {
+    puts "metal: held layer $layer loses [dict get $cut_layers $layer] pieces of wire that served lost pins alone"
+  }
+}
+puts "metal: [dict size $touched] cells reconnected"
 step_done "reconnection"
 
 # the base held
@@ -582,18 +1248,21 @@ proc signature {net} {
 
 set held [dict create]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+  if {[$net isSpecial] || ([dict exists $changed [$net getName]] && ![dict exists $cut_only [$net getName]])} continue
   dict set held $net [signature $net]
   $net setSpecial
 }
 puts "metal: [dict size $held] nets held"
 step_done "hold"
 
-# route of the changed nets on met1 to met4
-# Bridges alone cure antennas here, since a metal-only change adds no diode cell.
+# route of the changed nets on met1 to met3
+# Met4, via3 and everything above stay as the base has them, so the changed masks are those of
+# met3 and below.
 source $::env(FASTROUTE_TCL)
+set_routing_layers -signal met1-met3
 global_route -congestion_iterations 50
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_metal_route_drc.rpt -bridge_antennas -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_6_metal_route_drc.rpt -bottom_routing_layer met1 \
+  -top_routing_layer met3 -bridge_antennas -verbose 1
 step_done "route"
 
 # antennas left after the bridges take the nearest free spare diode at the far end of the net
@@ -642,7 +1311,8 @@ for {set round 0} {$round < 3} {incr round} {
     puts "metal: [$diode getName] on [$net getName]"
   }
   global_route -congestion_iterations 50
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_6_metal_route_drc.rpt -bridge_antennas -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_6_metal_route_drc.rpt -bottom_routing_layer met1 \
+    -top_routing_layer met3 -bridge_antennas -verbose 1
 }
 set antennas 0
 foreach name [dict keys $changed] {
@@ -695,6 +1365,18 @@ foreach name [dict keys $changed] {
   }
 }
 set faults [check_wiring]
+set held_changed 0
+foreach name [dict keys $changed] {
+  set after [layer_counts [$block findNet $name]]
+  foreach layer $held_layers {
+    set was [expr {[dict exists $held_before $name $layer] ? [dict get $held_before $name $layer] : 0}]
+    set now [expr {[dict exists $after $layer] ? [dict get $after $layer] : 0}]
+    if {$was != $now} {
+      puts "metal: $name has $now shapes on $layer, $was before"
+      incr held_changed
+    }
+  }
+}
 
 set stream [open $::env(RESULTS_DIR)/metal_change.txt w]
 foreach name [lsort [dict keys $touched]] {
@@ -707,8 +1389,8 @@ close $stream
 
 puts [format "metal: %d cells reconnected, %d nets routed again, their wire from %.0f to %.0f um, %d spare diodes" \
   [dict size $touched] [dict size $changed] [expr {$wire_before * $to_um}] [expr {$wire_after * $to_um}] $diodes]
-puts "metal: $moved cells added, moved or resized, $removed removed, $disturbed held nets disturbed, $unrouted nets unrouted, $faults wiring faults, $antennas antenna violations, $violations routing violations"
-if {$moved || $removed || $disturbed || $unrouted || $faults || $antennas || $violations} {
+puts "metal: $moved cells added, moved or resized, $removed removed, $disturbed held nets disturbed, $held_changed held layers changed on the changed nets, $unrouted nets unrouted, $faults wiring faults, $antennas antenna violations, $violations routing violations"
+if {$moved || $removed || $disturbed || $held_changed || $unrouted || $faults || $antennas || $violations} {
   error "metal: the change is not clean"
 }
 step_done "checks"
