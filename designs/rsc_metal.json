@@ -73,17 +73,17 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +cases=build/rsc_metal/source/tests/cases",
-      "+test=backpressure +seed=2 +cases=build/rsc_metal/source/tests/cases",
-      "+test=pass_burst,threshold_values +cases=build/rsc_metal/source/tests/cases",
+      "+test=backpressure,held_clear +seed=2 +cases=build/rsc_metal/source/tests/cases",
+      "+test=pass_burst,threshold_values,counter_clear +cases=build/rsc_metal/source/tests/cases",
       "+test=azimuth +cases=build/rsc_metal/source/tests/cases",
-      "+test=late_spoke,output_stall +cases=build/rsc_metal/source/tests/cases",
+      "+test=late_spoke,header_paced +cases=build/rsc_metal/source/tests/cases",
       "+test=ramp_scales,threshold_scale +cases=build/rsc_metal/source/tests/cases",
       "+test=near_zone,threshold_reset_apb +cases=build/rsc_metal/source/tests/cases",
       "+test=rim,threshold_cycle +cases=build/rsc_metal/source/tests/cases",
       "+test=scale_change,threshold_change +cases=build/rsc_metal/source/tests/cases",
       "+test=reset_core,threshold_reset_core +seed=3 +cases=build/rsc_metal/source/tests/cases",
-      "+test=reset_apb +case=spoke_errors +seed=4 +cases=build/rsc_metal/source/tests/cases",
-      "+test=reset_both +case=reset_core +seed=5 +cases=build/rsc_metal/source/tests/cases"
+      "+test=reset_apb,header_resets +case=spoke_errors +seed=4 +cases=build/rsc_metal/source/tests/cases",
+      "+test=reset_both,header_held +case=reset_core +seed=5 +cases=build/rsc_metal/source/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
