@@ -306,12 +306,110 @@ for {set number 0} {[llength $numbers] && $number < [lindex $numbers end]} {incr
 }
 puts [format "spares clusters: %d clusters, %d cells: %s" [llength $places] $cell_count [verdict clusters]]
 
+# uses by a metal-only change
+# A logic spare is used when its output has a load, a flop when its output reaches more than the
+# next element of its chain, a diode when it is on a net, and a clock gate when its enable has
+# left test_mode for one of its own flops. Every other spare is held to the tie map.
+proc driven {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set sinks [lmap load [loads $net] {terminal_name $load}]
+    if {[llength $sinks]} {
+      return [list [[$iterm getMTerm] getName] [$net getName] $sinks]
+    }
+  }
+  return {}
+}
+
+proc listed {sinks} {
+  set shown [join [lrange $sinks 0 2] ", "]
+  if {[llength $sinks] > 3} {
+    append shown " and [expr {[llength $sinks] - 3}] more"
+  }
+  return $shown
+}
+
+# sources of the design's own flop resets, by parity of the inverters on the way
+proc reset_sources {} {
+  if {[info exists ::reset_sources]} {
+    return $::reset_sources
+  }
+  set ::reset_sources [dict create]
+  foreach inst [$::block getInsts] {
+    if {[string match spare_* [$inst getName]] || [$inst findITerm RESET_B] eq "NULL"} continue
+    lassign [trace_back $inst RESET_B 1] source inverters
+    dict incr ::reset_sources [list $source [expr {$inverters % 2}]]
+  }
+  return $::reset_sources
+}
+
+set uses [dict create]
+set gate_states [dict create]
+set clocked {}
+set use_count 0
+foreach cluster [lsort [dict keys $clusters]] {
+  set cells [dict get $clusters $cluster]
+  set used [dict create]
+  foreach role $logic_roles {
+    if {![dict exists $cells $role]} continue
+    set found [driven [dict get $cells $role]]
+    if {[llength $found]} {
+      dict set used $role $found
+    }
+  }
+  if {[dict exists $cells diode]} {
+    set iterm [[dict get $cells diode] findITerm DIODE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      dict set used diode [list DIODE [[$iterm getNet] getName] {}]
+    }
+  }
+  foreach role {flop_0 flop_1} {
+    if {![dict exists $cells $role]} continue
+    set flop [dict get $cells $role]
+    set next ""
+    if {[dict exists $positions [$flop getName]]} {
+      lassign [scan_neighbours [$flop getName]] previous next
+    }
+    set sinks [lsearch -all -inline -not -exact [trace_forward $flop Q] $next]
+    if {[llength $sinks]} {
+      dict set used $role [list Q [net_name $flop Q] $sinks]
+    }
+  }
+
+  # An enable on the cluster's high tie opens the gate for good.
+  set state closed
+  if {[dict exists $cells gate]} {
+    set gate [dict get $cells gate]
+    lassign [trace_back $gate GATE 1] source inverters
+    if {$source ne "port test_mode" || $inverters % 2} {
+      set enable [net_name $gate GATE]
+      if {$enable eq "${cluster}_high"} {
+        set state open
+      } elseif {$enable eq "" || $enable eq "${cluster}_low"} {
+        set state stopped
+      } else {
+        set state "enabled by $enable"
+      }
+      if {$state ne "stopped" && ([dict exists $used flop_0] || [dict exists $used flop_1])} {
+        dict set used gate [list GCLK [net_name $gate GCLK] [list "GATE on $enable, $state"]]
+      }
+    }
+  }
+  dict set gate_states $cluster $state
+  if {[dict size $used]} {
+    dict set uses $cluster $used
+    incr use_count [dict size $used]
+  }
+}
+
 # tie map
 set checked 0
 foreach cluster [lsort [dict keys $clusters]] {
   set cells [dict get $clusters $cluster]
   set low ${cluster}_low
   set high ${cluster}_high
+  set used [expr {[dict exists $uses $cluster] ? [dict get $uses $cluster] : {}}]
 
   # tie outputs, which nothing outside the cluster may load
   foreach {net output} [list $low LO $high HI] {
@@ -336,19 +434,27 @@ foreach cluster [lsort [dict keys $clusters]] {
   }
 
   # logic spares, buffer and delay
+  # A used cell may keep an input on its own tie, but none may float.
   foreach role $logic_roles {
     if {![dict exists $cells $role]} continue
     set inst [dict get $cells $role]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal]} {
+      if {[dict exists $used $role]} {
+        if {[$iterm isInputSignal]} {
+          incr checked
+          if {[$iterm getNet] eq "NULL"} {
+            fail uses "[$inst getName] $pin is unconnected on a used cell"
+          }
+        }
+      } elseif {[$iterm isInputSignal]} {
         check_net map $inst $pin $low
       } elseif {[$iterm isOutputSignal]} {
         check_unloaded map $inst $pin
       }
     }
   }
-  if {[dict exists $cells diode]} {
+  if {[dict exists $cells diode] && ![dict exists $used diode]} {
     check_unloaded map [dict get $cells diode] DIODE
   }
 
@@ -357,7 +463,9 @@ foreach cluster [lsort [dict keys $clusters]] {
     set gate [dict get $cells gate]
     foreach pin {GATE SCE} {
       lassign [trace_back $gate $pin 1] source inverters
-      if {$source ne "port test_mode" || $inverters % 2} {
+      if {$pin eq "GATE" && [dict exists $used gate]} {
+        # opened for a used flop
+      } elseif {$source ne "port test_mode" || $inverters % 2} {
         fail map "${cluster}_gate $pin comes from $source through $inverters inverters, expected port test_mode through buffers"
       }
       incr checked
@@ -369,12 +477,32 @@ foreach cluster [lsort [dict keys $clusters]] {
   }
 
   # flops
+  # A used flop takes the reset of its domain after the synchronizer, and stays in its chain.
   foreach role {flop_0 flop_1} {
     if {![dict exists $cells $role]} continue
     set flop [dict get $cells $role]
     set name [$flop getName]
-    check_net map $flop D $low
-    check_net map $flop RESET_B $high
+    if {[dict exists $used $role]} {
+      incr checked 2
+      set data [net_name $flop D]
+      if {$data eq "" || $data eq $low || $data eq $high} {
+        fail uses "$name D is [expr {$data eq "" ? "unconnected" : "on $data"}] while its output is used"
+      }
+      lassign [trace_back $flop RESET_B 1] source inverters
+      set reset [list $source [expr {$inverters % 2}]]
+      if {![dict exists [reset_sources] $reset]} {
+        fail uses "$name RESET_B comes from $source through $inverters inverters, which resets none of the design's own flops"
+      }
+      if {[dict get $gate_states $cluster] eq "closed"} {
+        fail uses "$name is used behind ${cluster}_gate, which opens only in test mode"
+      }
+    } else {
+      check_net map $flop D $low
+      check_net map $flop RESET_B $high
+      if {[dict get $gate_states $cluster] eq "open"} {
+        lappend clocked $name
+      }
+    }
     incr checked
     lassign [trace_back $flop SCE 1] source inverters
     if {$source ne "port scan_en" || $inverters % 2} {
@@ -398,7 +526,11 @@ foreach cluster [lsort [dict keys $clusters]] {
       fail map "$name SCD comes from $source through $inverters inverters, expected $previous"
     }
     set sinks [trace_forward $flop Q]
-    if {$sinks ne [list $next]} {
+    if {[dict exists $used $role]} {
+      if {$next ni $sinks} {
+        fail map "$name Q reaches [join $sinks {, }] but not $next, the next element of its chain"
+      }
+    } elseif {$sinks ne [list $next]} {
       fail map "$name Q reaches [expr {[llength $sinks] ? [join $sinks {, }] : "nothing"}], expected $next"
     }
     lassign [dict get $positions $name] index position
@@ -413,8 +545,89 @@ if {!$checked} {
 }
 puts [format "spares map: %d connections checked in %d clusters: %s" $checked [dict size $clusters] [verdict map]]
 
+# used spares by cluster, against the change's own list where one is given
+# Release 1.4's layout uses none, and its report has no such lines.
+set report_uses [expr {$use_count > 0 || [info exists ::env(RSC_SPARE_USES)]}]
+if {[info exists ::env(RSC_SPARE_USES)]} {
+  set listed_cells {}
+  if {[catch {open $::env(RSC_SPARE_USES)} channel]} {
+    fail uses "cannot read $::env(RSC_SPARE_USES)"
+  } else {
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^cell (spare_\d\d_\S+)} $line -> name]} {
+        lappend listed_cells $name
+      }
+    }
+    close $channel
+  }
+  set found_cells {}
+  dict for {cluster used} $uses {
+    foreach role [dict keys $used] {
+      lappend found_cells ${cluster}_$role
+    }
+  }
+  foreach name [lsort $listed_cells] {
+    if {$name ni $found_cells} {
+      fail uses "$name is listed as used by the change, but its connections are those of the tie map"
+    }
+  }
+  foreach name [lsort $found_cells] {
+    if {$name ni $listed_cells} {
+      fail uses "$name is used in the layout, but the change does not list it"
+    }
+  }
+}
+if {$report_uses} {
+  dict for {cluster used} $uses {
+    set cells [dict get $clusters $cluster]
+    puts [format "uses %s on %s: %d of %d cells used, gate %s" $cluster [dict get $clock_of $cluster] \
+      [dict size $used] [dict size $cells] [dict get $gate_states $cluster]]
+    dict for {role use} $used {
+      lassign $use pin net sinks
+      puts "use ${cluster}_$role: $pin drives $net[expr {[llength $sinks] ? " to [listed $sinks]" : ""}]"
+    }
+  }
+  set listing [expr {[info exists ::env(RSC_SPARE_USES)] ? ", against [file tail $::env(RSC_SPARE_USES)]" : ""}]
+  puts [format "spares uses: %d cells used in %d clusters, %d on the tie map%s: %s" \
+    $use_count [dict size $uses] [expr {$cell_count - $use_count}] $listing [verdict uses]]
+  foreach name $clocked {
+    puts "clocked every cycle: $name"
+  }
+  puts [format "spares clocked: %d unused spare flops behind an opened gate, clocked every cycle%s" \
+    [llength $clocked] [expr {[llength $clocked] ? ": [join $clocked {, }]" : ""}]]
+}
+
 # reach
 # Every other standard cell counts, antenna diodes and clock cells included.
+# After a change the distance to the nearest unused spare of each kind that it used is also
+# given. It is reported for the next change to plan with, and not judged.
+set kind_places [dict create]
+set kind_distances [dict create]
+if {$report_uses} {
+  set used_kinds {}
+  dict for {cluster used} $uses {
+    foreach role [dict keys $used] {
+      if {$role ne "gate"} {
+        lappend used_kinds [regsub {_\d$} $role ""]
+      }
+    }
+  }
+  foreach kind [lsort -unique $used_kinds] {
+    set indices {}
+    set index 0
+    foreach place $places {
+      set cluster [lindex $place 0]
+      foreach role [dict keys [dict get $clusters $cluster]] {
+        if {[regsub {_\d$} $role ""] eq $kind && ![dict exists $uses $cluster $role]} {
+          lappend indices $index
+          break
+        }
+      }
+      incr index
+    }
+    dict set kind_places $kind $indices
+  }
+}
 set nearest [dict create]
 set distances {}
 foreach inst [$block getInsts] {
@@ -432,14 +645,28 @@ foreach inst [$block getInsts] {
   set x [expr {([$bbox xMin] + [$bbox xMax]) / 2.0 / $units}]
   set y [expr {([$bbox yMin] + [$bbox yMax]) / 2.0 / $units}]
   set best {}
+  set row {}
   foreach place $places {
     lassign $place cluster cluster_x cluster_y
     set distance [expr {abs($x - $cluster_x) + abs($y - $cluster_y)}]
+    lappend row $distance
     if {![llength $best] || $distance < [lindex $best 1]} {
       set best [list $cluster $distance]
     }
   }
   dict set nearest [$inst getName] [lindex $best 0]
+  foreach {kind indices} $kind_places {
+    set least {}
+    foreach index $indices {
+      set distance [lindex $row $index]
+      if {![llength $least] || $distance < [lindex $least 0]} {
+        set least [list $distance [$inst getName] [lindex $places $index 0]]
+      }
+    }
+    if {[llength $least]} {
+      dict lappend kind_distances $kind $least
+    }
+  }
   lappend distances [list [lindex $best 1] [$inst getName] [lindex $best 0]]
 }
 if {![llength $distances]} {
@@ -463,6 +690,18 @@ if {![llength $distances]} {
   }
   puts [format "spares reach: largest %.1f um (%s to %s), 95th percentile %.1f um, %d of %d cells over %g um: %s" \
     $largest $farthest $cluster $percentile $over $count $reach [verdict reach]]
+}
+
+foreach kind [dict keys $kind_places] {
+  if {![dict exists $kind_distances $kind]} {
+    puts "spares reach unused $kind: no unused $kind left"
+    continue
+  }
+  set kind_sorted [lsort -real -index 0 [dict get $kind_distances $kind]]
+  lassign [lindex $kind_sorted end] kind_largest kind_farthest kind_cluster
+  set kind_percentile [lindex $kind_sorted [expr {int(ceil(0.95 * [llength $kind_sorted])) - 1}] 0]
+  puts [format "spares reach unused %s: %d clusters with one left, largest %.1f um (%s to %s), 95th percentile %.1f um" \
+    $kind [llength [dict get $kind_places $kind]] $kind_largest $kind_farthest $kind_cluster $kind_percentile]
 }
 
 # units
