@@ -165,3 +165,49 @@ mask-list-bad:
 	@grep -E '^(poly\.drawing |mask_list: FAIL)' $(MASK_LIST)/bad/mask_list.log
 	@grep -qE '^mask_list: FAIL .*poly\.drawing \(66/20\) is outside the stated set' $(MASK_LIST)/bad/mask_list.log \
 	  || { echo "mask-list-bad: the list failed without naming poly.drawing"; exit 1; }
+
+# own checks on the change's layout
+# The base's checks run again with the change's folder as the kit's build, so that they read its
+# final layout, netlist and database and write into its checks folder, and the four-state check
+# takes the patched RTL. The scan chains are the
+# base's list, since the change stitches no flop, and the shift runs on the final database. The
+# spare report is told the new revision and the stage's list of reconnected cells, which it holds
+# against the uses that it finds in the layout.
+METAL_CHECK = $(MAKE) --no-print-directory KIT_BUILD=$(METAL_BUILD) \
+  SCAN_CHAINS=$(RESULTS)/scan_chains.txt CHECK_LIMITS=signoff/rsc_metal.limits.toml
+METAL_CHANGE_LIST = $(METAL_RESULTS)/metal_change.txt
+
+.PHONY: metal-checks metal-check-skew metal-check-ir metal-scan-check metal-xcheck metal-spare-report
+.PHONY: metal-handoff metal-picture
+
+metal-check-skew:
+	$(METAL_CHECK) check-skew
+
+metal-check-ir: metal-activity
+	$(METAL_CHECK) check-ir
+
+metal-scan-check:
+	$(METAL_CHECK) SCAN_DB=$(METAL_RESULTS)/6_final.odb SCAN_STAGE=$(METAL_RESULTS)/6_final.odb scan-check
+
+metal-xcheck: metal-source
+	$(METAL_CHECK) RTL="$(METAL_RTL)" xcheck
+
+metal-spare-report:
+	@test -f $(METAL_CHANGE_LIST) || { echo "metal-spare-report: $(METAL_CHANGE_LIST) is missing"; exit 1; }
+	RSC_SPARE_USES=$(METAL_CHANGE_LIST) $(METAL_CHECK) METAL_REVISION=0x02 spare-report spare-report-bad
+
+# Hand-off views of the change, checked against its own sign-off run.
+metal-handoff:
+	$(METAL_CHECK) HANDOFF_SIGNOFF=$(METAL_BUILD)/signoff handoff-views handoff-check
+
+# Every check runs, and the target fails at the end if one of them failed.
+METAL_CHECK_TARGETS = metal-check-skew metal-check-ir metal-scan-check metal-xcheck metal-spare-report \
+  mask-list mask-list-bad metal-handoff
+
+metal-checks:
+	@failed=""; for target in $(METAL_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal-checks: FAIL in$$failed"; exit 1; fi; \
+	echo "metal-checks: pass, $(words $(METAL_CHECK_TARGETS)) targets"
+
