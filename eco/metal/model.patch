@@ -10,7 +10,7 @@ diff -ruN -x __pycache__ a/model/make_vectors.py b/model/make_vectors.py
  from rsc_model.timing import spoke_cycles
  
  Case = namedtuple("Case", "name scale items threshold", defaults=(0,))
-@@ -292,9 +292,104 @@
+@@ -292,9 +292,107 @@
      return Case("threshold_reset_apb", 256, sum(spokes, []))
  
  
@@ -39,9 +39,12 @@ diff -ruN -x __pycache__ a/model/make_vectors.py b/model/make_vectors.py
 +    return [(0, rng.getrandbits(64)) for n in range(count)]
 +
 +
++# Two stray beats follow spoke 8 at once, while the bank of spoke 9 is still walked, and they are
++# no header to refuse.
 +def header_paced():
 +    rng = random.Random(31)
-+    return Case("header_paced", 256, [(BENCH, PACED)] + random_spokes(rng, range(340, 350)))
++    items = [(BENCH, PACED)] + random_spokes(rng, range(340, 349)) + stray_beats(rng, 2)
++    return Case("header_paced", 256, items + random_spokes(rng, [349]))
 +
 +
 +def header_held():
