@@ -183,7 +183,7 @@ METAL_CHANGE_LIST = $(METAL_RESULTS)/metal_change.txt
 metal-check-skew:
 	$(METAL_CHECK) check-skew
 
-metal-check-ir: metal-activity
+metal-check-ir:
 	$(METAL_CHECK) check-ir
 
 metal-scan-check:
@@ -201,7 +201,7 @@ metal-handoff:
 	$(METAL_CHECK) HANDOFF_SIGNOFF=$(METAL_BUILD)/signoff handoff-views handoff-check
 
 # Every check runs, and the target fails at the end if one of them failed.
-METAL_CHECK_TARGETS = metal-check-skew metal-check-ir metal-scan-check metal-xcheck metal-spare-report \
+METAL_CHECK_TARGETS = metal-check-skew metal-activity metal-check-ir metal-scan-check metal-xcheck metal-spare-report \
   mask-list mask-list-bad metal-handoff
 
 metal-checks:
