@@ -211,3 +211,9 @@ metal-checks:
 	if [ -n "$$failed" ]; then echo "metal-checks: FAIL in$$failed"; exit 1; fi; \
 	echo "metal-checks: pass, $(words $(METAL_CHECK_TARGETS)) targets"
 
+# layout picture of the change, with its nets and reconnected cells highlighted over the macros
+metal-picture:
+	@test -f $(METAL_CHANGE_LIST) || { echo "metal-picture: $(METAL_CHANGE_LIST) is missing"; exit 1; }
+	RSC_DEF=$(METAL_FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_CHANGE=$(METAL_CHANGE_LIST) \
+	  RSC_LABELS="refused held" RSC_IMAGE=doc/layout_metal.png \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/metal_picture.tcl
