@@ -1,11 +1,12 @@
 # gate-level runs of the metal-only trial's patched testbench
 # The trial's routed netlist runs in two states from a random start, as the workload activity
 # does, with the kit's cell models and quiet copies of the SRAM models. Each run reads ID after
-# every reset, and output_stall sets, clears and reads the stall flag. METAL_BENCH_NETLIST may
-# name another netlist, such as the base's, which must fail.
+# every reset, and the runs cover header_held (paced, held with the enable at 0, timed against a
+# clear, through each reset), the counter clears and the core reset with a header shown through
+# it. METAL_BENCH_NETLIST may name another netlist, such as the base's, which must fail.
 METAL_BENCH = $(METAL_BUILD)/bench
 METAL_BENCH_NETLIST ?= $(METAL_RESULTS)/6_final.v
-METAL_BENCH_RUNS = late_spoke,output_stall reset_both~+case=reset_core~+seed=5
+METAL_BENCH_RUNS = header_paced,header_held counter_clear,held_clear header_resets scale_change,threshold_change
 METAL_BENCH_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
