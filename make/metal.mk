@@ -196,9 +196,12 @@ metal-spare-report:
 	@test -f $(METAL_CHANGE_LIST) || { echo "metal-spare-report: $(METAL_CHANGE_LIST) is missing"; exit 1; }
 	RSC_SPARE_USES=$(METAL_CHANGE_LIST) $(METAL_CHECK) METAL_REVISION=0x02 spare-report spare-report-bad
 
-# Hand-off views of the change, checked against its own sign-off run.
+# Hand-off views of the change, checked against the sign-off run that metal-signoff writes, or
+# another run of the level named by METAL_HANDOFF_SIGNOFF.
+METAL_HANDOFF_SIGNOFF ?= $(METAL_BUILD)/signoff
+
 metal-handoff:
-	$(METAL_CHECK) HANDOFF_SIGNOFF=$(METAL_BUILD)/signoff handoff-views handoff-check
+	$(METAL_CHECK) HANDOFF_SIGNOFF=$(abspath $(METAL_HANDOFF_SIGNOFF)) handoff-views handoff-check
 
 # Every check runs, and the target fails at the end if one of them failed.
 METAL_CHECK_TARGETS = metal-check-skew metal-activity metal-check-ir metal-scan-check metal-xcheck metal-spare-report \
