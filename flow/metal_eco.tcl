@@ -129,6 +129,10 @@ proc cluster_of {inst} {
 # runs on a held layer the cluster is passed over: held during the route, the net keeps its
 # other wire but loses the gate's area, and its SCE branch then breaks the antenna rule.
 set touched [dict create]
+proc by_reach {place first second} {
+  expr {[distance $place [dict get $::clusters $first place]] - [distance $place [dict get $::clusters $second place]]}
+}
+
 proc take {place roles row {clock ""}} {
   set best ""
   dict for {number properties} $::clusters {
@@ -218,6 +222,32 @@ proc copies {net} {
     }
   }
   return $found
+}
+
+# every copy of a net's value in its buffer tree, each with its polarity against the net
+proc all_copies {net} {
+  lassign [tree_root $net] root parity
+  concat {*}[lmap {copy inverted} [copies $root] {list $copy [expr {$inverted ^ $parity}]}]
+}
+
+# the root of a buffer tree that a net belongs to, and the net's polarity against it
+proc tree_root {net} {
+  set inverted 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {__(buf|clkbuf|dlygate)[a-z0-9]*_[0-9]+$} $master]} {
+      set flip 0
+    } elseif {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+      set flip 1
+    } else {
+      break
+    }
+    set net [pin_net [$driver getInst] A]
+    set inverted [expr {$inverted ^ $flip}]
+  }
+  list $net $inverted
 }
 
 # of the copies of a net, the one with a pin nearest to a cell, and its polarity; polarity 0 or 1
@@ -329,6 +359,7 @@ proc cone_table {order} {
 set address_registers [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11} {string cat u_bridge.request_address\[ $bit \]}]
 set decode_registers [concat $address_registers u_bridge.request_write]
 proc status_select {} {
+  set found [dict create]
   foreach anchor {u_regs.threshold_pending u_sequencer.lead_valid} {
     foreach {copy inverted} [copies [pin_net [register $anchor] Q]] {
       foreach iterm [$copy getITerms] {
@@ -363,12 +394,9 @@ proc status_select {} {
                   break
                 }
               }
-              if {$match} {
+              if {$match && ![dict exists $found $net]} {
                 puts "metal: STATUS select [$net getName] beside $anchor, [expr {$polarity ? "true" : "false"}] on a read of 0x00C"
-                if {![on_held_layers $net]} {
-                  return [list $net $polarity]
-                }
-                lappend held_selects $net $polarity
+                dict set found $net [expr {!$polarity}]
               }
             }
           }
@@ -376,10 +404,10 @@ proc status_select {} {
       }
     }
   }
-  if {[info exists held_selects]} {
-    return [lrange $held_selects 0 1]
+  if {![dict size $found]} {
+    error "metal: no STATUS read select found in the base"
   }
-  error "metal: no STATUS read select found in the base"
+  return $found
 }
 
 # nets of the base by function
@@ -582,8 +610,7 @@ proc ratio_at {layer diff} {
 
 set antenna_margin 0.85
 set slew_limit 0.75
-set slew_margin 1.0
-proc hop_limits {driver receivers} {
+proc hop_limits {driver receivers {extra 0.0}} {
   set diff [lef_figure $driver diff]
   set gate 0.0
   set load 0.0
@@ -595,14 +622,15 @@ proc hop_limits {driver receivers} {
   foreach layer {met2 met3} {
     lappend limits [expr {$::antenna_margin * [ratio_at $layer $diff] * $gate / (2.0 * [lef_figure $layer thickness])}]
   }
-  # a transition of about twice the driver's resistance times its load on met3
+  # a transition of about the driver's resistance times its load on met3, the wire at twice the
+  # LEF's capacitance for coupling, as the base's extracted nets show
   set width [lef_figure met3 width]
-  set farads [expr {[lef_figure met3 cpersq] * $width + 2 * [lef_figure met3 edge]}]
+  set farads [expr {2.0 * ([lef_figure met3 cpersq] * $width + 2 * [lef_figure met3 edge])}]
   set ohms [expr {[lef_figure met3 rpersq] / $width / 1000.0}]
   set drive [get_property [lindex [get_lib_pins */$driver] 0] drive_resistance]
   set length 0
-  while {$length < 5000 && 2.0 * $drive * ($farads * ($length + 10) + $load)
-      + $ohms * $farads * ($length + 10) * ($length + 10) < $::slew_margin * $::slew_limit} {
+  while {$length < 5000 && $drive * ($farads * ($length + 10) + $load + $extra)
+      + $ohms * $farads * ($length + 10) * ($length + 10) < $::slew_limit} {
     incr length 10
   }
   lappend limits $length
@@ -651,9 +679,9 @@ proc runs {from to} {
   list [expr {$horizontal * $::to_um}] [expr {($high - $low) * $::to_um}]
 }
 
-proc hop_fits {from to driver receivers} {
+proc hop_fits {from to driver receivers {extra 0.0}} {
   lassign [runs $from $to] horizontal vertical
-  lassign [hop_limits $driver $receivers] vertical_limit horizontal_limit slew_length
+  lassign [hop_limits $driver $receivers $extra] vertical_limit horizontal_limit slew_length
   expr {$horizontal <= $horizontal_limit && $vertical <= $vertical_limit && $horizontal + $vertical <= $slew_length}
 }
 
@@ -712,10 +740,185 @@ proc carry {source driver_inst driver_pin place receivers} {
   return $source
 }
 
+# The value of a net or its complement for a spare's input: the copy of that polarity whose driver
+# reaches the pin within the hop limits, with the load it already has, and is slowed least by the
+# branch (its drive resistance times the branch's load), or else a free
+# inverter of the spare's cluster fed by a copy of the other polarity that reaches it. Copies on a
+# held layer are left alone, since the router would route them again on met1 to met3.
+proc net_load {net} {
+  set load 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [expr {$load + [get_property [lindex [get_lib_pins */[master_pin [$iterm getInst] [[$iterm getMTerm] getName]]] 0] capacitance]}]
+    }
+  }
+  set wire [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength] * $::to_um}]
+  expr {$load + 2.0 * ([lef_figure met3 cpersq] * [lef_figure met3 width] + 2 * [lef_figure met3 edge]) * $wire}
+}
+
+proc reaching_copy {candidates inst pin polarity} {
+  set place [centre $inst]
+  set best ""
+  foreach {copy inverted} $candidates {
+    if {$inverted != $polarity} continue
+    set driver [$copy getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_pin [master_pin [$driver getInst] [[$driver getMTerm] getName]]
+    set load [net_load $copy]
+    set drive [get_property [lindex [get_lib_pins */$driver_pin] 0] drive_resistance]
+    foreach iterm [$copy getITerms] {
+      set there [centre [$iterm getInst]]
+      if {![hop_fits $there $place $driver_pin [list [master_pin $inst $pin]] $load]} continue
+      set delay [expr {$drive * ([wire_farads] * [distance $place $there] * $::to_um + [pin_load [master_pin $inst $pin]])}]
+      if {$best eq "" || $delay < $best_delay} {
+        set best $copy
+        set best_delay $delay
+      }
+    }
+  }
+  return $best
+}
+
+proc wire_farads {} {
+  expr {2.0 * ([lef_figure met3 cpersq] * [lef_figure met3 width] + 2 * [lef_figure met3 edge])}
+}
+
+# The seeds are nets, each with 1 where the value wanted is its complement. Every copy of each
+# seed off the held layers is a candidate, with 0 where it carries the value wanted.
+proc copy_of {seeds inst pin} {
+  set candidates {}
+  foreach {net inverted} $seeds {
+    foreach {copy polarity} [all_copies $net] {
+      if {![on_held_layers $copy]} {
+        lappend candidates $copy [expr {$polarity ^ $inverted}]
+      }
+    }
+  }
+  set copy [reaching_copy $candidates $inst $pin 0]
+  if {$copy ne ""} {
+    return $copy
+  }
+  set cluster [cluster_of $inst]
+  foreach role {inv_0 inv_1} {
+    set inverter [spare $cluster $role]
+    if {[dict exists $::touched [$inverter getName]]} continue
+    set copy [reaching_copy $candidates $inverter A 1]
+    if {$copy eq ""} break
+    set row [string map {\\ {} [ _ ] {}} [$copy getName]]_inverted_$cluster
+    dict set ::touched [$inverter getName] $row
+    set output [odb::dbNet_create $::block metal_$row]
+    connect [$inverter findITerm Y] $output
+    lappend ::plan $inverter A $copy
+    puts "metal: [$inverter getName] inverts [$copy getName] for [$inst getName]/$pin"
+    return $output
+  }
+
+  # the nearest copy repeated through spare buffers or delay cells
+  set nearest ""
+  foreach {copy polarity} $candidates {
+    if {$polarity} continue
+    set reach [distance [centre $inst] [centre [[$copy getFirstOutput] getInst]]]
+    if {$nearest eq "" || $reach < $nearest_reach} {
+      set nearest $copy
+      set nearest_reach $reach
+    }
+  }
+  if {$nearest ne ""} {
+    set repeated [repeat_copy $nearest $inst $pin]
+    if {$repeated ne ""} {
+      return $repeated
+    }
+  }
+
+  # none within the limits: the copy with the shortest slew estimate, named in the log for the
+  # sign-off's slew check to judge
+  set best ""
+  foreach {copy polarity} $candidates {
+    if {$polarity} continue
+    set driver [$copy getFirstOutput]
+    set estimate [slew_estimate [master_pin [$driver getInst] [[$driver getMTerm] getName]] \
+      [distance [centre $inst] [centre [$driver getInst]]] [expr {[net_load $copy] + [pin_load [master_pin $inst $pin]]}]]
+    if {$best eq "" || $estimate < $best_estimate} {
+      set best $copy
+      set best_estimate $estimate
+    }
+  }
+  if {$best eq ""} {
+    error "metal: no copy of [lindex $seeds 0 0] for [$inst getName]/$pin"
+  }
+  puts [format "metal: no copy reaches %s/%s within the limits; %s taken, %.2f ns estimated" \
+    [$inst getName] $pin [$best getName] $best_estimate]
+  return $best
+}
+
+# a base net carried to a spare's pin through free spare buffers, or delay cells where no buffer
+# is left, each hop within the limits; empty where no such path exists
+proc repeat_copy {copy inst pin} {
+  set driver [$copy getFirstOutput]
+  set here [centre [$driver getInst]]
+  set driver_pin [master_pin [$driver getInst] [[$driver getMTerm] getName]]
+  set place [centre $inst]
+  set receivers [list [master_pin $inst $pin]]
+  set load [net_load $copy]
+  set hops {}
+  while {![hop_fits $here $place $driver_pin $receivers $load]} {
+    set best ""
+    foreach role {buffer delay} {
+      dict for {number properties} $::clusters {
+        set repeater [spare $number $role]
+        if {[dict exists $::touched [$repeater getName]] || [lsearch -exact $hops $repeater] >= 0} continue
+        set there [dict get $properties place]
+        if {[distance $there $place] >= [distance $here $place]} continue
+        if {![hop_fits $here $there $driver_pin [list [master_pin $repeater A]] $load]} continue
+        if {$best eq "" || [distance $there $place] < [distance $best_place $place]} {
+          set best $repeater
+          set best_place $there
+        }
+      }
+      if {$best ne ""} break
+    }
+    if {$best eq ""} {
+      return ""
+    }
+    lappend hops $best
+    set here $best_place
+    set driver_pin [master_pin $best X]
+    set load 0.0
+  }
+  set current $copy
+  set count 0
+  foreach repeater $hops {
+    set row [string map {\\ {} [ _ ] {}} [$copy getName]]_repeat_$count
+    dict set ::touched [$repeater getName] $row
+    set output [odb::dbNet_create $::block metal_$row]
+    connect [$repeater findITerm X] $output
+    lappend ::plan $repeater A $current
+    puts "metal: [$repeater getName] repeats [$current getName] for [$inst getName]/$pin"
+    set current $output
+    incr count
+  }
+  return $current
+}
+
+proc pin_load {master_pin} {
+  get_property [lindex [get_lib_pins */$master_pin] 0] capacitance
+}
+
+proc slew_estimate {driver length load} {
+  set width [lef_figure met3 width]
+  set farads [expr {2.0 * ([lef_figure met3 cpersq] * $width + 2 * [lef_figure met3 edge])}]
+  set ohms [expr {[lef_figure met3 rpersq] / $width / 1000.0}]
+  set length [expr {$length * $::to_um}]
+  set drive [get_property [lindex [get_lib_pins */$driver] 0] drive_resistance]
+  expr {$drive * ($farads * $length + $load) + $ohms * $farads * $length * $length}
+}
+
+
 # the change
 # Each row is a spare cell and its inputs, pin by pin. Its output drives a new net named after the
 # row, or the base net named by a fourth item. Inputs name a row, a net of the base by name
-# (n:NAME), a function found above or its complement (f:NAME, f~NAME), a register's output
+# (n:NAME), a function found above or its complement (f:NAME, f~NAME), any of a set of nets that
+# give one value or its complement (s:NAME, s~NAME), a register's output
 # (q:NAME), the net at a register's D pin (d:NAME), the reset at a register's RESET_B pin
 # (r:NAME), a port behind its input buffer (p:NAME) or the cluster tie's outputs (high, low).
 # Where the base holds copies of a value, the copy nearest the spare is taken.
@@ -725,24 +928,48 @@ set read_place [centre [register u_regs.response_data\[5\]]]
 
 # the refusal, registered beside the writer: a header offered outside an open spoke while
 # enabled with its bank busy
+# The writer's ~header_ok comes from a weak buffer 200 um away, so it enters on the spare OAI's
+# B1 pin, the lightest input at the writer's end of the cluster. The OAI's A2 stays on the tie's
+# low output, which makes it a NAND of A1 and B1.
 set refused_flop [take $writer_place {flop_0 flop_1} refused clk]
 set refused_place [centre $refused_flop]
 lappend change \
-  offered_low   [take $refused_place {nand_0 nand_1} offered_low]   {A p:spk_valid B p:spk_header} {} \
-  behind_low    [take $refused_place {nand_0 nand_1} behind_low]    {A f~header_ok B q:u_regs.enable} {} \
-  refused_low   [take $refused_place or refused_low]                {A offered_low B behind_low} {} \
-  refused_next  [take $refused_place {nor_0 nor_1} refused_next]    {A refused_low B q:u_writer.writing} {}
+  offered_low    [take $refused_place {nand_0 nand_1} offered_low]   {A p:spk_valid B p:spk_header} {} \
+  offered_idle   [take $refused_place {nor_0 nor_1} offered_idle]    {A offered_low B q:u_writer.writing} {} \
+  offered_enabled [take $refused_place and offered_enabled]          {A offered_idle B q:u_regs.enable} {} \
+  refused_low    [take $refused_place oai refused_low]               {A1 offered_enabled B1 f~header_ok} {} \
+  refused_next   [take $refused_place {inv_0 inv_1} refused_next]    {A refused_low} {}
 
 # STATUS bit 5 reads the flag on a read of STATUS: the select, ANDed with the flag and with the
-# access being a read, is ORed into the bit's read value, as ~((~(select & flag) | write) & ~read)
-lassign [status_select] select_net select_polarity
-if {!$select_polarity} {
-  error "metal: the STATUS select [$select_net getName] is false on a read, and the change takes a true one"
+# access being a read, is ORed into the bit's read value
+# The select's true copies hang on a weak AND gate, so the complement is read, at the cluster
+# nearest the read flop that one of its copies reaches, and the merge into the read value is a
+# NAND of two complements beside the flop.
+set seed_sets [dict create select [status_select]]
+set select_cell ""
+foreach number [lsort -command [list by_reach $read_place] [dict keys $clusters]] {
+  set candidate [spare $number nor_0]
+  if {[dict exists $touched [$candidate getName]]} continue
+  set candidates {}
+  dict for {net inverted} [dict get $seed_sets select] {
+    foreach {copy polarity} [all_copies $net] {
+      if {![on_held_layers $copy]} {
+        lappend candidates $copy [expr {$polarity ^ $inverted ^ 1}]
+      }
+    }
+  }
+  if {[reaching_copy $candidates $candidate A 0] ne ""} {
+    set select_cell [take [dict get $clusters $number place] {nor_0 nor_1} read_selected]
+    break
+  }
 }
-set read_cell [take $read_place {nand_0 nand_1} held_select_low]
-set read_place [centre $read_cell]
-set old_read_cell [take $read_place {inv_0 inv_1} old_read_low]
-set merge_cell [take $read_place oai held_read]
+if {$select_cell eq ""} {
+  error "metal: no cluster is reached by a copy of the STATUS select's complement"
+}
+set select_place [centre $select_cell]
+set select_nand [take $select_place {nand_0 nand_1} held_read_low]
+set merge_cell [take $read_place {nand_0 nand_1} held_read]
+set old_read_cell [take [centre $merge_cell] {inv_0 inv_1} old_read_low]
 
 # The counter clear joins each error count's clear at the root of its copies, so that the count's
 # clock gate enable and next state both follow. The root's driver moves to a new net, and the
@@ -767,18 +994,20 @@ foreach count {spoke_errors short_spokes} {
 
 # the flag beside the register file: the registered refusal, or the flag held but for a counter
 # clear
-set held_flop [take $read_place {flop_0 flop_1} held clk]
+set held_flop [take [centre [register u_regs.acknowledge]] {flop_0 flop_1} held clk]
 set held_place [centre $held_flop]
 set held_gate [take $held_place aoi held_next_low]
 set held_inverter [take $held_place {inv_0 inv_1} held_next]
 set refused_far [carry refused $refused_flop Q $held_place [list [master_pin $held_gate B1]]]
-set held_far [carry held $held_flop Q $read_place [list [master_pin $read_cell B]]]
+set held_far [carry held $held_flop Q $select_place [list [master_pin $select_nand B]]]
+set read_far [carry held_read_low $select_nand Y [centre $merge_cell] [list [master_pin $merge_cell A]]]
 lappend change \
   held_next_low  $held_gate     [list A1 held A2 f~counter_clear B1 $refused_far] {} \
   held_next      $held_inverter {A held_next_low} {} \
-  held_select_low $read_cell    [list A n:[$select_net getName] B $held_far] {} \
+  read_selected  $select_cell   {A s~select B q:u_bridge.request_write} {} \
+  held_read_low  $select_nand   [list A read_selected B $held_far] {} \
   old_read_low   $old_read_cell {A d:u_regs.response_data[5]} {} \
-  held_read      $merge_cell    {A1 held_select_low A2 q:u_bridge.request_write B1 old_read_low} {}
+  held_read      $merge_cell    [list A $read_far B old_read_low] {}
 
 # the flops' connections, and the registers whose D pin moves to a row
 set flops [list $refused_flop refused_next u_writer.writing $held_flop held_next u_regs.acknowledge]
@@ -825,43 +1054,32 @@ foreach {row inst inputs target} $change {
   dict set outputs $row $net
 }
 
-# the value of a net or its complement, from the nearest copy of that polarity, or else through
-# a free inverter of the reading cell's cluster
-proc copy_of {net inst inverted} {
-  if {![catch {nearest_copy $net $inst $inverted} found]} {
-    return [lindex $found 0]
-  }
-  lassign [nearest_copy $net $inst [expr {!$inverted}]] copy
-  set cluster [cluster_of $inst]
-  foreach role {inv_0 inv_1} {
-    set inverter [spare $cluster $role]
-    if {[dict exists $::touched [$inverter getName]]} continue
-    set row [string map {\\ {} [ _ ] {}} [$copy getName]]_inverted_$cluster
-    dict set ::touched [$inverter getName] $row
-    set output [odb::dbNet_create $::block metal_$row]
-    connect [$inverter findITerm Y] $output
-    lappend ::plan $inverter A $copy
-    return $output
-  }
-  error "metal: no free inverter in cluster $cluster for [$net getName]"
-}
-
-proc source_net {source inst} {
+proc source_net {source inst pin} {
   switch -regexp -matchvar match -- $source {
     {^f([:~])(.*)$} {
       lassign [dict get $::functions [lindex $match 2]] net polarity
-      return [copy_of $net $inst [expr {[lindex $match 1] eq "~" ? $polarity : !$polarity}]]
+      return [copy_of [list $net [expr {[lindex $match 1] eq "~" ? $polarity : !$polarity}]] $inst $pin]
     }
-    {^q:(.*)$} { return [copy_of [pin_net [register [lindex $match 1]] Q] $inst 0] }
-    {^n:(.*)$} { return [copy_of [$::block findNet [lindex $match 1]] $inst 0] }
+    {^s([:~])(.*)$} {
+      set seeds [dict get $::seed_sets [lindex $match 2]]
+      if {[lindex $match 1] eq "~"} {
+        set seeds [concat {*}[lmap {net inverted} $seeds {list $net [expr {!$inverted}]}]]
+      }
+      return [copy_of $seeds $inst $pin]
+    }
+    {^q:(.*)$} { return [copy_of [list [pin_net [register [lindex $match 1]] Q] 0] $inst $pin] }
+    {^n:(.*)$} { return [copy_of [list [$::block findNet [lindex $match 1]] 0] $inst $pin] }
     {^d:(.*)$} { return [pin_net [register [lindex $match 1]] D] }
-    {^r:(.*)$} { return [copy_of [pin_net [register [lindex $match 1]] RESET_B] $inst 0] }
+    {^r:(.*)$} {
+      lassign [tree_root [pin_net [register [lindex $match 1]] RESET_B]] root inverted
+      return [copy_of [list $root $inverted] $inst $pin]
+    }
     {^p:(.*)$} {
       set port [$::block findBTerm [lindex $match 1]]
       if {$port eq "NULL"} {
         error "metal: no port [lindex $match 1]"
       }
-      return [copy_of [$port getNet] $inst 0]
+      return [copy_of [list [$port getNet] 0] $inst $pin]
     }
     {^(high|low)$} { return [pin_net [spare [cluster_of $inst] tie] [expr {$source eq "high" ? "HI" : "LO"}]] }
     default {
@@ -886,14 +1104,14 @@ proc reconnect {inst pin net} {
 set plan {}
 foreach {row inst inputs target} $change {
   foreach {pin source} $inputs {
-    lappend plan $inst $pin [source_net $source $inst]
+    lappend plan $inst $pin [source_net $source $inst $pin]
   }
 }
 foreach {flop row anchor} $flops {
   set gate [spare [cluster_of $flop] gate]
-  lappend plan $flop RESET_B [source_net r:$anchor $flop]
+  lappend plan $flop RESET_B [source_net r:$anchor $flop RESET_B]
   lappend plan $flop D [dict get $outputs $row]
-  lappend plan $gate GATE [source_net high $gate]
+  lappend plan $gate GATE [source_net high $gate GATE]
   dict set touched [$gate getName] [dict get $touched [$flop getName]]_gate
 }
 foreach {register row} $rewired {

@@ -9,15 +9,15 @@ synth = "$build/rsc_metal/synth/rsc.v"
 def = "$build/rsc_metal/final/rsc.def"
 gds = "$build/rsc_metal/final/rsc.gds"
 
-# The trial changes only metal on a copy of the routed block: spare cells and tie outputs are
-# reconnected and the changed nets routed on met1 to met4. Met5 and its fill, the grid's vias to
-# it, the rails and straps (special nets), every cell and filler, the pins and the outline stay as
-# they are.
+# The change is made in metal alone on the routed block: spare cells and tie outputs are
+# reconnected and the changed nets routed on met1 to met3. Met4 and via3, met5 and via4, their
+# fill, the rails and straps (special nets), every cell and filler, the pins and the outline stay
+# as they are.
 [frozen]
 start = "$build/rsc/final/rsc.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["met5", "via4"]
-reason = "a metal-only change reconnects spares on met1 to met4 and leaves the rest of the base as it is"
+layers = ["met4", "via3", "met5", "via4"]
+reason = "a metal-only change reconnects spares and routes on met1 to met3, so the masks of met4 and above are those of release 1.4"
 
 [[goal]]
 figure = "cells_added"
