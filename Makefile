@@ -315,8 +315,13 @@ ci:
 
 # The own checks run first, on the layout and on both netlists, then the block's sign-off, the
 # hand-off views, which are checked against what sign-off compared, and the reference's sign-off,
-# which takes only the checks that a netlist without a layout can have.
+# which takes only the checks that a netlist without a layout can have. The metal-only change
+# follows on the block's layout: the change and its gate-level runs, its IHP reference, the
+# level's sign-off, and the own checks and hand-off views on the change's layout.
 signoff:
 	$(MAKE) --no-print-directory final check-layout cell-origins scan-check xcheck bench-long handoff-reference
 	signoff run signoff/rsc.toml -j $(THREADS) $(RECORD)
 	$(MAKE) --no-print-directory handoff reference-signoff
+	$(MAKE) --no-print-directory metal-eco metal-reference
+	$(MAKE) --no-print-directory metal-signoff
+	$(MAKE) --no-print-directory metal-checks
