@@ -100,7 +100,7 @@ metal-eco:
 METAL_CHECKS ?=
 metal-signoff:
 	signoff run signoff/rsc_metal.toml -D build=$(abspath $(BUILD)) --out $(METAL_BUILD)/signoff -j $(THREADS) \
-	  $(if $(METAL_CHECKS),--only $(METAL_CHECKS))
+	  $(if $(METAL_CHECKS),--only $(METAL_CHECKS)) $(RECORD)
 
 # IHP reference of the patched RTL
 # The reference's own rules run again in a folder of their own, with the RTL list pointed at the
@@ -209,7 +209,9 @@ METAL_CHECK_TARGETS = metal-check-skew metal-activity metal-check-ir metal-scan-
 
 metal-checks:
 	@failed=""; for target in $(METAL_CHECK_TARGETS); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  start=$$(date +%s); result=pass; \
+	  $(MAKE) --no-print-directory $$target || { failed="$$failed $$target"; result=FAIL; }; \
+	  echo "metal-checks: $$target $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "metal-checks: FAIL in$$failed"; exit 1; fi; \
 	echo "metal-checks: pass, $(words $(METAL_CHECK_TARGETS)) targets"
