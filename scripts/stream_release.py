@@ -106,17 +106,28 @@ def main():
                         help="simulator build, with {folder} for its output and {files} for the file list")
     parser.add_argument("--run-command", required=True, help="one simulation run, with {folder} as above")
     parser.add_argument("--design", type=Path, default=ROOT / "designs/rsc.json")
+    parser.add_argument("--bench-design", type=Path,
+                        help="design whose bench files the head netlist runs under, --design unless given")
+    parser.add_argument("--earlier-bench-design", type=Path,
+                        help="design whose bench files the earlier netlist runs under, --design unless given")
     parser.add_argument("--jobs", type=int, default=4, help="simulations at once")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each run")
     arguments = parser.parse_args()
 
     design = json.loads(arguments.design.read_text())
-    bench_files = [ROOT / name for name in design["bench"]["files"]]
+    bench_designs = {"head": arguments.bench_design, "earlier": arguments.earlier_bench_design}
+    bench_files = {}
+    for label, bench_design in bench_designs.items():
+        bench = json.loads(bench_design.read_text())["bench"] if bench_design else design["bench"]
+        bench_files[label] = [ROOT / name for name in bench["files"]]
 
     # sign-off appends the first clock's period to every run
     period = f"+period_ns={design['clocks'][0]['period_ns']:g}"
     runs = [(run_name(plusargs), f"{plusargs} {period}") for plusargs in design["bench"]["plusargs"]]
     print(f"{len(runs)} bench runs of {shown(arguments.design)}, each with {period} last")
+    for label, bench_design in bench_designs.items():
+        if bench_design:
+            print(f"{label:8} runs under the bench files of {shown(bench_design)}")
 
     netlists = {"head": arguments.netlist.resolve(), "earlier": arguments.earlier_netlist.resolve()}
     folders = {}
@@ -128,7 +139,7 @@ def main():
         folders[label] = folder
         if netlist.is_file():
             print(f"{label:8} {hashlib.sha256(netlist.read_bytes()).hexdigest()}  {netlist}")
-        fault, seconds = build(netlist, folder, bench_files, arguments)
+        fault, seconds = build(netlist, folder, bench_files[label], arguments)
         build_faults[label] = fault
         print(f"{label:8} built in {seconds:.0f} s" if not fault else f"{label:8} {fault}")
 
