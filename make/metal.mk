@@ -222,3 +222,21 @@ metal-picture:
 	RSC_DEF=$(METAL_FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_CHANGE=$(METAL_CHANGE_LIST) \
 	  RSC_LABELS="refused held" RSC_IMAGE=doc/layout_metal.png \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/metal_picture.tcl
+
+# record stream of the locked bench runs against release 1.4's routed netlist
+# The runs and their period come from the block's design. The change's netlist runs under the
+# patched testbench, which expects revision 0x02 and the flag, and the earlier netlist under the
+# locked one, so each run must pass on its own netlist before the streams are compared.
+METAL_RELEASE_NETLIST ?= $(METAL_RESULTS)/6_final.v
+METAL_RELEASE_EARLIER = $(if $(EARLIER_NETLIST),$(EARLIER_NETLIST),$(RESULTS)/6_final.v)
+METAL_STREAM_RELEASE ?= $(METAL_BUILD)/stream_release
+
+.PHONY: metal-stream-release
+
+metal-stream-release: bench-kit metal-source
+	@mkdir -p $(METAL_STREAM_RELEASE)
+	python3 scripts/stream_release.py --netlist $(METAL_RELEASE_NETLIST) --earlier-netlist $(METAL_RELEASE_EARLIER) \
+	  --design designs/rsc.json --bench-design designs/rsc_metal.json --earlier-bench-design designs/rsc.json \
+	  --folder $(METAL_STREAM_RELEASE) --jobs $(STREAM_RELEASE_JOBS) --build-command '$(STREAM_RELEASE_BUILD)' \
+	  --run-command '$(STREAM_RELEASE_RUN)' > $(METAL_STREAM_RELEASE)/result.txt 2>&1; \
+	  status=$$?; cat $(METAL_STREAM_RELEASE)/result.txt; exit $$status
