@@ -1498,11 +1498,13 @@ proc free_diode {place} {
   return $best
 }
 
+# METAL_DIODE_TRIAL names a changed net that takes a spare diode in the first round as if it
+# broke the rule, so that the fallback can be tried on a scratch copy.
 set diodes 0
 for {set round 0} {$round < 3} {incr round} {
   set violating {}
   foreach name [dict keys $changed] {
-    if {[check_antennas -net $name] > 0} {
+    if {[check_antennas -net $name] > 0 || ($round == 0 && $name eq [expr {[info exists ::env(METAL_DIODE_TRIAL)] ? $::env(METAL_DIODE_TRIAL) : ""}])} {
       lappend violating [$block findNet $name]
     }
   }

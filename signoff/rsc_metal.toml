@@ -132,3 +132,89 @@ reason = "read data and error flag, stable while the synchronized acknowledge is
 [[goal]]
 figure = "power_mw"
 max = 130
+
+# release 1.5 faults, planted in the patched copy of the RTL
+
+# the writer's refusal without its bank-busy term, so every header's first cycle sets the flag (N1)
+[[fault]]
+name = "refusal_without_bank_busy"
+build = '''sed -i 's/ \& enable \& busy\[bank\];/ \& enable;/' build/rsc_metal/source/rtl/rsc_spoke_writer.sv && grep -q 'spk_header \& ~writing \& enable;' build/rsc_metal/source/rtl/rsc_spoke_writer.sv'''
+fails = "bench:run/test=late_spoke,header_paced,cases=cases"
+
+# the refusal without CTRL.enable, so a header held with the enable at 0 sets the flag (N2)
+[[fault]]
+name = "refusal_without_enable"
+build = '''sed -i 's/ \& enable \& busy\[bank\];/ \& busy[bank];/' build/rsc_metal/source/rtl/rsc_spoke_writer.sv && grep -q 'spk_header \& ~writing \& busy\[bank\];' build/rsc_metal/source/rtl/rsc_spoke_writer.sv'''
+fails = "bench:run/test=reset_both,header_held,case=reset_core,seed=5,cases=cases"
+
+# the refusal without spk_valid, so spk_header between beats sets the flag
+[[fault]]
+name = "refusal_without_valid"
+build = '''sed -i 's/header_refused <= spk_valid \& spk_header \& /header_refused <= spk_header \& /' build/rsc_metal/source/rtl/rsc_spoke_writer.sv && grep -q 'header_refused <= spk_header \& ~writing' build/rsc_metal/source/rtl/rsc_spoke_writer.sv'''
+fails = "bench:run/test=reset_both,header_held,case=reset_core,seed=5,cases=cases"
+
+# the refusal without spk_header, so a stray beat offered while the next bank is walked sets the flag
+[[fault]]
+name = "refusal_without_header"
+build = '''sed -i 's/header_refused <= spk_valid \& spk_header \& /header_refused <= spk_valid \& /' build/rsc_metal/source/rtl/rsc_spoke_writer.sv && grep -q 'header_refused <= spk_valid \& ~writing' build/rsc_metal/source/rtl/rsc_spoke_writer.sv'''
+fails = "bench:run/test=late_spoke,header_paced,cases=cases"
+
+# the refusal without its outside-a-spoke term
+[[fault]]
+name = "refusal_without_writing"
+build = '''sed -i 's/spk_header \& ~writing \& enable \& busy/spk_header \& enable \& busy/' build/rsc_metal/source/rtl/rsc_spoke_writer.sv && grep -q 'spk_header \& enable \& busy\[bank\];' build/rsc_metal/source/rtl/rsc_spoke_writer.sv'''
+fails = "bench:run/test=reset_apb,header_resets,case=spoke_errors,seed=4,cases=cases"
+
+# a refusal registered in the cycle of a COUNTER_CLEAR is lost (N4)
+[[fault]]
+name = "held_clear_wins"
+build = '''sed -i 's/header_held <= header_refused | (header_held \& ~counter_clear);/header_held <= (header_refused | header_held) \& ~counter_clear;/' build/rsc_metal/source/rtl/rsc_regs.sv && grep -q 'header_held <= (header_refused | header_held) \& ~counter_clear;' build/rsc_metal/source/rtl/rsc_regs.sv'''
+fails = "bench:run/test=backpressure,held_clear,seed=2,cases=cases"
+
+# COUNTER_CLEAR leaves header_held set
+[[fault]]
+name = "held_never_cleared"
+build = '''sed -i 's/header_held <= header_refused | (header_held \& ~counter_clear);/header_held <= header_refused | header_held;/' build/rsc_metal/source/rtl/rsc_regs.sv && grep -q 'header_held <= header_refused | header_held;' build/rsc_metal/source/rtl/rsc_regs.sv'''
+fails = "bench:run/test=reset_both,header_held,case=reset_core,seed=5,cases=cases"
+
+# STATUS bit 5 reads 0, as in release 1.4
+[[fault]]
+name = "held_not_read"
+build = '''sed -i 's/read_value\[5\] = header_held;/read_value[5] = 1'"'"'b0;/' build/rsc_metal/source/rtl/rsc_regs.sv && grep -q "read_value\[5\] = 1'b0;" build/rsc_metal/source/rtl/rsc_regs.sv'''
+fails = "bench:run/test=reset_both,header_held,case=reset_core,seed=5,cases=cases"
+
+# the core reset leaves header_held as it was
+[[fault]]
+name = "held_kept_at_core_reset"
+build = '''sed -i 's/^      header_held <= 1'"'"'b0;/      header_held <= header_held;/' build/rsc_metal/source/rtl/rsc_regs.sv && grep -q '^      header_held <= header_held;' build/rsc_metal/source/rtl/rsc_regs.sv'''
+fails = "bench:run/test=scale_change,threshold_change,cases=cases"
+
+# COUNTER_CLEAR leaves SPOKE_ERRORS, as in release 1.4
+[[fault]]
+name = "spoke_errors_not_counter_cleared"
+build = '''sed -i 's/(request_address == ADDRESS_SPOKE_ERRORS) | counter_clear;/(request_address == ADDRESS_SPOKE_ERRORS);/' build/rsc_metal/source/rtl/rsc_regs.sv && grep -q '(request_address == ADDRESS_SPOKE_ERRORS);' build/rsc_metal/source/rtl/rsc_regs.sv'''
+fails = "bench:run/test=pass_burst,threshold_values,counter_clear,cases=cases"
+
+# COUNTER_CLEAR leaves SHORT_SPOKES, as in release 1.4
+[[fault]]
+name = "short_spokes_not_counter_cleared"
+build = '''sed -i 's/(request_address == ADDRESS_SHORT_SPOKES) | counter_clear;/(request_address == ADDRESS_SHORT_SPOKES);/' build/rsc_metal/source/rtl/rsc_regs.sv && grep -q '(request_address == ADDRESS_SHORT_SPOKES);' build/rsc_metal/source/rtl/rsc_regs.sv'''
+fails = "bench:run/test=pass_burst,threshold_values,counter_clear,cases=cases"
+
+# a stray beat counted in the cycle of a COUNTER_CLEAR is lost, while its own clear keeps it
+[[fault]]
+name = "spoke_error_lost_in_counter_clear"
+build = '''sed -i 's/spoke_errors <= {15.d0, spoke_error};/spoke_errors <= {15'"'"'d0, spoke_error \& ~counter_clear};/' build/rsc_metal/source/rtl/rsc_regs.sv && grep -q 'spoke_error \& ~counter_clear}' build/rsc_metal/source/rtl/rsc_regs.sv'''
+fails = "bench:run/test=pass_burst,threshold_values,counter_clear,cases=cases"
+
+# a short spoke counted in the cycle of a COUNTER_CLEAR is lost, while its own clear keeps it
+[[fault]]
+name = "short_spoke_lost_in_counter_clear"
+build = '''sed -i 's/short_spokes <= {15.d0, short_spoke};/short_spokes <= {15'"'"'d0, short_spoke \& ~counter_clear};/' build/rsc_metal/source/rtl/rsc_regs.sv && grep -q 'short_spoke \& ~counter_clear}' build/rsc_metal/source/rtl/rsc_regs.sv'''
+fails = "bench:run/test=pass_burst,threshold_values,counter_clear,cases=cases"
+
+# metal revision 0x01, so ID reads release 1.4's value
+[[fault]]
+name = "revision_01"
+build = '''sed -i "s/METAL_REVISION = 8'h02;/METAL_REVISION = 8'h01;/" build/rsc_metal/source/rtl/rsc_revision.sv && grep -q "METAL_REVISION = 8'h01;" build/rsc_metal/source/rtl/rsc_revision.sv'''
+fails = "bench:run/test=workload,cases=cases"
