@@ -26,6 +26,18 @@ step() {
 
 step model python3 model/check_model.py
 step function signoff run signoff/rsc.toml --only lock,design,bench,mutants,coverage -j "$threads" --out "$build/signoff/ci-rsc"
+
+# metal level on the patched copies
+# rsc_metal's design names its patched sources under build/rsc_metal/source, so both steps fail
+# when the build folder is elsewhere rather than judge a stale copy.
+in_build() {
+  [ "$(realpath -m "$build")" = "$(realpath -m build)" ] || { echo "rsc_metal reads build/, not $build"; return 1; }
+  "$@"
+}
+step metal-source in_build make metal-source BUILD="$build"
+step function-rsc_metal in_build signoff run signoff/rsc_metal.toml --only lock,design,bench -D build="$build" \
+  -j "$threads" --out "$build/signoff/ci-rsc_metal"
+
 step place make place THREADS="$threads"
 step floorplan make check-floorplan SCAN=1 THREADS="$threads"
 step equivalence make equivalence-placed THREADS="$threads"
