@@ -27,6 +27,8 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 15   `15_spare_base.rst`_         904380d  GDS, part sign-off  +0.431    0         +0.116     0         0    40,776       0.455
 16   `16_metal_trial.rst`_        15b1c26  metal-only ECO      +0.430    0         +0.116     \-        0    40,776       0.455
 17   `17_release.rst`_            904380d  SIGNOFF PASS        +0.431    0         +0.116     0         0    40,776       0.455
+18   `18_metal_change.rst`_       5c86a86  metal-only change   +0.431    0         +0.116     \-        0    40,776       0.455
+19   to be written                \-       rsc_metal sign-off  \-        \-        \-         \-        \-   \-           \-
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
 Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
@@ -52,7 +54,10 @@ sign-off; its row gives the last, layout C, while the first overflowed by three 
 the overflow check. Run 16 made the metal-only trial change on a copy of run 17's routed layout,
 with part of sign-off on level ``rsc_metal``; its row gives the changed layout, whose cells are
 the base's. Run 17 is the release run of release 1.4, ``make signoff`` on a clean checkout,
-whose layout is layout C of run 15 to the bit.
+whose layout is layout C of run 15 to the bit. Run 18 made release 1.5's change in metal on a copy
+of run 17's routed layout, with sign-off of level ``rsc_metal`` in parts; its row gives the
+changed layout, whose cells are the base's. Run 19, the sign-off of ``rsc_metal`` on the release
+1.5 layout, has its record still to be written.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
@@ -71,3 +76,4 @@ whose layout is layout C of run 15 to the bit.
 .. _15_spare_base.rst: 15_spare_base.rst
 .. _16_metal_trial.rst: 16_metal_trial.rst
 .. _17_release.rst: 17_release.rst
+.. _18_metal_change.rst: 18_metal_change.rst
