@@ -11,6 +11,12 @@ flag in STATUS bit 5, set when ``pix_valid`` is high and ``pix_ready`` low at a 
 cleared only by the core reset (Radar scan converter plan, section Metal-only trial). It is not
 released, and the project's sources stay unpatched.
 
+Release 1.5's patches in ``eco/metal/`` have since replaced the trial's, so the trial is rebuilt
+from commit ff9cd04, the last commit that holds its patches. The one net by which sign-off's 32
+nets routed again exceed the stage's 31 is the changed fill, which sign-off counts as one more
+net. Run 18 showed it on release 1.5's change, where sign-off counts the stage's 59 nets once the
+base is given the changed layout's fill.
+
 The change
 ----------
 
@@ -131,7 +137,7 @@ nets routed again                   \-               31, 32 by sign-off
 ID                                  0x52534301       0x52534302
 ==================================  ===============  ===============
 
-Sign-off counts one net more than the stage, which was not explained. The worst paths of the block
+Sign-off's one net more than the stage is the changed fill, as explained above. The worst paths of the block
 are unchanged. At tt the worst functional setup path runs from ``pix_ready`` to a copy of the beat
 gate, and it lost 0.033 ns now that ``pix_ready`` also drives the spare delay cell.
 
