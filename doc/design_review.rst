@@ -553,8 +553,11 @@ unless another run is named. The metal-only trial on that layout is run 16.
 Release 1.5 plan
 ================
 
-Three findings were serious, and the plan of release 1.5 was fixed before any work on it. No run
-has measured them yet, so each row names the check or run that is to cover it.
+Three findings were serious, and the plan of release 1.5 was fixed before any work on it. The
+results are those of the change on release 1.4's layout (run 18), with the parts of sign-off of
+level ``rsc_metal`` that ran on it and the patched bench, unless another run is named. Sign-off of
+``rsc_metal`` in full (run 19) has not yet run, and the faults of the level ran outside it, on a
+scratch copy of the sources.
 
 .. list-table::
    :header-rows: 1
@@ -574,9 +577,11 @@ has measured them yet, so each row names the check or run that is to cover it.
      - serious
      - The flag is set by the writer's refusal, formed from the writer's own nets: a header
        offered outside an open spoke with CTRL.enable at 1 and its bank busy.
-     - a paced bench run in which every header is taken in its second cycle, which must end with
-       the flag at 0, and a mutant or fault of level ``rsc_metal`` on the refusal term that fails
-       it. Planned, not yet run
+     - the patched bench's ``header_paced`` test, in which every header is taken in its second
+       cycle and the flag ends at 0: passes in the bench (16 of 16 items) and at gate level on
+       release 1.5's netlist. The fault ``refusal_without_bank_busy`` fails it, and
+       ``refusal_without_header`` as well, 14 of 14 faults failing their runs. The faults check of
+       sign-off of ``rsc_metal`` in full: not yet run
    * - N2
      - A header shown through a core reset in the locked run threshold_change waits for
        CTRL.enable, which the reset leaves at 0. A flag that also took a header held with
@@ -585,8 +590,11 @@ has measured them yet, so each row names the check or run that is to cover it.
      - serious
      - Only refusals with CTRL.enable at 1 set the flag, which is the case of a converter behind
        the radar, so STATUS still reads 0 after a core reset.
-     - the patched bench's threshold_change run with its check of the reset values, and a header
-       held with CTRL.enable at 0 that must end with the flag at 0. Planned, not yet run
+     - the locked run threshold_change, whose STATUS reads 0 after the core reset, and the
+       ``header_held`` test with a header held at CTRL.enable 0 that ends with the flag at 0: both
+       pass in the bench and at gate level on release 1.5's netlist. The
+       faults ``refusal_without_enable`` and ``held_kept_at_core_reset`` fail them. The faults
+       check of sign-off of ``rsc_metal`` in full: not yet run
    * - N3
      - With met4 held, the north band's clusters stand 572 um apart and the trial's stage repeats
        a net every 450 um at most, so it stopped at the first hop. One met3 hop of 572 um from a
@@ -598,9 +606,16 @@ has measured them yet, so each row names the check or run that is to cover it.
        the antenna limit, and held in a flop beside the register file, where the clear and the
        read merge are local. Each hop is sized from its layer's antenna limit for the receiving
        pin and from the slew limit. Where met4 must be used, the run record names the net and
-       the reason.
-     - the routing and antenna checks of level ``rsc_metal`` on the release layout, and the
-       changed-mask list against release 1.4's GDS. Not yet run
+       the reason. As built, the flag's flop is ``spare_02`` at the west end of the north band,
+       since the nearest ``clk`` cluster by the register file would leave a held ``test_mode``
+       branch over the antenna limit. The refusal therefore runs along the north band through
+       the channel clusters, met2 down into each channel and met3 along the band, and the flag
+       runs down the west end.
+     - run 18: 13 hops of 14 to 422 um across, 0 antenna and 0 routing violations, no net on
+       met4. Sign-off's antenna (1 of 1) and routing (6 of 6) checks pass. The changed-mask list
+       passes with 8 masks changed (mcon, met1, via, met2, via2, met3 and the fill of met2 and
+       met3), met4, via3, met5 and via4 equal. The fallback to a spare diode, tried once on a
+       scratch copy, took ``spare_14_diode`` and routed clean
    * - N4
      - The counts take events registered one cycle after the transfer at the port, but the flag
        was set at the port edge itself. A refusal and a stray beat at the edge before a clear
@@ -608,20 +623,26 @@ has measured them yet, so each row names the check or run that is to cover it.
      - minor
      - The refusal is registered once, so the flag follows the counts' event cycle, and the
        interface states that cycle for both.
-     - a bench case that places a refusal's event in the cycle of a COUNTER_CLEAR write, with the
-       flag at 1 after it. Planned, not yet run
+     - the patched bench's ``held_clear`` test, which places a refusal's event in the cycle of a
+       COUNTER_CLEAR write and reads the flag at 1 after it, passes in the bench and at gate
+       level on release 1.5's netlist. The fault ``held_clear_wins`` fails it. The faults check of sign-off of ``rsc_metal`` in full: not
+       yet run
    * - N5
      - The stage ripped up the whole wire of a base net that loses a pin (the ``test_mode`` leaf
        at an opened gate, the clear nets of the counts, the D net of the read bit, the revision
        bits), so a met4 segment of the base could vanish while the new wires lay on met3 alone.
      - minor
      - Only the branch to the lost pin is cut, and the rest of the base net stays.
-     - the frozen check of level ``rsc_metal`` with met4 and via3 held, and the changed-mask
-       list. Not yet run
+     - run 18: 18 nets cut back, the pieces on mcon to met3 only, and the met4 and via3 shapes
+       of every changed net equal before and after the route. Sign-off's frozen check with met4,
+       via3, met5 and via4 held, 9 of 9 items. The changed-mask list finds met4 and via3
+       unchanged
    * - N6
      - A cluster's clock gate serves both of its flops, so opening it for the used flop leaves
        the other clocked in every cycle, and the tie-map check still passes that flop.
      - minor
      - The spare report lists such flops as clocked in every cycle, so that no later change plans
        them as gated registers.
-     - the spare report on the release 1.5 layout. Not yet run
+     - the spare report on the release 1.5 layout: ``spare_02_flop_1`` and ``spare_18_flop_1``
+       named as clocked in every cycle, 30 used cells in 12 clusters matching the change's list,
+       the other 654 on the tie map
