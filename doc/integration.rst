@@ -11,8 +11,9 @@ nothing of the chip may route over it. Its function, ports and registers, the vi
 the Radar scan converter interface. The block runs ``clk`` at 100 MHz. These notes describe release
 1.4, a base for changes in metal alone, which keeps release 1.3's function, clock, cycle behaviour,
 outline, pins and pin order and adds spare cells and a metal revision (see Metal-only changes).
-Release 1.4 is signed off (run 17, see Release history). Figures below name the layout run that
-made them, as numbered in the run records.
+Release 1.4 is signed off (run 17, see Release history). Release 1.5 changes it in metal alone
+and is not yet released (see Release 1.5). Figures below name the layout run that made them, as
+numbered in the run records.
 
 
 Views
@@ -290,24 +291,126 @@ Cost of a change
 
 A metal-only change costs the masks named above and a new sign-off of the changed block, on its
 own level ``rsc_metal`` with the block's limits and a frozen check against the base. The trial
-change, described in the Radar scan converter plan, section Metal-only trial, gives an example
-on release 1.4's layout (run 16).
+change (Radar scan converter plan, section Metal-only trial) and release 1.5 give two examples on
+release 1.4's layout.
 
-=====================================  ===========================================================
-Figure                                 Trial change
-=====================================  ===========================================================
-function                               revision 0x02 and a sticky output stall flag in STATUS bit 5
-cells reconnected                      18, of them 15 spares in seven clusters
-nets routed again                      31, with 2,892 um more wire
-fill                                   2,916 shapes removed and 2,118 added on met2 to met4, met5
-                                       unchanged
-cells added, removed, resized, moved   0
-setup slack at ss, hold slack at ff    +0.430 ns and +0.116 ns, against +0.431 ns and +0.116 ns
-time                                   2 minutes for the change, 30 minutes for its sign-off
-=====================================  ===========================================================
+=====================================  ==================================  ==================================
+Figure                                 Trial change (run 16)               Release 1.5 (run 18)
+=====================================  ==================================  ==================================
+function                               revision 0x02 and a sticky output   revision 0x02, COUNTER_CLEAR of
+                                       stall flag in STATUS bit 5          every statistic and STATUS bit 5,
+                                                                           header_held
+cells reconnected                      18, of them 15 spares in seven      35, of them 30 spares in 12
+                                       clusters                            clusters
+nets routed again                      31, with 2,892 um more wire         59, with 9,876 um more wire
+fill                                   2,916 shapes removed and 2,118      11,930 shapes removed and 10,279
+                                       added on met2 to met4, met5         added on met2 and met3, met4 and
+                                       unchanged                           met5 unchanged
+cells added, removed, resized, moved   0                                   0
+setup slack at ss, hold slack at ff    +0.430 ns and +0.116 ns             +0.431 ns and +0.116 ns
+time                                   2 minutes for the change, 30        52 s for the change on eight
+                                       minutes for its sign-off            threads
+=====================================  ==================================  ==================================
 
-The frozen check found the ports, pins, outline, met5 and the grid's vias to it unchanged, so a
-chip keeps its floorplan and takes the changed block's netlist, parasitics, timing models and GDS.
+Release 1.4 itself has +0.431 ns and +0.116 ns. For both changes the frozen check found the
+ports, pins, outline, met5 and the grid's vias to it unchanged, so a chip keeps its floorplan and
+takes the changed block's netlist, parasitics, timing models and GDS.
+
+
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 changed in metal alone, with metal revision 0x02. Its change was made
+and measured on release 1.4's routed layout (run 18), but the full sign-off of its level
+``rsc_metal`` has not yet run, so release 1.5 is not yet released and release 1.4 remains the
+signed-off block. The figures below are those of run 18.
+
+Registers
+---------
+
+Nothing changes at the ``spk_`` and ``pix_`` ports: cycle behaviour, throughput and the record
+stream are those of release 1.4. Software sees three differences, which the Radar scan converter
+interface, section Registers, gives in full.
+
+===========================  ===============================================  ==========================
+Register                     Release 1.5                                      Release 1.4
+===========================  ===============================================  ==========================
+ID (0x000)                   0x52534302                                       0x52534301
+COUNTER_CLEAR (0x020) write  clears BUSY_CYCLES, PIXEL_COUNT, SPOKE_ERRORS,   clears BUSY_CYCLES and
+                             SHORT_SPOKES and STATUS.header_held              PIXEL_COUNT
+STATUS bit 5, header_held    sticky, set when the writer refuses a header     reads 0
+                             because its bank is still being walked while
+                             CTRL.enable is 1
+===========================  ===============================================  ==========================
+
+When the flag is set, the converter has fallen behind the radar. A header arrived for a bank
+that was still being walked, and the spoke source was held. A header held while CTRL.enable is 0, as
+after a core reset, does not set it. The flag is cleared by a COUNTER_CLEAR write and by the core
+reset, and an APB reset alone leaves it as it is. A refusal that falls in the cycle of a clear
+leaves the flag at 1, in the same way as a counted event in the cycle of a clear is counted after
+it. Writes to SPOKE_ERRORS and SHORT_SPOKES still clear their own count alone. One COUNTER_CLEAR
+write therefore starts a common interval for every statistic.
+
+Software tells the releases apart by ID's low byte, 0x01 for release 1.4 and 0x02 for release
+1.5. Software that must run on both can clear SPOKE_ERRORS and SHORT_SPOKES with their own writes
+after COUNTER_CLEAR, which gives the same result on either release, and reads STATUS bit 5 as
+valid only on revision 0x02.
+
+Masks to order
+--------------
+
+``make mask-list`` compares release 1.5's GDS with release 1.4's layer by layer. Eight masks
+change:
+
+==============  ===========  ============  ==============
+Mask            GDS layer    Shapes added  Shapes removed
+==============  ===========  ============  ==============
+mcon            67/44        60            34
+met1            68/20        276           184
+via             68/44        109           38
+met2            69/20        480           99
+via2            69/44        158           12
+met3            70/20        288           22
+met2 fill       41/28        2,629         2,908
+met3 fill       34/28        7,650         9,022
+==============  ===========  ============  ==============
+
+Every other layer is release 1.4's, the layers below mcon, met4, via3, met5, via4 and the fill of
+met4 and met5 among them. The li1 layer of the stream gains the contacts' pads inside existing
+pins, and its merged drawing is unchanged, so li1 is no new mask. No net of the change runs on
+met4.
+
+Ports and views
+---------------
+
+The change adds no pin to any port's net, and none of the 59 nets that it routes again carries a
+port. Its inputs from the spoke interface (``spk_valid`` and ``spk_header``) are taken behind the
+ports' input buffers, because the change's search for copies of a value passes over every net
+with a port. The routed DEFs of both releases show the same connections on all 236 signal port
+nets. The timing models still read a little more input capacitance on 37 ports, up to 1.4 fF on
+``spk_data[57]`` at ss (25.7 fF against 24.3 fF) and at most 0.4 fF on the others. Since those
+nets keep their wires, the difference is their coupling to the change's new wires and fill
+nearby.
+
+The abstract is release 1.4's, byte for byte, so the chip keeps its floorplan and routing around
+the block. The GDS, netlist, parasitics, timing models and constraints are new, and the chip's
+timing is redone with them. ``make metal-checks`` writes them to ``build/rsc_metal/handoff/``
+and checks them as the block's views are checked, 33 checks passed and 0 failed.
+
+==================================  ===============  ===============
+Figure                              Release 1.4      Release 1.5
+==================================  ===============  ===============
+setup slack, ss, func               +0.431 ns        +0.431 ns
+hold slack, ff                      +0.116 ns        +0.116 ns
+clock skew at ss, own check         0.564 ns         0.563 ns
+port register skew                  0.219 ns         0.219 ns
+power, workload at tt               125.59 mW        125.62 mW
+IR drop, sign-off                   7.40 mV          7.40 mV
+==================================  ===============  ===============
+
+Opening a spare cluster's gate for a used flop clocks the cluster's other flop in every cycle.
+In release 1.5 these are ``spare_02_flop_1`` and ``spare_18_flop_1``, which a later change must
+not plan as gated registers.
 
 
 Rebuilding
@@ -345,8 +448,9 @@ Target                           Result
 ``make cell-origins``            routed cells by origin
 ``make spare-report``            the spare clusters, their tie map, reach, flops per chain and clock,
                                  and the metal revision's tie cells on the final layout
-``make metal-eco``               the metal-only trial on a copy of the routed block, with its
-                                 gate-level runs (``make metal-signoff`` signs it off)
+``make metal-eco``               release 1.5's change in metal on a copy of the routed block, with
+                                 its gate-level runs (``make metal-signoff`` signs it off)
+``make mask-list``               the masks that release 1.5 changes, against release 1.4's GDS
 ``make signoff``                 the final layout, the own checks, the block's sign-off run, the
                                  hand-off views with their checks and the reference's sign-off
 ``make ci``                      the checks of continuous integration: lock, model checks, bench,
