@@ -1514,34 +1514,56 @@ Change on the routed base
 fill, with the trial's stage. It reconnects spare cells and tie outputs, routes only the changed
 nets while every other net is held, and checks that no cell was added, removed, resized or moved.
 
-* The COUNTER_CLEAR decode is ORed into the clear of SPOKE_ERRORS and of SHORT_SPOKES, both into
-  the enable of each count's clock gate and into its next state, with spare gates of the west-end
-  clusters beside the register file. The change takes the decoded clear nets where the base
-  netlist holds them. Where synthesis folded a clear into its counter, the change rebuilds the net
-  from spare gates, and its run record says so.
-* Spare gates form the refusal from the writer's own nets (a header offered, no spoke open,
-  CTRL.enable, the bank's busy bit), and a ``clk`` spare flop beside the writer registers it.
-* One net carries the registered refusal west to a ``clk`` spare flop beside the register file,
-  which holds the flag. Spare gates there form its next state and merge it into the read value of
-  STATUS bit 5, so the clear and the read stay local to the register file. ``spare_00`` and
-  ``spare_01`` clock their flops from ``pclk``, so the flag takes the nearest cluster on ``clk``.
+* The COUNTER_CLEAR decode joins the clear of SPOKE_ERRORS and of SHORT_SPOKES at the root of
+  each clear's buffer tree, so both the enable of each count's clock gate and its next state
+  follow. The root's base driver moves to a new net and a spare gate drives the root in its place.
+  The spoke-errors clear is held in the base as its complement, so it takes an AND2 with
+  ``~COUNTER_CLEAR`` (in ``spare_03``). The short-spokes clear is true, so it takes an OR2 with
+  COUNTER_CLEAR and the cluster's buffer onto the root's 11 loads (in ``spare_01``, whose gates
+  serve although its flops are on ``pclk``). The change takes the decoded clear nets where the
+  base netlist holds them. Where synthesis folded a clear into its counter, the change rebuilds
+  the net from spare gates, and its run record says so.
+* The base's only copy of ``~COUNTER_CLEAR`` is a weak ``or2_1``, so each cluster that needs the
+  complement inverts the ``buf_12`` copy of the true value with its own spare inverter.
+* Spare gates of ``spare_18``, 150 um from the writer's registers, form the refusal from the
+  writer's own nets (a header offered, no spoke open, CTRL.enable, the bank's busy bit), and a
+  ``clk`` spare flop of the same cluster registers it. The busy term is ``~header_ok``, whose only
+  copy is a weak ``buf_1`` 200 um away, so it enters on the OAI21's light B1 pin, which keeps its
+  slew at ss within 0.75 ns.
+* One net carries the registered refusal west to a ``clk`` spare flop that holds the flag, in
+  ``spare_02`` at the west end of the north band, about 550 um from the register file. Spare gates
+  there form the flag's next state. ``spare_00`` and ``spare_01`` clock their flops from
+  ``pclk``, and ``spare_03``, the nearest ``clk`` cluster to the register file, has its gate's
+  GATE and SCE on a branch of ``test_mode`` that runs on met4. Opening that gate would cut the GATE
+  branch, and the SCE branch would then break the antenna rule on met2 (partial ratio 519 against
+  400) without GATE's gate area if held, or change met4 if routed again. The change therefore
+  passes over any cluster whose opened gate would leave such a net behind.
+* The flag is merged into the read value of STATUS bit 5 beside the read register. The true copies
+  of the STATUS select hang on a weak ``and2_0`` or on a net with met4, so the select's complement
+  is read at ``spare_03``, where a NOR2 with the access's write bit and a NAND2 with the flag form
+  the read term, and a NAND2 of complements in ``spare_01`` merges it into the register's D input.
 * Both flops take the core reset net after its synchronizer on RESET_B, and the GATE of each of
-  their clusters' clock gates moves from ``test_mode`` to the tie's high output. A GATE on the
-  tie's low output would read as a stopped clock in sign-off's timer.
+  their clusters' clock gates moves from ``test_mode``, where the base has it, to the tie's high
+  output. SCE stays on ``test_mode``. A GATE on the tie's low output would read as a stopped clock
+  in sign-off's timer.
 * Revision bit 0 moves to its tie's low output and bit 1 to its tie's high output, which gives
   0x02.
 
 Opening a cluster's gate also clocks that cluster's other spare flop in every cycle. The spare
 report names such flops, so that no later change plans them as gated registers (N6).
 
-The refusal's net runs from the writer in the north band through a channel cluster into the south
-band and west along it. Each repeated hop is sized from the antenna limit of its layer for the
-receiving pin and from the slew limit, not from a fixed distance. The long runs lie on met2, whose
-thin metal allows a longer hop within the antenna ratio, and the met3 runs are kept within their
-limit. With met4 held, the trial's repeat of 450 um at most would stop the net at its first hop,
-since the north band's clusters stand 572 um apart, and one met3 hop of that length into a
-``buf_4`` input breaks the antenna ratio with no free layer above to jump to (N3). An antenna is
-cured by a jump up to met3 first and by the nearest free spare diode after.
+The refusal's net runs west along the north band from ``spare_18`` to ``spare_02``, repeated by
+the buffers of clusters that alternate between the north band and the channels, with met2 down
+into each channel and met3 along the band. The flag's own net then runs down the west end
+through ``spare_00`` to the read term at ``spare_03``. Each repeated hop is sized from the antenna
+limit of its layer for the receiving pin and from the slew limit, not from a fixed distance, and
+each value is taken from the copy in its buffer tree that reaches the spare within those limits
+with the least slowing, with the wire taken at twice the LEF's capacitance. The long vertical runs
+lie on met2, whose thin metal allows a longer hop within the antenna ratio, and the met3 runs are
+kept within their limit. With met4 held, a fixed repeat of 450 um at most would stop the net at
+its first hop, since the north band's clusters stand 572 um apart, and one met3 hop of that
+length into a ``buf_4`` input breaks the antenna ratio with no free layer above to jump to (N3).
+An antenna is cured by a jump up to met3 first and by the nearest free spare diode after.
 
 A base net that loses a pin keeps its other wires, and only the branch to the lost pin is cut, so
 that no wire of the base on a held layer is ripped up (N5). This covers the ``test_mode`` leaf at
@@ -1563,7 +1585,8 @@ cells added, removed, resized and moved  0 of each
 layers of the change's routes            met1 to met3
 held layers                              met4, via3, met5, via4, the fill of met4 and met5, and
                                          every layer below mcon
-changed masks                            mcon, met1, via, met2, via2 and met3 at most
+changed masks                            mcon, met1, via, met2, via2, met3 and the fill of met1 to
+                                         met3 at most
 =======================================  =======================================================
 
 The project's changed-mask list compares release 1.5's GDS with release 1.4's layer by layer and
@@ -1623,6 +1646,38 @@ clear:
 The patched testbench passes at gate level on release 1.5's routed netlist and fails on release
 1.4's. Each new behaviour is caught by a mutant of the patched RTL or a fault entry of level
 ``rsc_metal`` that fails a named run, the refusal term among them (N1).
+
+Result
+------
+
+On release 1.4's layout (run 18) the change reconnected 35 cells, 30 of them spares in 12
+clusters, and routed 59 nets again, their wire from 4,304 to 14,182 um. No cell was added,
+removed, resized or moved, no spare diode was needed, and no antenna or routing violation was
+left. Every route lies on met1 to met3, and the changed-mask list finds eight masks changed (mcon,
+met1, via, met2, via2, met3 and the fill of met2 and met3), with met4, via3, met5 and via4 equal
+to release 1.4's. The change itself takes about 15 s, and 52 s on eight threads with the fill,
+the reports and the GDS. The parts of sign-off of ``rsc_metal`` that have run on this layout
+passed, every check but the goals, faults and record of a whole run. Its frozen check counts 60
+nets routed again, one more than the stage, because it counts the changed fill as a net. The
+fallback to a spare diode was tried once on a scratch copy and routed clean. Sign-off of
+``rsc_metal`` in full and the release run have not yet run.
+
+================================  ===============  ===============
+Figure                            Base (run 17)    Release 1.5
+================================  ===============  ===============
+setup slack, func mode at ss      +0.431 ns        +0.431 ns
+setup slack, shift mode at ss     +21.734 ns       +21.734 ns
+hold slack at ff                  +0.116 ns        +0.116 ns
+clock skew at ss, own check       0.564 ns         0.563 ns
+power, workload at tt             125.59 mW        125.62 mW
+IR drop, sign-off                 7.40 mV          7.40 mV
+wire                              2.940 m          2.950 m
+spare reach, largest              342.4 um         342.4 um
+================================  ===============  ===============
+
+The IHP reference synthesized from the patched RTL meets setup at slow at 80 MHz with
++3.287 ns and is proved equal to the patched RTL. Its stream check against release 1.5's sky130hd
+netlist has not yet run on the patched bench.
 
 
 IHP reference and port record
