@@ -205,7 +205,7 @@ metal-handoff:
 
 # Every check runs, and the target fails at the end if one of them failed.
 METAL_CHECK_TARGETS = metal-check-skew metal-activity metal-check-ir metal-scan-check metal-xcheck metal-spare-report \
-  mask-list mask-list-bad metal-handoff
+  mask-list mask-list-bad metal-stream-release metal-handoff
 
 metal-checks:
 	@failed=""; for target in $(METAL_CHECK_TARGETS); do \
