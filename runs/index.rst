@@ -28,7 +28,7 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 16   `16_metal_trial.rst`_        15b1c26  metal-only ECO      +0.430    0         +0.116     \-        0    40,776       0.455
 17   `17_release.rst`_            904380d  SIGNOFF PASS        +0.431    0         +0.116     0         0    40,776       0.455
 18   `18_metal_change.rst`_       5c86a86  metal-only change   +0.431    0         +0.116     \-        0    40,776       0.455
-19   to be written                \-       rsc_metal sign-off  \-        \-        \-         \-        \-   \-           \-
+19   `19_metal_signoff.rst`_      0d42219  rsc_metal sign-off  +0.431    0         +0.116     \-        0    40,776       0.455
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
 Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
@@ -56,8 +56,8 @@ with part of sign-off on level ``rsc_metal``; its row gives the changed layout, 
 the base's. Run 17 is the release run of release 1.4, ``make signoff`` on a clean checkout,
 whose layout is layout C of run 15 to the bit. Run 18 made release 1.5's change in metal on a copy
 of run 17's routed layout, with sign-off of level ``rsc_metal`` in parts; its row gives the
-changed layout, whose cells are the base's. Run 19, the sign-off of ``rsc_metal`` on the release
-1.5 layout, has its record still to be written.
+changed layout, whose cells are the base's. Run 19 is the sign-off of level ``rsc_metal`` on run 18's
+layout, every check with the record, which passed; it is not the release run.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
@@ -77,3 +77,4 @@ changed layout, whose cells are the base's. Run 19, the sign-off of ``rsc_metal`
 .. _16_metal_trial.rst: 16_metal_trial.rst
 .. _17_release.rst: 17_release.rst
 .. _18_metal_change.rst: 18_metal_change.rst
+.. _19_metal_signoff.rst: 19_metal_signoff.rst

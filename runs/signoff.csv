@@ -16,6 +16,23 @@ rsc,setup_slack_ns,0.430619
 rsc,synth_cells,28021
 rsc,timed_endpoints,34440
 rsc,wire_length_um,2.94016e+06
+rsc_metal,bench_cycles,41256
+rsc_metal,bench_pixel_rate,0.973
+rsc_metal,bench_traffic_end_ns,407325
+rsc_metal,bench_traffic_start_ns,1797.6
+rsc_metal,cell_area_um2,454835
+rsc_metal,core_area_um2,4.66606e+06
+rsc_metal,die_area_um2,4.79693e+06
+rsc_metal,excepted_endpoints,2434
+rsc_metal,exceptions,18
+rsc_metal,hold_slack_ns,0.115961
+rsc_metal,max_delays_ns,100
+rsc_metal,period_ns,10
+rsc_metal,power_mw,125.641
+rsc_metal,setup_slack_ns,0.430619
+rsc_metal,synth_cells,28261
+rsc_metal,timed_endpoints,34453
+rsc_metal,wire_length_um,2.95004e+06
 rsc_threshold,bench_cycles,41147
 rsc_threshold,bench_pixel_rate,0.973
 rsc_threshold,bench_traffic_end_ns,508706
