@@ -53,22 +53,21 @@ mode; ``rtl`` left 91 of 22,785 compare points in the interpolator to its random
 base. Mutants of the patched RTL were all caught (control logic 95% by the main bench alone, as on
 the base, which ``gate_watch_scope`` covers), and coverage was 99.5% of lines and 98.9% of branches.
 
-=====================================  ===============  ===============
-figure                                 release 1.4      run 19
-=====================================  ===============  ===============
-setup, func, ss                        +0.431 ns        +0.431 ns
-setup, shift, ss                       +21.73 ns        +21.73 ns
-hold, ff                               +0.116 ns        +0.116 ns
-power on the workload                  125.59 mW        125.64 mW
-clock tree, registers, logic power     17.73, 17.87,    17.77, 17.89,
-                                       11.84 mW         11.84 mW
-skew, clock slew                       0.580 ns, 142 ps 0.579 ns, 142 ps
-port register skew                     0.219 ns         0.219 ns
-IR drop                                7.40 mV          7.40 mV
-wire                                   2.940 m          2.950 m
-DRC markers, LVS, antennas             0, clean, 0      0, clean, 0
-placed cells                           40,776           40,776
-=====================================  ===============  ===============
+==============================  ========================  ========================
+figure                          release 1.4               run 19
+==============================  ========================  ========================
+setup, func, ss                 +0.431 ns                 +0.431 ns
+setup, shift, ss                +21.73 ns                 +21.73 ns
+hold, ff                        +0.116 ns                 +0.116 ns
+power on the workload           125.59 mW                 125.64 mW
+clock tree, registers, logic    17.73, 17.87, 11.84 mW    17.77, 17.89, 11.84 mW
+skew, clock slew                0.580 ns, 142 ps          0.579 ns, 142 ps
+port register skew              0.219 ns                  0.219 ns
+IR drop                         7.40 mV                   7.40 mV
+wire                            2.940 m                   2.950 m
+DRC markers, LVS, antennas      0, clean, 0               0, clean, 0
+placed cells                    40,776                    40,776
+==============================  ========================  ========================
 
 Not run in this record: the ``--release`` run of either level, the rebuild of ``rsc`` by ``make
 signoff`` on a clean checkout, and the own checks of ``make signoff`` on ``rsc``. The own checks on
