@@ -554,10 +554,9 @@ Release 1.5 plan
 ================
 
 Three findings were serious, and the plan of release 1.5 was fixed before any work on it. The
-results are those of the change on release 1.4's layout (run 18), with the parts of sign-off of
-level ``rsc_metal`` that ran on it and the patched bench, unless another run is named. Sign-off of
-``rsc_metal`` in full (run 19) has not yet run, and the faults of the level ran outside it, on a
-scratch copy of the sources.
+results are those of the change on release 1.4's layout (run 18), with the patched bench, and of
+the sign-off of level ``rsc_metal`` in full on that layout (run 19, SIGNOFF PASS with 31 checks,
+the 14 faults among them), unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -580,8 +579,8 @@ scratch copy of the sources.
      - the patched bench's ``header_paced`` test, in which every header is taken in its second
        cycle and the flag ends at 0: passes in the bench (16 of 16 items) and at gate level on
        release 1.5's netlist. The fault ``refusal_without_bank_busy`` fails it, and
-       ``refusal_without_header`` as well, 14 of 14 faults failing their runs. The faults check of
-       sign-off of ``rsc_metal`` in full: not yet run
+       ``refusal_without_header`` as well, 14 of 14 faults failing their runs in the faults check of
+       run 19
    * - N2
      - A header shown through a core reset in the locked run threshold_change waits for
        CTRL.enable, which the reset leaves at 0. A flag that also took a header held with
@@ -593,8 +592,8 @@ scratch copy of the sources.
      - the locked run threshold_change, whose STATUS reads 0 after the core reset, and the
        ``header_held`` test with a header held at CTRL.enable 0 that ends with the flag at 0: both
        pass in the bench and at gate level on release 1.5's netlist. The
-       faults ``refusal_without_enable`` and ``held_kept_at_core_reset`` fail them. The faults
-       check of sign-off of ``rsc_metal`` in full: not yet run
+       faults ``refusal_without_enable`` and ``held_kept_at_core_reset`` fail them in the faults
+       check of run 19
    * - N3
      - With met4 held, the north band's clusters stand 572 um apart and the trial's stage repeats
        a net every 450 um at most, so it stopped at the first hop. One met3 hop of 572 um from a
@@ -625,8 +624,8 @@ scratch copy of the sources.
        interface states that cycle for both.
      - the patched bench's ``held_clear`` test, which places a refusal's event in the cycle of a
        COUNTER_CLEAR write and reads the flag at 1 after it, passes in the bench and at gate
-       level on release 1.5's netlist. The fault ``held_clear_wins`` fails it. The faults check of sign-off of ``rsc_metal`` in full: not
-       yet run
+       level on release 1.5's netlist. The fault ``held_clear_wins`` fails it in the faults check of
+       run 19
    * - N5
      - The stage ripped up the whole wire of a base net that loses a pin (the ``test_mode`` leaf
        at an opened gate, the clear nets of the counts, the D net of the read bit, the revision

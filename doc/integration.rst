@@ -321,9 +321,10 @@ Release 1.5
 ===========
 
 Release 1.5 is release 1.4 changed in metal alone, with metal revision 0x02. Its change was made
-and measured on release 1.4's routed layout (run 18), but the full sign-off of its level
-``rsc_metal`` has not yet run, so release 1.5 is not yet released and release 1.4 remains the
-signed-off block. The figures below are those of run 18.
+and measured on release 1.4's routed layout (run 18), and its level ``rsc_metal`` passed sign-off
+in full on that layout (run 19), but the release run has not been made, so release 1.5 is not yet
+released and release 1.4 remains the signed-off block. The figures below are those of runs 18 and
+19.
 
 Registers
 ---------

@@ -1656,11 +1656,10 @@ removed, resized or moved, no spare diode was needed, and no antenna or routing 
 left. Every route lies on met1 to met3, and the changed-mask list finds eight masks changed (mcon,
 met1, via, met2, via2, met3 and the fill of met2 and met3), with met4, via3, met5 and via4 equal
 to release 1.4's. The change itself takes about 15 s, and 52 s on eight threads with the fill,
-the reports and the GDS. The parts of sign-off of ``rsc_metal`` that have run on this layout
-passed, every check but the goals, faults and record of a whole run. Its frozen check counts 60
-nets routed again, one more than the stage, because it counts the changed fill as a net. The
-fallback to a spare diode was tried once on a scratch copy and routed clean. Sign-off of
-``rsc_metal`` in full and the release run have not yet run.
+the reports and the GDS. Sign-off of ``rsc_metal`` in full on this layout (run 19) passed its 31 checks, the 14 faults
+among them. Its frozen check counts 60 nets routed again, one more than the stage, because it
+counts the changed fill as a net. The fallback to a spare diode was tried once on a scratch copy
+and routed clean. The release run has not yet been made.
 
 ================================  ===============  ===============
 Figure                            Base (run 17)    Release 1.5
@@ -1669,15 +1668,15 @@ setup slack, func mode at ss      +0.431 ns        +0.431 ns
 setup slack, shift mode at ss     +21.734 ns       +21.734 ns
 hold slack at ff                  +0.116 ns        +0.116 ns
 clock skew at ss, own check       0.564 ns         0.563 ns
-power, workload at tt             125.59 mW        125.62 mW
+power, workload at tt             125.59 mW        125.64 mW
 IR drop, sign-off                 7.40 mV          7.40 mV
 wire                              2.940 m          2.950 m
 spare reach, largest              342.4 um         342.4 um
 ================================  ===============  ===============
 
 The IHP reference synthesized from the patched RTL meets setup at slow at 80 MHz with
-+3.287 ns and is proved equal to the patched RTL. Its stream check against release 1.5's sky130hd
-netlist has not yet run on the patched bench.
++3.287 ns and is proved equal to the patched RTL. Its stream check against release 1.5's routed
+sky130hd netlist passes on the patched bench (38,607 records in 41,147 cycles from both starts).
 
 
 IHP reference and port record
