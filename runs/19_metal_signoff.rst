@@ -69,7 +69,20 @@ DRC markers, LVS, antennas      0, clean, 0               0, clean, 0
 placed cells                    40,776                    40,776
 ==============================  ========================  ========================
 
-Not run in this record: the ``--release`` run of either level, the rebuild of ``rsc`` by ``make
-signoff`` on a clean checkout, and the own checks of ``make signoff`` on ``rsc``. The own checks on
+A clean clone of commit e74fa69 with an empty build folder then rebuilt both layouts (``make
+final``, ``make metal-synth`` and the change's final DEF, 3 minutes on eight threads): the block's
+routed DEF and GDS equal run 17's (6f02bebf..., 74f8f8fe...) and the change's equal run 18's
+(d057c379..., b0d25d75...), so the layout signed off here is the one that the committed sources
+give.
+
+``signoff run signoff/rsc_metal.toml -D build=... --release`` on the same build, after this run's
+record, gave **SIGNOFF PASS** with 32 checks in 54 minutes on six threads: the 31 above and the
+record, whose 19 figures lie within their bounds of ``runs/signoff.csv``. At the release bars
+the mutants check counts the main bench alone, which leaves mutant 107 of the control logic
+(``u_hold.access[4]`` stuck at 1, the SRAM port gate that only the second bench's watch catches)
+as on the base, as the ``gate_watch_scope`` row says.
+
+Not run in this record: the release run itself (``make signoff`` on a clean checkout, with the
+block's own checks and sign-off and ``--release`` for ``rsc``). The own checks on
 the change's layout, the IHP reference of the patched RTL and the record-stream comparison ran
 separately on the same layout (run 18).
