@@ -41,7 +41,10 @@ metal-eco` (run 18) reconnects 30 spare cells in 12 clusters, two base drivers, 
 read flop and two revision ties, and routes 59 nets again on met1 to met3 with every other wire
 held, with no cell added, removed, resized or moved. The changed-mask list holds mcon, met1, via,
 met2, via2, met3 and the fill of met2 and met3; met4, via3, met5, via4 and every base layer are
-those of release 1.4. `make metal-signoff RECORD=--record` on that layout, in a build holding a copy of run 17's, at commit 0d42219 (run 19), gave **SIGNOFF PASS** for level `rsc_metal` (31 checks: frozen against release 1.4's routed DEF with met4, via3, met5 and via4 held, equivalence to the resynthesized patched RTL, the 14 faults of the change, power 125.64 mW among them). The release run (`make signoff` on a clean checkout, which
+those of release 1.4. `make metal-signoff RECORD=--record` on that layout, in a build holding a copy of run 17's, at commit 0d42219 (run 19), gave **SIGNOFF PASS** for level `rsc_metal` (31 checks: frozen against release 1.4's routed DEF with met4, via3, met5 and via4 held, equivalence to the resynthesized patched RTL, the 14 faults of the change, power 125.64 mW among them), and `--release` on the same build gave
+**SIGNOFF PASS** as well (32 checks, mutant 107 left as on the base). A clean clone of commit
+e74fa69 rebuilds the block's routed DEF and GDS to run 17's hashes and the change's to run 18's
+(d057c379..., b0d25d75...). The release run (`make signoff` on a clean checkout, which
 rebuilds `rsc` to the bit and signs off both levels, then `--release` for both) has not been made,
 so release 1.5 is not released. The trial change of release 1.4 (run 16) is rebuilt from commit
 ff9cd04, the last commit that holds its patches.
@@ -106,9 +109,9 @@ the IHP reference from the patched RTL.
 
 Open:
 - Release 1.5 is not released: the release run (`make signoff RECORD=--record` on a clean
-  checkout, then `signoff run ... --release` for `rsc` and `rsc_metal`) has not been made. The block
-  `rsc` has not been rebuilt to the bit by the new `make signoff`; the head's figures for `rsc` are
-  run 17's, and the change was made on a copy of run 17's build.
+  checkout, then `signoff run ... --release` for `rsc` and `rsc_metal`) has not been made. The head's
+  figures for `rsc` are run 17's, and runs 18 and 19 were made on a copy of run 17's build, which a
+  clean clone was shown to rebuild to the same hashes.
 - The flag's flop sits in the north band's west end (spare_02), about 550 um from the register
   file, since the nearest core-clock cluster's opened gate would leave a test_mode branch on met4
   over the antenna limit; the refusal's net therefore runs along the north band. The unused spare
