@@ -152,7 +152,7 @@ sign-off, OpenROAD-flow-scripts with its sky130hd platform, the sky130A and IHP 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, lock, design, bench with mutants and coverage, layout through global placement with the floorplan and scan check, equivalence of the placed netlist, early sign-off of the block and the reference |
+| `make ci` | the test command: model checks, lock, design, bench with mutants and coverage, the patched sources of release 1.5 with lock, design and bench of level `rsc_metal`, layout through global placement with the floorplan and scan check, equivalence of the placed netlist, early sign-off of the block and the reference |
 | `make final` | RTL to the routed DEF and GDS in `build/rsc/final/` |
 | `make check-layout` | own checks on the final layout: skew, drop per rail in mV, utilization, the spare report |
 | `make spare-report`, `make spare-report-bad` | spare clusters, tie map, reach, clusters per unit, spare flops per chain and clock, and the metal revision; the same report on a copy with one spare wired against the map, which must fail |
