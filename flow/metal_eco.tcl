@@ -250,32 +250,6 @@ proc tree_root {net} {
   list $net $inverted
 }
 
-# of the copies of a net, the one with a pin nearest to a cell, and its polarity; polarity 0 or 1
-# asks for that one only
-proc nearest_copy {net inst {polarity ""}} {
-  set place [centre $inst]
-  set best ""
-  set found [copies $net]
-  set free [lmap {copy inverted} $found {expr {[on_held_layers $copy] ? [continue] : [list $copy $inverted]}}]
-  if {[llength $free]} {
-    set found [concat {*}$free]
-  }
-  foreach {copy inverted} $found {
-    if {$polarity ne "" && $inverted != $polarity} continue
-    foreach iterm [$copy getITerms] {
-      set reach [distance $place [centre [$iterm getInst]]]
-      if {$best eq "" || $reach < $best_reach} {
-        set best [list $copy $inverted]
-        set best_reach $reach
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "metal: no copy of [$net getName] to tap"
-  }
-  return $best
-}
-
 # logic cones of the base
 # A net's value is worked out from its drivers' Liberty functions back to register outputs and
 # tie cells, so that a net of the base is taken for its function and never for its name. A cone
@@ -524,14 +498,14 @@ proc d_nets {prefix count} {
   return $nets
 }
 
-set functions [dict create]
-dict set functions counter_clear [find_function counter_clear \
+set function_nets [dict create]
+dict set function_nets counter_clear [find_function counter_clear \
   [concat [pin_net [cell u_regs.busy_cycles_gate.gate] GATE] [d_nets u_regs.busy_cycles 4]] \
   $decode_leaves [write_vectors 0x020]]
-dict set functions spoke_errors_clear [find_function spoke_errors_clear \
+dict set function_nets spoke_errors_clear [find_function spoke_errors_clear \
   [concat [pin_net [cell u_regs.spoke_errors_gate.gate] GATE] [d_nets u_regs.spoke_errors 16]] \
   $decode_leaves [write_vectors 0x010]]
-dict set functions short_spokes_clear [find_function short_spokes_clear \
+dict set function_nets short_spokes_clear [find_function short_spokes_clear \
   [concat [pin_net [cell u_regs.short_spokes_gate.gate] GATE] [d_nets u_regs.short_spokes 16]] \
   $decode_leaves [write_vectors 0x014]]
 
@@ -548,7 +522,7 @@ for {set setting 0} {$setting < 4096} {incr setting} {
   set busy [expr {($setting >> (1 + (($setting >> 9) & 7))) & 1}]
   lappend vectors [leaf_values $writer_leaves $setting] [expr {($setting & 1) && !$busy}]
 }
-dict set functions header_ok [find_function header_ok [list [pin_net [register u_writer.spk_ready] D]] \
+dict set function_nets header_ok [find_function header_ok [list [pin_net [register u_writer.spk_ready] D]] \
   $writer_leaves $vectors]
 step_done "search"
 
@@ -804,13 +778,8 @@ proc copy_of {seeds inst pin} {
     if {[dict exists $::touched [$inverter getName]]} continue
     set copy [reaching_copy $candidates $inverter A 1]
     if {$copy eq ""} break
-    set row [string map {\\ {} [ _ ] {}} [$copy getName]]_inverted_$cluster
-    dict set ::touched [$inverter getName] $row
-    set output [odb::dbNet_create $::block metal_$row]
-    connect [$inverter findITerm Y] $output
-    lappend ::plan $inverter A $copy
     puts "metal: [$inverter getName] inverts [$copy getName] for [$inst getName]/$pin"
-    return $output
+    return [insert_spare $inverter Y $copy [plain_name $copy]_inverted_$cluster]
   }
 
   # the nearest copy repeated through spare buffers or delay cells
@@ -851,6 +820,20 @@ proc copy_of {seeds inst pin} {
   return $best
 }
 
+# a spare taken for a row: its output on a new net named after the row, and its input A on a net,
+# connected with the rest of the plan
+proc insert_spare {inst output_pin source row} {
+  dict set ::touched [$inst getName] $row
+  set output [odb::dbNet_create $::block metal_$row]
+  connect [$inst findITerm $output_pin] $output
+  lappend ::plan $inst A $source
+  return $output
+}
+
+proc plain_name {net} {
+  string map {\\ {} [ _ ] {}} [$net getName]
+}
+
 # a base net carried to a spare's pin through free spare buffers, or delay cells where no buffer
 # is left, each hop within the limits; empty where no such path exists
 proc repeat_copy {copy inst pin} {
@@ -888,13 +871,8 @@ proc repeat_copy {copy inst pin} {
   set current $copy
   set count 0
   foreach repeater $hops {
-    set row [string map {\\ {} [ _ ] {}} [$copy getName]]_repeat_$count
-    dict set ::touched [$repeater getName] $row
-    set output [odb::dbNet_create $::block metal_$row]
-    connect [$repeater findITerm X] $output
-    lappend ::plan $repeater A $current
     puts "metal: [$repeater getName] repeats [$current getName] for [$inst getName]/$pin"
-    set current $output
+    set current [insert_spare $repeater X $current [plain_name $copy]_repeat_$count]
     incr count
   }
   return $current
@@ -976,7 +954,7 @@ set old_read_cell [take [centre $merge_cell] {inv_0 inv_1} old_read_low]
 # spare gate drives the root in its place, through a spare buffer where the root has many loads.
 set moved_drivers {}
 foreach count {spoke_errors short_spokes} {
-  lassign [dict get $functions ${count}_clear] root polarity
+  lassign [dict get $function_nets ${count}_clear] root polarity
   set driver [$root getFirstOutput]
   set place [centre [$driver getInst]]
   set loads [expr {[llength [$root getITerms]] - 1}]
@@ -1057,7 +1035,7 @@ foreach {row inst inputs target} $change {
 proc source_net {source inst pin} {
   switch -regexp -matchvar match -- $source {
     {^f([:~])(.*)$} {
-      lassign [dict get $::functions [lindex $match 2]] net polarity
+      lassign [dict get $::function_nets [lindex $match 2]] net polarity
       return [copy_of [list $net [expr {[lindex $match 1] eq "~" ? $polarity : !$polarity}]] $inst $pin]
     }
     {^s([:~])(.*)$} {
