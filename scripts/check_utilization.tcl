@@ -1,14 +1,7 @@
-set platform $::env(FLOW_HOME)/platforms/sky130hd
 set target $::env(RSC_UTILIZATION_TARGET)
 set tolerance $::env(RSC_UTILIZATION_TOLERANCE)
 source [file join [file dirname [info script]] start_utilization.tcl]
-
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-foreach lef $::env(RSC_LEFS) {
-  read_lef $lef
-}
-read_def $::env(RSC_DEF)
+source [file join [file dirname [info script]] read_def.tcl]
 
 # areas by kind
 # Fill and decap only take what the placement left free, so they count as free area.

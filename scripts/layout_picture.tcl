@@ -1,10 +1,4 @@
-set platform $::env(FLOW_HOME)/platforms/sky130hd
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-foreach lef $::env(RSC_LEFS) {
-  read_lef $lef
-}
-read_def $::env(RSC_DEF)
+source [file join [file dirname [info script]] read_def.tcl]
 
 set block [ord::get_db_block]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
