@@ -37,29 +37,25 @@ metal-bench: metal-source $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v)
 	done; exit $$status
 
 # workload activity of the change's routed netlist
-# The patched testbench runs the workload on the change's netlist as the base's activity does,
-# and the toggles go to the change's own folder, where the drop check looks for them.
+# The patched testbench runs the workload on the change's netlist as the base's activity does, with
+# the bench's quiet SRAM models, and the toggles go to the change's own folder, where the drop
+# check looks for them.
 METAL_ACTIVITY = $(METAL_BUILD)/activity
 METAL_ACTIVITY_NETLIST ?= $(METAL_RESULTS)/6_final.v
 METAL_ACTIVITY_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-  $(foreach sram,$(SRAMS),$(METAL_ACTIVITY)/$(sram).v) \
+  $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v) \
   $(abspath $(METAL_ACTIVITY_NETLIST)) \
   $(addprefix $(METAL_SOURCE)/,tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv) \
   tests/power/rsc_power_trace.sv
 
 .PHONY: metal-activity
 
-metal-activity: metal-source
+metal-activity: metal-source $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v)
 	@test -f $(METAL_ACTIVITY_NETLIST) || { echo "metal-activity: $(METAL_ACTIVITY_NETLIST) is missing"; exit 1; }
 	rm -rf $(METAL_ACTIVITY)
 	@mkdir -p $(METAL_ACTIVITY)
-	for sram in $(SRAMS); do \
-	  sed -E 's/parameter[[:space:]]+VERBOSE[[:space:]]*=[[:space:]]*1/parameter VERBOSE = 0/' \
-	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$$sram.v > $(METAL_ACTIVITY)/$$sram.v; \
-	  grep -q 'VERBOSE = 0' $(METAL_ACTIVITY)/$$sram.v || { echo "$$sram: no VERBOSE parameter"; exit 1; }; \
-	done
 	printf '%s\n' $(METAL_ACTIVITY_FILES) > $(METAL_ACTIVITY)/files.f
 	$(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --x-initial unique --x-assign unique --trace-saif --trace-underscore --top-module rsc_power_trace \
