@@ -76,7 +76,7 @@ Release 1.4's figures come from run 17 (commit 904380d), the head's from runs 18
 | masks changed against release 1.4 | none | mcon, met1, via, met2, via2, met3, fill of met2 and met3 (8 masks) | own mask list |
 | starting utilization 45%, fixed at RTL freeze | 45.28% (302,403 um2, 28,030 cells), 49.5% placed | release 1.4's cells | own utilization check |
 | signals on met1 to met4, grid on met4 and met5 | as specified | as specified; the change's wires on met1 to met3 | sign-off routing |
-| static IR drop within 3% per rail (48 mV), SRAMs at 7.5 and 11.25 mW | 7.40 mV sign-off; own 8.52 mV VDD, 9.90 mV VSS | 7.40 mV sign-off; own 8.52 mV VDD, 9.90 mV VSS | sign-off ir, own check-ir |
+| static IR drop within 3% per rail (48 mV), SRAMs at 7.5 and 11.25 mW | 7.40 mV sign-off; own 8.52 mV VDD, 9.90 mV VSS | 7.40 mV sign-off; own 8.53 mV VDD, 9.90 mV VSS on the activity of the bench at 4377d88 (8.52 mV with the bench before it, run 18) | sign-off ir, own check-ir |
 | core clock skew within 0.7 ns; at least 50 ps of margin at ss (1.4) | 0.580 ns sign-off; own 0.564 ns at ss (136 ps margin), 0.325 at tt, 0.205 at ff | 0.579 ns sign-off; own 0.563 ns at ss, 0.324 at tt, 0.205 at ff | own check-skew; sign-off clocks |
 | clock slew at most 150 ps at tt | 142 ps | 142 ps | sign-off clocks |
 | eight scan chains within 10%, shift through every flop | 931 and 932 flops, the 72 spare flops among them | the same, the two used spare flops in their chains | own scan check |
