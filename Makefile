@@ -49,6 +49,9 @@ RESULTS = $(KIT_BUILD)/layout/results/sky130hd/rsc/base
 LOGS = $(KIT_BUILD)/layout/logs/sky130hd/rsc/base
 PLACED = $(RESULTS)/3_3_place_gp.odb
 
+# testbench builds, with the quiet SRAM models that the gate-level runs and the workload activity share
+BENCH_DIR = $(KIT_BUILD)/bench
+
 comma = ,
 space = $(subst ,, )
 

@@ -2,7 +2,6 @@
 # The simulator builds the RTL with the testbench, the kit's cell models and quiet copies of the
 # SRAM models, which print every access unless VERBOSE is 0. It overrides parameters of tops
 # alone, so a build-only top sets CORDIC_ITERATIONS of the bench's design by defparam.
-BENCH_DIR = $(KIT_BUILD)/bench
 BENCH_ITERATIONS = 18
 BENCH_TB = tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv tb/rsc_tb_watch.sv \
   tb/rsc_tb_gates_sky130hd.sv

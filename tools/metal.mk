@@ -45,24 +45,15 @@ METAL_ACTIVITY_NETLIST ?= $(METAL_RESULTS)/6_final.v
 METAL_ACTIVITY_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-  $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v) \
+  $(ACTIVITY_MODELS) \
   $(abspath $(METAL_ACTIVITY_NETLIST)) \
   $(addprefix $(METAL_SOURCE)/,tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv) \
   tests/power/rsc_power_trace.sv
 
 .PHONY: metal-activity
 
-metal-activity: metal-source $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v)
+metal-activity: metal-source $(ACTIVITY_MODELS)
 	@test -f $(METAL_ACTIVITY_NETLIST) || { echo "metal-activity: $(METAL_ACTIVITY_NETLIST) is missing"; exit 1; }
 	rm -rf $(METAL_ACTIVITY)
 	@mkdir -p $(METAL_ACTIVITY)
-	printf '%s\n' $(METAL_ACTIVITY_FILES) > $(METAL_ACTIVITY)/files.f
-	$(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --x-initial unique --x-assign unique --trace-saif --trace-underscore --top-module rsc_power_trace \
-	  -o bench -j $(THREADS) --Mdir $(METAL_ACTIVITY)/obj -f $(METAL_ACTIVITY)/files.f > $(METAL_ACTIVITY)/build.log 2>&1 \
-	  || { tail -20 $(METAL_ACTIVITY)/build.log; exit 1; }
-	$(METAL_ACTIVITY)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 +test=workload \
-	  +cases=$(METAL_SOURCE)/tests/cases +period_ns=10 +saif=$(abspath $(METAL_ACTIVITY))/workload.saif \
-	  > $(METAL_ACTIVITY)/run.log 2>&1 || { tail -20 $(METAL_ACTIVITY)/run.log; exit 1; }
-	grep -q '^BENCH PASS' $(METAL_ACTIVITY)/run.log || { tail -20 $(METAL_ACTIVITY)/run.log; exit 1; }
-	test -s $(METAL_ACTIVITY)/workload.saif
+	$(call workload_activity,$(METAL_ACTIVITY),$(METAL_ACTIVITY_FILES),$(METAL_SOURCE)/tests/cases)

@@ -95,33 +95,36 @@ simulate_gates = $(POPPY) sim --top $(1) --seed $(2) --threads $(THREADS) -nospe
 # workload activity of the final netlist
 # The routed netlist runs the testbench's workload in two states from a random start, and the
 # simulator writes the toggles of every net of the block as SAIF for the power and drop checks.
-# The SRAM models print every access unless VERBOSE is 0, so quiet copies are simulated.
+# The SRAM models print every access unless VERBOSE is 0, so the bench's quiet copies are simulated.
 ACTIVITY = $(KIT_BUILD)/activity
 ACTIVITY_SAIF = $(ACTIVITY)/workload.saif
 ACTIVITY_SCOPE = rsc_power_trace/bench/dut
+ACTIVITY_MODELS = $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v)
 ACTIVITY_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-  $(foreach sram,$(SRAMS),$(abspath $(ACTIVITY))/$(sram).v) \
+  $(ACTIVITY_MODELS) \
   $(abspath $(RESULTS))/6_final.v \
   tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv tests/power/rsc_power_trace.sv
 
-.PHONY: activity
-
-activity: final
-	@mkdir -p $(ACTIVITY)
-	for sram in $(SRAMS); do \
-	  sed -E 's/parameter[[:space:]]+VERBOSE[[:space:]]*=[[:space:]]*1/parameter VERBOSE = 0/' \
-	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$$sram.v > $(ACTIVITY)/$$sram.v; \
-	  grep -q 'VERBOSE = 0' $(ACTIVITY)/$$sram.v || { echo "$$sram: no VERBOSE parameter"; exit 1; }; \
-	done
-	printf '%s\n' $(ACTIVITY_FILES) > $(ACTIVITY)/files.f
+# $(call workload_activity,FOLDER,FILES,CASES): builds the power trace top from FILES in FOLDER,
+# runs the workload on CASES and leaves the toggles in FOLDER/workload.saif. The base's and the
+# metal change's activity both use it.
+define workload_activity
+	printf '%s\n' $(2) > $(1)/files.f
 	$(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --x-initial unique --x-assign unique --trace-saif --trace-underscore --top-module rsc_power_trace \
-	  -o bench -j $(THREADS) --Mdir $(ACTIVITY)/obj -f $(ACTIVITY)/files.f > $(ACTIVITY)/build.log 2>&1 \
-	  || { tail -20 $(ACTIVITY)/build.log; exit 1; }
-	rm -f $(ACTIVITY_SAIF)
-	$(ACTIVITY)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 +test=workload +cases=$(CASES) +period_ns=10 +saif=$(abspath $(ACTIVITY_SAIF)) \
-	  > $(ACTIVITY)/run.log 2>&1 || { tail -20 $(ACTIVITY)/run.log; exit 1; }
-	grep -q '^BENCH PASS' $(ACTIVITY)/run.log || { tail -20 $(ACTIVITY)/run.log; exit 1; }
-	test -s $(ACTIVITY_SAIF)
+	  -o bench -j $(THREADS) --Mdir $(1)/obj -f $(1)/files.f > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+	rm -f $(1)/workload.saif
+	$(1)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 +test=workload +cases=$(3) +period_ns=10 \
+	  +saif=$(abspath $(1))/workload.saif > $(1)/run.log 2>&1 || { tail -20 $(1)/run.log; exit 1; }
+	grep -q '^BENCH PASS' $(1)/run.log || { tail -20 $(1)/run.log; exit 1; }
+	test -s $(1)/workload.saif
+endef
+
+.PHONY: activity
+
+activity: final $(ACTIVITY_MODELS)
+	@mkdir -p $(ACTIVITY)
+	$(call workload_activity,$(ACTIVITY),$(ACTIVITY_FILES),$(CASES))
