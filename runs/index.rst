@@ -29,6 +29,7 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 17   `17_release.rst`_            904380d  SIGNOFF PASS        +0.431    0         +0.116     0         0    40,776       0.455
 18   `18_metal_change.rst`_       5c86a86  metal-only change   +0.431    0         +0.116     \-        0    40,776       0.455
 19   `19_metal_signoff.rst`_      0d42219  rsc_metal sign-off  +0.431    0         +0.116     \-        0    40,776       0.455
+20   `20_release.rst`_            725f21f  SIGNOFF PASS, both  +0.431    0         +0.116     0         0    40,776       0.455
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
 Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
@@ -57,7 +58,10 @@ the base's. Run 17 is the release run of release 1.4, ``make signoff`` on a clea
 whose layout is layout C of run 15 to the bit. Run 18 made release 1.5's change in metal on a copy
 of run 17's routed layout, with sign-off of level ``rsc_metal`` in parts; its row gives the
 changed layout, whose cells are the base's. Run 19 is the sign-off of level ``rsc_metal`` on run 18's
-layout, every check with the record, which passed; it is not the release run.
+layout, every check with the record, which passed; it is not the release run. Run 20 is the
+release run of release 1.5, ``make signoff`` on a clean checkout: it rebuilds release 1.4's layout
+(run 17) and release 1.5's change (run 18) to the bit and signs off both levels; its row gives the
+block ``rsc``, whose figures the change keeps but for those in its record.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
@@ -78,3 +82,4 @@ layout, every check with the record, which passed; it is not the release run.
 .. _17_release.rst: 17_release.rst
 .. _18_metal_change.rst: 18_metal_change.rst
 .. _19_metal_signoff.rst: 19_metal_signoff.rst
+.. _20_release.rst: 20_release.rst
