@@ -556,7 +556,8 @@ Release 1.5 plan
 Three findings were serious, and the plan of release 1.5 was fixed before any work on it. The
 results are those of the change on release 1.4's layout (run 18), with the patched bench, and of
 the sign-off of level ``rsc_metal`` in full on that layout (run 19, SIGNOFF PASS with 31 checks,
-the 14 faults among them), unless another run is named.
+the 14 faults among them), unless another run is named. The release run (run 20) repeated both
+on a clean checkout with the same layout and verdicts.
 
 .. list-table::
    :header-rows: 1

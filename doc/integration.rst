@@ -12,7 +12,7 @@ the Radar scan converter interface. The block runs ``clk`` at 100 MHz. These not
 1.4, a base for changes in metal alone, which keeps release 1.3's function, clock, cycle behaviour,
 outline, pins and pin order and adds spare cells and a metal revision (see Metal-only changes).
 Release 1.4 is signed off (run 17, see Release history). Release 1.5 changes it in metal alone
-and is not yet released (see Release 1.5). Figures below name the layout run that made them, as
+and is signed off by the release run of both (run 20, see Release 1.5). Figures below name the layout run that made them, as
 numbered in the run records.
 
 
@@ -322,9 +322,9 @@ Release 1.5
 
 Release 1.5 is release 1.4 changed in metal alone, with metal revision 0x02. Its change was made
 and measured on release 1.4's routed layout (run 18), and its level ``rsc_metal`` passed sign-off
-in full on that layout (run 19), but the release run has not been made, so release 1.5 is not yet
-released and release 1.4 remains the signed-off block. The figures below are those of runs 18 and
-19.
+in full on that layout (run 19). The release run (run 20), ``make signoff`` on a clean checkout of
+commit 725f21f, rebuilt both layouts to the bit of runs 17 and 18, and both levels passed sign-off
+and ``--release`` there. The figures below are those of runs 18 and 19, which run 20 repeated.
 
 Registers
 ---------

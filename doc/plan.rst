@@ -1659,7 +1659,8 @@ to release 1.4's. The change itself takes about 15 s, and 52 s on eight threads 
 the reports and the GDS. Sign-off of ``rsc_metal`` in full on this layout (run 19) passed its 31 checks, the 14 faults
 among them. Its frozen check counts 60 nets routed again, one more than the stage, because it
 counts the changed fill as a net. The fallback to a spare diode was tried once on a scratch copy
-and routed clean. The release run has not yet been made.
+and routed clean. The release run (run 20) rebuilt the change to the bit, and level ``rsc_metal``
+passed sign-off and ``--release`` there.
 
 ================================  ===============  ===============
 Figure                            Base (run 17)    Release 1.5

@@ -1,4 +1,69 @@
 ===========
+Release 1.5
+===========
+
+Release 1.5 of ``rsc`` is metal revision 0x02 of release 1.4, made in metal alone on its routed
+layout. A COUNTER_CLEAR write also clears SPOKE_ERRORS, SHORT_SPOKES and the new sticky STATUS bit
+5, ``header_held``, which is set when the spoke writer refuses a header because its bank is still
+being walked while CTRL.enable is 1; ``ID`` reads 0x52534302 (Radar scan converter interface,
+sections Registers and Header held). Every figure below comes from run 20: ``make signoff
+RECORD=--record`` on a clean checkout of commit 725f21f, followed by ``--release`` runs of
+``rsc`` and ``rsc_metal`` on the same build. Release 1.5 is rebuilt by checking out that commit and
+running ``make signoff`` with the build folder empty; the same run rebuilds release 1.4 to the bit.
+
+What changes for the chip
+=========================
+
+======================  ==========================================  ==========================================
+Item                    Release 1.4                                 Release 1.5
+======================  ==========================================  ==========================================
+function, registers     as specified; ``ID`` 0x52534301             COUNTER_CLEAR clears every statistic and
+                                                                    STATUS bit 5; ``header_held`` in STATUS
+                                                                    bit 5; ``ID`` 0x52534302; the record
+                                                                    stream of the twelve locked bench runs
+                                                                    equal to release 1.4's netlist
+cells, macros, pins      as released                                every cell in its place, no cell added,
+outline                                                             removed, resized or moved; pins and
+                                                                    outline equal
+masks                   \-                                          new: mcon, met1, via, met2, via2, met3,
+                                                                    met2 fill, met3 fill; every other mask
+                                                                    of release 1.4 stays
+spare cells             684 in 36 clusters, none used               30 used in 12 clusters, 654 left
+setup, ss               +0.431 ns                                   +0.431 ns
+hold, ff                +0.116 ns                                   +0.116 ns
+power, workload, tt     125.59 mW                                   125.64 mW
+clock skew, ss          0.580 ns (sign-off), 0.564 ns own           0.579 ns (sign-off), 0.563 ns own
+======================  ==========================================  ==========================================
+
+Software tells the releases apart by ``ID`` bits 7:0 and reads STATUS bit 5 as valid only on
+revision 0x02 (Integration notes, section Release 1.5, Registers). The hand-off views of release 1.5
+read up to 1.4 fF more input capacitance on 37 ports from coupling to the change's wires and fill;
+no port net changed. The IHP reference is synthesized from the patched RTL and keeps its 80 MHz
+constraints and limits.
+
+Sign-off verdicts
+=================
+
+========================================  =============================================================
+Run                                       Verdict
+========================================  =============================================================
+``make signoff``, block ``rsc``           SIGNOFF PASS, 29 checks; lock passed alone on the same
+                                          checkout; release 1.4's layout to the bit
+``make signoff``, level ``rsc_metal``     SIGNOFF PASS, 31 checks; frozen against release 1.4's routed
+                                          DEF with met4, via3, met5 and via4 held; 14 faults
+own checks                                both layouts: skew, drop, scan shift, four-state check,
+                                          spare report; the change's mask list and record stream
+                                          against release 1.4; long bench runs: passed
+hand-off views                            33 of 33 checks passed on each release's views
+IHP reference                             release 1.5's from the patched RTL: +3.287 ns at slow,
+                                          EQUIVALENT, stream check PASS
+``signoff run signoff/rsc.toml``          SIGNOFF PASS, 31 checks; control mutants 19 of 20, mutant
+``--release``                             107 left as ``gate_watch_scope`` says
+``signoff run signoff/rsc_metal.toml``    SIGNOFF PASS, 32 checks; control mutants 19 of 20, mutant
+``--release``                             107 left as on the base
+========================================  =============================================================
+
+===========
 Release 1.4
 ===========
 

@@ -9,51 +9,53 @@ a 512x32 hold bank keeps the running peak of the pixels near the origin that spa
 spokes. A programmable video threshold writes amplitudes below it as 0. The block runs at 100 MHz
 on sky130hd, with nine SRAM macros in one row of a 5.6:1 outline. The same RTL is synthesized for
 IHP SG13G2 as the reference, which keeps its 80 MHz limits. The layout carries 36 clusters of
-spare cells and a metal revision in `ID`, so that a later fix can be made in metal alone; the
-head holds the first such change, release 1.5, which is not yet released.
+spare cells and a metal revision in `ID`, so that a later fix can be made in metal alone; release
+1.5 is the first such change.
 
 ![layout](doc/layout.png)
 
 ## Sources and releases
 
-Release 1.4, a base for metal-only changes, is the signed-off release; the head is not yet signed
-off as a release. Release 1.4 has release 1.3's function, cycle behaviour, 10 ns clock, outline,
-pins and pin order, and adds 36 clusters of spare cells (684 cells: scan flops in the chains,
-gates, buffers, a delay cell, a diode and a tie each, with the cluster's own clock gate) within
-350 um of every standard cell, and a metal revision in `ID` bits 7:0 (0x01, each bit a tie cell of
-its own). It is signed off: `make signoff RECORD=--record` on a clean checkout of commit 904380d
-(run 17 in [runs/index.rst](runs/index.rst)) gave **SIGNOFF PASS** for `rsc` with the power goal of
-130 mW and the 21 faults, the project's own checks and the 33 hand-off checks passed, and `signoff
-run signoff/rsc.toml --release` on the same build gave **SIGNOFF PASS** as well (31 checks passed,
-control mutants 19 of 20 with mutant 107 left, as the `gate_watch_scope` row says). The commits
-after 904380d leave the block's RTL, constraints and layout flow as they were (the metal change is a
-stage of its own); `make signoff` now goes on to the metal level, and the floorplan check, the
-spare report and the stream comparison gained cases or options, with release 1.4's results
-unchanged.
+Release 1.5 is the signed-off release. It is metal revision 0x02 of release 1.4, made in metal
+alone on release 1.4's routed layout: a COUNTER_CLEAR write also clears SPOKE_ERRORS, SHORT_SPOKES
+and the new sticky STATUS bit 5, `header_held`, which is set when the spoke writer refuses a header
+because its bank is still being walked while CTRL.enable is 1, and `ID` reads 0x52534302 (Radar
+scan converter interface, sections Registers and Header held). The project's RTL, model,
+testbench and cases stay as released in 1.4; the change is the set of patches in `eco/metal/`,
+applied to copies, and the stage `make metal-eco`, which reconnects 30 spare cells in 12 clusters,
+two base drivers, the STATUS bit 5 read flop and two revision ties, and routes 59 nets again on
+met1 to met3 with every other wire held, with no cell added, removed, resized or moved. The masks
+to order are mcon, met1, via, met2, via2, met3 and the fill of met2 and met3; met4, via3, met5,
+via4 and every base layer are release 1.4's.
 
-Release 1.5 is metal revision 0x02 of release 1.4, made in metal alone on its routed layout: a
-COUNTER_CLEAR write also clears SPOKE_ERRORS, SHORT_SPOKES and the new sticky STATUS bit 5,
-`header_held`, which is set when the spoke writer refuses a header because its bank is still
-being walked while CTRL.enable is 1, and `ID` reads 0x52534302 (Radar scan converter interface,
-sections Registers and Header held). The project's RTL, model, testbench and cases stay as
-released in 1.4; the change is the set of patches in `eco/metal/`, applied to copies. `make
-metal-eco` (run 18) reconnects 30 spare cells in 12 clusters, two base drivers, the STATUS bit 5
-read flop and two revision ties, and routes 59 nets again on met1 to met3 with every other wire
-held, with no cell added, removed, resized or moved. The changed-mask list holds mcon, met1, via,
-met2, via2, met3 and the fill of met2 and met3; met4, via3, met5, via4 and every base layer are
-those of release 1.4. `make metal-signoff RECORD=--record` on that layout, in a build holding a copy of run 17's, at commit 0d42219 (run 19), gave **SIGNOFF PASS** for level `rsc_metal` (31 checks: frozen against release 1.4's routed DEF with met4, via3, met5 and via4 held, equivalence to the resynthesized patched RTL, the 14 faults of the change, power 125.64 mW among them), and `--release` on the same build gave
-**SIGNOFF PASS** as well (32 checks, mutant 107 left as on the base). A clean clone of commit
-e74fa69 rebuilds the block's routed DEF and GDS to run 17's hashes and the change's to run 18's
-(d057c379..., b0d25d75...). The release run (`make signoff` on a clean checkout, which
-rebuilds `rsc` to the bit and signs off both levels, then `--release` for both) has not been made,
-so release 1.5 is not released. The trial change of release 1.4 (run 16) is rebuilt from commit
-ff9cd04, the last commit that holds its patches.
+The release run (run 20 in [runs/index.rst](runs/index.rst)) is `make signoff THREADS=8
+RECORD=--record` on a clean checkout of commit 725f21f with an empty build folder. It rebuilt
+release 1.4's layout to the bit (routed DEF and GDS equal to run 17's) and gave **SIGNOFF PASS**
+for block `rsc`, made release 1.5's change to the bit of run 18, and gave **SIGNOFF PASS** for
+level `rsc_metal` (31 checks: frozen against release 1.4's routed DEF with met4, via3, met5 and via4
+held, equivalence to the resynthesized patched RTL, the 14 faults of the change and the power goal
+among them); the project's own checks on both layouts, the hand-off checks of both releases' views
+and the IHP reference's checks passed. `signoff run signoff/rsc.toml --release` on the same build
+gave **SIGNOFF PASS** (31 checks, control mutants 19 of 20 with mutant 107 left, as the
+`gate_watch_scope` row says), and `signoff run signoff/rsc_metal.toml -D build=... --release`
+gave **SIGNOFF PASS** (32 checks, mutant 107 left as on the base). The block's lock check found no locked copy beside the clean checkout in the
+make run and passed alone on it; the `--release` runs compared the lock as well. The commits after
+725f21f add the run's records and documents only.
 
-Releases 1.0 to 1.3 are rebuilt by checking out commit 6012e56, f9431af (records to a19bb82),
-ebfb12b or 6064e61 and running `make signoff` with the build folder empty. Release 1.1 added the
+Release 1.4, the base for metal-only changes, keeps release 1.3's function, cycle behaviour,
+10 ns clock, outline, pins and pin order, and adds 36 clusters of spare cells (684 cells: scan
+flops in the chains, gates, buffers, a delay cell, a diode and a tie each, with the cluster's own
+clock gate) within 350 um of every standard cell, and a metal revision in `ID` bits 7:0 (0x01,
+each bit a tie cell of its own). It was signed off by the release run of commit 904380d (run 17),
+and run 20 rebuilds it to the bit from commit 725f21f as well. The trial change of release 1.4
+(run 16) is rebuilt from commit ff9cd04, the last commit that holds its patches.
+
+Releases 1.0 to 1.4 are rebuilt by checking out commit 6012e56, f9431af (records to a19bb82),
+ebfb12b, 6064e61 or 904380d and running `make signoff` with the build folder empty. Release 1.1 added the
 video threshold (`THRESHOLD` at 0x024 and STATUS bit 4) to release 1.0 as a functional ECO, later
 folded into the main sources, release 1.2 gated each SRAM port's clock by its chip select and
-rebuilt the clock tree for power, and release 1.3 raised the clock to 100 MHz. Each was signed off
+rebuilt the clock tree for power, release 1.3 raised the clock to 100 MHz, and release 1.4 laid
+release 1.3 out again with spare cells as a base for metal-only changes. Each was signed off
 with `--release` passing. The release notes, [doc/release.rst](doc/release.rst), keep every
 release's history and figures.
 
@@ -61,10 +63,10 @@ release's history and figures.
 
 Timing is at ss 1.60 V 100 C for setup and ff 1.95 V -40 C for hold, with extracted parasitics and
 5% OCV. Figures that pass through the SRAMs rest on their typical-only Liberty and are estimates.
-Release 1.4's figures come from run 17 (commit 904380d), the head's from runs 18 and 19 (commit
-0d42219, the change of release 1.5 on a copy of run 17's layout), both at 100 MHz.
+Release 1.4's figures come from run 17 (commit 904380d), which run 20 repeated to the bit, and
+release 1.5's from run 20, the release run of commit 725f21f; both are at 100 MHz.
 
-| target (specification) | release 1.4 | head: release 1.5, not released | check |
+| target (specification) | release 1.4 (run 17) | release 1.5 (run 20) | check |
 |---|---|---|---|
 | core clock at ss, 10.0 ns, setup uncertainty 375 ps | +0.431 ns func, +21.73 ns shift; at least release 1.3's +0.387 ns, as the plan asks | +0.431 ns func, +21.73 ns shift, as release 1.4 | sign-off slack |
 | hold at ff, uncertainty 50 ps | +0.116 ns; SRAM inputs +0.17 ns | +0.116 ns; SRAM inputs not probed again (the change touches no SRAM pin) | sign-off slack; own probe |
@@ -76,7 +78,7 @@ Release 1.4's figures come from run 17 (commit 904380d), the head's from runs 18
 | masks changed against release 1.4 | none | mcon, met1, via, met2, via2, met3, fill of met2 and met3 (8 masks) | own mask list |
 | starting utilization 45%, fixed at RTL freeze | 45.28% (302,403 um2, 28,030 cells), 49.5% placed | release 1.4's cells | own utilization check |
 | signals on met1 to met4, grid on met4 and met5 | as specified | as specified; the change's wires on met1 to met3 | sign-off routing |
-| static IR drop within 3% per rail (48 mV), SRAMs at 7.5 and 11.25 mW | 7.40 mV sign-off; own 8.52 mV VDD, 9.90 mV VSS | 7.40 mV sign-off; own 8.53 mV VDD, 9.90 mV VSS on the activity of the bench at 4377d88 (8.52 mV with the bench before it, run 18) | sign-off ir, own check-ir |
+| static IR drop within 3% per rail (48 mV), SRAMs at 7.5 and 11.25 mW | 7.40 mV sign-off; own 8.52 mV VDD, 9.90 mV VSS | 7.40 mV sign-off; own 8.53 mV VDD, 9.90 mV VSS | sign-off ir, own check-ir |
 | core clock skew within 0.7 ns; at least 50 ps of margin at ss (1.4) | 0.580 ns sign-off; own 0.564 ns at ss (136 ps margin), 0.325 at tt, 0.205 at ff | 0.579 ns sign-off; own 0.563 ns at ss, 0.324 at tt, 0.205 at ff | own check-skew; sign-off clocks |
 | clock slew at most 150 ps at tt | 142 ps | 142 ps | sign-off clocks |
 | eight scan chains within 10%, shift through every flop | 931 and 932 flops, the 72 spare flops among them | the same, the two used spare flops in their chains | own scan check |
@@ -93,25 +95,20 @@ Release 1.4's figures come from run 17 (commit 904380d), the head's from runs 18
 
 ## Status
 
-Closed at run 17 for release 1.4: every target in the table above, the 10 ns clock at every corner
-in both modes with the margins that the plan asks for a later change, the power goal with the
-spares in, and the spare report. The bench catches every mutant of the sign-off draw (30 of 30,
-control logic 20 of 20 with the second bench, 19 of 20 on the main bench alone, which the
-`--release` run counts), covers 99.5% of the RTL's lines and 98.9% of its branches, and the 21
-faults each fail their named bench run.
-
-Closed on the head for release 1.5 (runs 18 and 19): the change in metal alone with its
-changed-mask list, the sign-off of level `rsc_metal` in full (SIGNOFF PASS, 31 checks, run 19), the project's own checks on the change's layout (skew, drop per
-rail, scan shift, the four-state check on the patched RTL, the spare report with the used spares,
-the mask list, the record stream against release 1.4, and the 33 hand-off checks of its views), the
-patched testbench at gate level on the change's routed netlist (and failing on release 1.4's), and
-the IHP reference from the patched RTL.
+Closed at run 20 for release 1.5, the release run of commit 725f21f: every target in the table
+above on both levels. Block `rsc` is release 1.4 rebuilt to the bit, with the 10 ns clock at every
+corner in both modes, the margins that the plan asks for a later change, the power goal with the
+spares in, and the spare report. Level `rsc_metal` is the change in metal alone with its
+changed-mask list, signed off in full against release 1.4's routed layout, with the project's own
+checks on its layout (skew, drop per rail, scan shift, the four-state check on the patched RTL, the
+spare report with the used spares, the mask list, the record stream against release 1.4, and the 33
+hand-off checks of its views), the patched testbench at gate level on its routed netlist (which
+fails on release 1.4's), and the IHP reference from the patched RTL. The bench catches every mutant
+of the sign-off draw (30 of 30, control logic 20 of 20 with the second bench, 19 of 20 on the main
+bench alone, which the `--release` runs count), covers 99.5% of the RTL's lines and 98.9% of its
+branches, the 21 faults of `rsc` each fail their named bench run, and the 14 of `rsc_metal` theirs.
 
 Open:
-- Release 1.5 is not released: the release run (`make signoff RECORD=--record` on a clean
-  checkout, then `signoff run ... --release` for `rsc` and `rsc_metal`) has not been made. The head's
-  figures for `rsc` are run 17's, and runs 18 and 19 were made on a copy of run 17's build, which a
-  clean clone was shown to rebuild to the same hashes.
 - The flag's flop sits in the north band's west end (spare_02), about 550 um from the register
   file, since the nearest core-clock cluster's opened gate would leave a test_mode branch on met4
   over the antenna limit; the refusal's net therefore runs along the north band. The unused spare
@@ -184,5 +181,5 @@ layout (run 18) with the change's nets and cells highlighted. The picture of rel
 - [doc/interface.rst](doc/interface.rst), ports, registers and behaviour at the ports
 - [doc/design_review.rst](doc/design_review.rst), the review findings and the tests that cover them
 - [doc/integration.rst](doc/integration.rst), notes for chip integration
-- [doc/release.rst](doc/release.rst), the release notes of releases 1.4, 1.3, 1.2, 1.1 and 1.0
+- [doc/release.rst](doc/release.rst), the release notes of releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
 - [runs/index.rst](runs/index.rst), the table of layout runs and their records
