@@ -12,8 +12,8 @@ the Radar scan converter interface. The block runs ``clk`` at 100 MHz. These not
 1.4, a base for changes in metal alone, which keeps release 1.3's function, clock, cycle behaviour,
 outline, pins and pin order and adds spare cells and a metal revision (see Metal-only changes).
 Release 1.4 is signed off (run 17, see Release history). Release 1.5 changes it in metal alone
-and is signed off by the release run of both (run 20, see Release 1.5). Figures below name the layout run that made them, as
-numbered in the run records.
+and is signed off by the release run of both (run 20, see Release 1.5). Figures below name the
+layout run that made them, as numbered in the run records.
 
 
 Views

@@ -22,8 +22,8 @@ function, registers     as specified; ``ID`` 0x52534301             COUNTER_CLEA
                                                                     bit 5; ``ID`` 0x52534302; the record
                                                                     stream of the twelve locked bench runs
                                                                     equal to release 1.4's netlist
-cells, macros, pins      as released                                every cell in its place, no cell added,
-outline                                                             removed, resized or moved; pins and
+cells, pins, outline    as released                                 every cell in its place, no cell added,
+                                                                    removed, resized or moved; pins and
                                                                     outline equal
 masks                   \-                                          new: mcon, met1, via, met2, via2, met3,
                                                                     met2 fill, met3 fill; every other mask
