@@ -49,8 +49,12 @@ RESULTS = $(KIT_BUILD)/layout/results/sky130hd/rsc/base
 LOGS = $(KIT_BUILD)/layout/logs/sky130hd/rsc/base
 PLACED = $(RESULTS)/3_3_place_gp.odb
 
-# testbench builds, with the quiet SRAM models that the gate-level runs and the workload activity share
+# testbench builds, with the kit's cell models and the quiet SRAM models that the gate-level runs
+# and the workload activity share; defined here, ahead of the rules that name them as prerequisites
 BENCH_DIR = $(KIT_BUILD)/bench
+BENCH_SRAM_MODELS = $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v)
+BENCH_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(BENCH_SRAM_MODELS)
 
 comma = ,
 space = $(subst ,, )

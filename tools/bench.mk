@@ -5,9 +5,6 @@
 BENCH_ITERATIONS = 18
 BENCH_TB = tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv tb/rsc_tb_watch.sv \
   tb/rsc_tb_gates_sky130hd.sv
-BENCH_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
-  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-  $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v)
 BENCH_MODEL_SOURCES = $(wildcard model/*.py model/rsc_model/*.py)
 
 .PHONY: bench-kit bench-long bench-hold-jumps bench-throughput bench-crossings mutant-proof

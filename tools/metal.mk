@@ -7,16 +7,13 @@
 METAL_BENCH = $(METAL_BUILD)/bench
 METAL_BENCH_NETLIST ?= $(METAL_RESULTS)/6_final.v
 METAL_BENCH_RUNS = header_paced,header_held counter_clear,held_clear header_resets scale_change,threshold_change
-METAL_BENCH_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= \
-  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
-  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-  $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v) \
+METAL_BENCH_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= $(BENCH_MODELS) \
   $(abspath $(METAL_BENCH_NETLIST)) \
   $(addprefix $(METAL_SOURCE)/,tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv)
 
 .PHONY: metal-bench
 
-metal-bench: metal-source $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v)
+metal-bench: metal-source $(BENCH_SRAM_MODELS)
 	@test -f $(METAL_BENCH_NETLIST) || { echo "metal-bench: $(METAL_BENCH_NETLIST) is missing"; exit 1; }
 	rm -rf $(METAL_BENCH)
 	@mkdir -p $(METAL_BENCH)
@@ -42,17 +39,14 @@ metal-bench: metal-source $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v)
 # check looks for them.
 METAL_ACTIVITY = $(METAL_BUILD)/activity
 METAL_ACTIVITY_NETLIST ?= $(METAL_RESULTS)/6_final.v
-METAL_ACTIVITY_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= \
-  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
-  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-  $(ACTIVITY_MODELS) \
+METAL_ACTIVITY_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= $(BENCH_MODELS) \
   $(abspath $(METAL_ACTIVITY_NETLIST)) \
   $(addprefix $(METAL_SOURCE)/,tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv) \
   tests/power/rsc_power_trace.sv
 
 .PHONY: metal-activity
 
-metal-activity: metal-source $(ACTIVITY_MODELS)
+metal-activity: metal-source $(BENCH_SRAM_MODELS)
 	@test -f $(METAL_ACTIVITY_NETLIST) || { echo "metal-activity: $(METAL_ACTIVITY_NETLIST) is missing"; exit 1; }
 	rm -rf $(METAL_ACTIVITY)
 	@mkdir -p $(METAL_ACTIVITY)

@@ -99,11 +99,7 @@ simulate_gates = $(POPPY) sim --top $(1) --seed $(2) --threads $(THREADS) -nospe
 ACTIVITY = $(KIT_BUILD)/activity
 ACTIVITY_SAIF = $(ACTIVITY)/workload.saif
 ACTIVITY_SCOPE = rsc_power_trace/bench/dut
-ACTIVITY_MODELS = $(foreach sram,$(SRAMS),$(BENCH_DIR)/models/$(sram).v)
-ACTIVITY_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= \
-  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
-  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-  $(ACTIVITY_MODELS) \
+ACTIVITY_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= $(BENCH_MODELS) \
   $(abspath $(RESULTS))/6_final.v \
   tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv tests/power/rsc_power_trace.sv
 
@@ -125,6 +121,6 @@ endef
 
 .PHONY: activity
 
-activity: final $(ACTIVITY_MODELS)
+activity: final $(BENCH_SRAM_MODELS)
 	@mkdir -p $(ACTIVITY)
 	$(call workload_activity,$(ACTIVITY),$(ACTIVITY_FILES),$(CASES))
