@@ -38,9 +38,11 @@ among them); the project's own checks on both layouts, the hand-off checks of bo
 and the IHP reference's checks passed. `signoff run signoff/rsc.toml --release` on the same build
 gave **SIGNOFF PASS** (31 checks, control mutants 19 of 20 with mutant 107 left, as the
 `gate_watch_scope` row says), and `signoff run signoff/rsc_metal.toml -D build=... --release`
-gave **SIGNOFF PASS** (32 checks, mutant 107 left as on the base). The block's lock check found no locked copy beside the clean checkout in the
-make run and passed alone on it; the `--release` runs compared the lock as well. The commits after
-725f21f add the run's records and documents only.
+gave **SIGNOFF PASS** (32 checks, mutant 107 left as on the base). The block's lock check found
+no locked copy beside the clean checkout in the make run and passed alone on it; the `--release`
+runs compared the lock as well. The commits after 725f21f add the run's records and documents, and
+one that names the testbench's models once in the Makefile, whose file lists and prerequisites
+expand exactly as before.
 
 Release 1.4, the base for metal-only changes, keeps release 1.3's function, cycle behaviour,
 10 ns clock, outline, pins and pin order, and adds 36 clusters of spare cells (684 cells: scan
@@ -51,9 +53,9 @@ and run 20 rebuilds it to the bit from commit 725f21f as well. The trial change 
 (run 16) is rebuilt from commit ff9cd04, the last commit that holds its patches.
 
 Releases 1.0 to 1.4 are rebuilt by checking out commit 6012e56, f9431af (records to a19bb82),
-ebfb12b, 6064e61 or 904380d and running `make signoff` with the build folder empty. Release 1.1 added the
-video threshold (`THRESHOLD` at 0x024 and STATUS bit 4) to release 1.0 as a functional ECO, later
-folded into the main sources, release 1.2 gated each SRAM port's clock by its chip select and
+ebfb12b, 6064e61 or 904380d and running `make signoff` with the build folder empty. Release 1.1
+added the video threshold (`THRESHOLD` at 0x024 and STATUS bit 4) to release 1.0 as a functional
+ECO, later folded into the main sources, release 1.2 gated each SRAM port's clock by its chip select and
 rebuilt the clock tree for power, release 1.3 raised the clock to 100 MHz, and release 1.4 laid
 release 1.3 out again with spare cells as a base for metal-only changes. Each was signed off
 with `--release` passing. The release notes, [doc/release.rst](doc/release.rst), keep every
