@@ -46,6 +46,10 @@ View                               Content                                      
                                                                                       setup and hold slack, port by port
 =================================  =================================================  ==========================================
 
+The sign-off DRC of each release's GDS found no markers, and its report notes that density was not
+checked. The block's fill is the flow's own, so chip integration must still check the density rules
+over the block.
+
 The hand-off constraints and timing models are written from the functional constraints with
 ``clk`` at 10 ns. Those of release 1.2 carry ``clk`` at 12.5 ns and do not apply to the 100 MHz
 grade.

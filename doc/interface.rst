@@ -78,7 +78,7 @@ data beat j, 0 to 127   ``spk_header`` = 0, cell 8j+i in ``spk_data[8i+7:8i]`` f
 Data beat j is written as words 2j (``spk_data[31:0]``) and 2j+1 (``spk_data[63:32]``) of the bank,
 and byte lane b of word w holds cell 4w+b. Spoke n goes to bank n mod 8, counting from 0 after a
 core reset. The writer stores one word per cycle, so it accepts at most one data beat every other
-cycle. A spoke offered back to back therefore takes 257 cycles.
+cycle. A spoke offered back to back therefore takes 258 cycles from header to header.
 
 The writer takes a header only when CTRL.enable is 1 and the bank of the new spoke is free, which
 it is once the walk that still reads its old spoke has released it (Radar scan converter plan,
@@ -434,7 +434,7 @@ Each reset asserts asynchronously and releases through a two-flop synchronizer i
        access already waiting)
      - bridge idle and ``apb_pready`` low. An access in progress is abandoned. If the core has
        seen its request, it serves it once with the held address and data
-     - as ``rst_n`` alone, and the bridge is also idle
+     - bridge idle and ``apb_pready`` low, as ``presetn`` alone
 
 The two resets may be released in either order.
 
@@ -457,8 +457,8 @@ The Radar scan converter plan, section Clocks, resets and modes, derives these l
 After ``rst_n`` rises, ``spk_ready`` stays low for two or three ``clk`` cycles while the synchronizer
 releases. Data beats are then accepted and counted as stray, and a header waits until CTRL.enable
 is set. On the APB side, an access whose setup phase falls on the first ``pclk`` edge after ``rst_n``
-rises ends with ``apb_pslverr`` and has no effect. One whose setup phase falls on the fifth edge or
-later is served. Between those, either outcome can occur.
+rises alone ends with ``apb_pslverr`` and has no effect. One whose setup phase falls on the fifth
+edge or later is served. Between those, either outcome can occur.
 
 After ``presetn`` rises, the bridge leaves reset two or three ``pclk`` edges later, and its view of
 the core restarts from "core in reset" and takes two more ``pclk`` cycles to fill. An access started
@@ -488,9 +488,10 @@ Where two requests can meet on one address or resource, the outcome is as follow
        held address, data and direction. The target register holds either its old or its new
        value, not a mixture, and no other register changes.
    * - Access in the first cycle after a reset ends
-     - See Resets. After ``rst_n``, alone or with ``presetn``, the access ends with ``apb_pslverr``
-       and has no effect. After ``presetn`` alone it waits until the bridge has left reset and
-       seen the core running, and is then served.
+     - See Resets. After ``rst_n`` alone, the access ends with ``apb_pslverr`` and has no effect.
+       After ``presetn``, alone or with ``rst_n``, it waits until the bridge has left reset and
+       filled its view of the core, and is then served if that view shows the core running, and
+       otherwise ends with ``apb_pslverr`` and has no effect.
    * - Hold-bank read and write of one word in consecutive cycles
      - Each read-max-write of a near-zone pixel sees every earlier write in issue order, including
        a write to the same word in the previous cycle and writes to other byte lanes of the word.

@@ -1079,10 +1079,12 @@ The estimate gives 0.982 (about 33.5 ms a rotation). The rate does not depend on
 only adds latency. The walker alone issues 0.985 records per busy cycle on 16 back-to-back spokes,
 and 0.984 in the worst case, around azimuth 0.
 
-The testbench measures ``pixel_rate`` on its sustained workload as PIXEL_COUNT over BUSY_CYCLES, and
-gets 0.973 against the sign-off goal of 0.97 (34.0 ms). BUSY_CYCLES counts from the counter clear,
-so the figure also carries the passes of the first four spokes, which have no walk, and the final
-drain. This is why it lies below the walker's rate.
+The testbench measures ``pixel_rate`` as PIXEL_COUNT over BUSY_CYCLES on its workload of 16 spokes
+at azimuths 100 to 115, offered back to back, SCALE 256, THRESHOLD 32, ``pix_ready`` high, counted
+from a COUNTER_CLEAR before the first spoke, and gets 0.973 against the sign-off goal of 0.97
+(34.0 ms). Since BUSY_CYCLES counts from the counter clear, the figure also carries the passes of
+the first four spokes, which have no walk, and the final drain. This is why it lies below the
+walker's rate.
 
 
 100 MHz grade

@@ -135,10 +135,10 @@ release 1.5's from run 20, the release run of commit 725f21f; both are at 100 MH
 | eight scan chains within 10%, shift through every flop | 931 and 932 flops, the 72 spare flops among them | the same, the two used spare flops in their chains | own scan check |
 | spare cells within 350 um of every standard cell, two or more clusters a unit | 36 clusters, 684 cells; farthest cell 342.4 um, 95th percentile 276.2 um; tie map as built | 30 cells of 12 clusters used, 654 on the tie map; unused buffers within 994.7 um of every cell, other kinds within 619.2 um; spare_02_flop_1 and spare_18_flop_1 clocked every cycle | own spare report |
 | metal revision in `ID` bits 7:0 | 0x01 from eight tie cells | 0x02, bits 0 and 1 on their ties' other outputs | own spare report; bench |
-| one pixel a clock, 0.97 or more | 0.973 (41,256 cycles at 10 ns) | 0.973 (41,256 cycles at 10 ns) | bench workload |
+| one pixel a clock, 0.97 or more, on the bench workload (16 spokes at azimuths 100 to 115 offered back to back, SCALE 256, THRESHOLD 32, `pix_ready` high, counted from a COUNTER_CLEAR before the first spoke) | 0.973 (41,256 cycles at 10 ns) | 0.973 (41,256 cycles at 10 ns) | bench workload |
 | about 37,000 cells | 40,776 placed cells, 684 of them spares | the same cells | sign-off placement |
 | faults | 21, each failing its named bench run | the same 21 for `rsc`; 14 of `rsc_metal` on the refusal, the flag, the clears and the revision | sign-off faults |
-| DRC, LVS, antennas | 0 markers, clean, 0 violations | 0 markers, clean, 0 violations | sign-off drc, lvs, antenna |
+| DRC, LVS, antennas | 0 markers with density not checked, clean, 0 violations | 0 markers with density not checked, clean, 0 violations | sign-off drc, lvs, antenna |
 | record stream equal to the earlier release | 519,094 records equal to release 1.3's netlist, in order | 519,094 records of the twelve locked runs equal to release 1.4's netlist, in order | own stream-release, metal-stream-release |
 | IHP reference at 80 MHz, slow 1.08 V 125 C | +3.456 ns as delivered (35,304 cells) | +3.287 ns from the patched RTL (35,307 cells) | own reference timing |
 | IHP reference equal to the RTL | proved, revision bits included | proved equal to the patched RTL | own reference equivalence |
@@ -195,8 +195,10 @@ Open:
 - Synthesis times plain flip-flops that the layout swaps for scan flops, so its slack estimate is
   optimistic; no synthesis margin was added for it.
 
-Not run: the IHP reference has no layout, so its placement, routing, power, drop, DRC, LVS and
-whole-run timing checks are not run. Its timing after synthesis, its proof and its stream check
+Not run: sign-off's DRC does not check the density rules, as each of its reports notes, so chip
+integration must check density over the block (Integration notes, section Views). The IHP
+reference has no layout, so its placement, routing, power, drop, DRC, LVS and whole-run timing
+checks are not run. Its timing after synthesis, its proof and its stream check
 are the project's own. The threshold faults are the 17 hand-made mutants that the bench caught in
 release 1.1; none of them is an address decode mutant. The gate-level runs of the patched
 testbench start from one random state only.
