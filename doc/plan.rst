@@ -368,8 +368,8 @@ stays a plain sum, so that synthesis removes it with the registers in front of i
 Per-pixel results
 =================
 
-The spoke mask of a wedge-walk pixel sets bank b when the bank holds a spoke, the bank has not been
-released (see Writer and bank release), and the pixel holds the bank's azimuth. The peak is the
+The spoke mask of a wedge-walk pixel sets bank b when the bank holds one of spokes k-7 to k, the
+bank has not been released (see Writer and bank release), and the pixel holds the bank's azimuth. The peak is the
 maximum of sample(b, c0+k) over the spoke mask, the range mask and the present cells. The flag
 ``any`` is set when that set of samples is not empty.
 
@@ -421,7 +421,9 @@ spoke k-7 is therefore freed during walk k by these rules.
   the walk.
 * When walk k walks nothing, the bank is freed at once.
 
-Before spoke 7 the bank that spoke k+1 takes holds no spoke and is free from the start.
+Before spoke 7 the bank that spoke k+1 takes holds no spoke and is free from the start. Banks k+2 to
+7 are free as well, so the writer may fill them during walk k. They lie outside the window, so the
+walk holds banks k+1 to 7 off for all of its pixels.
 
 Reads of a freed bank are held off for the rest of the walk (its spoke-mask bit is 0). The walker
 frees the bank ``RELEASE_DELAY`` = N + 11 cycles (29 at 18 iterations) after the pixel that triggers

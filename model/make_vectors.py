@@ -308,6 +308,23 @@ PACED_GROUPS = {"pass_burst": {1, 2, 3, 5, 6, 7}}
 JOINS = 1 << 30
 
 
+# spoke window after a core reset
+# Walk 4 is the wedge [640, 645), and spokes 5 and 6 come in behind the leading azimuth early in
+# it, into banks 5 and 6, which lie outside its window of spokes 0 to 4. Their cells of 255 fall
+# inside the span of far-zone pixels near azimuths 642 and 643.
+def first_spokes():
+    items = []
+    for a in [640, 645, 646, 647, 648]:
+        items += spoke_items(a, bytearray(1024))
+    for a in [642, 643]:
+        items += spoke_items(a, bytearray([255] * 1024))
+    return Case("first_spokes", 256, items)
+
+
+# The case joins the list here, because eco/metal/model.patch extends the list's last line.
+BENCH_CASES.append(first_spokes)
+
+
 # long case, outside the bench
 
 def rotation_low():

@@ -25,6 +25,18 @@ diff -ruN -x __pycache__ a/rtl/rsc.sv b/rtl/rsc.sv
      .spoke_done         (spoke_done),
      .spoke_done_azimuth (),
      .spoke_done_bank    ()
+diff -ruN -x __pycache__ a/rtl/rsc_pkg.sv b/rtl/rsc_pkg.sv
+--- a/rtl/rsc_pkg.sv
++++ b/rtl/rsc_pkg.sv
+@@ -40,6 +40,8 @@
+     logic [9:0]  az_k4;
+     logic [16:0] inv_d;
+     logic [2:0]  bank_k7;
++    // the banks that hold spokes k-7 to k, which are spokes 0 to k before spoke 7
++    logic [7:0]  window_banks;
+   } context_t;
+ 
+   typedef struct packed {
 diff -ruN -x __pycache__ a/rtl/rsc_regs.sv b/rtl/rsc_regs.sv
 --- a/rtl/rsc_regs.sv
 +++ b/rtl/rsc_regs.sv
@@ -92,6 +104,30 @@ diff -ruN -x __pycache__ a/rtl/rsc_revision.sv b/rtl/rsc_revision.sv
  
    // Each bit is a module of its own that synthesis keeps, so that it leaves as a tie cell of its
    // own feeding a gate of the read path. A metal-only change then moves one connection between
+diff -ruN -x __pycache__ a/rtl/rsc_sequencer.sv b/rtl/rsc_sequencer.sv
+--- a/rtl/rsc_sequencer.sv
++++ b/rtl/rsc_sequencer.sv
+@@ -282,8 +282,9 @@
+     if (emit_piece) begin
+       last_job         = last_piece;
+       emit_release_row = plan_release_row;
+-      // Before spoke 7 the bank after spoke k is outside the window but may
+-      // already hold spoke k+1, so the walk holds it off and frees nothing.
++      // Before spoke 7 the window is spokes 0 to k in banks 0 to k, and banks
++      // k+1 to 7 may already hold later spokes, so the walk frees nothing and
++      // its context's window banks hold them off for the whole walk.
+       if (!plan_release) emit_release = RELEASE_HOLD;
+       else if (last_piece) emit_release = plan_piece_release;
+       else emit_release = RELEASE_NONE;
+@@ -450,6 +451,8 @@
+       stored.az_k4      <= az_k4;
+       stored.inv_d      <= inverse_distance;
+       stored.bank_k7    <= spoke_bank + 3'd1;
++      // banks 0 to k before spoke 7, since spoke k then lies in bank k, and all eight after
++      stored.window_banks <= plan_release ? 8'hff : 8'((9'd2 << spoke_bank) - 9'd1);
+     end
+ 
+     assign context_table[t] = stored;
 diff -ruN -x __pycache__ a/rtl/rsc_spoke_writer.sv b/rtl/rsc_spoke_writer.sv
 --- a/rtl/rsc_spoke_writer.sv
 +++ b/rtl/rsc_spoke_writer.sv
@@ -120,3 +156,34 @@ diff -ruN -x __pycache__ a/rtl/rsc_spoke_writer.sv b/rtl/rsc_spoke_writer.sv
    always_ff @(posedge clk) begin
      if (finish_2) begin
        spoke_done_azimuth <= bank_azimuth[finish_bank_2];
+diff -ruN -x __pycache__ a/rtl/rsc_window.sv b/rtl/rsc_window.sv
+--- a/rtl/rsc_window.sv
++++ b/rtl/rsc_window.sv
+@@ -144,6 +144,7 @@
+   logic  [2:0] lower_bank;
+   logic  [2:0] upper_bank;
+   logic  [2:0] released_bank;
++  logic  [7:0] window_banks;
+   logic  [7:0] below_low;
+   logic  [7:0] below_high;
+   logic  [7:0] spoke_mask;
+@@ -156,6 +157,7 @@
+   assign lower_bank = contexts[pixel_1.ctx].bank_k4;
+   assign upper_bank = contexts[pixel_1.ctx].bank_k3;
+   assign released_bank = contexts[pixel_1.ctx].bank_k7;
++  assign window_banks = contexts[pixel_1.ctx].window_banks;
+ 
+   always_comb begin
+     for (int bank = 0; bank < BANKS; bank++) begin
+@@ -165,7 +167,10 @@
+         spoke_mask[bank] = spoke_bank == 3'(bank);
+         read_select[bank] = spoke_bank == 3'(bank);
+       end else begin
+-        spoke_mask[bank] = bank_valid[bank] & holds_bank_1[bank] & ~(pixel_1.released & (released_bank == 3'(bank)));
++        // a walk's sample holds the bank's azimuth, the bank holds one of spokes k-7 to k, and
++        // its rows have not released spoke k-7
++        spoke_mask[bank] = bank_valid[bank] & holds_bank_1[bank] & window_banks[bank] &
++                           ~(pixel_1.released & (released_bank == 3'(bank)));
+         read_select[bank] = spoke_mask[bank] | (lower_bank == 3'(bank)) | (upper_bank == 3'(bank));
+       end
+       for (int k = 0; k < 4; k++) begin
