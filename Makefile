@@ -329,18 +329,14 @@ ci:
 
 # The own checks run first, on the layout and on both netlists, then the block's sign-off, the
 # hand-off views, which are checked against what sign-off compared, and the reference's sign-off,
-# which takes only the checks that a netlist without a layout can have. The metal-only change
-# follows on the block's layout: the change and its gate-level runs, its IHP reference, the
-# level's sign-off, and the own checks and hand-off views on the change's layout. The compact
-# derivative comes last: its layout and workload, its sign-off, and the own checks on its layout,
-# whose record stream compares it with the change's routed netlist.
+# which takes only the checks that a netlist without a layout can have. The compact derivative
+# follows, the one layout of the patched sources: its layout and workload, the IHP reference of the
+# patched RTL, whose stream is compared with the derivative's routed netlist, its sign-off, and the
+# own checks on its layout, whose record stream compares it with the block's routed netlist.
 signoff:
 	$(MAKE) --no-print-directory final check-layout cell-origins scan-check xcheck bench-long handoff-reference
 	signoff run signoff/rsc.toml -j $(THREADS) $(RECORD)
 	$(MAKE) --no-print-directory handoff reference-signoff
-	$(MAKE) --no-print-directory metal-eco metal-reference
-	$(MAKE) --no-print-directory metal-signoff
-	$(MAKE) --no-print-directory metal-checks
-	$(MAKE) --no-print-directory compact-final compact-workload
+	$(MAKE) --no-print-directory compact-final compact-workload metal-reference
 	$(MAKE) --no-print-directory compact-signoff
 	$(MAKE) --no-print-directory compact-checks

@@ -56,6 +56,9 @@ metal-synth: metal-source
 	$(MAKE) --no-print-directory synth KIT_BUILD=$(METAL_BUILD) RTL="$(METAL_RTL)"
 
 # the change on a copy of the routed base
+# This is release 1.5's layout, which does not hold off the banks outside the window of the first
+# walks after a core reset as the patched RTL now does. Its stage, the level's sign-off and its own
+# checks below are therefore out of `make signoff` and CI, and run as released at commit 6e43fc6.
 # The base's routed database, before the fill, is copied into the trial's own layout folder. The
 # change reconnects spares there and routes the changed nets with the base held, and the flow's
 # own fill, report and stream stages follow it, as on the base. A new routed database drops the
@@ -105,11 +108,12 @@ metal-signoff:
 # IHP reference of the patched RTL
 # The reference's own rules run again in a folder of their own, with the RTL list pointed at the
 # patched copy and the IHP wrappers. The stream is compared under the patched testbench and cases
-# with the metal level's routed netlist, which METAL_STREAM_NETLIST may replace by another
-# sky130hd netlist (the patched synthesis, say, before the change is routed).
+# with the compact derivative's routed netlist, the one layout of the patched RTL that the head
+# builds, which METAL_STREAM_NETLIST may replace by another sky130hd netlist (the patched
+# synthesis, say).
 METAL_IHP_BUILD = $(abspath $(BUILD))/rsc_metal_ihp
 METAL_IHP_RTL = $(addprefix $(METAL_SOURCE)/,$(filter-out rtl/kit/%,$(RTL)) $(sort $(wildcard rtl/kit/ihp_sg13g2/*.sv)))
-METAL_STREAM_NETLIST ?= $(METAL_RESULTS)/6_final.v
+METAL_STREAM_NETLIST ?= $(abspath $(BUILD))/rsc_compact/layout/results/sky130hd/rsc/base/6_final.v
 METAL_REFERENCE = $(MAKE) --no-print-directory IHP_BUILD=$(METAL_IHP_BUILD) KIT_BUILD=$(METAL_IHP_BUILD) \
   RTL="$(METAL_IHP_RTL)" REFERENCE_PROVED=$(METAL_IHP_BUILD)/reference/rsc.v \
   STREAM_SKY130=$(abspath $(METAL_STREAM_NETLIST)) STREAM_OPTIONS="--threshold --source $(METAL_SOURCE)"
