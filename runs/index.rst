@@ -32,6 +32,7 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 20   `20_release.rst`_            725f21f  SIGNOFF PASS, both  +0.431    0         +0.116     0         0    40,776       0.455
 21   `21_compact_floorplan.rst`_  fccb92a  GDS, own checks     +0.336    0         +0.120     0         0    39,604       0.451
 22   `22_compact_signoff.rst`_    9ee951e  SIGNOFF PASS        +0.387    0         +0.121     0         0    39,604       0.451
+23   `23_window_mend.rst`_        b32df6e  SIGNOFF PASS        +0.338    0         +0.116     0         0    39,572       0.452
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
 Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
@@ -69,6 +70,9 @@ placement and global route; its row gives the taken layout with the flow's own r
 routed database, whose cells and area are those that sign-off counted on it.
 Run 22 is the sign-off of level ``rsc_compact`` on run 21's layout, every check with the record
 and then with ``--release``, both of which passed; it is not the release run.
+Run 23 lays the compact derivative out again from the patched sources with the window mend of the
+first walks after a core reset, on run 21's floorplan, and signs it off with the record and with
+``--release``; it is not the release run.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
@@ -92,3 +96,4 @@ and then with ``--release``, both of which passed; it is not the release run.
 .. _20_release.rst: 20_release.rst
 .. _21_compact_floorplan.rst: 21_compact_floorplan.rst
 .. _22_compact_signoff.rst: 22_compact_signoff.rst
+.. _23_window_mend.rst: 23_window_mend.rst

@@ -20,19 +20,19 @@ rsc_compact,bench_cycles,41256
 rsc_compact,bench_pixel_rate,0.973
 rsc_compact,bench_traffic_end_ns,407325
 rsc_compact,bench_traffic_start_ns,1797.6
-rsc_compact,cell_area_um2,451088
+rsc_compact,cell_area_um2,452431
 rsc_compact,core_area_um2,3.57722e+06
 rsc_compact,die_area_um2,3.65903e+06
-rsc_compact,excepted_endpoints,2406
+rsc_compact,excepted_endpoints,2432
 rsc_compact,exceptions,18
-rsc_compact,hold_slack_ns,0.120565
+rsc_compact,hold_slack_ns,0.116198
 rsc_compact,max_delays_ns,100
 rsc_compact,period_ns,10
-rsc_compact,power_mw,127.713
-rsc_compact,setup_slack_ns,0.387367
-rsc_compact,synth_cells,28261
-rsc_compact,timed_endpoints,34869
-rsc_compact,wire_length_um,2.46603e+06
+rsc_compact,power_mw,128.319
+rsc_compact,setup_slack_ns,0.337662
+rsc_compact,synth_cells,28680
+rsc_compact,timed_endpoints,34940
+rsc_compact,wire_length_um,2.5295e+06
 rsc_metal,bench_cycles,41256
 rsc_metal,bench_pixel_rate,0.973
 rsc_metal,bench_traffic_end_ns,407325
