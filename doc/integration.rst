@@ -330,6 +330,8 @@ and measured on release 1.4's routed layout (run 18), and its level ``rsc_metal`
 in full on that layout (run 19). The release run (run 20), ``make signoff`` on a clean checkout of
 commit 725f21f, rebuilt both layouts to the bit of runs 17 and 18, and both levels passed sign-off
 and ``--release`` there. The figures below are those of runs 18 and 19, which run 20 repeated.
+Release 1.5 keeps a fault of every earlier release in the first walks after a core reset, which
+the compact derivative mends (release notes, Release 1.5, section Known fault).
 
 Registers
 ---------
@@ -425,9 +427,12 @@ Compact derivative
 Release 1.6 adds level ``rsc_compact``, a second layout of release 1.5 for a console that offers a
 slot of at most 2,400 um east to west by 1,600 um north to south. Its function, registers, ports,
 clocks, modes, resets and budgets are release 1.5's, and the sections above hold except where this
-section differs. Its outline, pin positions, grid, macro places and clock tree are new, so a chip
+section differs. Its first walks after a core reset read only the banks of their window, which
+release 1.5 does not (release notes, Release 1.5, section Known fault); nothing else at the
+ports differs. Its outline, pin positions, grid, macro places and clock tree are new, so a chip
 takes it in place of the block, whose top module ``rsc`` it shares, with its own abstract and views.
-Figures come from its layout run (run 21), which its sign-off (run 22) passed.
+The floorplan comes from run 21, and the other figures from the layout of run 23, which its
+sign-off passed.
 
 Slot, die and pins
 ------------------
@@ -472,7 +477,7 @@ VSS   west, east    met5   58         27.2       y 24.48    y 1,574.88
 
 Sign-off takes an ideal source at every feed point, so the chip must join every strap end, on met4
 north and south and on met5 west and east, within the slot's margins. The project's drop check
-reads 8.45 mV on VDD and 8.26 mV on VSS (run 21), which leaves the chip about 39.5 mV up to the feed
+reads 8.54 mV on VDD and 8.35 mV on VSS (run 23), which leaves the chip about 39.4 mV up to the feed
 points.
 
 Mask set
@@ -518,7 +523,7 @@ The port budgets and reset bounds are the block's. ``clk`` still enters at the c
 edge, and its root climbs a channel of its own to a trunk along the middle band. ``pclk`` serves
 only the APB bridge and the two spare clusters beside it. The tree is new, so the arrivals tabled
 for release 1.4 do not apply and the chip is timed with the derivative's views. The project's skew
-check reads 0.620 ns at ss, 0.340 ns at tt and 0.232 ns at ff (run 21), against 0.650 ns, the
+check reads 0.648 ns at ss, 0.350 ns at tt and 0.238 ns at ff (run 23), against 0.650 ns, the
 0.7 ns target less 50 ps of margin.
 
 
@@ -558,10 +563,13 @@ Target                           Result
 ``make spare-report``            the spare clusters, their tie map, reach, flops per chain and clock,
                                  and the metal revision's tie cells on the final layout
 ``make metal-eco``               release 1.5's change in metal on a copy of the routed block, with
-                                 its gate-level runs (``make metal-signoff`` signs it off)
-``make mask-list``               the masks that release 1.5 changes, against release 1.4's GDS
+                                 its gate-level runs (``make metal-signoff`` signs it off), as
+                                 released at commit 6e43fc6
+``make mask-list``               the masks that release 1.5 changes, against release 1.4's GDS, at
+                                 commit 6e43fc6
 ``make signoff``                 the final layout, the own checks, the block's sign-off run, the
-                                 hand-off views with their checks and the reference's sign-off
+                                 hand-off views with their checks, the reference's sign-off, and
+                                 the compact derivative's layout, sign-off and own checks
 ``make ci``                      the checks of continuous integration: lock, model checks, bench,
                                  layout through global placement with the floorplan and scan check,
                                  equivalence of the placed netlist, early sign-off of the block and
@@ -569,8 +577,8 @@ Target                           Result
 ===============================  ========================================================================
 
 A released block is rebuilt by checking out its commit, 6012e56 for release 1.0, f9431af for
-release 1.1, ebfb12b for release 1.2, 6064e61 for release 1.3 or 904380d for release 1.4, and
-running ``make signoff`` with the build folder empty.
+release 1.1, ebfb12b for release 1.2, 6064e61 for release 1.3, 904380d for release 1.4 or 725f21f
+for release 1.5, and running ``make signoff`` with the build folder empty.
 
 
 Release history

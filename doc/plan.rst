@@ -1691,10 +1691,11 @@ Release 1.6 adds the level ``rsc_compact``, a second layout of release 1.5 for a
 display console. That console offers the converter a slot of at most 2,400 um east to west by
 1,600 um north to south, with the video neighbour on the north side, the frame-buffer neighbour
 on the south side and the APB bus from the west, as for the block. The derivative is built from
-release 1.5's sources, the project's RTL with the patches of Metal revision 0x02 applied, so ID
-reads 0x52534302. Its clock, modes, ports, port budgets and targets are those of the block, and
-the interface and function are not restated here. The block ``rsc`` and level ``rsc_metal`` stay
-as released and rebuild to the bit.
+the patched sources, the project's RTL with the patches of Metal revision 0x02 applied, so ID
+reads 0x52534302. The patches also hold off every bank outside a walk's window in the first walks
+after a core reset (section Per-pixel results), which release 1.5's layout does not. Its clock,
+modes, ports, port budgets and targets are those of the block, and the interface and function are
+not restated here. The block ``rsc`` stays as released and rebuilds to the bit.
 
 The derivative is laid out by the block's flow and hooks, which read its own floorplan values
 from ``flow/compact/config.mk`` (``make compact-<target>``, build folder

@@ -41,6 +41,20 @@ read up to 1.4 fF more input capacitance on 37 ports from coupling to the change
 no port net changed. The IHP reference is synthesized from the patched RTL and keeps its 80 MHz
 constraints and limits.
 
+Known fault
+===========
+
+Release 1.5, and releases 1.0 to 1.4, whose spoke mask and bank hold are the same, let the first
+walks after a core reset read banks outside their window. Before
+spoke 7 only the bank after spoke k is held off during walk k, and banks k+2 to 7, free since the
+reset, may take later spokes while walk k runs. A spoke that completes there enters walk k's spoke
+mask, so walks 4 and 5 can take samples of spokes 6 and 7, or of late spokes among the first
+eight, into far-zone pixels whose span holds their azimuth. The records then depend on the cycle in
+which those spokes complete. It takes a first wedge wide enough to outlast the writing of later
+spokes and a late, repeated or close azimuth among the first eight spokes. The compact derivative
+carries the mend in its patched sources (Radar scan converter plan, section Per-pixel results). No
+metal revision of release 1.5 carries it.
+
 Sign-off verdicts
 =================
 
