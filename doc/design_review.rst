@@ -706,9 +706,9 @@ is its sign-off.
        against its tracks. Channels that carry two flows widen to about 90 um out of the width
        beyond the rows, and the east banks are turned so that port 0 data leave by the outer
        channels and end bands.
-     - the channel table of the plan on run 21: the south row's centre channel (90.16 um), the
-       fullest, with 201 nets on 133 of 196 met2 and 70 of 85 met4 tracks (72%), and no other
-       channel over 52%. Global route of run 21 without overflow
+     - the channel table of the plan on run 23: the south row's centre channel (90.16 um), the
+       fullest, with 203 nets on 130 of 196 met2 and 72 of 85 met4 tracks (72%), and no other
+       channel over 53%. Global route of runs 21 and 23 without overflow
    * - C4
      - The plan let the writer move into the middle band. Release 1.3 met ``spk_valid`` to the
        writer's clock gate enable by +0.424 ns with the writer behind the pins. About 520 um more
@@ -717,28 +717,27 @@ is its sign-off.
      - serious
      - The writer stays within about 150 um of the ``spk_`` pins, and the output FIFO and packer
        within about 150 um of the ``pix_`` pins. The spoke pins are no channel traffic.
-     - the unit report on the final layout of run 21: the writer's 88 port registers within
-       106.0 um of the ``spk_`` pins, the packer's 65 ``pix_`` registers within 29.9 um and the
-       four ``pix_ready`` registers and two clock gates within 27.4 um of theirs, none beyond
-       150 um. Sign-off's port budgets, clocks and slack passed in run 22: ``pix_ready`` to the
-       beat gate's copy +0.497 ns at ss, and to a credit register +0.387 ns, the block's worst
-       path, behind a hold delay cell that the short paths to the registers over the pins
-       needed. The flow's own extraction reads ``spk_`` to the writer's gate enable at +0.70 ns
+     - the unit report on the final layout of run 23: the writer's 94 port registers and 3 clock
+       gates within 92.9 um of the ``spk_`` pins, the packer's 65 ``pix_`` registers within
+       29.9 um and the four ``pix_ready`` registers and two clock gates within 33.4 um of theirs,
+       none beyond 150 um. Sign-off's port budgets, clocks and slack passed in run 23:
+       ``spk_valid`` to a writer clock gate +0.696 ns at ss and ``pix_ready`` to ``pix_valid``
+       +1.120 ns. The flow's own extraction reads ``spk_`` to the writer's gate enable at +0.70 ns
    * - C5
      - The power aim named 125.64 mW as the power of the clock tree and wires. It is release
        1.5's total power, of which the clock tree draws 17.77 mW.
      - minor
      - The aim is total power below 125.64 mW and clock tree power below 17.77 mW.
-     - sign-off's power on the workload in run 22 misses the aim: 127.71 mW, 21.33 mW of it in
-       the clock tree, within the 130 mW goal. Run 22 and the figure table give the cause, a
-       deeper tree with 532 clock gate copies against 320
+     - sign-off's power on the workload in run 23 misses the aim: 128.32 mW, 21.68 mW of it in
+       the clock tree, within the 130 mW goal. Run 22 gives the cause, a deeper tree with 532
+       clock gate copies against 320
    * - C6
      - The released outline script and the CI floorplan check assume one row of nine macros
        under MX at 45% utilization.
      - minor
      - The derivative takes its own values from its own floorplan configuration, which the
        block's scripts read.
-     - the floorplan check with the level's stack values: passes on run 21, and fails on level
+     - the floorplan check with the level's stack values: passes on runs 21 and 23, and fails on level
        copies with CHANNEL and with NORTH_STRIP 20 um off, naming the channels and the bands
    * - C7
      - The west end now spans about 1,550 um, and ``pclk`` spares along all of it would stretch
@@ -747,4 +746,4 @@ is its sign-off.
      - ``pclk`` serves only the APB bridge and the spare clusters beside it, with a short root.
      - the spare report's clusters by clock on run 21: ``spare_02`` and ``spare_03`` beside
        the bridge on ``pclk`` with 4 spare flops, the other 29 clusters on ``clk`` with 58.
-       Sign-off's clocks and electrical checks passed in run 22, clock slew 135 ps at tt
+       Sign-off's clocks and electrical checks passed in run 23, clock slew 131 ps at tt

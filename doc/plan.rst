@@ -1699,7 +1699,7 @@ not restated here. The block ``rsc`` stays as released and rebuilds to the bit.
 
 The derivative is laid out by the block's flow and hooks, which read its own floorplan values
 from ``flow/compact/config.mk`` (``make compact-<target>``, build folder
-``build/rsc_compact/``). Figures below come from the derivative's layout runs (run 21) unless
+``build/rsc_compact/``). Figures below come from the derivative's floorplan runs (run 21) unless
 another run is named.
 
 ==========================  =======================================================
@@ -1903,19 +1903,19 @@ band                                       from the packer, overflowed, by up to
 
 The unit report (``make compact-unit-places``) measures each register and clock gate that faces
 a port, through at most two cells of logic, to the nearest pin of its group, against 150 um
-(Design review, Release 1.6 plan, C4). On the final layout of run 21 it reads:
+(Design review, Release 1.6 plan, C4). On the final layout of run 23 it reads:
 
 ============================  ==============================  ==========  ==========
 Unit and ports                Registers and clock gates       Mean        Largest
 ============================  ==============================  ==========  ==========
-writer, ``spk_``              88 registers                    45.1 um     106.0 um
-output, ``pix_``              65 registers                    17.8 um     29.9 um
-output, ``pix_ready``         4 registers, 2 clock gates      22.0 um     27.4 um
+writer, ``spk_``              94 registers, 3 clock gates     42.7 um     92.9 um
+output, ``pix_``              65 registers                    17.0 um     29.9 um
+output, ``pix_ready``         4 registers, 2 clock gates      26.5 um     33.4 um
 ============================  ==============================  ==========  ==========
 
-The port budgets that these distances serve are timed by sign-off, which passed them in run 22.
-The worst path at ss, +0.387 ns, runs from ``pix_ready`` to a credit register over the pins,
-behind a hold delay cell on the input that the short paths to those registers needed.
+The port budgets that these distances serve are timed by sign-off, which passed them in run 23.
+The worst input path at ss, +0.696 ns, runs from ``spk_valid`` to a clock gate of the writer, and
+the worst from ``pix_ready`` (+1.120 ns) to ``pix_valid``.
 
 Channels and strips
 -------------------
@@ -1933,7 +1933,7 @@ its port 0 face before they turn down, and the router takes part of the bits dow
 the bank's other side. The middle channels therefore also carry port 0 data of the banks beside
 them, and the outer channels some of B0's, B3's, B4's and B7's.
 
-The tables below are generated from the routed DEF of run 21 by ``scripts/channel_wires.py``,
+The tables below are generated from the routed DEF of run 23 by ``scripts/channel_wires.py``,
 which is given the DEF and the technology and SRAM LEFs. A channel or end band is cut across at
 the middle height of its row, and a strip is cut along at the middle of the hold bank. Nets are
 the routed nets whose wires cross the cut, clock nets included, and Clock counts the clock nets
@@ -1947,16 +1947,16 @@ Channels and end bands, cut across at the middle of the row:
 ============  ========  ====  =====  ==========  ========  =====  ===
 Region        Span, um  Nets  Clock  met2        met4      Other  Use
 ============  ========  ====  =====  ==========  ========  =====  ===
-west end, B0  45.08     21    2      13 of 98    9 of 43   0      16%
-B0 and B1     89.70     71    4      29 of 195   42 of 85  0      25%
-B1 and B2     90.16     147   3      86 of 196   61 of 85  0      52%
-B2 and B3     89.70     45    3      22 of 195   23 of 85  0      16%
-east end, B3  45.54     23    1      12 of 99    12 of 44  0      17%
-west end, B4  45.08     30    2      19 of 98    13 of 43  0      23%
-B4 and B5     89.70     92    19     50 of 195   41 of 85  1      32%
-B5 and B6     90.16     201   36     133 of 196  70 of 85  0      72%
-B6 and B7     89.70     67    13     34 of 195   33 of 85  0      24%
-east end, B7  45.54     39    2      24 of 99    16 of 44  1      28%
+west end, B0  45.08     26    2      14 of 98    13 of 43  0      19%
+B0 and B1     89.70     61    4      29 of 195   31 of 85  1      21%
+B1 and B2     90.16     149   4      87 of 196   62 of 85  1      53%
+B2 and B3     89.70     49    3      23 of 195   26 of 85  0      18%
+east end, B3  45.54     25    2      14 of 99    13 of 44  0      19%
+west end, B4  45.08     27    2      18 of 98    11 of 43  0      21%
+B4 and B5     89.70     97    18     51 of 195   45 of 85  1      34%
+B5 and B6     90.16     203   41     130 of 196  72 of 85  1      72%
+B6 and B7     89.70     73    15     33 of 195   40 of 85  0      26%
+east end, B7  45.54     34    2      22 of 99    14 of 44  0      25%
 ============  ========  ====  =====  ==========  ========  =====  ===
 
 Strips, cut along at the middle of the hold bank:
@@ -1964,12 +1964,12 @@ Strips, cut along at the middle of the hold bank:
 ======================  ========  ====  =====  =========  =========  =====  ===
 Region                  Span, um  Nets  Clock  met1       met3       Other  Use
 ======================  ========  ====  =====  =========  =========  =====  ===
-north strip, hold bank  84.56     90    3      48 of 193  42 of 124  0      28%
-south strip, hold bank  64.80     71    5      40 of 150  31 of 95   0      29%
+north strip, hold bank  84.56     84    4      43 of 193  41 of 124  0      26%
+south strip, hold bank  64.80     64    3      33 of 150  31 of 95   0      26%
 ======================  ========  ====  =====  =========  =========  =====  ===
 
 The south row's middle channel is the fullest, at 72% of its tracks, with the write bus, the
-records and credits, ``scan_en`` branches and 36 clock nets (the root and the branches to far
+records and credits, ``scan_en`` branches and 41 clock nets (the root and the branches to far
 groups in the south band). Both strips use under 30% of their tracks. The tracks are those of the
 routing grid, which the global router counts, and the detailed router can place met4 wires between
 them. Global routing ended with no overflow (Design review, Release 1.6 plan, C2 and C3).
@@ -2024,8 +2024,8 @@ all                    280     284
 The feed points are the sign-off power sources in ``signoff/rsc_compact_power.toml``, written
 from the final layout by ``make compact-check-ir`` and ``make compact-power-sources``. The grid
 is sized for 48 mV per rail with each 256x32 bank at 7.5 mW and the hold bank at 11.25 mW. The
-project's drop check reads 8.45 mV on VDD and 8.26 mV on VSS on the layout of run 21, both worst
-at the hold bank's supply pins. Sign-off reads 5.20 mV (run 22).
+project's drop check reads 8.54 mV on VDD and 8.35 mV on VSS on the layout of run 23, both worst
+at the hold bank's supply pins. Sign-off reads 5.35 mV on the same layout.
 
 Clock
 -----
@@ -2061,9 +2061,10 @@ The split cells stand up to 412.7 um off the trunk line.
 Leaves and branch cells are sized to bring their sinks' mean arrival near the clock's mean, as in
 the block. The sinks crowd the taps in the middle of the band, so the taps over the rest are then
 slowed towards the mean as well. In run 21 that took 36 of the 142 tap cells in its first round,
-and 177 delay cells stand ahead of early branches. The project's skew check reads 0.620 ns at ss
-in the functional mode on the final layout, against 0.650 ns (0.7 ns less 50 ps of margin). Its
-earliest sink is a clock pin of B4 and its latest a sequencer register.
+and 177 delay cells stand ahead of early branches. The project's skew check reads 0.648 ns at ss
+in the functional mode on the final layout of run 23, against 0.650 ns (0.7 ns less 50 ps of
+margin). Its earliest sink is a mapper register and its latest one of the walker's sine
+registers.
 
 ``pclk`` enters at the west end. Its root buffer stands 10 um east of the pin, and its tree serves
 the APB bridge and the two ``pclk`` spare clusters beside it only (Design review, Release 1.6 plan,
@@ -2108,25 +2109,25 @@ The spare report therefore gives the buffers' reach with a cross-block net's wor
 one every 470 um along the die's middle line in each direction.
 
 =================================================  ==============================================
-Figure, spare report on run 21                     Result
+Figure, spare report on run 23                     Result
 =================================================  ==============================================
 clusters, cells                                    31, 620
 connections of the tie map checked                 1,891, none different
-largest distance to the nearest cluster            334.0 um, 95th percentile 260.9 um, 0 of 39,498
+largest distance to the nearest cluster            336.7 um, 95th percentile 272.8 um, 0 of 38,952
                                                    cells over 350 um
 clusters nearest the cells of a unit               at least 2 in each of the 19 units of 20 or
-                                                   more flops (fewest in ``g_slice[3]``)
+                                                   more flops (fewest in ``g_slice[0]``)
 spare flops by chain                               4 in chain 0, 24 in chain 2, 6 in chains 4
                                                    and 6, 22 in chain 7
 spare flops by clock                               58 on ``clk``, 4 on ``pclk``
 ``test_mode`` branches                             31, none off met1 to met3, none over the
-                                                   antenna limit, worst ``spare_10`` at a met3
-                                                   side-area ratio of 260.0 against 400
-unused buffers' reach                              334.0 um with all 31
+                                                   antenna limit, worst ``spare_16`` at a met1
+                                                   side-area ratio of 127.3 against 400
+unused buffers' reach                              336.7 um with all 31
 with an east-to-west net of 2,299.5 um             4 buffers taken, 509.6 um, 95th percentile
-                                                   397.2 um
-with a north-to-south net of 1,591.2 um            3 buffers taken, 535.0 um, 95th percentile
-                                                   313.6 um
+                                                   396.1 um
+with a north-to-south net of 1,591.2 um            3 buffers taken, 532.8 um, 95th percentile
+                                                   305.2 um
 metal revision                                     0x02 from 8 tie cells
 =================================================  ==============================================
 
