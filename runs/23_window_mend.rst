@@ -133,8 +133,13 @@ level's sign-off and own checks stay in the tree but are out of ``make signoff``
 6e43fc6 they rebuild release 1.5 to the bit of run 18 (routed DEF d057c379..., GDS b0d25d75...,
 checked at the start of this run, with the block's 6f02bebf... and 74f8f8fe...).
 
+CI (``.ci/run`` with an empty HOME) passed its 13 steps on a clean clone of commit 00245f2 in 8
+minutes 42 seconds, with the derivative's bench, the ``first_spokes`` run among them, in place of
+the metal level's.
+
 ``runs/23_excerpts.txt`` holds both sign-off runs' check lines with their notes and the own
 checks' summary lines.
 
-Not run: the release run of ``make signoff`` from a clean checkout, the bench runs at 12.5 ns on
-the patched sources but for ``first_spokes``, and a probe of the SRAM input hold slack.
+Not run in this record: the release run of ``make signoff`` from a clean checkout (run 24), the
+bench runs at 12.5 ns on the patched sources but for ``first_spokes``, and a probe of the SRAM
+input hold slack.

@@ -33,6 +33,7 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 21   `21_compact_floorplan.rst`_  fccb92a  GDS, own checks     +0.336    0         +0.120     0         0    39,604       0.451
 22   `22_compact_signoff.rst`_    9ee951e  SIGNOFF PASS        +0.387    0         +0.121     0         0    39,604       0.451
 23   `23_window_mend.rst`_        b32df6e  SIGNOFF PASS        +0.338    0         +0.116     0         0    39,572       0.452
+24   `24_release_run.rst`_        6c01629  SIGNOFF PASS, both  +0.338    0         +0.116     0         0    39,572       0.452
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
 Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
@@ -73,6 +74,8 @@ and then with ``--release``, both of which passed; it is not the release run.
 Run 23 lays the compact derivative out again from the patched sources with the window mend of the
 first walks after a core reset, on run 21's floorplan, and signs it off with the record and with
 ``--release``; it is not the release run.
+Run 24 is the release run of commit 6c01629, which rebuilds the block (run 17) and the compact
+derivative (run 23) to the bit and signs off both; its row gives the derivative.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
@@ -97,3 +100,4 @@ first walks after a core reset, on run 21's floorplan, and signs it off with the
 .. _21_compact_floorplan.rst: 21_compact_floorplan.rst
 .. _22_compact_signoff.rst: 22_compact_signoff.rst
 .. _23_window_mend.rst: 23_window_mend.rst
+.. _24_release_run.rst: 24_release_run.rst

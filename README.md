@@ -93,6 +93,13 @@ views, and the record stream of the twelve locked runs, 519,094 records equal to
 routed netlist in order). The bench's `first_spokes` run, which fails on release 1.5's RTL,
 passes on the derivative's sources and its routed netlist.
 
+The release run (run 24) is `make signoff THREADS=8 RECORD=--record` on a clean checkout of commit
+6c01629 with an empty build folder. It rebuilt block `rsc` to the bit of run 17 and the compact
+derivative to the bit of run 23, gave **SIGNOFF PASS** for both with the record, whose rows came
+out equal to those committed, and passed the own checks, the hand-off checks of both layouts'
+views and the checks of both IHP references. `--release` runs of both levels on the same build
+then gave **SIGNOFF PASS** (31 checks each, mutant 107 left as on every level).
+
 | figure | release 1.5 (run 20) | compact derivative (run 23) |
 |---|---|---|
 | die | 5,171.78 x 927.52 um, 4.797 mm2 | 2,299.54 x 1,591.20 um, 3.659 mm2 |
@@ -118,8 +125,8 @@ its slack depends on small changes of placement.
 Timing is at ss 1.60 V 100 C for setup and ff 1.95 V -40 C for hold, with extracted parasitics and
 5% OCV. Figures that pass through the SRAMs rest on their typical-only Liberty and are estimates.
 Release 1.5's figures come from run 20, the release run of commit 725f21f, and the compact
-derivative's from run 23 (layout of commit b32df6e); both are at 100 MHz. Release 1.4's figures
-are in the release notes.
+derivative's from run 23 (layout of commit b32df6e), which the release run (run 24) repeated to the
+bit; both are at 100 MHz. Release 1.4's figures are in the release notes.
 
 | target (specification) | release 1.5 (run 20) | compact derivative (run 23) | check |
 |---|---|---|---|
@@ -159,18 +166,16 @@ goal with the spares in, and the spare report. Level `rsc_metal` is the change i
 its changed-mask list, signed off in full against release 1.4's routed layout, with the project's
 own checks on its layout and the IHP reference from the patched RTL of that time.
 
-Closed at run 23 for the compact derivative, on the layout of commit b32df6e: every target in its
-column, the window of the first walks among them, with `--record` and `--release` sign-off runs
-passing and the project's own checks on its layout. The bench catches every mutant of the
-sign-off draw (30 of 30, control logic 20 of 20 with the second bench, 19 of 20 on the main bench
-alone, which the `--release` runs count), covers 99.5% of the patched RTL's lines and 98.9% of its
-branches, the 21 faults of `rsc` each fail their named bench run, and the 17 of `rsc_compact`
-theirs.
+Closed at run 23 for the compact derivative, on the layout of commit b32df6e, and again at the
+release run of commit 6c01629 (run 24): every target in its column, the window of the first walks
+among them, with `--record` and `--release` sign-off runs passing and the project's own checks on
+its layout. The bench catches every mutant of the sign-off draw (30 of 30, control logic 20 of 20
+with the second bench, 19 of 20 on the main bench alone, which the `--release` runs count), covers
+99.5% of the patched RTL's lines and 98.9% of its branches, the 21 faults of `rsc` each fail their
+named bench run, and the 17 of `rsc_compact` theirs.
 
 Open for release 1.6 (compact derivative):
-- The release run, `make signoff` from a clean checkout, which now ends with the derivative's
-  layout, the IHP reference of the patched RTL, the derivative's sign-off and its own checks, has
-  not been run, and the derivative's release notes are not yet written.
+- Release 1.6 is not declared, and its release notes are not written.
 - Its integration notes (Integration notes, section Compact derivative) list the mask set of the
   new layout from its GDS; no mask list compares it with another layout.
 - Its setup (+0.338 ns) and power (128.32 mW) miss the plan's aims of release 1.5's +0.431 ns and
