@@ -113,7 +113,7 @@ metal-signoff:
 # synthesis, say).
 METAL_IHP_BUILD = $(abspath $(BUILD))/rsc_metal_ihp
 METAL_IHP_RTL = $(addprefix $(METAL_SOURCE)/,$(filter-out rtl/kit/%,$(RTL)) $(sort $(wildcard rtl/kit/ihp_sg13g2/*.sv)))
-METAL_STREAM_NETLIST ?= $(abspath $(BUILD))/rsc_compact/layout/results/sky130hd/rsc/base/6_final.v
+METAL_STREAM_NETLIST ?= $(COMPACT_RESULTS)/6_final.v
 METAL_REFERENCE = $(MAKE) --no-print-directory IHP_BUILD=$(METAL_IHP_BUILD) KIT_BUILD=$(METAL_IHP_BUILD) \
   RTL="$(METAL_IHP_RTL)" REFERENCE_PROVED=$(METAL_IHP_BUILD)/reference/rsc.v \
   STREAM_SKY130=$(abspath $(METAL_STREAM_NETLIST)) STREAM_OPTIONS="--threshold --source $(METAL_SOURCE)"
