@@ -1,12 +1,14 @@
-# gate-level runs of the metal-only trial's patched testbench
-# The trial's routed netlist runs in two states from a random start, as the workload activity
+# gate-level runs of the patched testbench
+# The level's routed netlist runs in two states from a random start, as the workload activity
 # does, with the kit's cell models and quiet copies of the SRAM models. Each run reads ID after
 # every reset, and the runs cover header_held (paced, held with the enable at 0, timed against a
-# clear, through each reset), the counter clears and the core reset with a header shown through
-# it. METAL_BENCH_NETLIST may name another netlist, such as the base's, which must fail.
+# clear, through each reset), the counter clears, the core reset with a header shown through it,
+# and the first walks' window. METAL_BENCH_NETLIST may name another netlist, such as release 1.4's,
+# which must fail.
 METAL_BENCH = $(METAL_BUILD)/bench
 METAL_BENCH_NETLIST ?= $(METAL_RESULTS)/6_final.v
-METAL_BENCH_RUNS = header_paced,header_held counter_clear,held_clear header_resets scale_change,threshold_change
+METAL_BENCH_RUNS = header_paced,header_held counter_clear,held_clear header_resets scale_change,threshold_change \
+  late_spoke,azimuth~+case=first_spokes
 METAL_BENCH_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= $(BENCH_MODELS) \
   $(abspath $(METAL_BENCH_NETLIST)) \
   $(addprefix $(METAL_SOURCE)/,tb/rsc_tb_pkg.sv tb/rsc_tb_apb.sv tb/rsc_tb_pixel_sink.sv tb/rsc_tb.sv)
@@ -33,9 +35,9 @@ metal-bench: metal-source $(BENCH_SRAM_MODELS)
 	  fi; \
 	done; exit $$status
 
-# workload activity of the change's routed netlist
-# The patched testbench runs the workload on the change's netlist as the base's activity does, with
-# the bench's quiet SRAM models, and the toggles go to the change's own folder, where the drop
+# workload activity of the level's routed netlist
+# The patched testbench runs the workload on the level's netlist as the block's activity does, with
+# the bench's quiet SRAM models, and the toggles go to the level's own folder, where the drop
 # check looks for them.
 METAL_ACTIVITY = $(METAL_BUILD)/activity
 METAL_ACTIVITY_NETLIST ?= $(METAL_RESULTS)/6_final.v
