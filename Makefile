@@ -59,6 +59,15 @@ BENCH_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 comma = ,
 space = $(subst ,, )
 
+# $(call each_check,LABEL,TARGETS): makes every target to its end, then fails if any of them failed
+each_check = failed=""; for target in $(2); do \
+  start=$$(date +%s); result=pass; \
+  $(MAKE) --no-print-directory $$target || { failed="$$failed $$target"; result=FAIL; }; \
+  echo "$(1): $$target $$result in $$(( $$(date +%s) - start )) s"; \
+done; \
+if [ -n "$$failed" ]; then echo "$(1): FAIL in$$failed"; exit 1; fi; \
+echo "$(1): pass, $(words $(2)) targets"
+
 .PHONY: all synth views layout-kit floorplan place check-floorplan equivalence equivalence-placed clean
 .PHONY: cts grt route eco final picture check-skew check-ir check-utilization check-layout
 .PHONY: spare-report spare-report-bad
@@ -214,8 +223,9 @@ cell-origins: final
 	  | tee $(CHECKS)/origins.log
 
 # layout picture for the README
+PICTURE ?= doc/layout.png
 picture: final
-	RSC_DEF=$(FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_IMAGE=doc/layout.png \
+	RSC_DEF=$(FINAL)/rsc.def RSC_LEFS="$(abspath $(filter %.lef,$(SYNTH_VIEWS)))" RSC_IMAGE=$(abspath $(PICTURE)) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # the same picture with the spare clusters highlighted, unlabelled
@@ -329,14 +339,18 @@ ci:
 
 # The own checks run first, on the layout and on both netlists, then the block's sign-off, the
 # hand-off views, which are checked against what sign-off compared, and the reference's sign-off,
-# which takes only the checks that a netlist without a layout can have. The compact derivative
-# follows, the one layout of the patched sources: its layout and workload, the IHP reference of the
-# patched RTL, whose stream is compared with the derivative's routed netlist, its sign-off, and the
-# own checks on its layout, whose record stream compares it with the block's routed netlist.
+# which takes only the checks that a netlist without a layout can have. The block laid out from the
+# patched sources follows, with the IHP reference of the patched RTL, whose stream is compared with
+# that layout's routed netlist, its sign-off and the own checks on its layout and workload, and
+# then the compact derivative with its sign-off and own checks. Both record streams are compared
+# with the block's routed netlist.
 signoff:
 	$(MAKE) --no-print-directory final check-layout cell-origins scan-check xcheck bench-long handoff-reference
 	signoff run signoff/rsc.toml -j $(THREADS) $(RECORD)
 	$(MAKE) --no-print-directory handoff reference-signoff
-	$(MAKE) --no-print-directory compact-final compact-workload metal-reference
+	$(MAKE) --no-print-directory metal-final metal-reference
+	$(MAKE) --no-print-directory metal-signoff
+	$(MAKE) --no-print-directory metal-checks
+	$(MAKE) --no-print-directory compact-final
 	$(MAKE) --no-print-directory compact-signoff
 	$(MAKE) --no-print-directory compact-checks

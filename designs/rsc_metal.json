@@ -75,7 +75,7 @@
       "+test=workload +cases=build/rsc_metal/source/tests/cases",
       "+test=backpressure,held_clear +seed=2 +cases=build/rsc_metal/source/tests/cases",
       "+test=pass_burst,threshold_values,counter_clear +cases=build/rsc_metal/source/tests/cases",
-      "+test=azimuth +cases=build/rsc_metal/source/tests/cases",
+      "+test=late_spoke,azimuth +case=first_spokes +cases=build/rsc_metal/source/tests/cases",
       "+test=late_spoke,header_paced +cases=build/rsc_metal/source/tests/cases",
       "+test=ramp_scales,threshold_scale +cases=build/rsc_metal/source/tests/cases",
       "+test=near_zone,threshold_reset_apb +cases=build/rsc_metal/source/tests/cases",

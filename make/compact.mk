@@ -54,28 +54,21 @@ compact-stream-release: bench-kit metal-source
 # The block's checks run with the derivative's folder as the kit's build. Skew keeps 50 ps of
 # margin to the block's 0.7 ns. The rows and end bands set the core's width, 18 um over the width
 # from 60% of the area, so the start utilization is held within a point of 60%. The spare report
-# expects revision 0x02, and the shift runs on the final database.
-COMPACT_CHECK = $(COMPACT) METAL_REVISION=0x02 SKEW_LIMIT=0.65 UTILIZATION_TARGET=60 UTILIZATION_TOLERANCE=1.0 \
+# expects revision 0x03, and the shift runs on the final database.
+COMPACT_CHECK = $(COMPACT) METAL_REVISION=0x03 SKEW_LIMIT=0.65 UTILIZATION_TARGET=60 UTILIZATION_TOLERANCE=1.0 \
   POWER_SOURCES=$(COMPACT_POWER) HANDOFF_SIGNOFF=$(COMPACT_BUILD)/signoff SCAN_DB=$(COMPACT_RESULTS)/6_final.odb \
   SCAN_STAGE=$(COMPACT_RESULTS)/6_final.odb
 COMPACT_CHECK_TARGETS = check-skew check-ir check-utilization scan-check xcheck spare-report spare-report-bad \
   spare-branch-bad check-floorplan check-floorplan-bad check-slot check-slot-bad unit-places unit-places-bad \
   handoff-views handoff-check
 
+compact-own-%: metal-source
+	$(COMPACT_CHECK) SCAN=1 SLOT_STAGE=final $*
+
 .PHONY: compact-checks
 compact-checks: metal-source
 	$(MAKE) --no-print-directory compact-final compact-workload
-	@failed=""; for target in $(COMPACT_CHECK_TARGETS) stream-release; do \
-	  start=$$(date +%s); result=pass; \
-	  if [ $$target = stream-release ]; then \
-	    $(MAKE) --no-print-directory compact-stream-release || { failed="$$failed $$target"; result=FAIL; }; \
-	  else \
-	    $(COMPACT_CHECK) SCAN=1 SLOT_STAGE=final $$target || { failed="$$failed $$target"; result=FAIL; }; \
-	  fi; \
-	  echo "compact-checks: $$target $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "compact-checks: FAIL in$$failed"; exit 1; fi; \
-	echo "compact-checks: pass, $$(( $(words $(COMPACT_CHECK_TARGETS)) + 1 )) targets"
+	@$(call each_check,compact-checks,$(addprefix compact-own-,$(COMPACT_CHECK_TARGETS)) compact-stream-release)
 
 # pictures of the derivative for the documents: the final layout, the legalized placement and its
 # routing congestion, the latter from a global route of the placement with the flow's layers and

@@ -100,7 +100,7 @@ diff -ruN -x __pycache__ a/rtl/rsc_revision.sv b/rtl/rsc_revision.sv
  );
  
 -  localparam logic [7:0] METAL_REVISION = 8'h01;
-+  localparam logic [7:0] METAL_REVISION = 8'h02;
++  localparam logic [7:0] METAL_REVISION = 8'h03;
  
    // Each bit is a module of its own that synthesis keeps, so that it leaves as a tie cell of its
    // own feeding a gate of the read path. A metal-only change then moves one connection between

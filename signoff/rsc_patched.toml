@@ -1,6 +1,6 @@
-# release 1.5's function on the patched sources, included by rsc_metal.toml (release 1.4's layout
-# changed in metal) and rsc_compact.toml (the compact derivative): the second bench, modes,
-# macros, scan and macro pins, crossings, the power goal and the release 1.5 faults
+# the patched sources' function, included by rsc_metal.toml (the block laid out from them) and
+# rsc_compact.toml (the compact derivative): the second bench, modes, macros, scan and macro pins,
+# crossings, the power goal, and the faults of release 1.5's change and of the window mend
 
 # The idle watches bind into the kit's clock-gate cell and the SRAM macros, which sign-off's design
 # check counts as reaching inside the design, so they stand in a second bench of the same top.
@@ -177,8 +177,28 @@ name = "short_spoke_lost_in_counter_clear"
 build = '''sed -i 's/short_spokes <= {15.d0, short_spoke};/short_spokes <= {15'"'"'d0, short_spoke \& ~counter_clear};/' build/rsc_metal/source/rtl/rsc_regs.sv && grep -q 'short_spoke \& ~counter_clear}' build/rsc_metal/source/rtl/rsc_regs.sv'''
 fails = "bench:run/test=pass_burst,threshold_values,counter_clear,cases=cases"
 
-# metal revision 0x01, so ID reads release 1.4's value
+# metal revision 0x02, so ID reads release 1.5's value
 [[fault]]
-name = "revision_01"
-build = '''sed -i "s/METAL_REVISION = 8'h02;/METAL_REVISION = 8'h01;/" build/rsc_metal/source/rtl/rsc_revision.sv && grep -q "METAL_REVISION = 8'h01;" build/rsc_metal/source/rtl/rsc_revision.sv'''
+name = "revision_02"
+build = '''sed -i "s/METAL_REVISION = 8'h03;/METAL_REVISION = 8'h02;/" build/rsc_metal/source/rtl/rsc_revision.sv && grep -q "METAL_REVISION = 8'h02;" build/rsc_metal/source/rtl/rsc_revision.sv'''
 fails = "bench:run/test=workload,cases=cases"
+
+# the spoke window of the first walks after a core reset, which the first_spokes case plays: walk 4
+# must not read spokes 5 and 6, which complete during it in banks outside its window
+[[fault]]
+name = "window_without_banks"
+build = '''sed -i 's/holds_bank_1\[bank\] \& window_banks\[bank\] \&$/holds_bank_1[bank] \&/' build/rsc_metal/source/rtl/rsc_window.sv && grep -q 'holds_bank_1\[bank\] \&$' build/rsc_metal/source/rtl/rsc_window.sv'''
+fails = "bench:run/test=late_spoke,azimuth,case=first_spokes,cases=cases"
+
+# every bank in the window from the first spoke on, as if spoke 7 had come
+[[fault]]
+name = "window_all_banks"
+build = '''sed -i 's/window_banks <= plan_release ?/window_banks <= 1 ?/' build/rsc_metal/source/rtl/rsc_sequencer.sv && grep -q 'window_banks <= 1 ?' build/rsc_metal/source/rtl/rsc_sequencer.sv'''
+fails = "bench:run/test=late_spoke,azimuth,case=first_spokes,cases=cases"
+
+# the window one bank short, without spoke k, which the first_spokes case does not read in the
+# first walks but the backpressure case does
+[[fault]]
+name = "window_without_spoke_k"
+build = '''sed -i 's/(9.d2 << spoke_bank)/(9'"'"'d1 << spoke_bank)/' build/rsc_metal/source/rtl/rsc_sequencer.sv && grep -q "(9'd1 << spoke_bank)" build/rsc_metal/source/rtl/rsc_sequencer.sv'''
+fails = "bench:run/test=backpressure,held_clear,seed=2,cases=cases"
