@@ -12,9 +12,11 @@ the Radar scan converter interface. The block runs ``clk`` at 100 MHz. These not
 1.4, a base for changes in metal alone, which keeps release 1.3's function, clock, cycle behaviour,
 outline, pins and pin order and adds spare cells and a metal revision (see Metal-only changes).
 Release 1.4 is signed off (run 17, see Release history). Release 1.5 changes it in metal alone
-and is signed off by the release run of both (run 20, see Release 1.5). Release 1.6 adds a second
-layout of release 1.5's function for a smaller slot (see Compact derivative). Figures below name the
-layout run that made them, as numbered in the run records.
+and is signed off by the release run of both (run 20, see Release 1.5). Release 1.6 lays the
+block out again from the patched sources in the same outline and pins, with the mend of the first
+walks' window (run 25, see Release 1.6), and adds a second layout of the same function for a
+smaller slot (see Compact derivative). Figures below name the layout run that made them, as
+numbered in the run records.
 
 
 Views
@@ -331,7 +333,7 @@ in full on that layout (run 19). The release run (run 20), ``make signoff`` on a
 commit 725f21f, rebuilt both layouts to the bit of runs 17 and 18, and both levels passed sign-off
 and ``--release`` there. The figures below are those of runs 18 and 19, which run 20 repeated.
 Release 1.5 keeps a fault of every earlier release in the first walks after a core reset, which
-the compact derivative mends (release notes, Release 1.5, section Known fault).
+release 1.6 mends (release notes, Release 1.5, section Known fault).
 
 Registers
 ---------
@@ -367,8 +369,8 @@ valid only on revision 0x02.
 Masks to order
 --------------
 
-``make mask-list`` compares release 1.5's GDS with release 1.4's layer by layer. Eight masks
-change:
+``make mask-list`` compares release 1.5's GDS with release 1.4's layer by layer, at commit
+6e43fc6. Eight masks change:
 
 ==============  ===========  ============  ==============
 Mask            GDS layer    Shapes added  Shapes removed
@@ -421,18 +423,82 @@ In release 1.5 these are ``spare_02_flop_1`` and ``spare_18_flop_1``, which a la
 not plan as gated registers.
 
 
+Release 1.6
+===========
+
+Release 1.6 is the block laid out again from the patched sources by the block's flow, floorplan and
+hooks, and signed off as level ``rsc_metal`` (run 25). It keeps release 1.5's function and
+registers, mends the first walks' window, and reads ID 0x52534303 (Radar scan converter interface,
+section Registers, Earlier releases). Its outline, pin shapes and pin order are release 1.4's,
+which its sign-off holds against release 1.4's routed DEF, so a chip floorplanned with release 1.4
+or 1.5 takes it without change to the floorplan. Every cell is placed again, so every mask is new,
+and the chip's timing is redone with its views.
+
+Registers
+---------
+
+================================  ============================  ============================
+Item                              Release 1.6                   Release 1.5
+================================  ============================  ============================
+ID (0x000)                        0x52534303                    0x52534302
+far-zone records of walks 4 and   samples of spokes k-7 to k    may also take a spoke that
+5 after a core reset              only                          completes during the walk
+================================  ============================  ============================
+
+Software that must tell the three releases apart reads ID's low byte, 0x01 to 0x03. The registers
+are otherwise release 1.5's.
+
+Views and clocks
+----------------
+
+``make metal-checks`` writes the views to ``build/rsc_metal/handoff/`` under the block's names and
+checks them as the block's (see Views), against the level's own sign-off run, with the results in
+``checks.log``, 33 checks passed. The abstract has release 1.4's outline and pin shapes, which the
+frozen check holds, so the chip's routing around the block stays as it is.
+
+The clock tree has the block's structure but is built again, so the arrivals of release 1.4 do not
+apply. The project's skew check reads these arrivals at the core registers and the SRAM clock pins
+of run 25 in the functional mode. Sign-off's clock check gives 0.422 ns of skew and 0.181 ns at
+the port registers, and a mean ``clk`` arrival of 2.89 ns at ss, as in release 1.4 (2.95 ns).
+
+===============  ===================  ===================  ==========
+Corner           Earliest arrival     Latest arrival       Skew
+===============  ===================  ===================  ==========
+ss 1.60 V 100 C  2.851 ns             3.267 ns             0.416 ns
+tt 1.80 V 25 C   1.540 ns             1.789 ns             0.250 ns
+ff 1.95 V -40 C  1.020 ns             1.185 ns             0.165 ns
+===============  ===================  ===================  ==========
+
+==================================  ===============  ===============
+Figure                              Release 1.5      Release 1.6
+==================================  ===============  ===============
+setup slack, ss, func               +0.431 ns        +0.448 ns
+hold slack, ff                      +0.116 ns        +0.111 ns
+clock skew at ss, own check         0.563 ns         0.416 ns
+port register skew                  0.219 ns         0.181 ns
+power, workload at tt               125.64 mW        125.85 mW
+IR drop, sign-off                   7.40 mV          7.36 mV
+own drop, VDD and VSS               8.53, 9.90 mV    8.50, 9.87 mV
+==================================  ===============  ===============
+
+Sign-off's hold check at ff covers the SRAM inputs within the block's worst hold slack of
++0.111 ns. Unlike release 1.4's, they were not probed on their own.
+
+Its 36 spare clusters stand where release 1.4's do, none of them used, and the layout is a base
+for metal-only changes as release 1.4 is. A change on it takes the next metal revision, 0x04.
+Release 1.5's change in metal is made on release 1.4's layout and does not apply to this one.
+
+
 Compact derivative
 ==================
 
-Release 1.6 adds level ``rsc_compact``, a second layout of release 1.5 for a console that offers a
-slot of at most 2,400 um east to west by 1,600 um north to south. Its function, registers, ports,
-clocks, modes, resets and budgets are release 1.5's, and the sections above hold except where this
-section differs. Its first walks after a core reset read only the banks of their window, which
-release 1.5 does not (release notes, Release 1.5, section Known fault); nothing else at the
-ports differs. Its outline, pin positions, grid, macro places and clock tree are new, so a chip
-takes it in place of the block, whose top module ``rsc`` it shares, with its own abstract and views.
-The floorplan comes from run 21, and the other figures from the layout of run 23, which its
-sign-off passed.
+Release 1.6 adds level ``rsc_compact``, a second layout of its function for a console that offers
+a slot of at most 2,400 um east to west by 1,600 um north to south. Its function, registers,
+ports, clocks, modes, resets and budgets are those of release 1.6's block, and the sections above
+hold except where this section differs. Its outline, pin positions, grid, macro places and clock
+tree are new, so a chip takes it in place of the block, whose top module ``rsc`` it shares, with
+its own abstract and views. The floorplan comes from run 21, and the other figures from the layout
+of run 23, which its sign-off passed, unless run 25, its layout with revision 0x03, is named.
 
 Slot, die and pins
 ------------------
@@ -516,14 +582,15 @@ Views, revision and clocks
 ``rsc_MODE_CORNER.sdc``) and checks them as the block's (see Views), against the level's own
 sign-off run and feed points, with the results in ``checks.log``. No view of the block applies.
 
-The layout carries metal revision 0x02, as release 1.5 does, and its 31 spare clusters make it a
-base for metal-only changes. A later metal change on it takes the block's next free revision number.
+The layout carries metal revision 0x03, as release 1.6's block does, and its 31 spare clusters
+make it a base for metal-only changes. A later metal change on it takes the block's next free
+revision number.
 
 The port budgets and reset bounds are the block's. ``clk`` still enters at the centre of the south
 edge, and its root climbs a channel of its own to a trunk along the middle band. ``pclk`` serves
 only the APB bridge and the two spare clusters beside it. The tree is new, so the arrivals tabled
 for release 1.4 do not apply and the chip is timed with the derivative's views. The project's skew
-check reads 0.648 ns at ss, 0.350 ns at tt and 0.238 ns at ff (run 23), against 0.650 ns, the
+check reads 0.571 ns at ss, 0.305 ns at tt and 0.213 ns at ff (run 25), against 0.650 ns, the
 0.7 ns target less 50 ps of margin.
 
 
@@ -562,23 +629,28 @@ Target                           Result
 ``make cell-origins``            routed cells by origin
 ``make spare-report``            the spare clusters, their tie map, reach, flops per chain and clock,
                                  and the metal revision's tie cells on the final layout
+``make metal-final``             release 1.6's routed DEF and GDS in ``build/rsc_metal/final/``, from
+                                 the patched sources by the block's flow
+``make metal-checks``            own checks on release 1.6's layout and its hand-off views in
+                                 ``build/rsc_metal/handoff/``
 ``make metal-eco``               release 1.5's change in metal on a copy of the routed block, with
-                                 its gate-level runs (``make metal-signoff`` signs it off), as
-                                 released at commit 6e43fc6
-``make mask-list``               the masks that release 1.5 changes, against release 1.4's GDS, at
-                                 commit 6e43fc6
+                                 its gate-level runs (``make metal-signoff`` signs it off) and its
+                                 changed-mask list (``make mask-list``), as released at commit
+                                 6e43fc6
 ``make signoff``                 the final layout, the own checks, the block's sign-off run, the
-                                 hand-off views with their checks, the reference's sign-off, and
-                                 the compact derivative's layout, sign-off and own checks
+                                 hand-off views with their checks, the reference's sign-off,
+                                 release 1.6's layout, sign-off and own checks, and the compact
+                                 derivative's layout, sign-off and own checks
 ``make ci``                      the checks of continuous integration: lock, model checks, bench,
                                  layout through global placement with the floorplan and scan check,
-                                 equivalence of the placed netlist, early sign-off of the block and
-                                 the reference
+                                 equivalence of the placed netlist, and early sign-off of the block,
+                                 of both patched levels and of the reference
 ===============================  ========================================================================
 
 A released block is rebuilt by checking out its commit, 6012e56 for release 1.0, f9431af for
 release 1.1, ebfb12b for release 1.2, 6064e61 for release 1.3, 904380d for release 1.4 or 725f21f
-for release 1.5, and running ``make signoff`` with the build folder empty.
+for release 1.5, and running ``make signoff`` with the build folder empty. Release 1.6 is built by
+``make signoff`` at the head.
 
 
 Release history

@@ -5,10 +5,10 @@ Radar scan converter interface
 The block takes radar spokes on its north edge and sends pixel records to the frame buffer on its
 south edge, both as valid/ready streams on the core clock ``clk``. An APB3 slave on its own clock
 ``pclk`` at the west end reaches a register file that lives in the core clock domain. This document
-specifies what is seen at the ports and registers of release 1.5. The Radar scan converter plan
-gives the arithmetic behind the records and the order in which they are issued. Release 1.4 differs
-only in ID, in STATUS bit 5 and in what a COUNTER_CLEAR write clears (see Registers, section
-Release 1.4).
+specifies what is seen at the ports and registers of release 1.6. The Radar scan converter plan
+gives the arithmetic behind the records and the order in which they are issued. Releases 1.5 and
+1.4 differ in ID, in the records of the first walks after a core reset, and release 1.4 also in
+STATUS bit 5 and in what a COUNTER_CLEAR write clears (see Registers, section Earlier releases).
 
 
 Ports
@@ -139,7 +139,7 @@ decoded. Bits not listed read 0 and are ignored on write.
 ==========  ==============  ===============  ============  ================================================
 Offset      Name            Access           Reset         Content
 ==========  ==============  ===============  ============  ================================================
-0x000       ID              RO               0x52534302    identification, metal revision in bits 7:0
+0x000       ID              RO               0x52534303    identification, metal revision in bits 7:0
 0x004       CTRL            RW               0             bit 0 enable
 0x008       SCALE           RW               256           bits 9:0 range scale x 256, 64 to 640
 0x00C       STATUS          RO               0             status fields, listed below
@@ -155,9 +155,10 @@ Offset      Name            Access           Reset         Content
 0x024       THRESHOLD       RW               0             bits 7:0 video threshold
 ==========  ==============  ===============  ============  ================================================
 
-ID bits 31:8 hold 0x525343 ("RSC" in ASCII). Bits 7:0 hold the metal revision, 0x02 in release
-1.5, so ID reads 0x52534302. Release 1.4 reads 0x52534301. A release made by a change of metal
-alone gives a new metal revision, and bits 31:8 stay.
+ID bits 31:8 hold 0x525343 ("RSC" in ASCII). Bits 7:0 hold the metal revision, 0x03 in release
+1.6, so ID reads 0x52534303. Release 1.5 reads 0x52534302 and release 1.4 0x52534301. Every change
+of function gives a new metal revision, so that a change made in metal alone can give one too, and
+bits 31:8 stay.
 
 CTRL.enable lets the writer take headers. It has no other effect, so completed spokes are still
 passed and walked while it is 0.
@@ -273,28 +274,38 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
 COUNTER_CLEAR returns 0 without error. An access to THRESHOLD ends with an error only while the
 bridge sees the core in reset.
 
-Release 1.4
------------
+Earlier releases
+----------------
 
-Release 1.5 is release 1.4 changed in metal alone, and a part in the field may be either. The two
-differ in these three items of the register file and in nothing else that the ports show.
+Release 1.5 is release 1.4 changed in metal alone, and release 1.6 lays release 1.5's function out
+again with the mend of the first walks' window. A part in the field may be any of the three. They
+differ in these items and in nothing else that the ports show.
 
-==========================  ==========================================  ==========================
-Item                        Release 1.5                                 Release 1.4
-==========================  ==========================================  ==========================
-ID                          0x52534302                                  0x52534301
-COUNTER_CLEAR write         clears BUSY_CYCLES, PIXEL_COUNT,            clears BUSY_CYCLES and
-                            SPOKE_ERRORS, SHORT_SPOKES and              PIXEL_COUNT
+==========================  ========================  ========================  ========================
+Item                        Release 1.6               Release 1.5               Release 1.4
+==========================  ========================  ========================  ========================
+ID                          0x52534303                0x52534302                0x52534301
+COUNTER_CLEAR write         clears BUSY_CYCLES,       as release 1.6            clears BUSY_CYCLES and
+                            PIXEL_COUNT,                                        PIXEL_COUNT
+                            SPOKE_ERRORS,
+                            SHORT_SPOKES and
                             STATUS.header_held
-STATUS bit 5                header_held                                 reads 0
-==========================  ==========================================  ==========================
+STATUS bit 5                header_held               header_held               reads 0
+far-zone records of walks   samples of spokes k-7     may also take samples of  as release 1.5
+4 and 5 after a core reset  to k only (spokes 0 to    a spoke that completes
+                            k before spoke 7)         during the walk in one
+                                                      of banks k+2 to 7
+==========================  ========================  ========================  ========================
 
-Software tells the releases apart by ID bits 7:0, which read 0x02 in release 1.5 and 0x01 in
-release 1.4. In release 1.4 SPOKE_ERRORS and SHORT_SPOKES are cleared only by a write to their own
-offset and by the core reset, so a common interval for all four statistics takes three writes,
-which are served in different core cycles. The streams, the records and their order, the cycle
+Software tells the releases apart by ID bits 7:0, which read 0x03 in release 1.6, 0x02 in release
+1.5 and 0x01 in release 1.4. In release 1.4 SPOKE_ERRORS and SHORT_SPOKES are cleared only by a
+write to their own offset and by the core reset, so a common interval for all four statistics takes
+three writes, which are served in different core cycles. Releases 1.5 and 1.4 hold off only the
+bank after spoke k during walk k before spoke 7, so the first walks after a core reset can take a
+later spoke, completed while they run, into a far-zone pixel whose span holds its azimuth, and their
+records then depend on when that spoke completes. The streams of every other walk, the cycle
 behaviour at ``spk_`` and ``pix_``, the other registers, the error responses and the resets are
-the same in both releases.
+the same in all three releases.
 
 
 Video threshold

@@ -1684,16 +1684,99 @@ The IHP reference synthesized from the patched RTL meets setup at slow at 80 MHz
 sky130hd netlist passes on the patched bench (38,607 records in 41,147 cycles from both starts).
 
 
+Release 1.6
+===========
+
+Release 1.6 lays the block out again from the patched sources, in release 1.4's outline with its
+pins and pin order, so that it takes release 1.5's place in the chip. The patches add to release
+1.5's function the mend of the first walks' window: each walk's context carries the banks of
+spokes k-7 to k (spokes 0 to k before spoke 7), and the window ANDs them into the spoke mask
+(sections Per-pixel results, and Writer and bank release). ID reads 0x52534303. Release 1.5 holds
+off only the bank after spoke k during walk k before spoke 7, so a spoke that completes in one of
+banks k+2 to 7 while the walk runs enters its spoke mask, and the records of walks 4 and 5 after a
+core reset then depend on when later spokes complete.
+
+Layout
+------
+
+The mend holds eight bank bits in each of the four walk contexts, 32 flops with their load
+enables, and a term in each of the eight lanes of the window's spoke mask. A change in metal would
+need about 40 spare cells near the sequencer and the window, and the patched RTL would need a
+second form, one bit a context, for the changed layout to be proved equal to it. The release is
+therefore a new layout by the block's flow. ``make metal-final`` runs the block's rules with the
+level's folder ``build/rsc_metal/`` and the patched RTL, and every floorplan value of the block
+holds: the outline of 5,171.78 x 927.52 um sized from release 1.4's frozen cell area, the macro
+row, the pins, the grid, the clock tree's structure, the 36 spare clusters and the eight revision
+ties. The patches add 659 cells and 38 registers to release 1.4's synthesized netlist (28,689
+cells, 0.14% more area), so the starting utilization stays within the block's 45%.
+
+Release 1.5's change in metal (``flow/metal_eco.tcl``, ``scripts/mask_list.py`` with
+``eco/metal/masks.txt``, ``scripts/metal_picture.tcl``) stays in the tree but is not part of the
+build, and runs as released at commit 6e43fc6, which rebuilds release 1.5 to the bit of run 18.
+
+Sign-off
+--------
+
+Level ``rsc_metal``, whose locked limits equal the block's, is the release's layout and is signed
+off in full, as the block is. Its frozen check runs against release 1.4's routed DEF and keeps the
+ports, pin shapes, pin order and outline. Its faults are the 14 of release 1.5's change, whose
+revision fault now plants 0x02, and the 3 of the window mend. The project's own checks on the
+layout (``make metal-checks``) are those of the block, with the skew held to 0.65 ns, 50 ps inside
+the block's limit:
+
+* skew at every corner, drop per rail and starting utilization
+* the scan shift through all eight chains and the four-state check of the patched RTL
+* the spare report with revision 0x03, and its bad copy
+* the block's floorplan check on the placed database
+* outline, pins and pin order against release 1.4's routed DEF
+* the hand-off views and their checks
+* the gate-level runs of the patched testbench, the ``first_spokes`` run among them
+* the record stream of the twelve locked runs, equal to that of release 1.4's routed netlist
+
+The IHP reference is synthesized from the patched RTL (``make metal-reference``), and its stream
+is compared with this layout's routed netlist.
+
+Tests
+-----
+
+The patched testbench reads ID 0x52534303 after every reset. Its ``first_spokes`` run offers spokes
+at azimuths 640 and 645 to 648 with every cell 0 and then late spokes at 642 and 643 with every
+cell 255, so that walk 4 may read spokes 5 and 6 only if it reads outside its window. The run fails
+on release 1.5's RTL and routed netlist (record 448, counted from 0, pixel (908, 1135), 0x9C646FFF
+for 0x9C646F00) and passes on the patched RTL and on this layout's routed netlist.
+
+Result
+------
+
+Run 25 laid the level out in about two and a half minutes on eight threads and signed it off in
+full (31 checks), with the frozen check finding the ports, pins, pin order and outline unchanged.
+The layout passes every floorplan check of the block. Setup, hold and power lie within a few
+hundredths of release 1.5's, and the skew keeps more margin.
+
+================================  ======================  ======================
+Figure                            Release 1.5 (run 20)    Release 1.6 (run 25)
+================================  ======================  ======================
+setup slack, func mode at ss      +0.431 ns               +0.448 ns
+setup slack, shift mode at ss     +21.73 ns               +21.72 ns
+hold slack at ff                  +0.116 ns               +0.111 ns
+clock skew at ss, own check       0.563 ns                0.416 ns
+power, workload at tt             125.64 mW               125.85 mW
+IR drop, sign-off                 7.40 mV                 7.36 mV
+wire                              2.950 m                 3.132 m
+spare reach, largest              994.7 um (buffers)      343.8 um
+================================  ======================  ======================
+
+Release 1.5's spare reach is that of its unused buffers after its change took 11 of them; release
+1.6 uses no spare.
+
 Compact derivative
 ==================
 
-Release 1.6 adds the level ``rsc_compact``, a second layout of release 1.5 for a lower-cost
+Release 1.6 also adds the level ``rsc_compact``, a second layout of its function for a lower-cost
 display console. That console offers the converter a slot of at most 2,400 um east to west by
 1,600 um north to south, with the video neighbour on the north side, the frame-buffer neighbour
 on the south side and the APB bus from the west, as for the block. The derivative is built from
-the patched sources, the project's RTL with the patches of Metal revision 0x02 applied, so ID
-reads 0x52534302. The patches also hold off every bank outside a walk's window in the first walks
-after a core reset (section Per-pixel results), which release 1.5's layout does not. Its clock,
+the patched sources of section Release 1.6, so ID reads 0x52534303. Its clock,
 modes, ports, port budgets and targets are those of the block, and the interface and function are
 not restated here. The block ``rsc`` stays as released and rebuilds to the bit.
 
@@ -2062,8 +2145,8 @@ Leaves and branch cells are sized to bring their sinks' mean arrival near the cl
 the block. The sinks crowd the taps in the middle of the band, so the taps over the rest are then
 slowed towards the mean as well. In run 21 that took 36 of the 142 tap cells in its first round,
 and 177 delay cells stand ahead of early branches. The project's skew check reads 0.648 ns at ss
-in the functional mode on the final layout of run 23, against 0.650 ns (0.7 ns less 50 ps of
-margin). Its earliest sink is a mapper register and its latest one of the walker's sine
+in the functional mode on the final layout of run 23, and 0.571 ns on that of run 25, against
+0.650 ns (0.7 ns less 50 ps of margin). Its earliest sink is a mapper register and its latest one of the walker's sine
 registers.
 
 ``pclk`` enters at the west end. Its root buffer stands 10 um east of the pin, and its tree serves
@@ -2078,7 +2161,7 @@ Spare cells
 The derivative is a base for metal-only changes as release 1.4 is. Its 31 clusters hold release
 1.4's mix (see Base for metal-only changes, Spare clusters) and one test buffer each, 20 cells a
 cluster and 620 in all. A later metal change on this layout takes the block's next free metal
-revision. The eight revision ties give 0x02.
+revision. The eight revision ties give 0x03 (0x02 in run 23, before release 1.6's revision).
 
 ==============================================  ========  ===================================
 Row of clusters                                 Clusters  Clock

@@ -34,6 +34,7 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 22   `22_compact_signoff.rst`_    9ee951e  SIGNOFF PASS        +0.387    0         +0.121     0         0    39,604       0.451
 23   `23_window_mend.rst`_        b32df6e  SIGNOFF PASS        +0.338    0         +0.116     0         0    39,572       0.452
 24   `24_release_run.rst`_        6c01629  SIGNOFF PASS, both  +0.338    0         +0.116     0         0    39,572       0.452
+25   `25_release16_layouts.rst`_  1a2119f  SIGNOFF PASS, both  +0.448    0         +0.111     0         0    40,874       0.459
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
 Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
@@ -76,6 +77,9 @@ first walks after a core reset, on run 21's floorplan, and signs it off with the
 ``--release``; it is not the release run.
 Run 24 is the release run of commit 6c01629, which rebuilds the block (run 17) and the compact
 derivative (run 23) to the bit and signs off both; its row gives the derivative.
+Run 25 lays release 1.6 out, the block from the patched sources in release 1.4's outline and pins
+as level ``rsc_metal``, and the compact derivative again with revision 0x03, and signs off both
+with the record; its row gives the block. It is not the release run.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
@@ -101,3 +105,4 @@ derivative (run 23) to the bit and signs off both; its row gives the derivative.
 .. _22_compact_signoff.rst: 22_compact_signoff.rst
 .. _23_window_mend.rst: 23_window_mend.rst
 .. _24_release_run.rst: 24_release_run.rst
+.. _25_release16_layouts.rst: 25_release16_layouts.rst

@@ -20,36 +20,36 @@ rsc_compact,bench_cycles,41256
 rsc_compact,bench_pixel_rate,0.973
 rsc_compact,bench_traffic_end_ns,407325
 rsc_compact,bench_traffic_start_ns,1797.6
-rsc_compact,cell_area_um2,452431
+rsc_compact,cell_area_um2,456824
 rsc_compact,core_area_um2,3.57722e+06
 rsc_compact,die_area_um2,3.65903e+06
-rsc_compact,excepted_endpoints,2432
+rsc_compact,excepted_endpoints,2416
 rsc_compact,exceptions,18
-rsc_compact,hold_slack_ns,0.116198
+rsc_compact,hold_slack_ns,0.109554
 rsc_compact,max_delays_ns,100
 rsc_compact,period_ns,10
-rsc_compact,power_mw,128.319
-rsc_compact,setup_slack_ns,0.337662
+rsc_compact,power_mw,128.672
+rsc_compact,setup_slack_ns,0.685881
 rsc_compact,synth_cells,28680
-rsc_compact,timed_endpoints,34940
-rsc_compact,wire_length_um,2.5295e+06
+rsc_compact,timed_endpoints,34941
+rsc_compact,wire_length_um,2.50338e+06
 rsc_metal,bench_cycles,41256
 rsc_metal,bench_pixel_rate,0.973
 rsc_metal,bench_traffic_end_ns,407325
 rsc_metal,bench_traffic_start_ns,1797.6
-rsc_metal,cell_area_um2,454835
+rsc_metal,cell_area_um2,458821
 rsc_metal,core_area_um2,4.66606e+06
 rsc_metal,die_area_um2,4.79693e+06
-rsc_metal,excepted_endpoints,2434
+rsc_metal,excepted_endpoints,2430
 rsc_metal,exceptions,18
-rsc_metal,hold_slack_ns,0.115961
+rsc_metal,hold_slack_ns,0.111493
 rsc_metal,max_delays_ns,100
 rsc_metal,period_ns,10
-rsc_metal,power_mw,125.641
-rsc_metal,setup_slack_ns,0.430619
-rsc_metal,synth_cells,28261
-rsc_metal,timed_endpoints,34453
-rsc_metal,wire_length_um,2.95004e+06
+rsc_metal,power_mw,125.848
+rsc_metal,setup_slack_ns,0.447763
+rsc_metal,synth_cells,28680
+rsc_metal,timed_endpoints,34621
+rsc_metal,wire_length_um,3.13183e+06
 rsc_threshold,bench_cycles,41147
 rsc_threshold,bench_pixel_rate,0.973
 rsc_threshold,bench_traffic_end_ns,508706
