@@ -650,7 +650,7 @@ Target                           Result
 A released block is rebuilt by checking out its commit, 6012e56 for release 1.0, f9431af for
 release 1.1, ebfb12b for release 1.2, 6064e61 for release 1.3, 904380d for release 1.4 or 725f21f
 for release 1.5, and running ``make signoff`` with the build folder empty. Release 1.6 is built by
-``make signoff`` at the head.
+``make signoff`` at commit 1a2119f, its release run (run 26), or at the head.
 
 
 Release history

@@ -1,4 +1,75 @@
 ===========
+Release 1.6
+===========
+
+Release 1.6 of ``rsc`` lays the block out again from the patched sources, in release 1.4's outline
+with its pins and pin order, as level ``rsc_metal``. It keeps release 1.5's registers and mends
+the first walks' window, a fault of every earlier release (Release 1.5, section Known fault): each
+walk's context carries the banks of spokes k-7 to k, spokes 0 to k before spoke 7, and the window
+ANDs them into the spoke mask. ``ID`` reads 0x52534303 (Radar scan converter interface, section
+Registers). The same sources are laid out as the compact derivative, level ``rsc_compact``, for a
+slot of 2,400 x 1,600 um (Radar scan converter plan, section Compact derivative). Every figure below
+comes from run 25, the layouts of commit 1a2119f. The release run (run 26),
+``make signoff RECORD=--record`` on a clean checkout of that commit, rebuilt both layouts to the
+bit and signed off every level, and ``--release`` runs of both levels passed. Release 1.6 is
+rebuilt by checking out that commit and running ``make signoff`` with the build folder empty; the
+same run rebuilds release 1.4 to the bit.
+
+What changes for the chip
+=========================
+
+======================  ==========================================  ==========================================
+Item                    Release 1.5                                 Release 1.6
+======================  ==========================================  ==========================================
+function, registers     ``ID`` 0x52534302; walks 4 and 5 after a    ``ID`` 0x52534303; every walk reads only
+                        core reset may read a spoke that completes  the banks of its window; the record stream
+                        during the walk outside their window        of the twelve locked bench runs equal to
+                                                                    release 1.4's netlist
+cells, pins, outline    release 1.4's cells; pins and outline of    every cell placed again; pins, pin order
+                        release 1.4                                 and outline of release 1.4
+masks                   eight new against release 1.4               every mask new
+spare cells             30 used in 12 clusters, 654 left            684 in 36 clusters, none used
+setup, ss               +0.431 ns                                   +0.448 ns
+hold, ff                +0.116 ns                                   +0.111 ns
+power, workload, tt     125.64 mW                                   125.85 mW
+clock skew, ss          0.579 ns (sign-off), 0.563 ns own           0.422 ns (sign-off), 0.416 ns own
+IR drop, sign-off       7.40 mV                                     7.36 mV
+======================  ==========================================  ==========================================
+
+Software tells the releases apart by ``ID`` bits 7:0 (Integration notes, section Release 1.6). A
+chip floorplanned with release 1.4 or 1.5 takes release 1.6 without change to its floorplan and
+redoes its timing with the new views. The IHP reference is synthesized from the patched RTL, meets
+80 MHz at slow with +3.495 ns, is proved equal to it and gives the same stream as release 1.6's
+routed netlist.
+
+The compact derivative of run 25 gives +0.686 ns of setup, +0.110 ns of hold, 128.67 mW, 0.596 ns
+of skew at sign-off and 5.28 mV of drop, in a die of 3.659 mm2.
+
+Sign-off verdicts
+=================
+
+========================================  =============================================================
+Run                                       Verdict
+========================================  =============================================================
+``make metal-signoff``, level             SIGNOFF PASS, 31 checks; frozen against release 1.4's routed
+``rsc_metal``                             DEF with ports, pins, pin order and outline kept; 17 faults
+``make compact-signoff``, level           SIGNOFF PASS, 30 checks; die-area goal; 17 faults
+``rsc_compact``
+own checks                                both layouts: skew, drop, utilization, scan shift, four-state
+                                          check, spare report, floorplan checks, hand-off views, record
+                                          stream against release 1.4; the gate-level runs of the
+                                          patched testbench on release 1.6: passed
+IHP reference                             from the patched RTL: +3.495 ns at slow, EQUIVALENT, stream
+                                          check PASS against release 1.6's routed netlist
+release run (run 26)                      all levels and own checks passed; both layouts to the bit of
+                                          run 25, block ``rsc`` to the bit of run 17
+``signoff run signoff/rsc_metal.toml``    SIGNOFF PASS, 32 checks; control mutants 19 of 20, mutant
+``--release``                             107 left as ``gate_watch_scope`` says
+``signoff run signoff/rsc_compact.toml``  SIGNOFF PASS, 31 checks; mutant 107 left as on every level
+``--release``
+========================================  =============================================================
+
+===========
 Release 1.5
 ===========
 
@@ -51,9 +122,8 @@ reset, may take later spokes while walk k runs. A spoke that completes there ent
 mask, so walks 4 and 5 can take samples of spokes 6 and 7, or of late spokes among the first
 eight, into far-zone pixels whose span holds their azimuth. The records then depend on the cycle in
 which those spokes complete. It takes a first wedge wide enough to outlast the writing of later
-spokes and a late, repeated or close azimuth among the first eight spokes. The compact derivative
-carries the mend in its patched sources (Radar scan converter plan, section Per-pixel results). No
-metal revision of release 1.5 carries it.
+spokes and a late, repeated or close azimuth among the first eight spokes. Release 1.6 mends
+it (section Release 1.6); no metal revision of release 1.5 carries the mend.
 
 Sign-off verdicts
 =================

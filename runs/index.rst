@@ -35,6 +35,7 @@ run  record                       commit   stage reached       WNS (ns)  TNS (ns
 23   `23_window_mend.rst`_        b32df6e  SIGNOFF PASS        +0.338    0         +0.116     0         0    39,572       0.452
 24   `24_release_run.rst`_        6c01629  SIGNOFF PASS, both  +0.338    0         +0.116     0         0    39,572       0.452
 25   `25_release16_layouts.rst`_  1a2119f  SIGNOFF PASS, both  +0.448    0         +0.111     0         0    40,874       0.459
+26   `26_release_run.rst`_        1a2119f  SIGNOFF PASS, all   +0.448    0         +0.111     0         0    40,874       0.459
 ===  ===========================  =======  ==================  ========  ========  =========  ========  ===  ===========  ======
 
 Run 01 timed ideal clocks without parasitics. Area is in mm2. Runs 05 and 07 are ``make signoff``
@@ -80,6 +81,9 @@ derivative (run 23) to the bit and signs off both; its row gives the derivative.
 Run 25 lays release 1.6 out, the block from the patched sources in release 1.4's outline and pins
 as level ``rsc_metal``, and the compact derivative again with revision 0x03, and signs off both
 with the record; its row gives the block. It is not the release run.
+Run 26 is the release run of release 1.6, commit 1a2119f, which rebuilds block ``rsc`` (run 17) and
+both layouts of run 25 to the bit and signs off all three levels; its row gives release 1.6's
+block.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_clock_tree_and_routing: 02_clock_tree_and_routing.rst
@@ -106,3 +110,4 @@ with the record; its row gives the block. It is not the release run.
 .. _23_window_mend.rst: 23_window_mend.rst
 .. _24_release_run.rst: 24_release_run.rst
 .. _25_release16_layouts.rst: 25_release16_layouts.rst
+.. _26_release_run.rst: 26_release_run.rst

@@ -66,9 +66,13 @@ with revision 0x03 and gave **SIGNOFF PASS** (30 checks, the die-area goal and t
 them), and its own checks passed (`make compact-checks`, 17 targets, the floorplan and slot checks
 with their bad copies and the record stream among them).
 
-The release run of release 1.6 (`make signoff THREADS=8 RECORD=--record` on a clean checkout) and
-`--release` runs of both levels have not yet been made on these layouts, so release 1.6 is not
-yet declared.
+The release run of release 1.6 (run 26) is `make signoff THREADS=8 RECORD=--record` on a clean
+checkout of commit 1a2119f with an empty build folder. It rebuilt block `rsc` to the bit of run 17
+and both patched levels to the bit of run 25, gave **SIGNOFF PASS** for all three with rows equal
+to run 25's, and passed the own checks, the hand-off checks of every layout's views and the
+checks of both IHP references. `--release` runs of `rsc_metal` and `rsc_compact` on the same
+layouts gave **SIGNOFF PASS** (32 and 31 checks, mutant 107 left as the `gate_watch_scope` row
+says). Release 1.6 is declared with them.
 
 Release 1.5, metal revision 0x02 of release 1.4, was made in metal alone on release 1.4's routed
 layout: a COUNTER_CLEAR write also clears SPOKE_ERRORS, SHORT_SPOKES and the sticky STATUS bit 5,
@@ -77,8 +81,9 @@ Known fault), which release 1.6 mends. Its change in metal (`flow/metal_eco.tcl`
 and its picture) stays in the tree outside the build and CI, and runs as released at commit
 6e43fc6, which rebuilds release 1.5 to the bit of run 18.
 
-Releases 1.0 to 1.5 are rebuilt by checking out commit 6012e56, f9431af (records to a19bb82),
-ebfb12b, 6064e61, 904380d or 725f21f and running `make signoff` with the build folder empty.
+Releases 1.0 to 1.6 are rebuilt by checking out commit 6012e56, f9431af (records to a19bb82),
+ebfb12b, 6064e61, 904380d, 725f21f or 1a2119f and running `make signoff` with the build folder
+empty.
 Release 1.1 added the video threshold (`THRESHOLD` at 0x024 and STATUS bit 4) to release 1.0 as a
 functional ECO, later folded into the main sources, release 1.2 gated each SRAM port's clock by
 its chip select and rebuilt the clock tree for power, release 1.3 raised the clock to 100 MHz, and
@@ -137,7 +142,7 @@ release notes.
 
 Closed at run 25 for release 1.6, on the layouts of commit 1a2119f: every target in both
 columns above, the first walks' window among them, with sign-off passing on both levels and the
-project's own checks on both layouts. Release 1.6 is not yet declared (see above). The bench catches every mutant of the
+project's own checks on both layouts. Release 1.6 is declared at the release run of commit 1a2119f (run 26). The bench catches every mutant of the
 sign-off draw (30 of 30, control logic 20 of 20 with the second bench, 19 of 20 on the main bench
 alone, which the `--release` runs count), covers 99.5% of the patched RTL's lines and 98.9% of
 its branches, and the 17 faults of each level fail their named bench runs. Block `rsc` rebuilds
