@@ -36,19 +36,13 @@ compact-power-sources:
 	  echo "# (make compact-check-ir, then make compact-power-sources) from its final layout."; \
 	  echo "[power]"; cat $(COMPACT_BUILD)/checks/power_sources.toml; } > $(COMPACT_POWER)
 
-# record stream of the locked bench runs against release 1.4's routed netlist
-# The derivative runs under release 1.5's testbench and the block under the locked one, so each
-# run must pass on its own netlist before the streams are compared.
+# record stream of the locked bench runs against release 1.4's routed netlist, by release 1.6's
+# rule with the derivative's netlist, design and folder
 COMPACT_STREAM = $(COMPACT_BUILD)/stream_release
 .PHONY: compact-stream-release
-compact-stream-release: bench-kit metal-source
-	@test -f $(RESULTS)/6_final.v || { echo "compact-stream-release: release 1.4's routed netlist is missing (make final)"; exit 1; }
-	@mkdir -p $(COMPACT_STREAM)
-	python3 scripts/stream_release.py --netlist $(COMPACT_RESULTS)/6_final.v --earlier-netlist $(RESULTS)/6_final.v \
-	  --design designs/rsc.json --bench-design designs/rsc_compact.json --earlier-bench-design designs/rsc.json \
-	  --folder $(COMPACT_STREAM) --jobs $(STREAM_RELEASE_JOBS) --build-command '$(STREAM_RELEASE_BUILD)' \
-	  --run-command '$(STREAM_RELEASE_RUN)' > $(COMPACT_STREAM)/result.txt 2>&1; \
-	  status=$$?; cat $(COMPACT_STREAM)/result.txt; exit $$status
+compact-stream-release: metal-source
+	$(MAKE) --no-print-directory metal-stream-release METAL_RELEASE_NETLIST=$(COMPACT_RESULTS)/6_final.v \
+	  METAL_RELEASE_DESIGN=designs/rsc_compact.json METAL_STREAM_RELEASE=$(COMPACT_STREAM) EARLIER_NETLIST=
 
 # own checks on the derivative's layout
 # The block's checks run with the derivative's folder as the kit's build. Skew keeps 50 ps of

@@ -130,6 +130,7 @@ metal-checks: metal-source
 # patched testbench, which expects revision 0x03 and the flag, and the earlier netlist under the
 # locked one, so each run must pass on its own netlist before the streams are compared.
 METAL_RELEASE_NETLIST ?= $(METAL_RESULTS)/6_final.v
+METAL_RELEASE_DESIGN ?= designs/rsc_metal.json
 METAL_RELEASE_EARLIER = $(if $(EARLIER_NETLIST),$(EARLIER_NETLIST),$(RESULTS)/6_final.v)
 METAL_STREAM_RELEASE ?= $(METAL_BUILD)/stream_release
 
@@ -139,7 +140,7 @@ metal-stream-release: bench-kit metal-source
 	@test -f $(METAL_RELEASE_EARLIER) || { echo "metal-stream-release: $(METAL_RELEASE_EARLIER) is missing (make final)"; exit 1; }
 	@mkdir -p $(METAL_STREAM_RELEASE)
 	python3 scripts/stream_release.py --netlist $(METAL_RELEASE_NETLIST) --earlier-netlist $(METAL_RELEASE_EARLIER) \
-	  --design designs/rsc.json --bench-design designs/rsc_metal.json --earlier-bench-design designs/rsc.json \
+	  --design designs/rsc.json --bench-design $(METAL_RELEASE_DESIGN) --earlier-bench-design designs/rsc.json \
 	  --folder $(METAL_STREAM_RELEASE) --jobs $(STREAM_RELEASE_JOBS) --build-command '$(STREAM_RELEASE_BUILD)' \
 	  --run-command '$(STREAM_RELEASE_RUN)' > $(METAL_STREAM_RELEASE)/result.txt 2>&1; \
 	  status=$$?; cat $(METAL_STREAM_RELEASE)/result.txt; exit $$status
